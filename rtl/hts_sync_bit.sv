@@ -1,0 +1,23 @@
+// ============================================================================
+// hts_sync_bit.sv
+// Two-flop synchronizer for one level signal
+// ============================================================================
+
+module hts_sync_bit (
+  input  logic clk,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  // No reset: the chain settles within two edges of any reset
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage  <= async_in;
+    second_stage <= first_stage;
+  end
+
+  assign sync_out = second_stage;
+
+endmodule

@@ -1,0 +1,32 @@
+# Horntail-SF slice partition: the specification's limits
+
+kind = "block"
+kit  = "asap7"
+
+# Ceiling: twice the partition's estimate of 66,000 cells
+cells = 132000
+
+[limits]
+# The partition's own share of 3% at 1.25 times the virus power: 0.625%, or 0.5% at the virus power
+ir_drop_pct = 0.5
+
+# Core clock, 1.05 GHz at SS
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func", "mbist"]
+period_ns      = 0.952
+uncertainty_ns = [0.008, 0.029]
+
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["scan_shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.029]
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[power]
+# Estimate for an active 256x128 macro
+macro_mw = { fakeram_256x128 = 3.2 }

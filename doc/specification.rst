@@ -1,0 +1,909 @@
+======================================
+Horntail-SF Snoop Filter Specification
+======================================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Horntail-SF is the inclusive snoop filter of the chip's coherent interconnect.
+It tracks every 64-byte line held by the eight coherent agents (two CPU
+clusters, GPU, NPU, ISP, DSP, display and an I/O-coherent port) and answers
+each lookup from a home node with the agents that may hold the line, so the
+interconnect snoops only those agents. The main figures are listed below.
+
+==========================  ===================================================
+Figure                      Value
+==========================  ===================================================
+Entries                     32,768 (2 MB of 64-byte lines)
+Associativity               16 ways in four groups of four
+Agents                      8
+Slices (partitions)         4
+Set banks per slice         2 (BANKS_PER_SLICE, 1 accepted)
+Sets per bank               256
+Macros                      32 of 256x128 in the slices, 2 of 256x64 at the top
+Lookup and result ports     8 each
+Back-invalidation channels  4, one per slice
+Register port               AHB-Lite, 32 bits
+Core clock                  1.05 GHz (952 ps) at SS, 0.63 V, 100 C
+Fabric clock                400 MHz (2.5 ns)
+Process                     ASAP7
+==========================  ===================================================
+
+The design has one top level and four instances of one hardened partition, as
+the following table shows. Each partition is one slice, which holds the
+quarter of the entries selected by address bits 7:6.
+
+=========  ==================  ============================  ===============================
+Level      Module              Instances                     Sign-off configuration
+=========  ==================  ============================  ===============================
+Top        ``horntail``        one                           ``signoff/horntail.toml``
+Partition  ``horntail_slice``  ``u_slice0`` to ``u_slice3``  ``signoff/horntail_slice.toml``
+=========  ==================  ============================  ===============================
+
+A home node offers a lookup on one of the eight lookup ports. The top
+registers it and routes it through the crossbar to the bank lane given by
+address bits 8:6. The bank reads the set from its four macros, checks parity,
+compares the tags and merges the requesting agent into the presence vector,
+and it writes the group row back when the vector changes. The vector found
+before the update returns on the result port of the same home node. When the
+line is new, it takes an invalid way, or else evicts the valid way with the
+fewest agents, and the eviction is sent as a back-invalidation on the slice's
+channel. Way groups that are not used for a whole interval enter the macros'
+light sleep, and a predictor wakes them early when an agent's traffic starts.
+
+The ports, opcodes, results, channel protocol and registers are specified in
+the interface specification (``doc/interface.rst``), which the testbench is
+written from.
+
+Address map and entry format
+============================
+
+Port addresses are 40-bit byte addresses. With two banks per slice, the
+address is split as shown below.
+
+=====  ======  =======================================
+Bits   Field   Use
+=====  ======  =======================================
+5:0    Offset  Ignored on input, driven 0 on output
+7:6    Slice   Partition and back-invalidation channel
+8      Bank    Set bank (set bit 8 with one bank)
+16:9   Set     Row of the macros
+39:17  Tag     23 bits, stored in the entry
+=====  ======  =======================================
+
+With one bank per slice, bit 8 becomes set bit 8 and every way group is two
+macros stacked on it, so a slice keeps eight macros for either value. Inside a
+slice a line is named by the 32-bit line address {tag, set, bank}. The top
+adds the slice bits 7:6 and zero offset bits on the way out.
+
+An entry is a 32-bit word with the fields below. An entry is valid when its
+presence vector is not zero, so the all-zero word is a correct invalid entry.
+
+=====  ========  ========================================
+Bits   Field     Meaning
+=====  ========  ========================================
+22:0   Tag       Address bits 39:17
+30:23  Presence  Bit n set when agent n may hold the line
+31     Parity    Even parity, the XOR of all 32 bits is 0
+=====  ========  ========================================
+
+A 256x128 macro row holds the four ways of one group for one set, way w in
+bits 32w+31:32w. Way w of group g is way 4g+w of the set, and group g of
+bank b is macro 4b+g of the slice. The macros have no bit mask, so every write
+rewrites a whole group row from the row that the lookup read.
+
+Operations and results
+======================
+
+Every lookup carries one of five operations. QUERY reads the presence vector
+and changes nothing. READ_SHARED adds the agent to the vector and READ_UNIQUE
+leaves the agent alone in it, and both allocate an entry on a miss. EVICT
+removes the agent, and INVALIDATE clears the vector, which frees the entry.
+The three reserved codes act as QUERY and are reported in the register block.
+
+Each lookup gets exactly one result, which carries the presence vector found
+before the update, a hit flag and the request's tag. A parity error answers
+with every presence bit set. The encodings, the result timing and the ordering
+rules are given in section 3 of the interface specification.
+
+Units
+=====
+
+Top
+---
+
+The top holds the units listed below.
+
++------------------+------------------------------------------------------+------------------------+
+| Unit             | Function                                             | Size                   |
++==================+======================================================+========================+
+| Reset            | Two-stage synchronizer per clock domain, bypassed by | 2                      |
+| synchronizers    | ``test_mode``                                        |                        |
++------------------+------------------------------------------------------+------------------------+
+| Port ingress     | Input register, skid queue, result slots holding the | 2 skid entries and 16  |
+|                  | request tag                                          | slots per port         |
++------------------+------------------------------------------------------+------------------------+
+| Crossbar         | Lane decode on address bits 8:6 (slice s, bank b is  | 8 lanes, 8 credits     |
+|                  | lane 4b+s), round-robin arbiter of eight ports per   | each                   |
+|                  | lane, lane credit counter                            |                        |
++------------------+------------------------------------------------------+------------------------+
+| Result merge     | Writes each lane result into its port slot, launches | 8 output registers     |
+|                  | one filled slot per port and cycle, lowest index     |                        |
+|                  | first                                                |                        |
++------------------+------------------------------------------------------+------------------------+
+| Register block   | AHB-Lite slave, configuration master copies, request | 10 registers           |
+|                  | and acknowledge crossing with held data, counters in |                        |
+|                  | the core domain                                      |                        |
++------------------+------------------------------------------------------+------------------------+
+| MBIST controller | March of all 34 macros at the core clock through the | 1                      |
+|                  | collars                                              |                        |
++------------------+------------------------------------------------------+------------------------+
+| Wake predictor   | Two-bit hit levels per way group by agent and        | 2 macros of 256x64     |
+|                  | region, early wake requests                          |                        |
++------------------+------------------------------------------------------+------------------------+
+| Channel          | Register ``invalidate_credit`` and                   | 4 channels             |
+| registers        | ``invalidate_done``, gate credits with               |                        |
+|                  | ``invalidate_active``, drive the channel outputs     |                        |
++------------------+------------------------------------------------------+------------------------+
+
+A port accepts a lookup only while it has a free result slot and skid space.
+The slot is reserved at acceptance and stores the tag, and the lane carries
+the port and slot number to the bank and back. The skid queue is FIFO and only
+its head competes for a lane, so a port's requests are granted in port order.
+
+Bank
+----
+
+Each bank holds the units listed below. The two banks of a slice share the
+slice's back-invalidation queue and channel.
+
++--------------------+------------------------------------------------------+----------------------+
+| Unit               | Function                                             | Size                 |
++====================+======================================================+======================+
+| Ingress queue      | Holds accepted requests with the flags recorded at   | 8 entries            |
+|                    | entry and issues the oldest eligible one             |                      |
++--------------------+------------------------------------------------------+----------------------+
+| Set-hazard tracker | Holds the set of every request from issue until its  | issue to write       |
+|                    | write, and of parked requests                        |                      |
++--------------------+------------------------------------------------------+----------------------+
+| Lookup pipeline    | Array read, parity check and tag compare per way,    | 4 groups of 4 ways   |
+|                    | hit select and presence merge                        |                      |
++--------------------+------------------------------------------------------+----------------------+
+| Update and victim  | New group row, victim choice, back-invalidation      | 1                    |
+|                    | push, occupancy update                               |                      |
++--------------------+------------------------------------------------------+----------------------+
+| Deferred-write     | Writes into waking groups, reserved at issue by      | 8 entries            |
+| store              | every lookup that can allocate                       |                      |
++--------------------+------------------------------------------------------+----------------------+
+| Occupancy bits     | One bit per set and group, set when the group holds  | 1,024 bits           |
+|                    | a valid entry of that set                            |                      |
++--------------------+------------------------------------------------------+----------------------+
+| Sleep controller   | Interval timer, accessed flags, sleep state,         | 4 groups             |
+|                    | four-cycle wake, clock gate, chip enable and sleep   |                      |
+|                    | request per group                                    |                      |
++--------------------+------------------------------------------------------+----------------------+
+
+The ingress queue issues the oldest entry that meets every condition in the
+table below. An entry that is refused stays queued, and only later entries of
+the same set wait behind it.
+
++------------------------------------------------------+----------------------------------------+
+| Condition                                            | Reason                                 |
++======================================================+========================================+
+| Its set is not in the set-hazard tracker             | One request per set in flight          |
++------------------------------------------------------+----------------------------------------+
+| No older queued entry has its set (dependency bit    | Requests to a set keep their order     |
+| set at entry)                                        |                                        |
++------------------------------------------------------+----------------------------------------+
+| Every group whose occupancy bit is set for its set   | Otherwise it parks and wakes them      |
+| is awake                                             |                                        |
++------------------------------------------------------+----------------------------------------+
+| No back-invalidation queue entry holds its line      | Agents may still hold an evicted line  |
++------------------------------------------------------+----------------------------------------+
+| For READ_SHARED and READ_UNIQUE, one                 | A victim or deferred write never waits |
+| back-invalidation entry and one deferred-write entry | for space                              |
+| can be reserved                                      |                                        |
++------------------------------------------------------+----------------------------------------+
+| No parity recovery of the bank is still pushing      | The 24 messages go before any other    |
+| messages                                             | issue                                  |
++------------------------------------------------------+----------------------------------------+
+| No write is due in this cycle                        | The write of a lookup read at edge n   |
+|                                                      | has edge n+3                           |
++------------------------------------------------------+----------------------------------------+
+
+The flags that the entry stage records (set busy, older entry of the same set,
+groups needed, line pending) are refreshed by every issue, write and
+back-invalidation push of the same cycle, so an entry written at edge 3 can be
+issued at edge 4.
+
+The back-invalidation queue has 16 entries per slice. An entry is reserved at
+issue by an allocating lookup or by a parity recovery, filled at merge or
+released there when unused, sent in order when the channel has a credit, and
+freed by its completion (``inv_done``). Each ingress entry records at entry
+which queue entries hold its line, and the mark is also set when a message for
+its line is pushed later. The mark is cleared at the completion of that queue
+entry. The credit counter of the channel has four bits, starts at zero, and
+saturates at 15.
+
+A parity error is a way whose word has odd parity. The lookup answers with
+presence 8'hFF and hit 1. The lowest-numbered erroneous way among the groups
+read is freed in the row write, and later lookups find any other. Its stored
+address and the 23 addresses that differ from it in one tag bit are pushed to
+the back-invalidation queue with every target set, stored address first and
+then tag bits 0 to 22 in order. The bank issues nothing else until all 24 are
+pushed. The opcode's update still applies to the good ways, so a READ that
+finds no good matching way allocates for its agent and prefers the freed way.
+
+After reset each bank writes every row of its four macros to zero, 256 cycles
+with both banks at once, and the predictor clears its two macros in the same
+cycles. The occupancy bits reset to zero and every group is awake. Then
+``init_done`` rises and the interval timers start.
+
+Partition boundary
+------------------
+
+The partition's ports are listed below. Vectors are indexed by bank, bank b
+occupying the b-th field. All pins lie on the partition's spine edge.
+
++------------------------+------+--------+------------------------------------------------------------+
+| Port                   | Dir  | Width  | Description                                                |
++========================+======+========+============================================================+
+| core_clk               | in   | 1      | Core clock                                                 |
++------------------------+------+--------+------------------------------------------------------------+
+| core_rst_n             | in   | 1      | Reset, active low, already synchronized and registered by  |
+|                        |      |        | the top, so it is synchronous here                         |
++------------------------+------+--------+------------------------------------------------------------+
+| lane_valid             | in   | 2      | One request per lane and cycle, sent only with a lane      |
+|                        |      |        | credit                                                     |
++------------------------+------+--------+------------------------------------------------------------+
+| lane_line              | in   | 2x31   | {tag[22:0], set[7:0]}                                      |
++------------------------+------+--------+------------------------------------------------------------+
+| lane_opcode            | in   | 2x3    | Opcode                                                     |
++------------------------+------+--------+------------------------------------------------------------+
+| lane_agent             | in   | 2x3    | Requesting agent                                           |
++------------------------+------+--------+------------------------------------------------------------+
+| lane_port              | in   | 2x3    | Port the request came from, returned with the result       |
++------------------------+------+--------+------------------------------------------------------------+
+| lane_slot              | in   | 2x4    | Result slot at that port, returned with the result         |
++------------------------+------+--------+------------------------------------------------------------+
+| lane_credit            | out  | 2      | Pulse when an ingress queue entry is freed                 |
++------------------------+------+--------+------------------------------------------------------------+
+| bank_result_valid      | out  | 2      | Result of the merge stage (edge 7), registered             |
++------------------------+------+--------+------------------------------------------------------------+
+| bank_result_port       | out  | 2x3    | Port                                                       |
++------------------------+------+--------+------------------------------------------------------------+
+| bank_result_slot       | out  | 2x4    | Slot                                                       |
++------------------------+------+--------+------------------------------------------------------------+
+| bank_result_hit        | out  | 2      | Hit                                                        |
++------------------------+------+--------+------------------------------------------------------------+
+| bank_result_presence   | out  | 2x8    | Presence before the update                                 |
++------------------------+------+--------+------------------------------------------------------------+
+| bank_result_agent      | out  | 2x3    | Requesting agent, for the predictor                        |
++------------------------+------+--------+------------------------------------------------------------+
+| bank_result_group      | out  | 2x2    | Group of the hit way, valid on a hit without a parity      |
+|                        |      |        | error                                                      |
++------------------------+------+--------+------------------------------------------------------------+
+| wake_request           | in   | 2x4    | Pulse per group from the predictor                         |
++------------------------+------+--------+------------------------------------------------------------+
+| group_awake            | out  | 2x4    | Registered sleep state, 1 when the group accepts an access |
++------------------------+------+--------+------------------------------------------------------------+
+| sleep_enable           | in   | 1      | SLEEP_EN, quasi-static                                     |
++------------------------+------+--------+------------------------------------------------------------+
+| sleep_interval_exp     | in   | 4      | N, 4 to 15                                                 |
++------------------------+------+--------+------------------------------------------------------------+
+| init_done              | out  | 1      | High once both banks have written every entry invalid      |
++------------------------+------+--------+------------------------------------------------------------+
+| bank_idle              | out  | 1      | No queued, in-flight or deferred request in either bank    |
+|                        |      |        | and no unsent back-invalidation                            |
++------------------------+------+--------+------------------------------------------------------------+
+| parity_error           | out  | 2      | Pulse per lookup that met a parity error                   |
++------------------------+------+--------+------------------------------------------------------------+
+| eviction               | out  | 2      | Pulse per eviction pushed to the back-invalidation queue   |
++------------------------+------+--------+------------------------------------------------------------+
+| reserved_opcode        | out  | 2      | Pulse per lookup with a reserved opcode                    |
++------------------------+------+--------+------------------------------------------------------------+
+| inv_valid              | out  | 1      | Back-invalidation message                                  |
++------------------------+------+--------+------------------------------------------------------------+
+| inv_line               | out  | 32     | {tag, set, bank}                                           |
++------------------------+------+--------+------------------------------------------------------------+
+| inv_targets            | out  | 8      | Agents to invalidate                                       |
++------------------------+------+--------+------------------------------------------------------------+
+| inv_active             | out  | 1      | Registered, low in reset and until ``init_done``           |
++------------------------+------+--------+------------------------------------------------------------+
+| inv_credit             | in   | 1      | Credit pulse, registered and gated by the top              |
++------------------------+------+--------+------------------------------------------------------------+
+| inv_done               | in   | 1      | Completion pulse, registered by the top                    |
++------------------------+------+--------+------------------------------------------------------------+
+| credit_overflow        | out  | 1      | Pulse when a credit arrives with the counter at 15         |
++------------------------+------+--------+------------------------------------------------------------+
+| mbist_active           | in   | 1      | Groups held awake, issue stopped, occupancy cleared        |
++------------------------+------+--------+------------------------------------------------------------+
+| mbist_enable           | in   | 1      | Collars take the macros                                    |
++------------------------+------+--------+------------------------------------------------------------+
+| mbist_write            | in   | 1      | March write                                                |
++------------------------+------+--------+------------------------------------------------------------+
+| mbist_read             | in   | 1      | March read                                                 |
++------------------------+------+--------+------------------------------------------------------------+
+| mbist_addr             | in   | 8      | March row                                                  |
++------------------------+------+--------+------------------------------------------------------------+
+| mbist_data             | in   | 1      | Background bit for write data and expected data            |
++------------------------+------+--------+------------------------------------------------------------+
+| mbist_error            | out  | 1      | Registered OR of the eight collars' mismatches             |
++------------------------+------+--------+------------------------------------------------------------+
+| test_mode              | in   | 1      | Scan test                                                  |
++------------------------+------+--------+------------------------------------------------------------+
+| scan_en                | in   | 1      | Shift enable and clock-gate test enable                    |
++------------------------+------+--------+------------------------------------------------------------+
+| scan_in                | in   | 4      | Chains 4s to 4s+3 of slice s                               |
++------------------------+------+--------+------------------------------------------------------------+
+| scan_out               | out  | 4      | Tied low in the RTL, stitched by the flow                  |
++------------------------+------+--------+------------------------------------------------------------+
+
+Lookup pipeline
+===============
+
+A lookup is captured at the port at edge 1, and its result leaves the port
+output register at edge 9. The stages are listed below.
+
++------+----------+----------------------+----------------------------------------------------------+
+| Edge | Stage    | Place                | Work ending at this edge                                 |
++======+==========+======================+==========================================================+
+| 1    | Port     | South strip          | Port input register                                      |
++------+----------+----------------------+----------------------------------------------------------+
+| 2    | Crossbar | Spine, south end     | Lane arbitration and select, lane register               |
++------+----------+----------------------+----------------------------------------------------------+
+| 3    | Entry    | Bank                 | Transport into the partition, occupancy read, set-hazard |
+|      |          |                      | and pending-line compare, queue write with flags         |
++------+----------+----------------------+----------------------------------------------------------+
+| 4    | Issue    | Beside the macros    | Oldest eligible entry or due write, macro address, data, |
+|      |          |                      | chip enable and write enable registers                   |
++------+----------+----------------------+----------------------------------------------------------+
+| 5    | Array    | Macro                | Macro samples the address                                |
++------+----------+----------------------+----------------------------------------------------------+
+| 6    | Compare  | Beside the macro     | Parity and tag compare per way from the macro output,    |
+|      |          | pins                 | registered with the row                                  |
++------+----------+----------------------+----------------------------------------------------------+
+| 7    | Merge    | Bank                 | Hit select, presence merge, result, write decision, new  |
+|      |          |                      | row, victim, back-invalidation push                      |
++------+----------+----------------------+----------------------------------------------------------+
+| 8    | Return   | Spine, south end     | Result into the port slot                                |
++------+----------+----------------------+----------------------------------------------------------+
+| 9    | Output   | South strip          | Per-port select and port output register                 |
++------+----------+----------------------+----------------------------------------------------------+
+
+The macro output through parity and tag compare, edge 5 to edge 6, is the
+partition's critical path. Whether a lookup writes is known per way at the
+compare stage, so the issue stage gives the write of a lookup read at edge n
+the macro at edge n+3, ahead of any new read, and the write never waits. A bank
+thus makes one read or write per cycle. The set stays in the set-hazard
+tracker from issue until that write.
+
+A lookup needs every group whose occupancy bit is set for its set, and reads
+every awake group. If a needed group is asleep, the issue stage requests its
+wake and leaves the entry parked in the queue. A wake requested at edge n
+lets the entry issue at edge n+4, so an uncontended lookup with a wake
+returns four cycles later than one without.
+
+An allocation prefers an invalid way in a group that the lookup read, which is
+written at once. Failing that, it takes an invalid way in a sleeping group
+whose occupancy bit is clear. That group is woken and the write waits in the
+deferred-write store, whose entry was reserved at issue. A deferred write goes
+ahead of a new issue once its group is awake, and its set stays in the tracker
+until it is written. The result of the lookup does not wait for the deferred
+write.
+
+Sleep and wake prediction
+=========================
+
+Sleep
+-----
+
+The sleep controller uses the idle-interval policy of "Proposal and
+Evaluation of a Variable-Level Cache with Reduced Mode-Switching Overhead",
+section 5.1.2.3, applied per way group as in the second policy of "Evaluation
+of Mode-Switching Algorithms in Drowsy Caches", section 2.2.2. An interval
+ends whenever the low N bits of a core cycle counter are all zero, where N is
+SLEEP_CTRL.INTERVAL_EXP (4 to 15). The counter starts when initialization ends
+and restarts when MBIST ends, and a new N takes effect at once.
+
+Each group has an accessed flag, which is cleared at every interval end and
+set by an issue that needs the group, by a write decided for it and by a wake
+request. At an interval end a group enters sleep, when SLEEP_EN is set, if its
+flag is clear and no parked request needs it, no request in the tracker read
+it and no write to it is pending. A write holds its group from the cycle it is
+decided until the macro has taken it, including the wake. Reads of a group
+that a lookup does not need therefore hold the group only while that lookup
+is in flight.
+
+A sleeping group has the signal values below.
+
+===================================  =========
+Signal of a sleeping group           Value
+===================================  =========
+Macro clock (``hts_clock_gate``)     Gated off
+Chip enable                          Low
+Sleep request output                 High
+``group_awake`` and SLEEP_STATE bit  0
+===================================  =========
+
+A group wakes on a parked request, a deferred write, a predictor wake request
+or SLEEP_EN being cleared, and it accepts an access four cycles later. While
+SLEEP_EN is clear no group sleeps. A wake in the same cycle as an interval end
+wins. In ``mbist`` mode every group is held awake.
+
+Wake prediction
+---------------
+
+The predictor keeps a two-bit hit level for each of the 32 way groups, for
+each agent and address region. Group k = 8s+4b+g (slice s, bank b, group g)
+uses bits 2k+1:2k of a 64-bit row. Agents 0 to 3 use the first 256x64 macro
+and agents 4 to 7 the second, at row 64a+r for agent a modulo 4 and region r
+(address bits 31:26).
+
+Each result of an agent's lookup advances that agent's window, and a hit
+without a parity error adds one to the count of the hit group. At the end of a
+window of 2^W results, with W from PREDICT_CTRL.WINDOW_EXP (5 to 12), each
+level is the count shifted right by W-5 and held at 3. This is the hit rate
+over a power-of-two window without a divider, as in "Proposal and Evaluation
+of a Variable-Level Cache with Reduced Mode-Switching Overhead", section
+5.1.2.2, and level 1 means about one lookup in 32. The levels are written to
+the row of the agent's current region, and the counts restart. A change of
+region restarts the counts without a write.
+
+An agent's traffic starts at its first lookup after 2^IDLE_EXP core cycles
+without one, or at a change of region. The predictor then reads the row and
+requests a wake of every group whose level reaches PREDICT_CTRL.THRESHOLD.
+Each macro takes one access per cycle, and when a read and a write meet, the
+write is dropped. Wakes are hints and never change a result. While PREDICT_EN
+is clear or MBIST is active the predictor requests no wake.
+
+Clocks, resets and modes
+========================
+
+The clocks are listed below. ``ahb_clk`` is asynchronous to ``core_clk``.
+
+========  ===========  ======  =================  ================
+Clock     Modes        Period  Setup uncertainty  Hold uncertainty
+========  ===========  ======  =================  ================
+core_clk  func, mbist  952 ps  29 ps              8 ps
+core_clk  scan_shift   10 ns   29 ps              8 ps
+ahb_clk   func, mbist  2.5 ns  75 ps              8 ps
+ahb_clk   scan_shift   10 ns   75 ps              8 ps
+========  ===========  ======  =================  ================
+
+Every register resets synchronously. Each reset input enters through a
+two-stage synchronizer of its own clock (``hts_reset_sync``), so each domain
+can be reset alone, and ``test_mode`` selects the raw pin instead. The
+partition receives the top's synchronized and registered core reset. What
+each reset clears is listed below, and its behaviour at the ports is given in
+section 6 of the interface specification.
+
++--------------+------------+--------------------------------------------------------------------+
+| Reset        | Domain     | Clears                                                             |
++==============+============+====================================================================+
+| core_rst_n   | core_clk   | Every core register, the arrays by initialization, the predictor   |
+|              |            | rows, counters and error bits, outstanding lookups                 |
++--------------+------------+--------------------------------------------------------------------+
+| ahb_rst_n    | ahb_clk    | SLEEP_CTRL, PREDICT_CTRL and the AHB-Lite slave, then forwards the |
+|              |            | defaults to the core domain                                        |
++--------------+------------+--------------------------------------------------------------------+
+
+Signals cross between the domains only through two-flop synchronizers
+(``hts_sync_bit``) and held data. Configuration crosses by a request and
+acknowledge handshake with the data held, and the core-domain registers are
+read and cleared the same way. No crossing or asynchronous input is bounded
+looser than one core period (952 ps).
+
+The three modes are listed below. Scan chains never mix clocks. Every clock
+gate is an ICG behind ``hts_clock_gate`` with its test enable on ``scan_en``.
+
++------------+----------------------------------+--------------------+------------------------------------+
+| Mode       | Pins                             | Clocks             | Function                           |
++============+==================================+====================+====================================+
+| func       | test_mode, scan_en and           | 952 ps and 2.5 ns  | Lookups and registers              |
+|            | mbist_mode low                   |                    |                                    |
++------------+----------------------------------+--------------------+------------------------------------+
+| scan_shift | test_mode and scan_en high       | Both at 10 ns      | Shift of 20 chains, reset from the |
+|            |                                  |                    | pins                               |
++------------+----------------------------------+--------------------+------------------------------------+
+| mbist      | mbist_mode high                  | 952 ps and 2.5 ns  | March of all macros, lookups held  |
+|            |                                  |                    | off                                |
++------------+----------------------------------+--------------------+------------------------------------+
+
+Floorplan
+=========
+
+Die and regions
+---------------
+
+The die is a rectangle of about 470 um by 352 um, laid out as listed below.
+
++------------------------+----------------+------------------------------------------------------+
+| Region                 | Size (um)      | Position                                             |
++========================+================+======================================================+
+| Die                    | 470 x 352      | Origin at the south-west corner                      |
++------------------------+----------------+------------------------------------------------------+
+| South strip            | 470 x 25       | Along the south edge, port registers and result      |
+|                        |                | merge                                                |
++------------------------+----------------+------------------------------------------------------+
+| Spine                  | 70 x 327       | Between the partition columns, from the strip to the |
+|                        |                | north edge                                           |
++------------------------+----------------+------------------------------------------------------+
+| Partitions             | 200 x 151 each | 2x2 array, west pair unflipped, east pair mirrored   |
+|                        |                | about the vertical axis                              |
++------------------------+----------------+------------------------------------------------------+
+| Channel                | at most 12     | Between the north and south partition of each side   |
+|                        | high           |                                                      |
++------------------------+----------------+------------------------------------------------------+
+
+The width is two partitions and the spine (200 + 70 + 200 = 470 um). The
+height is the strip, two partitions and the channel (25 + 151 + 12 + 151 =
+339 um), and the remaining 13 um are left above the strip and at the north
+edge. Mirroring the east pair puts every partition's pins on the spine edge.
+The spine holds the top's logic and macros as follows.
+
+==========================  ===================================
+Spine part                  Contents
+==========================  ===================================
+South end                   Crossbar and lane registers
+Just north of the crossbar  Predictor macros (two 256x64)
+North half                  Register block and MBIST controller
+==========================  ===================================
+
+Partition
+---------
+
+The eight macros stand in one row along the partition's north edge. They are
+paired with their pin edges facing a logic channel of 12 to 14 um, which holds
+the per-way compare logic and the row registers. Four pairs take 4 x (2 x
+16.72 + 13) = 186 um of the 200 um width. Bank 0's two pairs are nearest the
+spine and bank 1's farther out. Each bank's queue, control and merge lie in
+the band of about 67 um below its macros. Utilization, counting standard
+cells, taps and macros over the core area, starts at 62%.
+
+Pins
+----
+
+The signal pins are placed as listed below. The 236 partition pins take about
+0.3 um each of the 67 um band, far more than the 0.048 um track pitch of M4.
+
++--------------+--------------------------------------------------------------+--------+
+| Edge         | Pins                                                         | Count  |
++==============+==============================================================+========+
+| South        | lookup_*, result_* and invalidate_*, grouped by port and     | 800    |
+|              | channel around the spine                                     |        |
++--------------+--------------------------------------------------------------+--------+
+| West         | ahb_*, test and MBIST pins, clocks and resets, at the height | 135    |
+|              | of the south strip and of the west channel                   |        |
++--------------+--------------------------------------------------------------+--------+
+| Partition,   | Every partition signal pin, in the band below the macros     | 236    |
+| spine edge   |                                                              |        |
++--------------+--------------------------------------------------------------+--------+
+
+Power grid and bumps
+--------------------
+
+The power grid uses the layers below. VDD and VSS bumps alternate on a 50 um
+pitch over the whole die, about 32 of each, so each rail has one bump per
+5,000 um2. The M8 and M9 straps are sized for each bump's current (about 18 mA
+per VDD bump at 1.25 times the estimated virus power at 0.7 V). A grid-only
+drop run at the floorplan stage gates placement.
+
++----------+--------------------------------------+----------------------------------------------+
+| Layer    | Partition                            | Top                                          |
++==========+======================================+==============================================+
+| M1, M2   | Standard-cell rails                  | Standard-cell rails in the spine and strip   |
++----------+--------------------------------------+----------------------------------------------+
+| M5, M6   | Straps, the M6 straps are the supply | Straps in the spine and strip                |
+|          | pins                                 |                                              |
++----------+--------------------------------------+----------------------------------------------+
+| M7       | Not used                             | Straps landing on the partitions' M6 pins    |
++----------+--------------------------------------+----------------------------------------------+
+| M8, M9   | Not used                             | Straps over the whole die, a landing strap   |
+|          |                                      | under every bump                             |
++----------+--------------------------------------+----------------------------------------------+
+| Signal   | M1 to M6                             | M1 to M7                                     |
+| routing  |                                      |                                              |
++----------+--------------------------------------+----------------------------------------------+
+
+Clocking plan
+=============
+
+``core_clk`` enters on the west edge at the height of the west channel and
+runs along that channel to the spine. A trunk runs down the spine, with a tap
+to each partition's clock pin at its mid-height and a branch along the south
+strip to the port registers. The trunk buffers and the partition clock pins
+sit on strong parts of the grid, because the clock cells have the tightest
+drop limit. The port registers of the south strip are balanced to the mean
+clock arrival, from which the port budgets are counted, and their skew is
+checked at sign-off.
+
+Inside a partition the tree feeds the eight macro clock gates, one per group,
+and the flip-flops of the two banks. ``ahb_clk`` enters on the west edge at
+the height of the south strip and feeds only the AHB-Lite side of the register
+block and its synchronizers, one scan chain's worth of flip-flops. In
+``scan_shift`` both clocks come from their own pins at 10 ns.
+
+Budgets
+=======
+
+Cells and area
+--------------
+
+A partition is estimated at 66,000 cells, about 6,000 of them flip-flops
+(including 2,048 occupancy bits and 1,024 row bits), and the top at 35,000.
+The partition area follows from those counts as shown below.
+
+===========================  ======  ===============  ==========
+Item                         Count   Area each (um2)  Area (um2)
+===========================  ======  ===============  ==========
+Scan flip-flops              6,000   0.36             2,160
+Other cells                  60,000  0.085            5,100
+Macros 256x128               8       1,404.5          11,236
+Total                                                 18,496
+Core at 62% utilization                               29,832
+Partition outline 200 x 151                           30,200
+===========================  ======  ===============  ==========
+
+The top's 35,000 cells take about 4,000 um2 and its two macros 1,404 um2,
+against about 34,600 um2 of spine and strip, so the top is limited by wiring
+rather than cell area. Cell counts are measured at the first synthesis, and
+BANKS_PER_SLICE stays at 2 unless a count far above the estimate calls for 1.
+SLVT cells are at most 28% of all placed cells of the four partition instances
+and the top.
+
+Power and static IR drop
+------------------------
+
+The power virus keeps every group awake and every bank accessing its macros
+in every cycle. Its power is estimated as below.
+
++--------------------+------------+----------------------------------------------------+
+| Part               | Power (mW) | Basis                                              |
++====================+============+====================================================+
+| Macros 256x128     | 102.4      | 32 active at 3.2 mW                                |
++--------------------+------------+----------------------------------------------------+
+| Macros 256x64      | 3.6        | 2 active at 1.8 mW                                 |
++--------------------+------------+----------------------------------------------------+
+| Standard cells     | 195        | Cell count and the virus activity                  |
++--------------------+------------+----------------------------------------------------+
+| Clock pins         | 15         | Flip-flop and gate clock pins at 1.05 GHz          |
++--------------------+------------+----------------------------------------------------+
+| Total              | about 320  | About 2 W/mm2 over 0.165 mm2                       |
++--------------------+------------+----------------------------------------------------+
+
+Static drop is linear in current, so the 3% limit at 1.25 times the virus
+power is a 2.4% limit at the virus power. The drops of the two levels add, and
+the limit is shared as below.
+
+==============================================  ==============  ====================
+Level or cells                                  Share at 1.25x  Limit at virus power
+==============================================  ==============  ====================
+Partition, own drop                             0.625%          0.5%
+Top, bumps to every cell and partition pin      2.375%          1.9%
+Total                                           3.0%            2.4%
+Clock buffers and inverters, both levels added  2.0%            1.6%
+==============================================  ==============  ====================
+
+A clock buffer or inverter in a partition sees the partition's drop plus the
+top's drop at the partition's pins. The 1.6% limit is planned as follows.
+
+==================================  ===========================
+Clock cells in                      Planned drop at virus power
+==================================  ===========================
+Partition                           0.3%
+Top                                 1.3%
+Sum seen by a partition clock cell  1.6%
+==================================  ===========================
+
+Latency and throughput
+----------------------
+
+From the pipeline table, an uncontended lookup with its groups awake is
+captured at edge 1 and launched at edge 9, a latency of 9 cycles. A wake
+moves the issue from edge 4 to edge 8, which gives 13 cycles. These are the
+specification's limits.
+
+Each of the eight banks makes one macro read or write per cycle, so the
+throughput is eight bank accesses per cycle. A set stays in the tracker from
+its issue to its write three cycles later, so a bank whose lookups all write
+keeps three sets in flight. The virus spreads each bank's traffic over at
+least four sets in any five cycles so that an eligible request is always
+queued, and the specification's limit is eight accesses per cycle over its
+steady window.
+
+Port budgets
+------------
+
+The port budgets are counted from the mean clock arrival, in ``func`` and
+``mbist``. What is left for logic between a pin and its port register is shown
+below. The 304 ps of the lookup and result ports are why the port registers
+sit in the south strip beside their pins and the crossbar is a separate stage.
+
+===================  ===========  ===================  ================  ================
+Ports                Period (ps)  Budget outside (ps)  Uncertainty (ps)  Left inside (ps)
+===================  ===========  ===================  ================  ================
+lookup_*, result_*   952          619 (65%)            29                304
+invalidate_*         952          476 (50%)            29                447
+ahb_*                2,500        1,130 (45%)          75                1,295
+test and MBIST pins  own clock    50%                  own clock         about 50%
+===================  ===========  ===================  ================  ================
+
+Verification plan
+=================
+
+Testbench
+---------
+
+The self-checking testbench drives the top from a reference model written
+from the interface specification. Its runs are listed below. Each ends with
+``BENCH PASS`` or prints ``BENCH FAIL``, ``+test=NAME`` selects the run, and
+all runs together take less than 40 s.
+
++------------+------------------------------------------------------+--------------------------------+
+| Run        | Contents                                             | Checks                         |
++============+======================================================+================================+
+| directed   | Every opcode on a hit and a miss on every port and   | Results against the reference  |
+|            | lane, reserved opcodes, address bits 5:0, message    | model                          |
+|            | format                                               |                                |
++------------+------------------------------------------------------+--------------------------------+
+| random     | Constrained random lookups on eight ports with full  | Results, victim rule, credits  |
+|            | sets, random credit and completion timing            |                                |
++------------+------------------------------------------------------+--------------------------------+
+| races      | Every case of the interface's table of requests that | Order rules and outcomes       |
+|            | meet, on lines, sets, ports and lanes                |                                |
++------------+------------------------------------------------------+--------------------------------+
+| sleep      | Idle intervals at the shortest N, parking at an      | Results, SLEEP_STATE, WAKES    |
+|            | interval end, allocation bursts into sleeping empty  |                                |
+|            | groups, predictor training and wake                  |                                |
++------------+------------------------------------------------------+--------------------------------+
+| parity     | Bits flipped in the tag, the presence and the parity | Result, 24 messages, counters  |
+|            | bit of stored entries                                |                                |
++------------+------------------------------------------------------+--------------------------------+
+| credits    | Credits held at zero, credit overflow, completions   | No message without a credit,   |
+|            | held back, credits while inactive                    | held lookups                   |
++------------+------------------------------------------------------+--------------------------------+
+| registers  | Reset values, access types, clamping, ERROR cases,   | Register map                   |
+|            | wait states                                          |                                |
++------------+------------------------------------------------------+--------------------------------+
+| mbist      | MBIST with traffic outstanding and after every group | mbist_done, mbist_fail, empty  |
+|            | has slept, a stuck bit in one macro                  | filter after                   |
++------------+------------------------------------------------------+--------------------------------+
+| resets     | Each reset alone in mid-traffic, a lookup and an     | Cancelled lookups, ready and   |
+|            | AHB-Lite access in the first cycle after each reset  | hreadyout, forwarded values    |
+|            | ends, configuration forwarding                       |                                |
++------------+------------------------------------------------------+--------------------------------+
+| latency    | One lookup at a time with groups awake, then with a  | FIGURE lookup_latency_cycles,  |
+|            | needed group asleep and PREDICT_EN clear             | FIGURE wake_latency_cycles     |
++------------+------------------------------------------------------+--------------------------------+
+| virus      | Power virus under 20,000 cycles                      | FIGURE                         |
+|            |                                                      | bank_accesses_per_cycle, no    |
+|            |                                                      | idle bank-cycle in the steady  |
+|            |                                                      | window                         |
++------------+------------------------------------------------------+--------------------------------+
+
+The runs print the figures below, which sign-off compares with the
+specification's limits.
+
+===========================  ===============================================  ============
+FIGURE line                  Run                                              Limit
+===========================  ===============================================  ============
+``lookup_latency_cycles``    latency, worst uncontended lookup, groups awake  at most 9
+``wake_latency_cycles``      latency, worst uncontended lookup with a wake    at most 13
+``bank_accesses_per_cycle``  virus, over its steady window                    at least 8.0
+===========================  ===============================================  ============
+
+The virus run lasts less than 20,000 cycles. SLEEP_EN is cleared so that
+every group is awake, the sets are filled first, and then every lookup misses
+a full set on toggling addresses, so every bank reads and writes its macros in
+every cycle and every allocation evicts. Each bank's traffic covers at least
+four sets in any five cycles. The receivers grant credits and complete
+messages at once, which keeps the four channels saturated, and each agent
+changes region with every lookup, so the predictor reads in every cycle. The
+steady window starts after initialization and the fill, and the run fails if
+any bank is idle in any cycle of it. Its switching activity is used for the
+power and IR analysis.
+
+Faults are injected through the testbench's own macro models, which can flip
+one stored bit or hold one bit stuck in one macro instance. The same models
+count the bank accesses for the throughput figure. The testbench reaches no
+signal inside the design.
+
+Models
+------
+
+The protocol and the bank pipeline are model-checked in Murphi before the bank
+RTL, at the smallest size at which requests collide. A message that a state
+does not expect is an error. ``make model`` runs both models outside CI, and a
+model that runs longer than five minutes is cut down. The models are listed
+below.
+
++------------+------------------------------------------------------+--------------------------------+
+| Model      | Contents                                             | Checked                        |
++============+======================================================+================================+
+| message    | Agents, a home node, the filter's entries and one    | Ownership, data, order,        |
+| model      | back-invalidation channel with credits and in-order  | deadlock, unexpected messages  |
+|            | completion                                           |                                |
++------------+------------------------------------------------------+--------------------------------+
+| pipeline   | One bank cycle by cycle, with the ingress queue,     | Lost writes, order, access to  |
+| model      | set-hazard tracker, write slot, deferred-write       | a sleeping group, deadlock     |
+|            | store, occupancy, sleep controller and               |                                |
+|            | back-invalidation queue, with only the stalls and    |                                |
+|            | bypasses of this specification                       |                                |
++------------+------------------------------------------------------+--------------------------------+
+
+The message model checks that every agent holding a line has its presence
+bit set or a back-invalidation of the line outstanding (ownership), that a
+home node never takes memory data while an agent holds a dirty copy (data),
+that the requests to a line and the completions of a channel keep their order
+(order), and that every state can make progress (deadlock). The pipeline
+model checks that no accepted write is lost, that no access reaches a sleeping
+group, that the requests to a set keep their order and that the bank cannot
+deadlock.
+
+Flow checks
+-----------
+
+The checks below cover the budgets and the review's findings in the
+implementation flow, beside the sign-off command.
+
++------------------------------+----------------------+------------------------------------------+
+| Check                        | Stage                | Passes when                              |
++==============================+======================+==========================================+
+| first synthesis cell area    | Synthesis            | Cell area per partition within the       |
+|                              |                      | budget of section 10.1                   |
++------------------------------+----------------------+------------------------------------------+
+| grid-only drop at the        | Floorplan            | Drop of the bare grid under the virus    |
+| floorplan                    |                      | current within the shares of section     |
+|                              |                      | 10.2                                     |
++------------------------------+----------------------+------------------------------------------+
+| placed timing at SS          | Placement            | Worst setup slack no worse than -48 ps   |
+|                              |                      | (5% of the period) at both levels, entry |
+|                              |                      | and issue stages included                |
++------------------------------+----------------------+------------------------------------------+
+| virus IR at both levels      | Routed design        | Partition at most 0.5% and top at most   |
+|                              |                      | 1.9% at the virus power                  |
++------------------------------+----------------------+------------------------------------------+
+| hierarchical clock-cell drop | Routed design        | Every clock buffer and inverter at most  |
+|                              |                      | 1.6%, both levels added                  |
++------------------------------+----------------------+------------------------------------------+
+| scan shift simulation        | Netlist              | A pattern shifts through every chain     |
++------------------------------+----------------------+------------------------------------------+
+| four-state reset simulation  | RTL and netlist      | No control output is unknown after reset |
++------------------------------+----------------------+------------------------------------------+
+| flat timing across the       | Routed design        | Setup and hold met with both levels'     |
+| hierarchy                    |                      | parasitics                               |
++------------------------------+----------------------+------------------------------------------+
+
+Model-checking results
+----------------------
+
+The models have not been run yet. Their results, the decisions taken while
+writing them, what each model leaves out and the tests made from their
+counterexamples are recorded here.
+
+Estimates
+=========
+
+The figures below rest on abstract or typical-only models and are estimates.
+
++--------------------------------+--------------+----------------------------------------------+
+| Figure                         | Value        | Basis                                        |
++================================+==============+==============================================+
+| Active 256x128 macro power     | 3.2 mW       | Estimate, the abstract macro has no power    |
+|                                |              | data                                         |
++--------------------------------+--------------+----------------------------------------------+
+| Active 256x64 macro power      | 1.8 mW       | Estimate, as above                           |
++--------------------------------+--------------+----------------------------------------------+
+| Virus power                    | about 320 mW | Estimate from the figures above and the cell |
+|                                |              | count                                        |
++--------------------------------+--------------+----------------------------------------------+
+| Macro timing                   | typical only | Single typical Liberty view, derated by 10%  |
+|                                |              | at sign-off                                  |
++--------------------------------+--------------+----------------------------------------------+
+| Light sleep                    | not modeled  | The abstract macros have no sleep pin, so    |
+|                                |              | the saving is not measured                   |
++--------------------------------+--------------+----------------------------------------------+

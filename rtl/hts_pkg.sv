@@ -12,6 +12,7 @@ package hts_pkg;
   localparam int LANES           = SLICES * BANKS_PER_SLICE;
   localparam int GROUPS          = 4;
   localparam int WAYS_PER_GROUP  = 4;
+  localparam int WAYS            = GROUPS * WAYS_PER_GROUP;
   localparam int SETS            = 256;
   localparam int AGENTS          = 8;
   localparam int CHANNELS        = SLICES;

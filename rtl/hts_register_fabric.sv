@@ -1,0 +1,335 @@
+// ============================================================================
+// hts_register_fabric.sv
+// AHB-Lite slave and configuration masters, fabric clock
+// ============================================================================
+
+module hts_register_fabric
+  import hts_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n_pin,
+
+  // AHB-Lite slave
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]  ahb_htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  // Register fields end at bit 19
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] ahb_hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  // Handshake to the core domain; the command is held while the request is up
+  output logic        request,
+  output logic        command_forward,
+  output logic        command_write,
+  output logic [3:0]  command_index,
+  output logic [15:0] command_data,
+  input  logic        acknowledge,
+  input  logic [31:0] read_data
+);
+
+  typedef enum logic [1:0] {
+    BUS_READY,
+    BUS_ERROR,
+    BUS_CORE
+  } bus_state_e;
+
+  typedef enum logic [1:0] {
+    CHANNEL_IDLE,
+    CHANNEL_REQUEST,
+    CHANNEL_RELEASE
+  } channel_state_e;
+
+  localparam logic [3:0] INDEX_ID           = REG_ID[5:2];
+  localparam logic [3:0] INDEX_SLEEP_CTRL   = REG_SLEEP_CTRL[5:2];
+  localparam logic [3:0] INDEX_PREDICT_CTRL = REG_PREDICT_CTRL[5:2];
+  localparam logic [3:0] INDEX_STATUS       = REG_STATUS[5:2];
+  localparam logic [3:0] INDEX_SLEEP_STATE  = REG_SLEEP_STATE[5:2];
+
+  // Configuration masters
+  logic           sleep_enable;
+  logic [3:0]     interval_exp;
+  logic           predict_enable;
+  logic [1:0]     threshold;
+  logic [3:0]     window_exp;
+  logic [3:0]     idle_exp;
+
+  logic           sleep_enable_next;
+  logic [3:0]     interval_exp_next;
+  logic           predict_enable_next;
+  logic [1:0]     threshold_next;
+  logic [3:0]     window_exp_next;
+  logic [3:0]     idle_exp_next;
+  logic [31:0]    sleep_ctrl_image;
+  logic [31:0]    predict_ctrl_image;
+
+  // Bus
+  bus_state_e     bus_state;
+  logic           hreadyout_q;
+  logic           transfer;
+  logic [3:0]     index;
+  logic           mapped;
+  logic           is_core;
+  logic           read_only;
+  logic           bad_access;
+  logic           write_pending;
+  logic [3:0]     write_index;
+  logic           commit_sleep;
+  logic           commit_predict;
+  logic           core_write;
+  logic [3:0]     core_index;
+  logic [31:0]    local_read;
+
+  // Channel
+  channel_state_e channel_state;
+  logic           acknowledge_sync;
+  logic           core_alive;
+  logic           core_alive_q;
+  logic           core_reset_ended;
+  logic           forward_pending;
+  logic           start_forward;
+  logic           start_access;
+  logic           access_owned;
+  logic           access_done;
+  logic           access_abort;
+
+  hts_sync_bit u_acknowledge_sync (
+    .clk      (clk),
+    .async_in (acknowledge),
+    .sync_out (acknowledge_sync)
+  );
+
+  // Core reset seen from the fabric side, for the error response and forwarding
+  hts_sync_bit u_core_reset_sync (
+    .clk      (clk),
+    .async_in (core_rst_n_pin),
+    .sync_out (core_alive)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Address phase decode
+  // ---------------------------------------------------------------------------
+
+  // NONSEQ and SEQ are handled alike, so HTRANS[0] is not used
+  assign transfer  = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign index     = ahb_haddr[5:2];
+  assign mapped    = (ahb_haddr[11:6] == 6'd0) & (ahb_haddr[1:0] == 2'd0) & (index <= REG_SLEEP_STATE[5:2]);
+  assign is_core   = index >= INDEX_STATUS;
+  assign read_only = (index == INDEX_ID) | (index == INDEX_STATUS) | (index == INDEX_SLEEP_STATE);
+
+  // Writes to read-only registers, other sizes and unmapped offsets get ERROR,
+  // and so does a core register while the core domain is in reset
+  assign bad_access = ~mapped
+                    | (ahb_hsize != 3'b010)
+                    | (ahb_hwrite & read_only)
+                    | (is_core & ~core_alive);
+
+  // ---------------------------------------------------------------------------
+  // Configuration registers, written at the end of a zero-wait data phase
+  // ---------------------------------------------------------------------------
+
+  assign commit_sleep   = write_pending & (write_index == INDEX_SLEEP_CTRL);
+  assign commit_predict = write_pending & (write_index == INDEX_PREDICT_CTRL);
+
+  always_comb begin
+    sleep_enable_next   = sleep_enable;
+    interval_exp_next   = interval_exp;
+    predict_enable_next = predict_enable;
+    threshold_next      = threshold;
+    window_exp_next     = window_exp;
+    idle_exp_next       = idle_exp;
+    if (commit_sleep) begin
+      sleep_enable_next = ahb_hwdata[0];
+      interval_exp_next = (ahb_hwdata[11:8] < 4'd4) ? 4'd4 : ahb_hwdata[11:8];
+    end
+    if (commit_predict) begin
+      predict_enable_next = ahb_hwdata[0];
+      threshold_next      = (ahb_hwdata[5:4] == 2'd0) ? 2'd1 : ahb_hwdata[5:4];
+      if (ahb_hwdata[11:8] < 4'd5) begin
+        window_exp_next = 4'd5;
+      end else if (ahb_hwdata[11:8] > 4'd12) begin
+        window_exp_next = 4'd12;
+      end else begin
+        window_exp_next = ahb_hwdata[11:8];
+      end
+      idle_exp_next = (ahb_hwdata[19:16] < 4'd4) ? 4'd4 : ahb_hwdata[19:16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sleep_enable   <= 1'b1;
+      interval_exp   <= 4'd10;
+      predict_enable <= 1'b1;
+      threshold      <= 2'd1;
+      window_exp     <= 4'd8;
+      idle_exp       <= 4'd8;
+    end else begin
+      sleep_enable   <= sleep_enable_next;
+      interval_exp   <= interval_exp_next;
+      predict_enable <= predict_enable_next;
+      threshold      <= threshold_next;
+      window_exp     <= window_exp_next;
+      idle_exp       <= idle_exp_next;
+    end
+  end
+
+  // Register images; a read right behind a write sees the written value
+  assign sleep_ctrl_image   = {20'd0, interval_exp_next, 7'd0, sleep_enable_next};
+  assign predict_ctrl_image = {12'd0, idle_exp_next, 4'd0, window_exp_next, 2'd0, threshold_next, 3'd0, predict_enable_next};
+
+  always_comb begin
+    case (index)
+      INDEX_ID:           local_read = ID_VALUE;
+      INDEX_SLEEP_CTRL:   local_read = sleep_ctrl_image;
+      INDEX_PREDICT_CTRL: local_read = predict_ctrl_image;
+      default:            local_read = 32'd0;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bus response
+  // ---------------------------------------------------------------------------
+
+  assign access_done  = (bus_state == BUS_CORE) & access_owned & (channel_state == CHANNEL_REQUEST) & acknowledge_sync;
+  assign access_abort = (bus_state == BUS_CORE) & ~core_alive & ~access_done;
+
+  // HREADYOUT is also low in every cycle in which the slave is held in reset
+  assign ahb_hreadyout = hreadyout_q & rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_state     <= BUS_READY;
+      hreadyout_q <= 1'b1;
+      ahb_hresp     <= 1'b0;
+      ahb_hrdata    <= '0;
+      write_pending <= 1'b0;
+      write_index   <= '0;
+      core_write    <= 1'b0;
+      core_index    <= '0;
+    end else begin
+      write_pending <= 1'b0;
+      case (bus_state)
+        BUS_READY: begin
+          hreadyout_q <= 1'b1;
+          ahb_hresp     <= 1'b0;
+          if (transfer) begin
+            if (bad_access) begin
+              bus_state     <= BUS_ERROR;
+              hreadyout_q <= 1'b0;
+              ahb_hresp     <= 1'b1;
+            end else if (is_core) begin
+              bus_state     <= BUS_CORE;
+              hreadyout_q <= 1'b0;
+              core_write    <= ahb_hwrite;
+              core_index    <= index;
+            end else if (ahb_hwrite) begin
+              write_pending <= 1'b1;
+              write_index   <= index;
+            end else begin
+              ahb_hrdata <= local_read;
+            end
+          end
+        end
+        BUS_ERROR: begin
+          bus_state     <= BUS_READY;
+          hreadyout_q <= 1'b1;
+          ahb_hresp     <= 1'b1;
+        end
+        BUS_CORE: begin
+          if (access_abort) begin
+            bus_state <= BUS_ERROR;
+            ahb_hresp <= 1'b1;
+          end else if (access_done) begin
+            bus_state     <= BUS_READY;
+            hreadyout_q <= 1'b1;
+            if (!core_write) begin
+              ahb_hrdata <= read_data;
+            end
+          end
+        end
+        default: begin
+          bus_state <= BUS_READY;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Four-phase handshake; configuration forwarding goes ahead of core accesses
+  // ---------------------------------------------------------------------------
+
+  assign core_reset_ended = core_alive & ~core_alive_q;
+  assign start_forward    = (channel_state == CHANNEL_IDLE) & ~acknowledge_sync & (forward_pending | core_reset_ended);
+  assign start_access     = (channel_state == CHANNEL_IDLE) & ~acknowledge_sync & ~forward_pending & ~core_reset_ended
+                          & (bus_state == BUS_CORE) & ~access_owned & core_alive;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_state   <= CHANNEL_IDLE;
+      request         <= 1'b0;
+      core_alive_q    <= 1'b0;
+      forward_pending <= 1'b1;
+      access_owned    <= 1'b0;
+    end else begin
+      core_alive_q    <= core_alive;
+      // The forwarded images already hold a write that commits at the same edge
+      forward_pending <= (forward_pending | core_reset_ended | commit_sleep | commit_predict) & ~start_forward;
+      case (channel_state)
+        CHANNEL_IDLE: begin
+          if (start_forward | start_access) begin
+            channel_state <= CHANNEL_REQUEST;
+            request       <= 1'b1;
+          end
+        end
+        CHANNEL_REQUEST: begin
+          if (acknowledge_sync) begin
+            channel_state <= CHANNEL_RELEASE;
+            request       <= 1'b0;
+          end
+        end
+        CHANNEL_RELEASE: begin
+          if (!acknowledge_sync) begin
+            channel_state <= CHANNEL_IDLE;
+          end
+        end
+        default: begin
+          channel_state <= CHANNEL_IDLE;
+          request       <= 1'b0;
+        end
+      endcase
+      // An access whose bus response ended in ERROR completes unseen
+      if (start_access) begin
+        access_owned <= 1'b1;
+      end else if (access_done | access_abort) begin
+        access_owned <= 1'b0;
+      end
+    end
+  end
+
+  // Held command, loaded only when a request starts. Core writes use data bits
+  // 5:0 at most, so the upper half of the write data does not cross.
+  always_ff @(posedge clk) begin
+    if (start_forward) begin
+      command_forward <= 1'b1;
+      command_write   <= 1'b1;
+      command_index   <= '0;
+      command_data    <= {idle_exp_next, window_exp_next, threshold_next, predict_enable_next, interval_exp_next, sleep_enable_next};
+    end else if (start_access) begin
+      command_forward <= 1'b0;
+      command_write   <= core_write;
+      command_index   <= core_index;
+      command_data    <= ahb_hwdata[15:0];
+    end
+  end
+
+endmodule

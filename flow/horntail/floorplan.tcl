@@ -1,0 +1,6 @@
+# ============================================================================
+# floorplan.tcl
+# Top floorplan hook
+# ============================================================================
+
+source [file join [file dirname [info script]] .. scripts scan_swap.tcl]

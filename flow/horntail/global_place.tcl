@@ -1,0 +1,6 @@
+# ============================================================================
+# global_place.tcl
+# Top global placement hook
+# ============================================================================
+
+source [file join [file dirname [info script]] .. scripts scan_stitch.tcl]

@@ -1,0 +1,52 @@
+# ============================================================================
+# pdn.tcl
+# Top power grid from the bumps to cells and slices
+# ============================================================================
+
+# ---- Supply nets -------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---- Bumps -------------------------------------------------------------
+# VDD and VSS bumps alternate on a 50 um pitch in both directions, columns
+# from x = 35 um and rows from y = 26 um, with VDD where column plus row is
+# even. Each bump lands on the M9 strap of its own net. One VDD and one
+# VSS strap run 3 um either side of every bump column, inside a 16 um pad,
+# and the M8 straps sit the same way about the bump rows.
+
+# ---- Core grid ---------------------------------------------------------
+define_pdn_grid -name top -voltage_domains CORE
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 0.5
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 4.0   -pitch 12.5 -offset 9.42 \
+  -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 4.0   -pitch 12.5 -offset 5.92 \
+  -extend_to_boundary
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The default via arrays above M6 break the cut spacing rules, so these
+# connections get an explicit cut pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ---- Slices ------------------------------------------------------------
+# The M7 straps land on each slice's M6 supply pins.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells horntail_slice \
+  -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# ---- Predictor macros --------------------------------------------------
+define_pdn_grid -name predictors -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -halo {2 2 2 2}
+add_pdn_connect -grid predictors -layers {M4 M5}

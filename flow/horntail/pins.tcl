@@ -1,0 +1,35 @@
+# ============================================================================
+# pins.tcl
+# Top ports on the south and west edges
+# ============================================================================
+
+source [file join [file dirname [info script]] .. scripts pin_groups.tcl]
+
+# Figures are distances in microns along the edge from the die's south-west
+# corner. The spine's centre line is at 235 um.
+
+set lookup_fields     { lookup_valid 1 lookup_ready 1 lookup_addr 40 lookup_opcode 3
+                        lookup_agent 3 lookup_tag 8
+                        result_valid 1 result_tag 8 result_hit 1 result_presence 8 }
+set invalidate_fields { invalidate_valid 1 invalidate_active 1 invalidate_credit 1
+                        invalidate_done 1 invalidate_addr 40 invalidate_targets 8 }
+
+# ---- South edge: lookup and result ports around the spine --------------
+foreach port {0 1 2 3 4 5 6 7} {
+  set low [expr { 155 + 20 * $port }]
+  port_group bottom $low [expr { $low + 18 }] $port $lookup_fields
+}
+
+# ---- South edge: back-invalidation channels, two each side -------------
+foreach { channel low } {0 115  1 135  2 315  3 335} {
+  port_group bottom $low [expr { $low + 18 }] $channel $invalidate_fields
+}
+
+# ---- West edge: register bus and clocks at the west channel ------------
+pin_group left 188.5 199 {core_clk ahb_clk ahb_h*}
+
+# ---- West edge: resets and test in the south strip ---------------------
+pin_group left 3 35 {core_rst_n ahb_rst_n test_mode scan_en scan_in[*] scan_out[*] mbist_*}
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+fix_pins

@@ -1,0 +1,40 @@
+# ============================================================================
+# abstract.tcl
+# Partition LEF and one corner's Liberty
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner   $::env(CORNER_NAME)
+set views    $::env(VIEWS)
+
+# ---- One corner's libraries --------------------------------------------
+set tags { slow SS  typ TT  fast FF }
+set tag  [dict get $tags $corner]
+foreach vt { L R SL } {
+  set vt_name [dict get { L LVT R RVT SL SLVT } $vt]
+  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt_name}_${tag}_nldm_2201*.lib* \
+                     $platform/lib/NLDM/asap7sc7p5t_*_${vt_name}_${tag}_nldm_211120.lib.gz] {
+    read_liberty $file
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+read_db $::env(ODB)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# ---- Timing view -------------------------------------------------------
+# The clock's source latency stays out of the model; the top's tree
+# balances to the arrivals inside.
+estimate_parasitics -placement
+regexp {^([0-9])_} [file tail $::env(ODB)] -> stage
+if { $stage >= 4 } {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name horntail_slice_$corner $views/horntail_slice_$corner.lib
+
+# ---- Physical view -----------------------------------------------------
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $views/horntail_slice.lef
+}

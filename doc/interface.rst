@@ -288,6 +288,10 @@ The receiver of a channel must keep the rules below.
 | accepted or for a result, and never issue a lookup to  | completion, so such a wait         |
 | the line on behalf of the write-back before completing | deadlocks                          |
 +--------------------------------------------------------+------------------------------------+
+| Hold the snoop of a line while a home-node transaction | Otherwise the snoop overtakes the  |
+| on that line is past its lookup (snoops or a grant in  | fill, and the agent receives a     |
+| flight), and complete it after that transaction ends   | line that no entry tracks          |
++--------------------------------------------------------+------------------------------------+
 
 Registers
 =========

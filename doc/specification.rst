@@ -881,9 +881,77 @@ implementation flow, beside the sign-off command.
 Model-checking results
 ----------------------
 
-The models have not been run yet. Their results, the decisions taken while
-writing them, what each model leaves out and the tests made from their
-counterexamples are recorded here.
+Both models pass in the configuration of this specification, and each
+fault switch below finds its counterexample. The figures come from
+``make model`` and ``make -f mk/model.mk model-faults`` with four threads.
+
++------------------------+----------------------------------------------+-----------+--------+
+| Run                    | Size                                         | States    | Time   |
++========================+==============================================+===========+========+
+| message model          | 2 agents, 2 lines, 1 way, queue of 2,        | 392,176   | 13 s   |
+|                        | 1 credit, line versions modulo 2             |           |        |
++------------------------+----------------------------------------------+-----------+--------+
+| pipeline model, safety | 2 sets, 2 groups of 1 way, ingress queue of  | 1,934,080 | 95 s   |
+|                        | 2, deferred store of 1, invalidate queue of  |           |        |
+|                        | 2, wake of 2 cycles                          |           |        |
++------------------------+----------------------------------------------+-----------+--------+
+| pipeline model,        | as above with an invalidate queue of 1 and   | 1,254,208 | 162 s  |
+| progress               | the progress check                           |           |        |
++------------------------+----------------------------------------------+-----------+--------+
+
+Writing the models settled the points below, which this specification and
+the interface document now state.
+
+* The receiver of a back-invalidation channel holds its snoop of a line while
+  a home-node transaction on that line is past its lookup, and never waits for
+  a held lookup. Otherwise a snoop overtakes a fill, and the agent receives a
+  line that no entry tracks.
+* A READ lookup reserves an invalidate-queue entry at issue whether it hits
+  or misses.
+* An issue at the edge where an interval ends counts as an access of every
+  group it reads, so a group read at that edge does not sleep under the
+  access. The RTL holds the sleep decision with the same edge's issue.
+* A deferred write requests the wake of its group in every cycle until the
+  write is taken.
+
+Each fault switch restores one defect of the plan, and its counterexample is
+a test of the bench.
+
++--------------------------+-------------------------------------------------------+-------------+
+| Switch                   | Counterexample                                        | Bench run   |
++==========================+=======================================================+=============+
+| completion hold off (S1) | Agent 1 reads B shared. Agent 0 reads A, which        | credits     |
+|                          | evicts B. Agent 0 reads B unique while the message    |             |
+|                          | to agent 1 is queued, misses and allocates B for      |             |
+|                          | itself alone, so agent 1's copy is untracked.         |             |
++--------------------------+-------------------------------------------------------+-------------+
+| receiver waits off       | Agent 0's read of A allocates A, and its fill is in   | credits     |
+|                          | flight when agent 1's lookup evicts A. The receiver   |             |
+|                          | completes at once, and the fill then arrives with no  |             |
+|                          | entry and nothing outstanding.                        |             |
++--------------------------+-------------------------------------------------------+-------------+
+| same-set order off (R1)  | A READ_SHARED waits for a reservation while a later   | races       |
+|                          | INVALIDATE of the same set issues ahead of it, so     |             |
+|                          | results leave out of acceptance order.                |             |
++--------------------------+-------------------------------------------------------+-------------+
+| deferred reservation off | With every group asleep, two READ_SHARED misses to    | sleep       |
+| (R2, R10)                | two sets issue on consecutive edges, and the second   |             |
+|                          | merge finds the deferred store full.                  |             |
++--------------------------+-------------------------------------------------------+-------------+
+| pending write as access  | A deferred write wakes group 0, the interval ends     | sleep       |
+| off (S2)                 | during the wake, and the group sleeps again with the  |             |
+|                          | write pending. Its set stays in the tracker forever.  |             |
++--------------------------+-------------------------------------------------------+-------------+
+
+The message model leaves out QUERY and INVALIDATE, parity recovery, resets,
+``invalidate_active`` and credit overflow, allows one outstanding request per
+agent, and treats a filter lookup as atomic. Three lines in two ways ran past
+five minutes, so it has one set of one way. The pipeline model has one agent,
+so presence is a valid bit, only READ_SHARED and INVALIDATE, a wake of two
+cycles, and interval ends on any edge, which covers every N of 4 or more. It
+leaves out the predictor, lane credit timing, the second bank, parity
+recovery, MBIST and initialization, and evaluates the queue flags at issue,
+so the refresh logic of the entry stage is not checked by it.
 
 Estimates
 =========

@@ -1,0 +1,168 @@
+# ==============================================================================
+# tools.mk
+# Tool commands for synthesis, layout, simulation and equivalence
+# ==============================================================================
+
+BUILD ?= build
+
+# ------------------------------------------------------------------------------
+# Executables
+# ------------------------------------------------------------------------------
+
+SYNTH_EXE    ?= gatesyn
+PNR_EXE      ?= /usr/local/bin/laypnr
+OPENROAD_EXE ?= $(PNR_EXE)
+SIM_EXE      ?= poppy
+EQUIV_EXE    ?= eqcheck
+
+SYNTH_THREADS ?= 8
+RUN_THREADS   ?= 4
+
+# abc hangs under a long TMPDIR
+export TMPDIR := /tmp
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+design_files = $(shell jq -r '.files[]' designs/$(1).json)
+
+# The slice's Liberty stands in for its RTL ports at the top once the layout
+# has written it
+SLICE_LIB ?= $(wildcard $(BUILD)/horntail_slice/views/horntail_slice_slow.lib)
+
+# A stamp that changes only when the content of its inputs or the tool changes
+define content_stamp
+	@mkdir -p $(@D)
+	@{ $(SYNTH_EXE) --version 2>&1 | tail -n 1; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SLICE_SYNTH_INPUTS = tools/synth.tcl constraints/horntail_slice_func.sdc \
+                     $(call design_files,horntail_slice)
+TOP_SYNTH_INPUTS   = tools/synth.tcl constraints/horntail_func.sdc \
+                     $(call design_files,horntail) $(SLICE_LIB)
+
+$(BUILD)/horntail_slice/synth/inputs.sha: FORCE
+	$(call content_stamp,$(SLICE_SYNTH_INPUTS))
+
+$(BUILD)/horntail/synth/inputs.sha: FORCE
+	$(call content_stamp,$(TOP_SYNTH_INPUTS))
+
+$(BUILD)/horntail_slice/synth/synth.v: $(BUILD)/horntail_slice/synth/inputs.sha
+	jq -r '.files[]' designs/horntail_slice.json > $(@D)/files.f
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) tools/synth.tcl horntail_slice $(@D) \
+	    constraints/horntail_slice_func.sdc $(@D)/files.f > $(@D)/synth.log 2>&1 \
+	    || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+	@cat $(@D)/vt_share.rpt
+
+$(BUILD)/horntail/synth/synth.v: $(BUILD)/horntail/synth/inputs.sha
+	jq -r '.files[]' designs/horntail.json > $(@D)/files.f
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) tools/synth.tcl horntail $(@D) \
+	    constraints/horntail_func.sdc $(@D)/files.f $(SLICE_LIB) > $(@D)/synth.log 2>&1 \
+	    || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+	@cat $(@D)/vt_share.rpt
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# The bench's macro models where they exist, else the kit's, and the kit's
+# model of the clock gate cell
+SIM_MODELS = $(or $(wildcard tb/models/fakeram_*.sv), \
+                  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
+                  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v) \
+             $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_PERIOD_NS ?= 0.952
+SIM_SEED      ?= 1
+
+# One plusarg word a run, in place of the bench's list (+test=parity)
+SIM_RUNS      ?=
+
+.PHONY: sim
+sim:
+	@mkdir -p $(BUILD)/sim
+	@{ jq -r '.files[], .bench.files[]' designs/horntail.json; printf '%s\n' $(SIM_MODELS); } > $(BUILD)/sim/files.f
+	@if [ -n "$(SIM_RUNS)" ]; then printf '%s\n' $(SIM_RUNS); else jq -r '.bench.plusargs[]' designs/horntail.json; fi \
+	    > $(BUILD)/sim/runs.txt
+	@status=0; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' =' ',='); \
+	    $(SIM_EXE) sim -f $(BUILD)/sim/files.f --top $$(jq -r '.bench.top' designs/horntail.json) \
+	        --seed $(SIM_SEED) --threads $(RUN_THREADS) $$args +period_ns=$(SIM_PERIOD_NS) \
+	        > $(BUILD)/sim/$$name.log 2>&1; \
+	    if [ $$? -eq 0 ] && [ "$$(tail -n 1 $(BUILD)/sim/$$name.log)" = "BENCH PASS" ]; then \
+	        echo "PASS $$name"; \
+	    else \
+	        echo "FAIL $$name ($(BUILD)/sim/$$name.log)"; status=1; \
+	    fi; \
+	done < $(BUILD)/sim/runs.txt; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below
+EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+             $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+
+EQUIV_NETLIST_horntail_slice ?= $(BUILD)/horntail_slice/synth/synth.v
+EQUIV_NETLIST_horntail       ?= $(BUILD)/horntail/synth/synth.v
+EQUIV_CLOCKS_horntail_slice  := core_clk
+EQUIV_CLOCKS_horntail        := core_clk ahb_clk
+EQUIV_BOXES_horntail         := --blackbox horntail_slice
+EQUIV_WALL_S                 ?= 3600
+
+# Set for a netlist with stitched chains, which is compared with shift held off
+EQUIV_SCAN ?=
+
+EQUIV_WORK = $(realpath $(BUILD))/$*/equiv
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(1)))]
+
+.PHONY: equiv-horntail_slice equiv-horntail
+equiv-horntail_slice equiv-horntail: equiv-%:
+	rm -rf $(EQUIV_WORK) && mkdir -p $(EQUIV_WORK)/in
+	$(SYNTH_EXE) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(EQUIV_BOXES_$*) \
+	    -o $(EQUIV_WORK)/in/ref.v --findings $(EQUIV_WORK)/in/findings.txt $(call design_files,$*) \
+	    > $(EQUIV_WORK)/ref.log 2>&1 || { tail -n 20 $(EQUIV_WORK)/ref.log; exit 1; }
+	cp $(EQUIV_NETLIST_$*) $(EQUIV_WORK)/in/net.v
+	if [ -d $(dir $(EQUIV_NETLIST_$*))stages ]; then cp -r $(dir $(EQUIV_NETLIST_$*))stages $(EQUIV_WORK)/in/stages; fi
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; \
+	  echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: $(call yaml_list,$(EQUIV_LIBS))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(call yaml_list,$(EQUIV_CLOCKS_$*))"; \
+	  if [ "$(words $(EQUIV_CLOCKS_$*))" -gt 1 ]; then echo "control_rule: off"; fi; \
+	  if [ -n "$(EQUIV_SCAN)" ]; then echo "constants: {scan_en: 0}"; fi; \
+	  if [ -d $(EQUIV_WORK)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
+	  echo "threads: $(RUN_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: equiv.json"; \
+	  echo "log_file: equiv.log"; } > $(EQUIV_WORK)/job.yaml
+	cd $(EQUIV_WORK) && $(EQUIV_EXE) --config job.yaml
+
+.PHONY: FORCE
+FORCE:

@@ -19,6 +19,11 @@ module hts_reset_sync (
   );
 
   // In test mode the reset comes straight from the pin so that scan controls it
-  assign rst_n_sync = test_mode ? rst_n_pin : synchronized;
+  hts_reset_mux u_bypass (
+    .test_mode      (test_mode),
+    .rst_n_pin      (rst_n_pin),
+    .rst_n_internal (synchronized),
+    .rst_n_out      (rst_n_sync)
+  );
 
 endmodule

@@ -27,6 +27,13 @@ module hts_reset_tree #(
     rst_n_q <= {COPIES{rst_n_sync}};
   end
 
-  assign rst_n = test_mode ? {COPIES{rst_n_pin}} : rst_n_q;
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    hts_reset_mux u_bypass (
+      .test_mode      (test_mode),
+      .rst_n_pin      (rst_n_pin),
+      .rst_n_internal (rst_n_q[copy]),
+      .rst_n_out      (rst_n[copy])
+    );
+  end
 
 endmodule

@@ -1,0 +1,1691 @@
+// ============================================================================
+// horntail_tb.sv
+// Self-checking top-level testbench of the snoop filter
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module horntail_tb;
+
+  import hts_model_pkg::*;
+  import hts_scoreboard_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  core_period_ns = 0.952;
+  real  ahb_period_ns  = 2.5;
+  logic core_clk       = 1'b0;
+  logic ahb_clk        = 1'b0;
+  logic core_rst_n     = 1'b0;
+  logic ahb_rst_n      = 1'b0;
+
+  initial forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  initial forever #(ahb_period_ns / 2.0) ahb_clk = ~ahb_clk;
+
+  longint core_edge = 0;
+  always @(posedge core_clk) core_edge++;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic [PORTS-1:0]        lookup_valid;
+  logic [PORTS-1:0]        lookup_ready;
+  logic [PORTS*40-1:0]     lookup_addr;
+  logic [PORTS*3-1:0]      lookup_opcode;
+  logic [PORTS*3-1:0]      lookup_agent;
+  logic [PORTS*8-1:0]      lookup_tag;
+  logic [PORTS-1:0]        result_valid;
+  logic [PORTS*8-1:0]      result_tag;
+  logic [PORTS-1:0]        result_hit;
+  logic [PORTS*8-1:0]      result_presence;
+  logic [CHANNELS-1:0]     invalidate_valid;
+  logic [CHANNELS*40-1:0]  invalidate_addr;
+  logic [CHANNELS*8-1:0]   invalidate_targets;
+  logic [CHANNELS-1:0]     invalidate_active;
+  logic [CHANNELS-1:0]     invalidate_credit;
+  logic [CHANNELS-1:0]     invalidate_done;
+  logic                    ahb_hsel;
+  logic [11:0]             ahb_haddr;
+  logic [1:0]              ahb_htrans;
+  logic                    ahb_hwrite;
+  logic [2:0]              ahb_hsize;
+  logic [31:0]             ahb_hwdata;
+  logic                    ahb_hreadyout;
+  logic                    ahb_hresp;
+  logic [31:0]             ahb_hrdata;
+  logic                    test_mode  = 1'b0;
+  logic                    scan_en    = 1'b0;
+  logic [19:0]             scan_in    = '0;
+  logic [19:0]             scan_out;
+  logic                    mbist_mode = 1'b0;
+  logic                    mbist_done;
+  logic                    mbist_fail;
+
+  horntail dut (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .ahb_clk            (ahb_clk),
+    .ahb_rst_n          (ahb_rst_n),
+    .lookup_valid       (lookup_valid),
+    .lookup_ready       (lookup_ready),
+    .lookup_addr        (lookup_addr),
+    .lookup_opcode      (lookup_opcode),
+    .lookup_agent       (lookup_agent),
+    .lookup_tag         (lookup_tag),
+    .result_valid       (result_valid),
+    .result_tag         (result_tag),
+    .result_hit         (result_hit),
+    .result_presence    (result_presence),
+    .invalidate_valid   (invalidate_valid),
+    .invalidate_addr    (invalidate_addr),
+    .invalidate_targets (invalidate_targets),
+    .invalidate_active  (invalidate_active),
+    .invalidate_credit  (invalidate_credit),
+    .invalidate_done    (invalidate_done),
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans         (ahb_htrans),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hsize          (ahb_hsize),
+    .ahb_hwdata         (ahb_hwdata),
+    .ahb_hready         (ahb_hreadyout),
+    .ahb_hreadyout      (ahb_hreadyout),
+    .ahb_hresp          (ahb_hresp),
+    .ahb_hrdata         (ahb_hrdata),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .mbist_mode         (mbist_mode),
+    .mbist_done         (mbist_done),
+    .mbist_fail         (mbist_fail)
+  );
+
+  hts_ahb_master ahb (
+    .clk       (ahb_clk),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  hts_invalidate_receiver #(.CHANNELS(CHANNELS)) receiver (
+    .clk               (core_clk),
+    .invalidate_valid  (invalidate_valid),
+    .invalidate_active (invalidate_active),
+    .invalidate_credit (invalidate_credit),
+    .invalidate_done   (invalidate_done)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  hts_scoreboard     scoreboard;
+  hts_register_model registers;
+  string             test_name;
+  int                seed;
+  longint            watchdog_cycles;
+
+  // Port drivers
+  int                port_queue[PORTS][$];
+  bit                offering[PORTS];
+  int                offered_id[PORTS];
+  logic [7:0]        offered_tag[PORTS];
+  logic [7:0]        next_tag[PORTS];
+  int                gap_percent;
+
+  // Handshakes that must not happen, by edge
+  longint            no_handshake_from;
+  longint            no_handshake_to;
+  string             no_handshake_reason;
+
+  // Set once the design has come out of its first reset
+  bit                design_ready;
+  logic [22:0]       next_fresh_tag;
+
+  // ==========================================================================
+  // Per-cycle driving and monitoring
+  // ==========================================================================
+
+  // Everything is sampled and driven at the falling edge: the design's
+  // outputs are registered, so what is seen here is what the next rising
+  // edge samples.
+  function automatic void bench_cycle();
+    longint sample_edge;
+    sample_edge = core_edge + 1;
+    scoreboard.now_edge = sample_edge;
+
+    // Unknown control outputs
+    if (design_ready && ($isunknown(lookup_ready) || $isunknown(result_valid) || $isunknown(invalidate_valid)
+                         || $isunknown(invalidate_active) || $isunknown(mbist_done) || $isunknown(mbist_fail)))
+      scoreboard.fail("a control output is unknown");
+
+    // Results
+    for (int port = 0; port < PORTS; port++) begin
+      if (result_valid[port] === 1'b1)
+        scoreboard.result(port, result_tag[8*port +: 8], result_hit[port], result_presence[8*port +: 8], sample_edge);
+    end
+
+    // Back-invalidations
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (invalidate_valid[channel] === 1'b1)
+        scoreboard.invalidate(channel, invalidate_addr[40*channel +: 40], invalidate_targets[8*channel +: 8], sample_edge);
+    end
+
+    // Offers, driven for the next edge, which also samples the ready seen now
+    for (int port = 0; port < PORTS; port++) begin
+      request_t request;
+      if (!offering[port] && port_queue[port].size() != 0) begin
+        if (gap_percent == 0 || $urandom_range(99, 0) >= gap_percent) begin
+          offered_id[port]  = port_queue[port].pop_front();
+          offered_tag[port] = free_tag(port);
+          offering[port]    = 1'b1;
+        end
+      end
+      lookup_valid[port] = offering[port];
+      if (offering[port]) begin
+        request = scoreboard.requests[offered_id[port]];
+        lookup_addr[40*port +: 40] = address_of(request.line) | 40'(port_offset_bits(port));
+        lookup_opcode[3*port +: 3] = request.opcode;
+        lookup_agent[3*port +: 3]  = request.agent;
+        lookup_tag[8*port +: 8]    = offered_tag[port];
+        if (lookup_ready[port] === 1'b1) begin
+          if (sample_edge >= no_handshake_from && sample_edge <= no_handshake_to)
+            scoreboard.fail($sformatf("port %0d: lookup accepted %s", port, no_handshake_reason));
+          scoreboard.accept(offered_id[port], offered_tag[port], sample_edge);
+          offering[port] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  always @(negedge core_clk) bench_cycle();
+
+  // Bits 5:0 carry noise that the design must ignore
+  function automatic logic [5:0] port_offset_bits(int port);
+    return 6'(port * 7 + 3);
+  endfunction
+
+  function automatic logic [7:0] free_tag(int port);
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      logic [7:0] tag;
+      tag = next_tag[port];
+      next_tag[port] = next_tag[port] + 8'd1 + 8'($urandom_range(2, 0));
+      if (!scoreboard.tag_in_use(port, tag)) return tag;
+    end
+    scoreboard.fail($sformatf("port %0d: no free tag", port));
+    return 8'h00;
+  endfunction
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    scoreboard.fail(message);
+  endfunction
+
+  function automatic logic [39:0] line_address(int lane, int set, logic [22:0] tag);
+    return address_of(make_line(tag, set, lane));
+  endfunction
+
+  function automatic logic [22:0] fresh_tag();
+    next_fresh_tag = next_fresh_tag + 23'd1;
+    return next_fresh_tag;
+  endfunction
+
+  function automatic int send(int port, logic [39:0] address, logic [2:0] opcode, logic [2:0] agent);
+    int id;
+    id = scoreboard.create(port, address, opcode, agent);
+    port_queue[port].push_back(id);
+    return id;
+  endfunction
+
+  function automatic int latency(int id);
+    return int'(scoreboard.requests[id].result_edge - scoreboard.requests[id].accept_edge);
+  endfunction
+
+  function automatic bit ports_idle();
+    for (int port = 0; port < PORTS; port++) begin
+      if (offering[port] || port_queue[port].size() != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit receiver_idle();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (receiver.outstanding(channel) != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_done(int id, int limit = 600);
+    int waited;
+    waited = 0;
+    while (!scoreboard.requests[id].done) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d: no result for lookup of %010h opcode %0d within %0d cycles", scoreboard.requests[id].port,
+                       address_of(scoreboard.requests[id].line), scoreboard.requests[id].opcode, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until nothing is queued, outstanding or waiting for completion
+  task automatic wait_quiet(int limit = 3000);
+    int waited;
+    int calm;
+    waited = 0;
+    calm   = 0;
+    while (calm < 8) begin
+      @(negedge core_clk);
+      waited++;
+      if (ports_idle() && scoreboard.outstanding_count() == 0 && receiver_idle() && invalidate_valid == '0) calm++;
+      else calm = 0;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles (%0d lookups outstanding)", limit,
+                       scoreboard.outstanding_count()));
+        scoreboard.show_outstanding(6);
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_lookup(int port, logic [39:0] address, logic [2:0] opcode, logic [2:0] agent,
+                               bit hit, logic [7:0] presence);
+    int id;
+    id = send(port, address, opcode, agent);
+    wait_done(id);
+    if (scoreboard.requests[id].done && (scoreboard.requests[id].hit != hit || scoreboard.requests[id].presence != presence))
+      fail($sformatf("port %0d %010h opcode %0d agent %0d: expected hit %0d presence %02h, seen hit %0d presence %02h",
+                     port, address, opcode, agent, hit, presence, scoreboard.requests[id].hit, scoreboard.requests[id].presence));
+  endtask
+
+  task automatic lookup(int port, logic [39:0] address, logic [2:0] opcode, logic [2:0] agent);
+    int id;
+    id = send(port, address, opcode, agent);
+    wait_done(id);
+  endtask
+
+  // Gives a line exactly the agents in the mask
+  task automatic build_line(int port, logic [39:0] address, logic [7:0] agents);
+    for (int agent = 0; agent < AGENTS; agent++) begin
+      if (agents[agent]) lookup(port, address, OP_READ_SHARED, 3'(agent));
+    end
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic reg_read(logic [11:0] offset, output logic [31:0] data);
+    bit error;
+    ahb.read(offset, data, error);
+    if (error) fail($sformatf("register %03h: read answered ERROR", offset));
+  endtask
+
+  task automatic reg_write(logic [11:0] offset, logic [31:0] data);
+    bit error;
+    ahb.write(offset, data, error);
+    if (error) fail($sformatf("register %03h: write answered ERROR", offset));
+    registers.write(offset, data);
+  endtask
+
+  task automatic reg_expect(logic [11:0] offset, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(offset, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %03h: read %08h, expected %08h (mask %08h)", offset, data, expected, mask));
+  endtask
+
+  task automatic reg_expect_error(bit write, logic [11:0] offset, logic [2:0] size);
+    logic [31:0] data;
+    bit          error;
+    ahb.transfer(write, offset, size, 32'hFFFF_FFFF, data, error);
+    if (!error) fail($sformatf("register %03h size %0d %s: expected ERROR, got OKAY", offset, size,
+                               write ? "write" : "read"));
+  endtask
+
+  function automatic logic [31:0] lane_groups(int lane);
+    return 32'hF << (8 * (lane % 4) + 4 * (lane / 4));
+  endfunction
+
+  // Polls SLEEP_STATE until every group in the mask sleeps
+  task automatic wait_asleep(logic [31:0] mask, int limit = 2000);
+    logic [31:0] state;
+    longint      start;
+    start = core_edge;
+    forever begin
+      reg_read(REG_SLEEP_STATE, state);
+      if ((state & mask) == '0) return;
+      if (core_edge - start > limit) begin
+        fail($sformatf("groups %08h still awake after %0d cycles (SLEEP_STATE %08h)", mask, limit, state));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Start-up and finish
+  // ==========================================================================
+
+  task automatic wait_design_ready(int limit = 3000);
+    int waited;
+    waited = 0;
+    while (lookup_ready !== '1 || invalidate_active !== '1) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("lookup_ready %02h and invalidate_active %01h not all high %0d cycles after reset",
+                       lookup_ready, invalidate_active, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    ahb_rst_n  = 1'b0;
+    cycles(12);
+    ahb_rst_n = 1'b1;
+    cycles(4);
+    core_rst_n = 1'b1;
+    wait_design_ready();
+    design_ready = 1'b1;
+  endtask
+
+  task automatic finish();
+    int errors;
+    cycles(20);
+    errors = scoreboard.errors + ahb.errors + receiver.errors;
+    $display("lookups %0d, results %0d, back-invalidations %0d, parity messages %0d, ambiguous lines %0d",
+             scoreboard.accepted, scoreboard.results, scoreboard.evictions, scoreboard.parity_log.size(),
+             scoreboard.ambiguous_lines);
+    if (errors != 0) begin
+      $display("test %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+    end
+    else begin
+      $display("test %s passed at %0d cycles", test_name, core_edge);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Traffic generation
+  // ==========================================================================
+
+  function automatic logic [2:0] random_opcode();
+    int pick;
+    pick = $urandom_range(99, 0);
+    if (pick < 15) return OP_QUERY;
+    if (pick < 50) return OP_READ_SHARED;
+    if (pick < 65) return OP_READ_UNIQUE;
+    if (pick < 85) return OP_EVICT;
+    if (pick < 95) return OP_INVALIDATE;
+    return 3'($urandom_range(7, 5));
+  endfunction
+
+  // Lines over a few sets of every lane, more tags than ways
+  function automatic void make_pool(ref line_t pool[$], input int sets_per_lane, input int tags_per_set);
+    pool.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int set_index = 0; set_index < sets_per_lane; set_index++) begin
+        int set;
+        set = (37 * set_index + 11 * lane + 5) % SETS;
+        for (int tag_index = 0; tag_index < tags_per_set; tag_index++) begin
+          pool.push_back(make_line(23'h40000 + 23'(tag_index * 613 + set_index * 17), set, lane));
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Directed
+  // ==========================================================================
+
+  function automatic logic [7:0] random_agents(int count);
+    logic [7:0] mask;
+    mask = '0;
+    while ($countones(mask) < count) mask[$urandom_range(7, 0)] = 1'b1;
+    return mask;
+  endfunction
+
+  // Fills a set with sixteen lines of the given sharers, allocates one more
+  // line and checks the victim against the set as it stood.
+  task automatic check_victim_choice(int lane, int set, logic [7:0] masks[16], output line_t filled[16]);
+    int           port;
+    int           logged;
+    int           found;
+    logic [31:0]  evictions_before;
+    line_t        extra;
+    message_t     message;
+    hts_set_model snapshot;
+    port = lane % PORTS;
+    for (int index = 0; index < 16; index++) begin
+      filled[index] = make_line(fresh_tag(), set, lane);
+      build_line(port, address_of(filled[index]), masks[index]);
+    end
+    wait_quiet();
+    reg_read(REG_EVICTIONS, evictions_before);
+    logged = scoreboard.eviction_log.size();
+    snapshot = new();
+    snapshot.entries = scoreboard.directory.set_for(filled[0]).entries;
+
+    extra = make_line(fresh_tag(), set, lane);
+    expect_lookup((port + 1) % PORTS, address_of(extra), OP_READ_SHARED, 3'd6, 1'b0, 8'h00);
+    wait_quiet();
+
+    if (scoreboard.eviction_log.size() != logged + 1) begin
+      fail($sformatf("lane %0d set %0d: %0d back-invalidations after one allocation into a full set", lane, set,
+                     scoreboard.eviction_log.size() - logged));
+      return;
+    end
+    message = scoreboard.eviction_log[logged];
+    found   = -1;
+    foreach (filled[index]) if (filled[index] == message.line) found = index;
+    if (found < 0) fail($sformatf("lane %0d set %0d: victim %010h is not a line of the set", lane, set,
+                                  address_of(message.line)));
+    else if (message.targets != masks[found])
+      fail($sformatf("victim %010h: targets %02h, holders %02h", address_of(message.line), message.targets, masks[found]));
+    else if (!snapshot.victim_allowed(tag_of(message.line), message.targets))
+      fail($sformatf("victim %010h has %0d sharers, the fewest in the full set is %0d", address_of(message.line),
+                     $countones(masks[found]), snapshot.fewest_sharers()));
+    reg_expect(REG_EVICTIONS, evictions_before + 1);
+    expect_lookup(port, address_of(extra), OP_QUERY, 3'd0, 1'b1, 8'h40);
+    expect_lookup(port, address_of(message.line), OP_QUERY, 3'd0, 1'b0, 8'h00);
+    if (found >= 0) filled[found] = extra;
+  endtask
+
+  function automatic int lowest_agent(logic [7:0] agents);
+    for (int agent = 0; agent < AGENTS; agent++) begin
+      if (agents[agent]) return agent;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_directed();
+    logic [7:0] masks[16];
+    line_t      filled[16];
+    int         evictions_before;
+    watchdog_cycles = 40000;
+
+    // Every opcode on hit and miss, every lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      int          port;
+      logic [39:0] address;
+      port    = (lane * 3) % PORTS;
+      address = line_address(lane, 3 + 29 * lane, fresh_tag());
+      expect_lookup(port, address, OP_QUERY,       3'd0, 1'b0, 8'h00);
+      expect_lookup(port, address, OP_EVICT,       3'd1, 1'b0, 8'h00);
+      expect_lookup(port, address, OP_INVALIDATE,  3'd2, 1'b0, 8'h00);
+      expect_lookup(port, address, 3'd5,           3'd3, 1'b0, 8'h00);
+      expect_lookup(port, address, OP_READ_SHARED, 3'd2, 1'b0, 8'h00);
+      expect_lookup(port, address, OP_QUERY,       3'd6, 1'b1, 8'h04);
+      expect_lookup(port, address, OP_READ_SHARED, 3'd5, 1'b1, 8'h04);
+      expect_lookup(port, address, OP_READ_SHARED, 3'd5, 1'b1, 8'h24);
+      expect_lookup(port, address, OP_READ_UNIQUE, 3'd1, 1'b1, 8'h24);
+      expect_lookup(port, address, OP_EVICT,       3'd3, 1'b1, 8'h02);
+      expect_lookup(port, address, 3'd6,           3'd1, 1'b1, 8'h02);
+      expect_lookup(port, address, 3'd7,           3'd1, 1'b1, 8'h02);
+      expect_lookup(port, address, OP_READ_UNIQUE, 3'd1, 1'b1, 8'h02);
+      expect_lookup(port, address, OP_EVICT,       3'd1, 1'b1, 8'h02);
+      expect_lookup(port, address, OP_QUERY,       3'd0, 1'b0, 8'h00);
+      expect_lookup(port, address, OP_READ_UNIQUE, 3'd7, 1'b0, 8'h00);
+      expect_lookup(port, address, OP_INVALIDATE,  3'd4, 1'b1, 8'h80);
+      expect_lookup(port, address, OP_QUERY,       3'd7, 1'b0, 8'h00);
+    end
+    wait_quiet();
+    if (scoreboard.eviction_log.size() != 0) fail("back-invalidation without an allocation into a full set");
+    reg_expect(REG_LOOKUPS, scoreboard.accepted);
+    reg_expect(REG_ERRORS, 32'h10);
+    reg_write(REG_ERRORS, 32'h10);
+    reg_expect(REG_ERRORS, 32'h00);
+
+    // Unique fewest
+    foreach (masks[index]) masks[index] = random_agents(3);
+    masks[9] = random_agents(1);
+    check_victim_choice(1, 100, masks, filled);
+
+    // Ties among the fewest
+    foreach (masks[index]) masks[index] = random_agents(2);
+    masks[2]  = random_agents(1);
+    masks[7]  = random_agents(1);
+    masks[13] = random_agents(1);
+    check_victim_choice(3, 101, masks, filled);
+
+    // Every agent but one
+    foreach (masks[index]) masks[index] = 8'hFF;
+    masks[5] = 8'hDF;
+    check_victim_choice(4, 102, masks, filled);
+
+    // All equal
+    foreach (masks[index]) masks[index] = random_agents(1);
+    check_victim_choice(6, 103, masks, filled);
+
+    // A line freed by EVICT or INVALIDATE takes the next allocation
+    foreach (masks[index]) masks[index] = random_agents(2);
+    masks[0] = 8'h01;
+    check_victim_choice(0, 104, masks, filled);
+    evictions_before = scoreboard.eviction_log.size();
+    for (int index = 0; index < 16; index++) begin
+      logic [7:0] holders;
+      holders = scoreboard.state(filled[index]);
+      if ($countones(holders) == 2) begin
+        int first;
+        int second;
+        first  = lowest_agent(holders);
+        second = lowest_agent(holders & ~(8'h01 << first));
+        expect_lookup(2, address_of(filled[index]), OP_EVICT, 3'(first), 1'b1, holders);
+        expect_lookup(2, address_of(filled[index]), OP_EVICT, 3'(second), 1'b1, 8'(1 << second));
+        expect_lookup(2, address_of(filled[index]), OP_QUERY, 3'd0, 1'b0, 8'h00);
+        break;
+      end
+    end
+    expect_lookup(3, line_address(0, 104, fresh_tag()), OP_READ_UNIQUE, 3'd3, 1'b0, 8'h00);
+    for (int index = 15; index >= 0; index--) begin
+      if (scoreboard.state(filled[index]) != 8'h00) begin
+        expect_lookup(4, address_of(filled[index]), OP_INVALIDATE, 3'd0, 1'b1, scoreboard.state(filled[index]));
+        break;
+      end
+    end
+    expect_lookup(5, line_address(0, 104, fresh_tag()), OP_READ_SHARED, 3'd5, 1'b0, 8'h00);
+    wait_quiet();
+    if (scoreboard.eviction_log.size() != evictions_before) fail("allocation evicted a line although a way had been freed");
+    expect_lookup(6, line_address(0, 104, fresh_tag()), OP_READ_SHARED, 3'd5, 1'b0, 8'h00);
+    wait_quiet();
+    if (scoreboard.eviction_log.size() != evictions_before + 1) fail("allocation into the full set did not evict");
+  endtask
+
+  // ==========================================================================
+  // Random
+  // ==========================================================================
+
+  line_t traffic_pool[$];
+  bit    traffic_stop;
+
+  // Random traffic with at most one request per line in flight
+  task automatic random_traffic(int count, int rate_percent);
+    int issued;
+    issued = 0;
+    while (issued < count && !traffic_stop) begin
+      @(negedge core_clk);
+      for (int port = 0; port < PORTS && issued < count; port++) begin
+        if (port_queue[port].size() >= 2 || $urandom_range(99, 0) >= rate_percent) continue;
+        for (int attempt = 0; attempt < 6; attempt++) begin
+          line_t line;
+          line = traffic_pool[$urandom_range(traffic_pool.size() - 1, 0)];
+          if (scoreboard.line_busy(line)) continue;
+          void'(send(port, address_of(line), random_opcode(), 3'($urandom_range(7, 0))));
+          issued++;
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    int count;
+    bit with_sleep;
+    watchdog_cycles = 40000;
+    if (!$value$plusargs("lookups=%d", count)) count = 8000;
+    with_sleep = $test$plusargs("sleep");
+    if (with_sleep) begin
+      reg_write(REG_SLEEP_CTRL, 32'h0000_0401);
+      reg_write(REG_PREDICT_CTRL, 32'h0004_0511);
+    end
+    receiver.done_delay_min = 1;
+    receiver.done_delay_max = 6;
+    gap_percent  = 20;
+    traffic_stop = 1'b0;
+    make_pool(traffic_pool, 3, 22);
+
+    if (with_sleep) begin
+      for (int chunk = 0; chunk < count / 150; chunk++) begin
+        random_traffic(150, 50);
+        if (chunk % 3 == 2) begin
+          wait_quiet();
+          cycles($urandom_range(60, 20));
+        end
+      end
+    end
+    else begin
+      random_traffic(count, 70);
+    end
+    wait_quiet();
+    gap_percent = 0;
+    sweep(traffic_pool);
+    if (scoreboard.directory.over_capacity_sets() != 0)
+      fail($sformatf("%0d sets hold more than 16 valid lines", scoreboard.directory.over_capacity_sets()));
+    reg_expect(REG_LOOKUPS, scoreboard.accepted);
+    reg_expect(REG_EVICTIONS, scoreboard.evictions);
+    $display("random: %0d back-invalidations checked", scoreboard.evictions);
+  endtask
+
+  // Queries every line of the pool so that the final state is checked
+  task automatic sweep(ref line_t pool[$]);
+    foreach (pool[index]) begin
+      int port;
+      port = index % PORTS;
+      while (port_queue[port].size() > 4) @(negedge core_clk);
+      void'(send(port, address_of(pool[index]), OP_QUERY, 3'(index % AGENTS)));
+    end
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Races
+  // ==========================================================================
+
+  task automatic test_races();
+    int groups;
+    watchdog_cycles = 40000;
+    receiver.done_delay_min = 1;
+    receiver.done_delay_max = 4;
+
+    // Two or more ports on one line; sets never fill, so nothing is evicted
+    make_pool(traffic_pool, 2, 8);
+    groups = 0;
+    while (groups < 1200) begin
+      line_t line;
+      int    members;
+      @(negedge core_clk);
+      if ($urandom_range(99, 0) < 40) continue;
+      line = traffic_pool[$urandom_range(traffic_pool.size() - 1, 0)];
+      if (scoreboard.line_busy(line)) continue;
+      members = $urandom_range(4, 2);
+      for (int member = 0; member < members; member++) begin
+        int port;
+        port = $urandom_range(PORTS - 1, 0);
+        if (port_queue[port].size() > 6) port = (port + 1) % PORTS;
+        void'(send(port, address_of(line), random_opcode(), 3'($urandom_range(7, 0))));
+      end
+      groups++;
+    end
+    wait_quiet();
+    sweep(traffic_pool);
+    $display("races: %0d groups, %0d batches without a fixed order, %0d lines left with more than one possible state",
+             groups, scoreboard.unordered_batches, scoreboard.ambiguous_lines);
+
+    test_blocked_allocation();
+  endtask
+
+  // Same-set requests queued behind an allocation that cannot reserve a
+  // back-invalidation entry
+  task automatic test_blocked_allocation();
+    line_t       fill_line;
+    logic [39:0] x_line;
+    logic [39:0] y_line;
+    logic [39:0] z_line;
+    int          blocked[4];
+    int          other;
+    int          issued;
+
+    // Lines that stay valid
+    y_line = line_address(0, 201, fresh_tag());
+    z_line = line_address(0, 202, fresh_tag());
+    x_line = line_address(0, 201, fresh_tag());
+    build_line(3, y_line, 8'h20);
+    build_line(6, z_line, 8'h08);
+    wait_quiet();
+
+    // Use up channel 0: its credits, then the sixteen queue entries
+    receiver.credit_enable[0] = 1'b0;
+    issued = 0;
+    for (int index = 0; index < 16 + receiver.depth[0] + 16; index++) begin
+      fill_line = make_line(fresh_tag(), 200, 0);
+      void'(send(index % 2, address_of(fill_line), OP_READ_UNIQUE, 3'(index % AGENTS)));
+      issued++;
+    end
+    while (scoreboard.outstanding_count() != 0 || !ports_idle()) @(negedge core_clk);
+    cycles(30);
+    if (receiver.received[0] != receiver.depth[0])
+      fail($sformatf("channel 0 sent %0d messages on %0d credits", receiver.received[0], receiver.depth[0]));
+
+    blocked[0] = send(3, x_line, OP_READ_UNIQUE, 3'd0);
+    blocked[1] = send(3, x_line, OP_QUERY,       3'd2);
+    blocked[2] = send(3, x_line, OP_READ_SHARED, 3'd1);
+    blocked[3] = send(3, y_line, OP_QUERY,       3'd4);
+    cycles(2);
+    other = send(6, z_line, OP_QUERY, 3'd3);
+    cycles(150);
+    if (!scoreboard.requests[other].done) fail("lookup to another set waited behind a blocked allocation");
+    foreach (blocked[index]) begin
+      if (scoreboard.requests[blocked[index]].done)
+        fail($sformatf("lookup %0d behind the blocked allocation finished before it", index));
+    end
+
+    receiver.credit_enable[0] = 1'b1;
+    wait_quiet();
+    if (scoreboard.requests[blocked[0]].hit || scoreboard.requests[blocked[0]].presence != 8'h00)
+      fail("blocked READ_UNIQUE did not miss");
+    if (scoreboard.requests[blocked[1]].presence != 8'h01) fail("QUERY overtook the READ_UNIQUE queued before it (R1)");
+    if (scoreboard.requests[blocked[2]].presence != 8'h01) fail("READ_SHARED overtook the READ_UNIQUE queued before it");
+    if (scoreboard.requests[blocked[3]].presence != 8'h20) fail("QUERY of the same set saw a wrong vector");
+    expect_lookup(2, x_line, OP_QUERY, 3'd0, 1'b1, 8'h03);
+  endtask
+
+  // ==========================================================================
+  // Sleep and wake
+  // ==========================================================================
+
+  int worst_wake_latency;
+
+  task automatic note_wake_latency(int id, int limit, string what);
+    int cycles_taken;
+    cycles_taken = latency(id);
+    if (cycles_taken > worst_wake_latency) worst_wake_latency = cycles_taken;
+    if (cycles_taken > limit)
+      fail($sformatf("%s: %0d cycles from acceptance to result, limit %0d", what, cycles_taken, limit));
+  endtask
+
+  task automatic test_sleep();
+    logic [39:0] parked_line;
+    logic [39:0] full_set[16];
+    logic [39:0] neighbour;
+    line_t       allocated[$];
+    int          id;
+    watchdog_cycles = 50000;
+    worst_wake_latency = 0;
+
+    // Shortest interval, predictor off
+    reg_write(REG_PREDICT_CTRL, 32'h0008_0810);
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0001);
+    reg_expect(REG_SLEEP_CTRL, 32'h0000_0401);
+    wait_asleep(32'hFFFF_FFFF);
+
+    // Allocation into sleeping groups, then a parked lookup
+    parked_line = line_address(1, 17, fresh_tag());
+    expect_lookup(0, parked_line, OP_READ_SHARED, 3'd3, 1'b0, 8'h00);
+    wait_asleep(lane_groups(1));
+    id = send(1, parked_line, OP_QUERY, 3'd0);
+    wait_done(id);
+    if (scoreboard.requests[id].presence != 8'h08) fail("parked lookup returned a wrong vector");
+    note_wake_latency(id, 13, "lookup parked on a sleeping group");
+    if (latency(id) <= 9) fail("lookup to a sleeping group did not wait for a wake");
+
+    // Reissue while an interval ends (R3)
+    foreach (full_set[index]) begin
+      full_set[index] = line_address(2, 40, fresh_tag());
+      build_line(index % PORTS, full_set[index], 8'(1 << (index % AGENTS)));
+    end
+    neighbour = line_address(2, 41, fresh_tag());
+    build_line(0, neighbour, 8'h10);
+    wait_quiet();
+    for (int offset = 0; offset < 24; offset++) begin
+      wait_asleep(lane_groups(2));
+      cycles(offset % 5);
+      void'(send(1, neighbour, OP_QUERY, 3'd1));
+      cycles(offset / 5);
+      id = send(2, full_set[offset % 16], OP_QUERY, 3'd2);
+      wait_done(id);
+      note_wake_latency(id, 15, $sformatf("lookup parked behind a waking group, offset %0d", offset));
+    end
+
+    // Deferred writes racing the interval end (interface case 10)
+    for (int offset = 0; offset < 20; offset++) begin
+      line_t line;
+      wait_asleep(lane_groups(3));
+      cycles(offset);
+      line = make_line(fresh_tag(), 60 + offset, 3);
+      allocated.push_back(line);
+      id = send(offset % PORTS, address_of(line), OP_READ_SHARED, 3'(offset % AGENTS));
+      wait_done(id);
+    end
+    wait_quiet();
+
+    // Burst of allocations into sleeping, empty groups (R2, R10)
+    wait_asleep(lane_groups(5));
+    for (int index = 0; index < 12; index++) begin
+      line_t line;
+      line = make_line(fresh_tag(), index < 8 ? 90 + index : 98, 5);
+      allocated.push_back(line);
+      void'(send(index % PORTS, address_of(line), OP_READ_SHARED, 3'($urandom_range(7, 0))));
+    end
+    wait_quiet();
+
+    // Every allocation must have been written
+    wait_asleep(lane_groups(3) | lane_groups(5));
+    foreach (allocated[index]) begin
+      id = send(index % PORTS, address_of(allocated[index]), OP_QUERY, 3'd0);
+      wait_done(id);
+      if (!scoreboard.requests[id].hit) fail($sformatf("allocation of %010h into a sleeping group was lost",
+                                               address_of(allocated[index])));
+    end
+    wait_quiet();
+
+    test_predictor();
+    $display("sleep: worst lookup latency with a wake %0d cycles", worst_wake_latency);
+  endtask
+
+  // A trained agent that restarts makes the predictor wake groups (R12)
+  task automatic test_predictor();
+    logic [39:0] trained[4];
+    logic [39:0] elsewhere;
+    logic [31:0] wakes_before;
+    logic [31:0] wakes_after;
+    int          id;
+
+    reg_write(REG_PREDICT_CTRL, 32'h0004_0511);
+    foreach (trained[index]) begin
+      trained[index] = line_address(6, 120 + index, {8'h3C, 6'h2A, 9'(index)});
+      build_line(4, trained[index], 8'h20);
+    end
+    for (int index = 0; index < 96; index++) void'(send(4, trained[index % 4], OP_QUERY, 3'd5));
+    wait_quiet();
+
+    // Restart after an idle interval
+    wait_asleep(lane_groups(6));
+    reg_read(REG_WAKES, wakes_before);
+    id = send(4, trained[0], OP_QUERY, 3'd5);
+    wait_done(id);
+    cycles(10);
+    reg_read(REG_WAKES, wakes_after);
+    if (wakes_after == wakes_before) fail("predictor made no wake request when a trained agent restarted");
+
+    // Restart by a change of region
+    wait_asleep(lane_groups(6));
+    elsewhere = line_address(7, 130, {8'h3C, 6'h15, 9'd0});
+    lookup(4, elsewhere, OP_QUERY, 3'd5);
+    reg_read(REG_WAKES, wakes_before);
+    id = send(4, trained[1], OP_QUERY, 3'd5);
+    wait_done(id);
+    cycles(10);
+    reg_read(REG_WAKES, wakes_after);
+    if (wakes_after == wakes_before) fail("predictor made no wake request when a trained agent changed region");
+
+    // Disabled predictor
+    reg_write(REG_PREDICT_CTRL, 32'h0004_0510);
+    wait_asleep(lane_groups(6));
+    reg_read(REG_WAKES, wakes_before);
+    id = send(4, trained[2], OP_QUERY, 3'd5);
+    wait_done(id);
+    cycles(10);
+    reg_read(REG_WAKES, wakes_after);
+    if (wakes_after != wakes_before) fail("predictor made wake requests while PREDICT_EN was clear");
+    if (latency(id) <= 9) fail("lookup to a sleeping group did not wait for a wake");
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Parity
+  // ==========================================================================
+
+  task automatic parity_case(int lane, int set, int flip_bit, logic [2:0] opcode, logic [2:0] agent,
+                             bit hold_completions = 1'b0);
+    line_t       target;
+    line_t       stored;
+    line_t       recovery[$];
+    line_t       others[3];
+    int          flips_before;
+    int          id;
+    logic [7:0]  after;
+    logic [22:0] tag;
+
+    tag    = 23'h5A_0000 | 23'(fresh_tag());
+    target = make_line(tag, set, lane);
+    build_line(lane, address_of(target), 8'h05);
+    foreach (others[index]) begin
+      others[index] = make_line(fresh_tag(), set, lane);
+      build_line(lane, address_of(others[index]), 8'(1 << (index + 4)));
+    end
+    wait_quiet();
+
+    // Flip one stored bit of the target's entry
+    flips_before = hts_fault_pkg::flip_count;
+    hts_fault_pkg::flip_path   = "";
+    hts_fault_pkg::flip_by_tag = 1'b1;
+    hts_fault_pkg::flip_tag    = tag;
+    hts_fault_pkg::flip_row    = set;
+    hts_fault_pkg::flip_bit    = flip_bit;
+    hts_fault_pkg::flip_sequence++;
+    cycles(1);
+    if (hts_fault_pkg::flip_count != flips_before + 1) begin
+      fail($sformatf("parity case lane %0d set %0d: %0d entries flipped, expected 1", lane, set,
+                     hts_fault_pkg::flip_count - flips_before));
+      return;
+    end
+
+    stored = target;
+    if (flip_bit < TAG_W) stored[11 + flip_bit] = ~stored[11 + flip_bit];
+    parity_recovery_lines(stored, recovery);
+    scoreboard.parity_expected = recovery;
+    after = opcode_can_allocate(opcode) ? 8'(1 << agent) : 8'h00;
+
+    receiver.done_hold[slice_of(target)] = hold_completions;
+    id = send((lane + 1) % PORTS, address_of(target), opcode, agent);
+    scoreboard.requests[id].parity_expected = 1'b1;
+    scoreboard.requests[id].parity_after    = after;
+
+    // A recovery line stays out of reach until its message completes
+    if (hold_completions) begin
+      int neighbour_id;
+      cycles(2);
+      neighbour_id = send((lane + 2) % PORTS, address_of(recovery[5]), OP_QUERY, 3'd0);
+      cycles(80);
+      if (scoreboard.requests[neighbour_id].done) fail("lookup to a parity recovery line finished before its message completed");
+      receiver.done_hold[slice_of(target)] = 1'b0;
+      wait_done(neighbour_id);
+    end
+    wait_done(id);
+    if (!scoreboard.requests[id].hit || scoreboard.requests[id].presence != 8'hFF)
+      fail($sformatf("parity error in bit %0d: result hit %0d presence %02h, expected FF", flip_bit,
+                     scoreboard.requests[id].hit, scoreboard.requests[id].presence));
+    wait_quiet();
+    if (scoreboard.parity_expected.size() != 0) begin
+      fail($sformatf("parity error in bit %0d: %0d of the 24 back-invalidations missing, first %010h", flip_bit,
+                     scoreboard.parity_expected.size(), address_of(scoreboard.parity_expected[0])));
+      scoreboard.parity_expected.delete();
+    end
+
+    // Reading agent kept, other lines untouched
+    expect_lookup(lane, address_of(target), OP_QUERY, 3'd0, after != 8'h00, after);
+    foreach (others[index])
+      expect_lookup(lane, address_of(others[index]), OP_QUERY, 3'd0, 1'b1, 8'(1 << (index + 4)));
+  endtask
+
+  task automatic test_parity();
+    watchdog_cycles = 30000;
+    parity_case(1, 30, 5,  OP_READ_SHARED, 3'd4);
+    parity_case(2, 31, 25, OP_READ_SHARED, 3'd4);
+    parity_case(5, 32, 31, OP_QUERY,       3'd1, 1'b1);
+    parity_case(7, 33, 22, OP_READ_UNIQUE, 3'd6);
+    parity_case(0, 34, 27, OP_EVICT,       3'd0);
+    reg_expect(REG_PARITY_ERRORS, 32'd5);
+    reg_expect(REG_ERRORS, 32'h20, 32'h20);
+    reg_write(REG_ERRORS, 32'h20);
+    reg_expect(REG_ERRORS, 32'h00, 32'h20);
+    reg_write(REG_PARITY_ERRORS, 32'h0);
+    reg_expect(REG_PARITY_ERRORS, 32'd0);
+  endtask
+
+  // ==========================================================================
+  // Credits
+  // ==========================================================================
+
+  task automatic test_credits();
+    line_t       full[16];
+    line_t       victim;
+    int          id_query;
+    int          id_read;
+    int          id_other;
+    longint      release_edge;
+    logic [39:0] other_line;
+    watchdog_cycles = 40000;
+
+    // No credits: allocations stall and nothing is lost
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 16 + 14; index++)
+        void'(send((lane + index) % PORTS, line_address(lane, 50 + lane, fresh_tag()), OP_READ_SHARED,
+                   3'($urandom_range(7, 0))));
+    end
+    cycles(600);
+    if (scoreboard.eviction_log.size() != 0) fail("back-invalidation sent without a credit");
+    if (scoreboard.outstanding_count() == 0 && ports_idle()) fail("allocations did not stall without credits");
+    for (int channel = 0; channel < CHANNELS; channel++) receiver.owed[channel] += 8;
+    wait_quiet();
+    if (scoreboard.evictions != LANES * 14)
+      fail($sformatf("%0d back-invalidations, expected %0d", scoreboard.evictions, LANES * 14));
+
+    // Completion held: lookups to the evicted line wait for it (interface case 14)
+    foreach (full[index]) begin
+      full[index] = make_line(fresh_tag(), 70, 2);
+      build_line(index % PORTS, address_of(full[index]), index == 6 ? 8'h10 : 8'h03);
+    end
+    wait_quiet();
+    receiver.done_hold[2] = 1'b1;
+    victim = full[6];
+    lookup(1, line_address(2, 70, fresh_tag()), OP_READ_SHARED, 3'd0);
+    for (int waited = 0; scoreboard.state(victim) != 8'h00; waited++) begin
+      @(negedge core_clk);
+      if (waited > 200) begin
+        fail("line with the fewest sharers was not evicted");
+        break;
+      end
+    end
+    other_line = address_of(full[0]) + 40'h200;
+    build_line(2, other_line, 8'h02);
+    id_query = send(1, address_of(victim), OP_QUERY, 3'd2);
+    id_read  = send(5, address_of(victim), OP_READ_SHARED, 3'd3);
+    cycles(3);
+    id_other = send(2, other_line, OP_QUERY, 3'd1);
+    cycles(80);
+    if (!scoreboard.requests[id_other].done) fail("lookup to another set waited for a held completion");
+    if (scoreboard.requests[id_query].done || scoreboard.requests[id_read].done)
+      fail("lookup to an evicted line finished before its back-invalidation completed");
+    release_edge = core_edge;
+    receiver.done_hold[2] = 1'b0;
+    wait_quiet();
+    if (scoreboard.requests[id_query].result_edge <= release_edge || scoreboard.requests[id_read].result_edge <= release_edge)
+      fail("lookup to an evicted line finished before its back-invalidation completed");
+
+    // Credit overflow on channel 1 alone
+    reg_expect(REG_ERRORS, 32'h0, 32'hF);
+    receiver.extra_credits[1] = 16;
+    cycles(40);
+    reg_expect(REG_ERRORS, 32'h2, 32'hF);
+    reg_write(REG_ERRORS, 32'h1);
+    reg_expect(REG_ERRORS, 32'h2, 32'hF);
+    reg_write(REG_ERRORS, 32'h2);
+    reg_expect(REG_ERRORS, 32'h0, 32'hF);
+
+    // Channel still works
+    for (int index = 0; index < 17; index++)
+      void'(send(index % PORTS, line_address(1, 80, fresh_tag()), OP_READ_UNIQUE, 3'(index % AGENTS)));
+    wait_quiet();
+    sweep_tracked();
+  endtask
+
+  // Queries every line that the bench has touched
+  task automatic sweep_tracked();
+    line_t found[$];
+    scoreboard.tracked_lines(found);
+    sweep(found);
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  task automatic config_write_check(logic [11:0] offset, logic [31:0] data);
+    logic [31:0] expected;
+    reg_write(offset, data);
+    void'(registers.local_value(offset, expected));
+    reg_expect(offset, expected);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] wakes;
+    line_t       full[16];
+    watchdog_cycles = 30000;
+
+    // Reset values
+    reg_expect(REG_ID,            ID_VALUE);
+    reg_expect(REG_SLEEP_CTRL,    registers.sleep_ctrl());
+    reg_expect(REG_PREDICT_CTRL,  registers.predict_ctrl());
+    reg_expect(REG_STATUS,        32'h0000_00F1);
+    reg_expect(REG_PARITY_ERRORS, 32'h0);
+    reg_expect(REG_EVICTIONS,     32'h0);
+    reg_expect(REG_LOOKUPS,       32'h0);
+    reg_expect(REG_ERRORS,        32'h0);
+    reg_expect(REG_WAKES,         32'h0);
+    reg_expect(REG_SLEEP_STATE,   32'hFFFF_FFFF);
+    if (ahb.last_data_waits > 16)
+      fail($sformatf("core-domain read took %0d wait states, limit 16", ahb.last_data_waits));
+
+    // Configuration fields and their clamps
+    config_write_check(REG_SLEEP_CTRL, 32'h0000_0300);
+    config_write_check(REG_SLEEP_CTRL, 32'hFFFF_FFFF);
+    config_write_check(REG_SLEEP_CTRL, 32'h0000_0C00);
+    config_write_check(REG_SLEEP_CTRL, 32'h0000_0A01);
+    config_write_check(REG_PREDICT_CTRL, 32'h0000_0000);
+    config_write_check(REG_PREDICT_CTRL, 32'hFFFF_FFFF);
+    config_write_check(REG_PREDICT_CTRL, 32'h0009_0720);
+    config_write_check(REG_PREDICT_CTRL, 32'h0003_0D11);
+    config_write_check(REG_PREDICT_CTRL, 32'h0008_0811);
+    reg_expect(REG_SLEEP_CTRL,   32'h0000_0A01);
+    reg_expect(REG_PREDICT_CTRL, 32'h0008_0811);
+
+    // Word access only, mapped offsets only
+    reg_expect_error(1'b0, REG_ID,         3'b000);
+    reg_expect_error(1'b0, REG_LOOKUPS,    3'b001);
+    reg_expect_error(1'b1, REG_SLEEP_CTRL, 3'b000);
+    reg_expect_error(1'b1, REG_SLEEP_CTRL, 3'b001);
+    reg_expect_error(1'b0, REG_STATUS,     3'b011);
+    reg_expect(REG_SLEEP_CTRL, 32'h0000_0A01);
+    reg_expect_error(1'b0, 12'h028, 3'b010);
+    reg_expect_error(1'b1, 12'h028, 3'b010);
+    reg_expect_error(1'b0, 12'h100, 3'b010);
+    reg_expect_error(1'b1, 12'hFFC, 3'b010);
+    reg_expect_error(1'b0, 12'h006, 3'b010);
+    reg_expect(REG_SLEEP_CTRL, 32'h0000_0A01);
+
+    // Read-only registers refuse writes
+    reg_expect_error(1'b1, REG_ID,          3'b010);
+    reg_expect_error(1'b1, REG_STATUS,      3'b010);
+    reg_expect_error(1'b1, REG_SLEEP_STATE, 3'b010);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'h0000_00F1);
+
+    // LOOKUPS
+    for (int index = 0; index < 10; index++)
+      void'(send(index % PORTS, line_address(index % LANES, 9, fresh_tag()), index == 4 ? 3'd6 : OP_QUERY, 3'd0));
+    wait_quiet();
+    reg_expect(REG_LOOKUPS, 32'd10);
+    reg_write(REG_LOOKUPS, 32'h0);
+    reg_expect(REG_LOOKUPS, 32'h0);
+
+    // EVICTIONS
+    foreach (full[index]) void'(send(index % PORTS, line_address(3, 77, fresh_tag()), OP_READ_SHARED, 3'd1));
+    for (int index = 0; index < 3; index++)
+      void'(send(index % PORTS, line_address(3, 77, fresh_tag()), OP_READ_SHARED, 3'd2));
+    wait_quiet();
+    reg_expect(REG_EVICTIONS, 32'd3);
+    reg_write(REG_EVICTIONS, 32'h1234);
+    reg_expect(REG_EVICTIONS, 32'h0);
+    reg_expect(REG_LOOKUPS, 32'd19);
+
+    // ERRORS is write-one-to-clear
+    reg_expect(REG_ERRORS, 32'h10);
+    reg_write(REG_ERRORS, 32'h0);
+    reg_expect(REG_ERRORS, 32'h10);
+    reg_write(REG_ERRORS, 32'h2F);
+    reg_expect(REG_ERRORS, 32'h10);
+    reg_write(REG_ERRORS, 32'h10);
+    reg_expect(REG_ERRORS, 32'h00);
+
+    // WAKES and PARITY_ERRORS clear on any write
+    reg_write(REG_WAKES, 32'hFFFF_FFFF);
+    reg_read(REG_WAKES, wakes);
+    if (wakes > 32'd8) fail($sformatf("WAKES reads %0d just after a clearing write", wakes));
+    reg_write(REG_PARITY_ERRORS, 32'h1);
+    reg_expect(REG_PARITY_ERRORS, 32'h0);
+
+    // Configuration reaches the core: a short interval makes groups sleep
+    reg_write(REG_PREDICT_CTRL, 32'h0008_0810);
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0401);
+    wait_asleep(32'hFFFF_FFFF, 400);
+
+    // Clearing SLEEP_EN wakes every group
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0400);
+    reg_read(REG_SLEEP_STATE, value);
+    reg_expect(REG_SLEEP_STATE, 32'hFFFF_FFFF);
+    sweep_tracked();
+    cycles(100);
+    reg_expect(REG_SLEEP_STATE, 32'hFFFF_FFFF);
+    reg_expect(REG_LOOKUPS, scoreboard.accepted - 10);
+  endtask
+
+  // ==========================================================================
+  // MBIST
+  // ==========================================================================
+
+  task automatic run_mbist(bit expect_fail);
+    longint rise_edge;
+    longint fall_edge;
+    int     waited;
+    @(negedge core_clk);
+    mbist_mode          = 1'b1;
+    rise_edge           = core_edge + 1;
+    no_handshake_from   = rise_edge + 3;
+    no_handshake_to     = 64'sh7FFF_FFFF_FFFF_FFFF;
+    no_handshake_reason = "during MBIST";
+    keep_ports_busy(1);
+    waited = 0;
+    while (mbist_done !== 1'b1) begin
+      @(negedge core_clk);
+      waited++;
+      if (invalidate_active !== '1) fail("invalidate_active fell during MBIST");
+      if (waited > 8000) begin
+        fail("mbist_done did not rise");
+        break;
+      end
+    end
+    if (waited > 2048) fail($sformatf("mbist_done rose %0d cycles after mbist_mode, limit 2048", waited));
+    $display("mbist: done %0d cycles after mbist_mode rose, fail %0d", waited, mbist_fail);
+    if (scoreboard.outstanding_count() != 0) fail("lookups accepted before MBIST had no result when it ended");
+    if (mbist_fail !== expect_fail) fail($sformatf("mbist_fail %0d, expected %0d", mbist_fail, expect_fail));
+    reg_expect(REG_STATUS, {29'b0, expect_fail, 2'b11}, 32'h7);
+    cycles(40);
+    if (mbist_done !== 1'b1 || mbist_fail !== expect_fail) fail("MBIST result did not hold while mbist_mode stayed high");
+    mbist_mode      = 1'b0;
+    fall_edge       = core_edge + 1;
+    no_handshake_to = fall_edge;
+    cycles(4);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("mbist_done or mbist_fail still high after mbist_mode fell");
+    scoreboard.clear_all();
+    wait_design_ready();
+  endtask
+
+  function automatic string macro_path(int bits, int which);
+    int seen;
+    seen = 0;
+    foreach (hts_fault_pkg::macro_paths[index]) begin
+      if (hts_fault_pkg::macro_bits[index] == bits) begin
+        if (seen == which) return hts_fault_pkg::macro_paths[index];
+        seen++;
+      end
+    end
+    return "";
+  endfunction
+
+  task automatic test_mbist();
+    line_t filled[$];
+    watchdog_cycles = 40000;
+    if (hts_fault_pkg::macro_paths.size() != 34)
+      fail($sformatf("%0d macros found, expected 34", hts_fault_pkg::macro_paths.size()));
+
+    // Entries to be cleared, then every group asleep (R8)
+    reg_write(REG_PREDICT_CTRL, 32'h0008_0810);
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0401);
+    for (int index = 0; index < 48; index++) begin
+      line_t line;
+      line = make_line(fresh_tag(), 20 + index, index % LANES);
+      filled.push_back(line);
+      void'(send(index % PORTS, address_of(line), OP_READ_SHARED, 3'(index % AGENTS)));
+    end
+    wait_quiet();
+    wait_asleep(32'hFFFF_FFFF);
+
+    // Lookups in flight when MBIST is entered
+    for (int index = 0; index < 16; index++) void'(send(index % PORTS, address_of(filled[index]), OP_QUERY, 3'd0));
+    cycles(2);
+    run_mbist(1'b0);
+    wait_quiet();
+    sweep(filled);
+    foreach (filled[index]) begin
+      if (scoreboard.state(filled[index]) != 8'h00) fail("entry still valid after MBIST");
+    end
+
+    // Stuck bits in an entry macro and in a predictor macro
+    hts_fault_pkg::stuck_path   = macro_path(128, 5);
+    hts_fault_pkg::stuck_bit    = 37;
+    hts_fault_pkg::stuck_value  = 1'b0;
+    hts_fault_pkg::stuck_enable = 1'b1;
+    $display("mbist: bit 37 stuck at 0 in %s", hts_fault_pkg::stuck_path);
+    run_mbist(1'b1);
+    hts_fault_pkg::stuck_path   = macro_path(64, 1);
+    hts_fault_pkg::stuck_bit    = 60;
+    hts_fault_pkg::stuck_value  = 1'b1;
+    $display("mbist: bit 60 stuck at 1 in %s", hts_fault_pkg::stuck_path);
+    run_mbist(1'b1);
+    hts_fault_pkg::stuck_enable = 1'b0;
+    run_mbist(1'b0);
+
+    // Normal operation afterwards
+    for (int index = 0; index < 32; index++)
+      void'(send(index % PORTS, address_of(filled[index]), OP_READ_UNIQUE, 3'(index % AGENTS)));
+    wait_quiet();
+    sweep(filled);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Keeps every port offering in every cycle
+  task automatic keep_ports_busy(int depth);
+    for (int port = 0; port < PORTS; port++) begin
+      while (port_queue[port].size() < depth) begin
+        line_t line;
+        line = make_line(fresh_tag(), $urandom_range(SETS - 1, 0), $urandom_range(LANES - 1, 0));
+        void'(send(port, address_of(line), OP_READ_SHARED, 3'(port)));
+      end
+    end
+  endtask
+
+  // Core reset alone, held for the given cycles. E1 is the first edge that
+  // samples core_rst_n low. Results and messages up to E3 are still checked,
+  // and lookups accepted at E1 and E2 are cancelled with the rest.
+  int accepted_at_release;
+
+  task automatic core_reset(int hold_cycles, bit access_during);
+    longint first_edge;
+    longint release_edge;
+    int     waited;
+    @(negedge core_clk);
+    core_rst_n          = 1'b0;
+    first_edge          = core_edge + 1;
+    no_handshake_from   = first_edge + 2;
+    no_handshake_to     = 64'sh7FFF_FFFF_FFFF_FFFF;
+    no_handshake_reason = "while the core is in reset";
+    for (int step = 1; step <= 3; step++) begin
+      @(negedge core_clk);
+      $display("core reset E%0d: lookup_ready %02h result_valid %02h invalidate_valid %01h invalidate_active %01h",
+               step + 1, lookup_ready, result_valid, invalidate_valid, invalidate_active);
+    end
+    scoreboard.cancel_all(first_edge + 2);
+    fork
+      begin
+        for (int held = 3; held < hold_cycles; held++) begin
+          if (result_valid !== '0 || invalidate_valid !== '0 || invalidate_active !== '0 || lookup_ready !== '0)
+            fail($sformatf("E%0d of core reset: result_valid %02h invalidate_valid %01h invalidate_active %01h lookup_ready %02h",
+                           held + 1, result_valid, invalidate_valid, invalidate_active, lookup_ready));
+          @(negedge core_clk);
+        end
+      end
+      begin
+        if (access_during) begin
+          // Outside the four fabric cycles around the reset edge
+          cycles(12);
+          reg_expect_error(1'b0, REG_STATUS, 3'b010);
+          reg_write(REG_PREDICT_CTRL, 32'h0008_0810);
+          reg_expect(REG_SLEEP_CTRL, 32'h0000_0401);
+        end
+      end
+    join
+
+    accepted_at_release = scoreboard.accepted;
+    core_rst_n      = 1'b1;
+    release_edge    = core_edge + 1;
+    no_handshake_to = release_edge + 2;
+    waited = 0;
+    while (lookup_ready !== '1 || invalidate_active !== '1) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited == 300) fail("lookup_ready or invalidate_active not high 300 cycles after core_rst_n rose");
+      if (waited > 3000) break;
+    end
+  endtask
+
+  task automatic test_resets();
+    int          accepted_after_reset;
+    int          evictions_after_reset;
+    int          id;
+    logic [31:0] value;
+    logic [39:0] probe;
+    watchdog_cycles = 40000;
+
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0401);
+    receiver.done_delay_min = 4;
+    receiver.done_delay_max = 24;
+    make_pool(traffic_pool, 2, 20);
+
+    // Core reset alone, in mid-traffic, with credits and completions
+    // outstanding; a configuration write lands while the core is in reset
+    traffic_stop = 1'b0;
+    fork
+      random_traffic(1000000, 90);
+    join_none
+    cycles(400);
+    keep_ports_busy(4);
+    receiver.pulse_while_inactive = 1'b1;
+    core_reset(48, 1'b1);
+    receiver.pulse_while_inactive = 1'b0;
+    accepted_after_reset  = accepted_at_release;
+    evictions_after_reset = scoreboard.evictions;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (receiver.resets[channel] == 0) fail($sformatf("channel %0d saw no fall of invalidate_active", channel));
+    end
+    reg_expect(REG_STATUS, 32'h0000_00F1);
+    cycles(600);
+    traffic_stop = 1'b1;
+    wait_quiet();
+    if (scoreboard.evictions == evictions_after_reset) fail("no back-invalidation after the core reset");
+    reg_expect(REG_ERRORS, 32'h0, 32'hF);
+
+    // Configuration still applies after the core reset (R11)
+    reg_expect(REG_SLEEP_CTRL, 32'h0000_0401);
+    reg_expect(REG_PREDICT_CTRL, 32'h0008_0810);
+    probe = line_address(0, 250, fresh_tag());
+    lookup(0, probe, OP_READ_SHARED, 3'd1);
+    cycles(150);
+    id = send(0, probe, OP_QUERY, 3'd0);
+    wait_done(id);
+    if (latency(id) <= 9)
+      fail("lookup after 150 idle cycles found its group awake: the interval set before the core reset was lost");
+    reg_expect(REG_LOOKUPS, scoreboard.accepted - accepted_after_reset);
+
+    // AHB reset alone, in mid-traffic
+    traffic_stop = 1'b0;
+    fork
+      random_traffic(1000000, 60);
+    join_none
+    cycles(100);
+    @(negedge ahb_clk);
+    ahb_rst_n = 1'b0;
+    repeat (3) @(negedge ahb_clk);
+    for (int index = 0; index < 3; index++) begin
+      if (ahb_hreadyout !== 1'b0) fail("ahb_hreadyout high while the AHB reset is asserted");
+      @(negedge ahb_clk);
+    end
+    ahb_rst_n = 1'b1;
+    registers.reset();
+
+    // Access in the first cycle after the AHB reset
+    reg_expect(REG_SLEEP_CTRL, 32'h0000_0A01);
+    reg_expect(REG_PREDICT_CTRL, 32'h0008_0811);
+    reg_read(REG_LOOKUPS, value);
+    cycles(200);
+    traffic_stop = 1'b1;
+    wait_quiet();
+
+    // Defaults reach the core: a group stays awake over 150 idle cycles
+    probe = line_address(1, 251, fresh_tag());
+    lookup(1, probe, OP_READ_SHARED, 3'd1);
+    cycles(150);
+    id = send(1, probe, OP_QUERY, 3'd0);
+    wait_done(id);
+    if (latency(id) > 9)
+      fail($sformatf("after the AHB reset a lookup 150 idle cycles after its allocation took %0d cycles", latency(id)));
+
+    // Lookups offered in every cycle around reset entry and from the first
+    // cycle after it
+    keep_ports_busy(3);
+    core_reset(8, 1'b0);
+    keep_ports_busy(2);
+    reg_expect(REG_STATUS, 32'h0000_00F1);
+    wait_quiet();
+    sweep(traffic_pool);
+  endtask
+
+  // ==========================================================================
+  // Latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    int          worst;
+    int          wakes_seen;
+    int          id;
+    logic [39:0] lines[LANES];
+    watchdog_cycles = 30000;
+
+    // Groups awake
+    reg_write(REG_PREDICT_CTRL, 32'h0008_0810);
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0A00);
+    worst = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        logic [39:0] address;
+        address = line_address(lane, 7 + port, fresh_tag());
+        if (port == lane) lines[lane] = address;
+        id = send(port, address, OP_READ_SHARED, 3'(port));
+        wait_done(id);
+        if (latency(id) > worst) worst = latency(id);
+        id = send(port, address, OP_QUERY, 3'(port));
+        wait_done(id);
+        if (latency(id) > worst) worst = latency(id);
+        cycles(2);
+      end
+    end
+    $display("FIGURE lookup_latency_cycles %0d", worst);
+    if (worst > 9) fail($sformatf("uncontended lookup took %0d cycles, limit 9", worst));
+
+    // With a wake
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0401);
+    worst      = 0;
+    wakes_seen = 0;
+    for (int trial = 0; trial < 2; trial++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        wait_asleep(lane_groups(lane));
+        id = send((lane + trial) % PORTS, lines[lane], OP_QUERY, 3'd0);
+        wait_done(id);
+        if (latency(id) > worst) worst = latency(id);
+        if (latency(id) > 9) wakes_seen++;
+      end
+    end
+    $display("FIGURE wake_latency_cycles %0d", worst);
+    if (worst > 13) fail($sformatf("uncontended lookup with a wake took %0d cycles, limit 13", worst));
+    if (wakes_seen == 0) fail("no lookup waited for a wake");
+  endtask
+
+  // ==========================================================================
+  // Power virus
+  // ==========================================================================
+
+  function automatic int bank_access_count(int lane, longint cycle);
+    return scoreboard.bank_access[lane].exists(cycle) ? scoreboard.bank_access[lane][cycle] : 0;
+  endfunction
+
+  // Cycles of the window with no access (0), or with two or more (2)
+  function automatic int bank_cycles_with(int lane, longint first, longint last, int accesses);
+    int cycles_found;
+    cycles_found = 0;
+    for (longint cycle = first; cycle < last; cycle++) begin
+      if (accesses == 0 ? bank_access_count(lane, cycle) == 0 : bank_access_count(lane, cycle) >= accesses)
+        cycles_found = cycles_found + 1;
+    end
+    return cycles_found;
+  endfunction
+
+  function automatic int bank_accesses(int lane, longint first, longint last);
+    int accesses;
+    accesses = 0;
+    for (longint cycle = first; cycle < last; cycle++) accesses = accesses + bank_access_count(lane, cycle);
+    return accesses;
+  endfunction
+
+  // Port p feeds lane p alone, so results return in bank order and each
+  // bank's macro accesses can be placed from its results.
+  task automatic test_virus();
+    int          window;
+    int          sent[PORTS];
+    int          idle_cycles[LANES];
+    int          double_cycles[LANES];
+    int          total;
+    int          messages[CHANNELS];
+    longint      window_start;
+    longint      window_end;
+    logic [31:0] value;
+    if (!$value$plusargs("window=%d", window)) window = 4000;
+    watchdog_cycles = 19000;
+
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0A00);
+    reg_expect(REG_SLEEP_STATE, 32'hFFFF_FFFF);
+    receiver.done_delay_min = 1;
+    receiver.done_delay_max = 1;
+    scoreboard.track_accesses = 1'b1;
+    foreach (sent[port]) sent[port] = 0;
+
+    // Fill every set, then keep every bank busy
+    window_start = 0;
+    window_end   = 0;
+    while (window_end == 0 || core_edge < window_end + 16) begin
+      @(negedge core_clk);
+      for (int port = 0; port < PORTS; port++) begin
+        while (port_queue[port].size() < 3) begin
+          logic [22:0] tag;
+          tag = 23'h40_0000 | 23'(sent[port] << 9);
+          void'(send(port, line_address(port, 16 * port + sent[port] % 8, tag), OP_READ_UNIQUE, 3'(port)));
+          sent[port]++;
+        end
+      end
+      if (window_start == 0 && scoreboard.results >= LANES * 8 * 24) begin
+        window_start = core_edge + 200;
+        window_end   = window_start + window;
+      end
+    end
+    wait_quiet();
+
+    // Bank activity over the window
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      idle_cycles[lane]   = bank_cycles_with(lane, window_start, window_end, 0);
+      double_cycles[lane] = bank_cycles_with(lane, window_start, window_end, 2);
+      total               = total + bank_accesses(lane, window_start, window_end);
+      if (idle_cycles[lane] != 0 || double_cycles[lane] != 0)
+        fail($sformatf("lane %0d: %0d idle and %0d double-booked bank cycles in the window", lane,
+                       idle_cycles[lane], double_cycles[lane]));
+    end
+    foreach (messages[channel]) messages[channel] = 0;
+    foreach (scoreboard.eviction_log[index]) begin
+      message_t message;
+      message = scoreboard.eviction_log[index];
+      if (message.seen_edge >= window_start && message.seen_edge < window_end) messages[message.channel]++;
+    end
+    reg_read(REG_WAKES, value);
+    $display("virus: window %0d..%0d, back-invalidations per cycle %0.2f %0.2f %0.2f %0.2f, predictor wakes %0d",
+             window_start, window_end, real'(messages[0]) / window, real'(messages[1]) / window,
+             real'(messages[2]) / window, real'(messages[3]) / window, value);
+    $display("FIGURE bank_accesses_per_cycle %0.2f", real'(total) / window);
+    $display("FIGURE virus_window_start_ns %0.1f", real'(window_start) * core_period_ns);
+    $display("FIGURE virus_window_end_ns %0.1f", real'(window_end) * core_period_ns);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real period;
+    scoreboard          = new();
+    registers           = new();
+    gap_percent         = 0;
+    design_ready        = 1'b0;
+    next_fresh_tag      = 23'h1000;
+    no_handshake_from   = 64'sh7FFF_FFFF_FFFF_FFFF;
+    no_handshake_to     = -1;
+    no_handshake_reason = "";
+    lookup_valid        = '0;
+    lookup_addr         = '0;
+    lookup_opcode       = '0;
+    lookup_agent        = '0;
+    lookup_tag          = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      offering[port]   = 1'b0;
+      offered_id[port] = 0;
+      next_tag[port]   = 8'(port * 29);
+    end
+
+    if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    watchdog_cycles = 60000;
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+
+    // The credit test starts with channels that grant nothing. The delay
+    // lets the receiver's own defaults settle first.
+    #0.1;
+    if (test_name == "credits") begin
+      for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 0;
+    end
+
+    start_up();
+    case (test_name)
+      "directed":  test_directed();
+      "random":    test_random();
+      "races":     test_races();
+      "sleep":     test_sleep();
+      "parity":    test_parity();
+      "credits":   test_credits();
+      "registers": test_registers();
+      "mbist":     test_mbist();
+      "resets":    test_resets();
+      "latency":   test_latency();
+      "virus":     test_virus();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  // Watchdog
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      if (watchdog_cycles > 0 && core_edge > watchdog_cycles) begin
+        $display("ERROR: watchdog after %0d cycles in test %s", core_edge, test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+endmodule

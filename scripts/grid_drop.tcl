@@ -5,7 +5,8 @@
 
 # Reads DEF, LEFS, LEVEL (horntail_slice or horntail) and OUT from the
 # environment. Every figure rests on the estimated virus power, so every
-# result is an estimate. Exits 1 when a rail misses its share.
+# result is an estimate. Exits 1 when a rail misses its share, and writes
+# each rail's drop at every load point to OUT/NET.drop.csv for the map.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level    $::env(LEVEL)
@@ -44,18 +45,88 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # A slice at the top draws its macros and its share of the logic power
 set slice_mw [expr { 8 * 3.2 + $logic_mw_um2 * (200.016 * 151.2 - 8 * 16.72 * 84.0) }]
+dict set macro_mw horntail_slice $slice_mw
+
+# ---- Block loads on their supply pins ----------------------------------
+# A block given its power as one instance draws it all at its centre, and
+# the analysis then carries the whole current through the block's own pin
+# shapes to the grid. Each macro and slice draws its power instead in equal
+# parts at every via that lands on its supply pins, by a small load cell
+# on the pin layer under each via. The load cells exist only in this run.
+proc pin_layer { master net } {
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getName] eq $net } {
+      return [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    }
+  }
+  return ""
+}
+
+proc landing_vias { block net layer box } {
+  set points {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if { ![$shape isVia] } {
+        continue
+      }
+      set via [$shape getTechVia]
+      if { $via eq "NULL" } {
+        set via [$shape getBlockVia]
+      }
+      if { [[$via getBottomLayer] getName] ne $layer } {
+        continue
+      }
+      set x [expr { ([$shape xMin] + [$shape xMax]) / 2 }]
+      set y [expr { ([$shape yMin] + [$shape yMax]) / 2 }]
+      if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  return $points
+}
+
+set lef [open $out/load_points.lef w]
+puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+foreach net { VDD VSS } {
+  foreach layer { M4 M6 } {
+    puts $lef "MACRO load_${net}_$layer\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 0.04 BY 0.04 ;"
+    puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE [expr { $net eq {VDD} ? {POWER} : {GROUND} }] ;"
+    puts $lef "    PORT\n      LAYER $layer ;\n        RECT 0 0 0.04 0.04 ;\n    END\n  END $net\nEND load_${net}_$layer"
+  }
+}
+puts $lef "END LIBRARY"
+close $lef
+read_lef $out/load_points.lef
 
 set instance_mw 0.0
+set load_count 0
+set half [expr { round(0.02 * $dbu) }]
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [dict exists $macro_mw $master] } {
-    set power [dict get $macro_mw $master]
-  } elseif { $master eq "horntail_slice" } {
-    set power $slice_mw
-  } else {
+  set master [$inst getMaster]
+  if { ![dict exists $macro_mw [$master getName]] } {
     continue
   }
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr { $power * 1e-3 }]
+  set power [dict get $macro_mw [$master getName]]
+  foreach net { VDD VSS } {
+    set layer [pin_layer $master $net]
+    set points [landing_vias $block $net $layer [$inst getBBox]]
+    if { [llength $points] == 0 } {
+      utl::error FLW 130 "No via lands on $net of [$inst getName]"
+    }
+    set load_master [[ord::get_db] findMaster load_${net}_$layer]
+    set index 0
+    foreach point $points {
+      lassign $point x y
+      set load [odb::dbInst_create $block $load_master "[$inst getName]_${net}_load_$index"]
+      $load setLocation [expr { $x - $half }] [expr { $y - $half }]
+      $load setPlacementStatus FIRM
+      [$load findITerm $net] connect [$block findNet $net]
+      set_pdnsim_inst_power -inst [$load getName] -power [expr { $power * 1e-3 / [llength $points] }]
+      incr index
+    }
+    incr load_count $index
+  }
   set instance_mw [expr { $instance_mw + $power }]
 }
 
@@ -94,8 +165,8 @@ foreach row [$block getRows] {
     set logic_mw [expr { $logic_mw + $power }]
   }
 }
-puts [format "virus power: %.1f mW on macros and slices, %.1f mW of logic on %d taps" \
-  $instance_mw $logic_mw [llength [dict values $taps]]]
+puts [format "virus power: %.1f mW on macros and slices at %d vias, %.1f mW of logic on %d taps" \
+  $instance_mw $load_count $logic_mw [llength [dict values $taps]]]
 
 # ---- Sources -----------------------------------------------------------
 # A slice is fed over its M6 pins, which the top layer of its grid is. The
@@ -136,16 +207,20 @@ foreach net { VDD VSS } {
   set worst 0.0
   set where ""
   set file [open $out/$net.voltage.csv]
+  set map [open $out/$net.drop.csv w]
+  puts $map "x_um,y_um,drop_mv"
   gets $file
   while { [gets $file line] >= 0 } {
     set fields [split $line ,]
     set drop [expr { abs([lindex $fields end] - $voltage) }]
+    puts $map [format "%s,%s,%.3f" [lindex $fields 3] [lindex $fields 4] [expr { 1000 * $drop }]]
     if { $drop > $worst } {
       set worst $drop
       set where "[lindex $fields 0] at ([lindex $fields 3], [lindex $fields 4])"
     }
   }
   close $file
+  close $map
   set percent [expr { 100.0 * $worst / $supply }]
   set verdict [expr { $percent <= $share ? "pass" : "MISS" }]
   if { $verdict eq "MISS" } {

@@ -26,10 +26,24 @@ foreach { channel low } {0 115  1 135  2 315  3 335} {
 }
 
 # ---- West edge: register bus and clocks at the west channel ------------
-pin_group left 188.5 199 {core_clk ahb_clk ahb_h*}
+pin_group left 188.0 196.7 {core_clk ahb_clk ahb_h*}
+
+# ---- West edge: scan chains by the slices they pass through ------------
+# The slices' scan ports sit at their south-east corners. Chains through
+# the north slices leave at the west channel and the rest, with the top's
+# own chains, in the south strip.
+proc chain_ports { chains } {
+  set names {}
+  foreach chain $chains {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $names
+}
+pin_group left 196.9 199.7 [chain_ports {4 5 6 7 12 13 14 15}]
 
 # ---- West edge: resets and test in the south strip ---------------------
-pin_group left 3 35 {core_rst_n ahb_rst_n test_mode scan_en scan_in[*] scan_out[*] mbist_*}
+pin_group left 3 35 [concat {core_rst_n ahb_rst_n test_mode scan_en} \
+                            [chain_ports {0 1 2 3 8 9 10 11 16 17 18 19}] {mbist_*}]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 fix_pins

@@ -8,6 +8,7 @@
 # scan_out[k] and holds flops of one clock only.
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---- Flops by clock ----------------------------------------------------
@@ -70,8 +71,127 @@ proc output_net { block inst } {
   return $net
 }
 
+proc pin_location { bterm } {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# The flop of the pool closest to a point, leaving out synchronizer first
+# stages, which must never end a chain
+proc nearest_flop { pool point } {
+  lassign $point px py
+  set best ""
+  set least ""
+  foreach inst $pool {
+    if { [string match *first_stage* [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - $px) + abs($y - $py) }]
+    if { $least eq "" || $distance < $least } {
+      set least $distance
+      set best $inst
+    }
+  }
+  return $best
+}
+
+# The single buffer that a net feeds, if that is all it feeds
+proc lone_buffer { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if { [llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]] } {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A new buffer at a port, placed on the pin so that legalisation keeps it
+# there
+proc port_buffer { block master name location } {
+  set inst [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  lassign $location x y
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Net that the first flop of a chain takes on SI, behind an input buffer
+proc chain_input { block master chain } {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block "scan_chain${chain}_in_port"]
+    $bterm connect $net
+  }
+  set buffer [lone_buffer $net]
+  if { $buffer ne "" && [[$buffer findITerm Y] getNet] ne "NULL" } {
+    return [[$buffer findITerm Y] getNet]
+  }
+  set buffer [port_buffer $block $master "scan_chain${chain}_in_buffer" [pin_location $bterm]]
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block "scan_chain${chain}_in"]
+  [$buffer findITerm Y] connect $out
+  return $out
+}
+
+# Drive scan_out through an output buffer from the last flop. The RTL ties
+# the scan outputs, so the tie and its net go once nothing else uses them.
+proc chain_output { block master chain net } {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$bterm getNet]
+  set buffer ""
+  if { $port_net ne "NULL" } {
+    set driver [driver_of $port_net]
+    if { $driver ne "" && [string match BUF* [[$driver getMaster] getName]]
+         && [llength [$port_net getITerms]] == 1 } {
+      set buffer $driver
+    } else {
+      $bterm disconnect
+      set port_net "NULL"
+    }
+  }
+  if { $buffer eq "" } {
+    set buffer [port_buffer $block $master "scan_chain${chain}_out_buffer" [pin_location $bterm]]
+    set port_net [odb::dbNet_create $block "scan_chain${chain}_out"]
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+  }
+
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $net
+  if { $old ne "NULL" && [llength [$old getBTerms]] == 0 } {
+    set users [$old getITerms]
+    if { [llength $users] == 1 && [string match TIE* [[[lindex $users 0] getInst] getMaster] getName]] } {
+      odb::dbInst_destroy [[lindex $users 0] getInst]
+    }
+    if { [llength [$old getITerms]] == 0 } {
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
 # ---- Stitch ------------------------------------------------------------
 set band [expr { 10 * 270 * $dbu / 1000 }]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set stitched 0
 
 foreach entry $::env(SCAN_CHAIN_CLOCKS) {
@@ -82,16 +202,32 @@ foreach entry $::env(SCAN_CHAIN_CLOCKS) {
   }
   set count [expr { $last - $first + 1 }]
 
+  set pool [clock_flops $block $clock]
+  if { [llength $pool] < 3 * $count } {
+    utl::error FLW 120 "Clock $clock has [llength $pool] scan flops for $count chains"
+  }
+
+  # Each chain starts and ends on the flops nearest its own ports, so the
+  # paths from scan_in and to scan_out stay short in every mode. The long
+  # hops into and out of a stripe are shift paths only.
+  set heads {}
+  set tails {}
+  for { set chain $first } { $chain <= $last } { incr chain } {
+    set tail [nearest_flop $pool [pin_location [$block findBTerm "scan_out\[$chain\]"]]]
+    set pool [lsearch -all -inline -not -exact $pool $tail]
+    set head [nearest_flop $pool [pin_location [$block findBTerm "scan_in\[$chain\]"]]]
+    set pool [lsearch -all -inline -not -exact $pool $head]
+    dict set tails $chain $tail
+    dict set heads $chain $head
+  }
+
   # Vertical stripes of equal size, one for each chain
   set flops {}
-  foreach inst [clock_flops $block $clock] {
+  foreach inst $pool {
     lappend flops [list [lindex [$inst getLocation] 0] $inst]
   }
   set flops [lsort -integer -index 0 $flops]
   set total [llength $flops]
-  if { $total < $count } {
-    utl::error FLW 120 "Clock $clock has $total scan flops for $count chains"
-  }
 
   for { set index 0 } { $index < $count } { incr index } {
     set chain [expr { $first + $index }]
@@ -101,46 +237,16 @@ foreach entry $::env(SCAN_CHAIN_CLOCKS) {
     foreach item [lrange $flops $from $to] {
       lappend members [lindex $item 1]
     }
-    set members [snake_order $members $band]
+    set members [concat [list [dict get $heads $chain]] \
+                        [snake_order $members $band] \
+                        [list [dict get $tails $chain]]]
 
-    # A synchronizer's first stage never ends a chain, since it would
-    # capture an asynchronous input straight into scan_out.
-    set tail [expr { [llength $members] - 1 }]
-    while { $tail > 0 && [string match *first_stage* [[lindex $members $tail] getName]] } {
-      incr tail -1
-    }
-    set members [concat [lreplace $members $tail $tail] [list [lindex $members $tail]]]
-
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set net [$scan_in getNet]
-    if { $net eq "NULL" } {
-      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $scan_in connect $net
-    }
+    set net [chain_input $block $buffer_master $chain]
     foreach inst $members {
       [$inst findITerm SI] connect $net
       set net [output_net $block $inst]
     }
-
-    # The RTL ties the scan outputs. Drop the tie and drive the port from
-    # the last flop.
-    set old [$scan_out getNet]
-    if { $old ne "NULL" } {
-      $scan_out disconnect
-      if { [llength [$old getBTerms]] == 0 } {
-        foreach iterm [$old getITerms] {
-          set inst [$iterm getInst]
-          if { [string match TIE* [[$inst getMaster] getName]] } {
-            odb::dbInst_destroy $inst
-          }
-        }
-        if { [llength [$old getITerms]] == 0 } {
-          odb::dbNet_destroy $old
-        }
-      }
-    }
-    $scan_out connect $net
+    chain_output $block $buffer_master $chain $net
 
     utl::info FLW 121 "Chain $chain on $clock: [llength $members] flops"
     incr stitched [llength $members]

@@ -36,12 +36,12 @@ The design has one top level and four instances of one hardened partition, as
 the following table shows. Each partition is one slice, which holds the
 quarter of the entries selected by address bits 7:6.
 
-=========  ==================  ============================  ===============================
-Level      Module              Instances                     Sign-off configuration
-=========  ==================  ============================  ===============================
-Top        ``horntail``        one                           ``signoff/horntail.toml``
-Partition  ``horntail_slice``  ``u_slice0`` to ``u_slice3``  ``signoff/horntail_slice.toml``
-=========  ==================  ============================  ===============================
+=========  ==================  ================================================  ===============================
+Level      Module              Instances                                         Sign-off configuration
+=========  ==================  ================================================  ===============================
+Top        ``horntail``        one                                               ``signoff/horntail.toml``
+Partition  ``horntail_slice``  ``g_slice[0].u_slice`` to ``g_slice[3].u_slice``  ``signoff/horntail_slice.toml``
+=========  ==================  ================================================  ===============================
 
 A home node offers a lookup on one of the eight lookup ports. The top
 registers it and routes it through the crossbar to the bank lane given by

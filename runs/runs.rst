@@ -1,0 +1,101 @@
+====
+Runs
+====
+
+Every run that decided something is listed below, newest last. Slack is the
+worst setup (WNS) and hold slack at SS in picoseconds, with ideal clocks
+before the clock tree. Area is the standard-cell count and the utilization of
+the level's core. A dash marks a figure the stage does not produce. Each run
+has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - syn1
+     - slice
+     - ``bd45ace``
+     - synthesis
+     - +6 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 41,027 cells
+     - ``syn1.rst``
+   * - syn1
+     - top
+     - ``bd45ace``
+     - synthesis
+     - -68 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 40,480 cells
+     - ``syn1.rst``
+   * - r1
+     - slice
+     - ``d9b48a0``
+     - placement, repair
+     - -148.8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``place_r1_r3.rst``
+   * - r2
+     - slice
+     - ``d9b48a0``
+     - placement, repair
+     - +58.2
+     - 0
+     - +31.9
+     - none (41 edges full)
+     - \-
+     - 43,989 cells, 59.4%
+     - ``place_r1_r3.rst``
+   * - r1
+     - top
+     - ``d9b48a0``
+     - placement, repair
+     - -274.8
+     - -3,045
+     - +30.9
+     - \-
+     - \-
+     - 47,465 cells
+     - ``place_r1_r3.rst``
+   * - r3
+     - slice
+     - ``420d3d7``
+     - placement, repair
+     - +47.3
+     - 0
+     - +20.8
+     - \-
+     - \-
+     - 43,948 cells, 59.4%
+     - ``place_r1_r3.rst``
+   * - r3
+     - top
+     - ``420d3d7``
+     - placement, repair
+     - +27.8
+     - 0
+     - +31.9
+     - \-
+     - \-
+     - 44,471 cells, 18.8% of spine and strip
+     - ``place_r1_r3.rst``

@@ -1,0 +1,218 @@
+# ==============================================================================
+# checks.mk
+# Project checks beside the sign-off command
+# ==============================================================================
+
+CHECKS_DIR  := $(BUILD)/checks
+FAULTS_DIR  := $(CHECKS_DIR)/faults
+KIT_VERILOG  = $(FLOW_HOME)/platforms/asap7/verilog
+KIT_NLDM     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# The run that the flow status names, unless RUN is given
+STATUS_RUN  := $(shell sed -n '1s/.*run \([A-Za-z0-9_]*\).*/\1/p' $(BUILD)/flow_status.md 2>/dev/null)
+CHECK_RUN   ?= $(if $(filter command line,$(origin RUN)),$(RUN),$(STATUS_RUN))
+CHECK_STAGE ?= 3_6_place_repair_timing
+
+check_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/$(CHECK_RUN)
+
+.PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-rtl
+.PHONY: check-reset-x-netlist check-vt check-clock-tree check-clock-tree-slice check-clock-tree-top
+.PHONY: check-flat-timing check-ir-hier check-faults
+
+checks: check-scan check-reset-x check-vt check-clock-tree
+
+# The simulator and timer calls live with the tools
+.PHONY: check-tools
+check-tools:
+	@$(if $(value check_sim),true,echo "checks: FAIL, tools/checks_tools.mk is not included"; exit 1)
+
+# ------------------------------------------------------------------------------
+# Placed netlists and cell models
+# ------------------------------------------------------------------------------
+
+SLICE_CHECK_DEF = $(call check_results,horntail_slice)/$(CHECK_STAGE).def
+TOP_CHECK_DEF   = $(call check_results,horntail)/$(CHECK_STAGE).def
+CHECK_CELLS     = $(CHECKS_DIR)/cells.v
+
+CHECK_SLICE_NETLIST ?= $(CHECKS_DIR)/horntail_slice/$(CHECK_RUN)_$(CHECK_STAGE).v
+CHECK_TOP_NETLIST   ?= $(CHECKS_DIR)/horntail/$(CHECK_RUN)_$(CHECK_STAGE).v
+
+$(CHECKS_DIR)/horntail_slice/%.v: $(SLICE_CHECK_DEF)
+	@mkdir -p $(@D)
+	LEFS="$(SLICE_LEFS)" DEF=$< NETLIST=$@ openroad -exit -no_init scripts/placed_netlist.tcl > $@.log 2>&1 \
+	    || { tail -n 20 $@.log; exit 1; }
+
+$(CHECKS_DIR)/horntail/%.v: $(TOP_CHECK_DEF)
+	@mkdir -p $(@D)
+	LEFS="$(TOP_LEFS)" DEF=$< NETLIST=$@ openroad -exit -no_init scripts/placed_netlist.tcl > $@.log 2>&1 \
+	    || { tail -n 20 $@.log; exit 1; }
+
+$(CHECK_CELLS): scripts/cell_models.py
+	python3 scripts/cell_models.py $(KIT_VERILOG)/stdcell $@
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+# Each netlist gets its own folder, so a faulty copy never overwrites the
+# real one's results
+scan_work = $(basename $(1)).scan
+
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice: check-tools $(CHECK_SLICE_NETLIST) $(CHECK_CELLS)
+	python3 scripts/scan_shift.py prepare --netlist $(CHECK_SLICE_NETLIST) \
+	    --models $(CHECK_CELLS) $(KIT_VERILOG)/fakeram_256x128.v \
+	    --work $(call scan_work,$(CHECK_SLICE_NETLIST)) > $(call scan_work,$(CHECK_SLICE_NETLIST)).log
+	$(call check_sim,$(call scan_work,$(CHECK_SLICE_NETLIST))/files.f,scan_shift_tb,$(call scan_work,$(CHECK_SLICE_NETLIST))/sim.log) \
+	    || { grep -v '^shift' $(call scan_work,$(CHECK_SLICE_NETLIST))/sim.log | tail -n 20; exit 1; }
+	python3 scripts/scan_shift.py judge --work $(call scan_work,$(CHECK_SLICE_NETLIST)) \
+	    --log $(call scan_work,$(CHECK_SLICE_NETLIST))/sim.log
+
+# At the top, the slice's placed netlist stands for each instance
+check-scan-top: check-tools $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_CELLS)
+	python3 scripts/scan_shift.py prepare --netlist $(CHECK_TOP_NETLIST) --block-netlist $(CHECK_SLICE_NETLIST) \
+	    --models $(CHECK_CELLS) $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v \
+	    --work $(call scan_work,$(CHECK_TOP_NETLIST)) > $(call scan_work,$(CHECK_TOP_NETLIST)).log
+	$(call check_sim,$(call scan_work,$(CHECK_TOP_NETLIST))/files.f,scan_shift_tb,$(call scan_work,$(CHECK_TOP_NETLIST))/sim.log) \
+	    || { grep -v '^shift' $(call scan_work,$(CHECK_TOP_NETLIST))/sim.log | tail -n 20; exit 1; }
+	python3 scripts/scan_shift.py judge --work $(call scan_work,$(CHECK_TOP_NETLIST)) \
+	    --log $(call scan_work,$(CHECK_TOP_NETLIST))/sim.log
+
+# ------------------------------------------------------------------------------
+# Known control outputs after reset
+# ------------------------------------------------------------------------------
+
+RESET_X_DIR          = $(CHECKS_DIR)/reset_x
+RESET_X_MODELS       = $(CHECK_CELLS) $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
+RESET_X_SLICE_NETLIST ?= $(BUILD)/horntail_slice/synth/synth.v
+RESET_X_TOP_NETLIST   ?= $(BUILD)/horntail/synth/synth.v
+
+# The bench's last line is its verdict, so a run that stops early never passes
+define reset_x_run
+	@mkdir -p $(RESET_X_DIR)
+	printf '%s\n' $(2) > $(RESET_X_DIR)/$(1).f
+	$(call check_sim,$(RESET_X_DIR)/$(1).f,reset_x_tb,$(RESET_X_DIR)/$(1).log); status=$$?; \
+	grep -E '^(pass|MISS) ' $(RESET_X_DIR)/$(1).log; \
+	summary=$$(grep '^reset X: ' $(RESET_X_DIR)/$(1).log); \
+	echo "$(1) $${summary:-reset X: FAIL, no verdict in $(RESET_X_DIR)/$(1).log}"; \
+	[ $$status -eq 0 ] && echo "$$summary" | grep -q 'PASS'
+endef
+
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl: check-tools $(CHECK_CELLS)
+	$(call reset_x_run,rtl,$$(jq -r '.files[]' designs/horntail.json) $(RESET_X_MODELS) tests/reset_x_tb.sv)
+
+check-reset-x-netlist: check-tools $(CHECK_CELLS) | $(RESET_X_SLICE_NETLIST) $(RESET_X_TOP_NETLIST)
+	$(call reset_x_run,netlist,rtl/hts_pkg.sv $(RESET_X_MODELS) $(RESET_X_SLICE_NETLIST) $(RESET_X_TOP_NETLIST) tests/reset_x_tb.sv)
+
+# ------------------------------------------------------------------------------
+# SLVT share of both levels
+# ------------------------------------------------------------------------------
+
+VT_SLICE_DEF ?= $(SLICE_CHECK_DEF)
+VT_TOP_DEF   ?= $(TOP_CHECK_DEF)
+
+check-vt:
+	python3 scripts/vt_share.py --slice-def $(VT_SLICE_DEF) --top-def $(VT_TOP_DEF) --limit-pct 28
+
+# ------------------------------------------------------------------------------
+# Clock tree insertion delay and skew
+# ------------------------------------------------------------------------------
+
+# The stage after the tree when it exists, else the placed one with
+# propagated clocks over an unbuffered net
+CLOCK_STAGE  ?= $(firstword $(foreach stage,6_final 5_route 4_cts $(CHECK_STAGE), \
+                  $(if $(wildcard $(call check_results,horntail_slice)/$(stage).odb),$(stage))))
+MAX_SKEW_PS  ?=
+CLOCK_LIBS    = $(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+clock_tree = ODB=$(2) DEF=$(3) LEFS="$(4)" SDC=$(5) LIBS="$(CLOCK_LIBS) $(6)" \
+    FLOW_HOME=$(FLOW_HOME) $(if $(MAX_SKEW_PS),MAX_SKEW_PS=$(MAX_SKEW_PS)) CLOCKS="$(CLOCKS)" \
+    $(CHECK_TIMER) -exit -no_init -threads $(RUN_THREADS) scripts/clock_tree.tcl \
+    > $(CHECKS_DIR)/$(1)/clock_tree.rpt 2>&1; status=$$?; \
+    sed -n '/^clock tree cells/,$$p' $(CHECKS_DIR)/$(1)/clock_tree.rpt; \
+    grep -q '^clock tree .*: PASS' $(CHECKS_DIR)/$(1)/clock_tree.rpt && [ $$status -eq 0 ]
+
+CLOCK_SLICE_ODB ?= $(call check_results,horntail_slice)/$(CLOCK_STAGE).odb
+CLOCK_TOP_ODB   ?= $(call check_results,horntail)/$(CLOCK_STAGE).odb
+CLOCK_TOP_DEF   ?=
+
+check-clock-tree: check-clock-tree-slice check-clock-tree-top
+
+check-clock-tree-slice: check-tools
+	@mkdir -p $(CHECKS_DIR)/horntail_slice
+	$(call clock_tree,horntail_slice,$(CLOCK_SLICE_ODB),,,$(call check_results,horntail_slice)/3_place.sdc,$(KIT_NLDM)/fakeram_256x128.lib)
+
+# A DEF in CLOCK_TOP_DEF is read in place of the database
+check-clock-tree-top: check-tools
+	@mkdir -p $(CHECKS_DIR)/horntail
+	$(call clock_tree,horntail,$(if $(CLOCK_TOP_DEF),,$(CLOCK_TOP_ODB)),$(CLOCK_TOP_DEF),$(TOP_LEFS),$(call check_results,horntail)/3_place.sdc,$(KIT_NLDM)/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_slow.lib)
+
+# ------------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ------------------------------------------------------------------------------
+
+SIGNOFF_TOP_RUN   ?= $(BUILD)/signoff/horntail
+SIGNOFF_SLICE_RUN ?= $(BUILD)/signoff/horntail_slice
+FLAT_MODES        ?= func scan_shift mbist
+FLAT_CORNERS      ?= SS FF
+
+check-flat-timing: check-tools
+	@mkdir -p $(CHECKS_DIR)/flat
+	@runs=0; failed=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        runs=$$((runs + 1)); \
+	        MODE=$$mode CORNER=$$corner SDC=constraints/horntail_$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
+	        TOP_RUN=$(SIGNOFF_TOP_RUN) SLICE_RUN=$(SIGNOFF_SLICE_RUN) \
+	            $(CHECK_TIMER) -exit -no_init -threads $(RUN_THREADS) scripts/flat_timing.tcl \
+	            > $(CHECKS_DIR)/flat/$$mode.$$corner.rpt 2>&1; status=$$?; \
+	        grep '^flat timing ' $(CHECKS_DIR)/flat/$$mode.$$corner.rpt \
+	            || echo "flat timing $$mode $$corner: FAIL, no verdict in $(CHECKS_DIR)/flat/$$mode.$$corner.rpt"; \
+	        grep -q '^flat timing .*: PASS' $(CHECKS_DIR)/flat/$$mode.$$corner.rpt && [ $$status -eq 0 ] \
+	            || failed=$$((failed + 1)); \
+	    done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "flat timing: PASS, $$runs mode and corner runs"; \
+	else echo "flat timing: FAIL, $$failed of $$runs mode and corner runs"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Static drop of both levels added
+# ------------------------------------------------------------------------------
+
+check-ir-hier:
+	python3 scripts/ir_hier.py --top-run $(SIGNOFF_TOP_RUN) --slice-run $(SIGNOFF_SLICE_RUN) \
+	    --supply 0.7 --total-pct 2.4 --clock-pct 1.6
+
+# ------------------------------------------------------------------------------
+# Every check on a bad input
+# ------------------------------------------------------------------------------
+
+# Each bad input is made from the current run and must fail its own check,
+# whose summary line names the check: target, fault, summary
+expect_failure = if $(MAKE) --no-print-directory $(1) > $(FAULTS_DIR)/$(2).log 2>&1; then \
+        echo "MISS  $(2): $(firstword $(1)) passed on its bad input"; status=1; \
+    elif summary=$$(grep -E '^([a-z]+ )?$(3)[^,]*: FAIL' $(FAULTS_DIR)/$(2).log | tail -n 1); then \
+        echo "pass  $(2): $$summary"; \
+    else \
+        echo "MISS  $(2): $(firstword $(1)) failed for another reason ($(FAULTS_DIR)/$(2).log)"; status=1; \
+    fi
+
+check-faults: check-tools $(CHECK_SLICE_NETLIST)
+	@mkdir -p $(FAULTS_DIR)
+	python3 tests/faults/cut_scan_enable.py $(CHECK_SLICE_NETLIST) $(FAULTS_DIR)/scan_enable.v
+	python3 tests/faults/open_register_input.py $(RESET_X_TOP_NETLIST) 'u_mbist.mbist_done' $(FAULTS_DIR)/reset_x.v
+	python3 tests/faults/swap_to_slvt.py $(SLICE_CHECK_DEF) $(FAULTS_DIR)/slvt.def 40
+	python3 tests/faults/float_clock_pin.py $(TOP_CHECK_DEF) $(FAULTS_DIR)/clock_pin.def ahb_clk
+	python3 tests/faults/ir_runs.py $(FAULTS_DIR)/ir --top-at-slice-pct 2.1
+	@status=0; \
+	$(call expect_failure,check-scan-slice CHECK_SLICE_NETLIST=$(FAULTS_DIR)/scan_enable.v,scan,scan shift); \
+	$(call expect_failure,check-reset-x-netlist RESET_X_TOP_NETLIST=$(FAULTS_DIR)/reset_x.v RESET_X_DIR=$(FAULTS_DIR)/reset_x,reset_x,reset X); \
+	$(call expect_failure,check-vt VT_SLICE_DEF=$(FAULTS_DIR)/slvt.def,slvt,SLVT share); \
+	$(call expect_failure,check-clock-tree-top CLOCK_TOP_DEF=$(FAULTS_DIR)/clock_pin.def CLOCKS=ahb_clk,clock_tree,clock tree); \
+	$(call expect_failure,check-flat-timing SIGNOFF_TOP_RUN=$(FAULTS_DIR)/none FLAT_MODES=func FLAT_CORNERS=SS,flat_timing,flat timing); \
+	$(call expect_failure,check-ir-hier SIGNOFF_TOP_RUN=$(FAULTS_DIR)/ir/horntail SIGNOFF_SLICE_RUN=$(FAULTS_DIR)/ir/horntail_slice,ir_hier,hierarchical IR); \
+	if [ $$status -eq 0 ]; then echo "faults: PASS, every check failed on its bad input"; \
+	else echo "faults: FAIL, a check passed or failed for another reason"; exit 1; fi

@@ -1,0 +1,148 @@
+# ============================================================================
+# clock_tree.tcl
+# Insertion delay and skew of each clock of one level
+# ============================================================================
+
+# ---- Libraries and database --------------------------------------------
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+if { [info exists ::env(ODB)] && $::env(ODB) ne "" } {
+  read_db $::env(ODB)
+} else {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(DEF)
+}
+read_sdc $::env(SDC)
+
+# ---- Parasitics --------------------------------------------------------
+# Extracted parasitics when given, else estimates from placement, which is
+# all that a database before routing has
+if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
+  read_spef $::env(SPEF)
+  set parasitics "SPEF"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+set_propagated_clock [all_clocks]
+
+# The specification sets no skew limit of its own, so skew is only recorded
+# unless MAX_SKEW_PS asks for a bound
+set limit [expr { [info exists ::env(MAX_SKEW_PS)] ? $::env(MAX_SKEW_PS) : 1.0e9 }]
+set block [ord::get_db_block]
+set misses 0
+
+# ---- Tree built or not -------------------------------------------------
+set buffers 0
+foreach inst [$block getInsts] {
+  if { [regexp {^(clkbuf|clkload|clkinv)} [$inst getName]] } {
+    incr buffers
+  }
+}
+puts "clock tree cells: $buffers (parasitics: $parasitics)"
+
+# ---- Sinks -------------------------------------------------------------
+# Registers and the clock pins of macros and hardened blocks. A macro's pin
+# counts when a clock reaches it.
+proc macro_clock_pins { block clock } {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if { [get_property $pin direction] eq "input"
+           && [lsearch -exact [get_property $pin clocks] $clock] >= 0 } {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+set clocked {}
+set header [format "%-10s %6s %9s %9s %9s %9s %9s  %s" \
+  clock sinks "min ps" "mean ps" "max ps" "skew ps" "limit ps" "latest sink"]
+puts $header
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if { [llength [get_property $clock sources]] == 0 } {
+    continue
+  }
+  set macro_pins [macro_clock_pins $block $name]
+  set sinks [lsort -unique [concat [all_registers -clock $clock -clock_pins] $macro_pins]]
+  foreach pin $sinks {
+    dict set clocked [get_full_name $pin] 1
+  }
+  if { [info exists ::env(CLOCKS)] && $::env(CLOCKS) ne "" && $name ni $::env(CLOCKS) } {
+    puts [format "%-10s %6d sinks, not judged" $name [llength $sinks]]
+    continue
+  }
+  if { [llength $sinks] == 0 } {
+    puts "MISS  $name reaches no register or macro"
+    incr misses
+    continue
+  }
+  set least ""
+  set most ""
+  set total 0.0
+  set count 0
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+      puts "MISS  [get_full_name $pin] has no arrival of $name"
+      incr misses
+      continue
+    }
+    if { $least eq "" || $arrival < [lindex $least 0] } {
+      set least [list $arrival [get_full_name $pin]]
+    }
+    if { $most eq "" || $arrival > [lindex $most 0] } {
+      set most [list $arrival [get_full_name $pin]]
+    }
+    set total [expr { $total + $arrival }]
+    incr count
+  }
+  if { $count == 0 } {
+    incr misses
+    continue
+  }
+  set skew [expr { [lindex $most 0] - [lindex $least 0] }]
+  set verdict [expr { $skew <= $limit ? "pass" : "MISS" }]
+  if { $verdict eq "MISS" } {
+    incr misses
+  }
+  puts [format "%-10s %6d %9.1f %9.1f %9.1f %9.1f %9.1f  %s" $name $count \
+    [lindex $least 0] [expr { $total / $count }] [lindex $most 0] $skew $limit [lindex $most 1]]
+  puts [format "%-10s %6s earliest sink %s, %d sinks on macros or blocks" "" "" \
+    [lindex $least 1] [llength $macro_pins]]
+  puts [format "%-4s  %s skew %.1f ps" $verdict $name $skew]
+}
+
+# ---- Registers that no clock reaches -----------------------------------
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if { ![dict exists $clocked [get_full_name $pin]] } {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if { [llength $unclocked] > 0 } {
+  puts "MISS  [llength $unclocked] register clock pins reached by no clock: [lrange $unclocked 0 4]"
+  incr misses
+}
+
+set level [$block getName]
+if { $misses > 0 } {
+  puts "clock tree $level: FAIL, $misses misses ($buffers tree cells, $parasitics)"
+  exit 1
+}
+if { [info exists ::env(MAX_SKEW_PS)] } {
+  puts "clock tree $level: PASS, every judged clock within $limit ps of skew ($buffers tree cells, $parasitics)"
+} else {
+  puts "clock tree $level: PASS, every register clocked, skew recorded above ($buffers tree cells, $parasitics)"
+}
+exit 0

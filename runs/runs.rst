@@ -99,3 +99,14 @@ has a record beside this file.
      - \-
      - 44,471 cells, 18.8% of spine and strip
      - ``place_r1_r3.rst``
+   * - bench1
+     - both
+     - ``156cacd``
+     - bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants 80% / 60% (top)
+     - ``bench1.rst``

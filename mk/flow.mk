@@ -32,34 +32,40 @@ stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
     NETLIST=$(call flow_results,$(1))/1_2_yosys.v \
     SDC=$(call flow_results,$(1))/1_2_yosys.sdc \
-    SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) \
+    SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) SLICE_GDS=$(SLICE_RESULTS)/6_final.gds \
     -o $(call flow_results,$(1))/1_2_yosys.v \
     -o $(call flow_results,$(1))/1_2_yosys.sdc
 
 # A stage is redone when the content of its inputs changes: a new netlist or
-# SDC restarts the flow, and new settings restart it at the floorplan.
+# SDC restarts the flow, and new settings or hooks restart it at the
+# floorplan. Report and view scripts change no layout and are left out.
+LAYOUT_HOOKS = dont_use.tcl pin_groups.tcl scan_swap.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl
+
 define flow_inputs
 	@mkdir -p $(call flow_results,$(1))
 	@cmp -s $(2) $(call flow_results,$(1))/1_2_yosys.v || \
 	    { cp $(2) $(call flow_results,$(1))/1_2_yosys.v; rm -f $(call flow_results,$(1))/1_synth.odb; }
 	@cmp -s $(3) $(call flow_results,$(1))/1_2_yosys.sdc || \
 	    { cp $(3) $(call flow_results,$(1))/1_2_yosys.sdc; rm -f $(call flow_results,$(1))/1_synth.odb; }
-	@cat flow/$(1)/* flow/scripts/* | sha1sum > $(call flow_results,$(1))/settings.new
+	@cat flow/$(1)/* $(addprefix flow/scripts/,$(LAYOUT_HOOKS)) | sha1sum > $(call flow_results,$(1))/settings.new
 	@cmp -s $(call flow_results,$(1))/settings.new $(call flow_results,$(1))/settings.sha || \
 	    { mv $(call flow_results,$(1))/settings.new $(call flow_results,$(1))/settings.sha; \
 	      rm -f $(call flow_results,$(1))/2_1_floorplan.odb; }
 	@rm -f $(call flow_results,$(1))/settings.new
 endef
 
-# A layout as DEF, and its picture. The router's databases are read only by
-# the router, so the picture is drawn from the DEF.
+# A layout as DEF, and its picture, redone only for a newer database. The
+# router's databases are read only by the router, so the picture is drawn
+# from the DEF.
 define flow_picture
-	ODB=$(call flow_results,$(1))/$(2).odb DEF=$(call flow_results,$(1))/$(2).def \
-	    $(PNR_EXE) -exit -no_init flow/scripts/write_def.tcl > $(call flow_results,$(1))/$(2).def.log 2>&1
 	@mkdir -p $(BUILD)/$(1)/pictures
-	DEF=$(call flow_results,$(1))/$(2).def LEFS="$(3)" PNG=$(BUILD)/$(1)/pictures/$(RUN)_$(2).png \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl \
-	    > $(call flow_results,$(1))/$(2).png.log 2>&1
+	@if [ $(call flow_results,$(1))/$(2).odb -nt $(BUILD)/$(1)/pictures/$(RUN)_$(2).png ]; then \
+	    ODB=$(call flow_results,$(1))/$(2).odb DEF=$(call flow_results,$(1))/$(2).def \
+	        $(PNR_EXE) -exit -no_init flow/scripts/write_def.tcl > $(call flow_results,$(1))/$(2).def.log 2>&1 && \
+	    DEF=$(call flow_results,$(1))/$(2).def LEFS="$(3)" PNG=$(BUILD)/$(1)/pictures/$(RUN)_$(2).png \
+	        QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl \
+	        > $(call flow_results,$(1))/$(2).png.log 2>&1; \
+	fi
 	@echo "picture: $(BUILD)/$(1)/pictures/$(RUN)_$(2).png"
 endef
 
@@ -86,14 +92,30 @@ place-slice: floorplan-slice
 	$(call stock_flow,horntail_slice) place place_repair_timing
 	$(call flow_picture,horntail_slice,3_6_place_repair_timing,$(SLICE_LEFS))
 
-# The abstract is written from the placed slice until it is routed. Each
-# corner's Liberty comes from a session of its own, because with several
-# corners loaded every view gets the slow clock-to-output. The SDC loses its
-# driving cells, which would otherwise be counted into every arc.
-SLICE_ABSTRACT_STAGE ?= 3_6_place_repair_timing
+# The tree is built after placement, and routing ends with filler cells.
+.PHONY: cts-slice route-slice gds-slice
+
+cts-slice: place-slice
+	$(call stock_flow,horntail_slice) cts
+	$(call flow_picture,horntail_slice,4_cts,$(SLICE_LEFS))
+
+route-slice: cts-slice
+	$(call stock_flow,horntail_slice) route
+	$(call flow_picture,horntail_slice,5_route,$(SLICE_LEFS))
+
+gds-slice: route-slice
+	$(call stock_flow,horntail_slice) finish
+	$(call flow_picture,horntail_slice,6_final,$(SLICE_LEFS))
+
+# The abstract is written from the routed slice, or from an earlier stage
+# named here while the top goes ahead of it. Each corner's Liberty comes
+# from a session of its own, because with several corners loaded every view
+# gets the slow clock-to-output. The SDC loses its driving cells, which
+# would otherwise be counted into every arc.
+SLICE_ABSTRACT_STAGE ?= 6_final
 SLICE_CORNERS        ?= slow typ fast
 
-abstract-slice: place-slice
+abstract-slice: $(if $(filter 6_final,$(SLICE_ABSTRACT_STAGE)),gds-slice,place-slice)
 	@mkdir -p $(SLICE_VIEWS)
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/abstract.sdc
 	for corner in $(SLICE_CORNERS); do \
@@ -119,6 +141,23 @@ place-top: floorplan-top
 	$(call stock_flow,horntail) place place_repair_timing
 	$(call flow_picture,horntail,3_6_place_repair_timing,$(TOP_LEFS))
 
+FLOW_TARGETS += place
+.PHONY: cts-top route-top gds-top
+
+cts-top: place-top
+	$(call stock_flow,horntail) cts
+	$(call flow_picture,horntail,4_cts,$(TOP_LEFS))
+
+route-top: cts-top
+	$(call stock_flow,horntail) route
+	$(call flow_picture,horntail,5_route,$(TOP_LEFS))
+
+# The four slices' GDS go into the merge beside the cells'. The final
+# report's drop analysis needs the bump straps' resistance.
+gds-top: route-top $(SLICE_RESULTS)/6_final.gds
+	$(call stock_flow,horntail) finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_report_rc.tcl
+	$(call flow_picture,horntail,6_final,$(TOP_LEFS))
+
 place: place-slice abstract-slice place-top
 
 $(SLICE_VIEWS)/horntail_slice.lef:
@@ -134,7 +173,7 @@ latest_def = $(firstword $(wildcard $(call flow_results,$(1))/3_6_place_repair_t
                                     $(call flow_results,$(1))/2_floorplan.def))
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top
-.PHONY: grid-drop grid-drop-slice grid-drop-top timing-slice timing-top
+.PHONY: grid-drop grid-drop-slice grid-drop-top timing-slice timing-slice-final timing-top timing-top-final
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 
@@ -148,18 +187,32 @@ check-floorplan-top:
 
 grid-drop: grid-drop-slice grid-drop-top
 
+# Each rail's map is drawn with the level's share of the supply as the top
+# of its scale: 0.5% and 1.9% of 0.7 V.
+define grid_drop
+	@mkdir -p $(BUILD)/$(1)/grid $(BUILD)/$(1)/pictures
+	LEVEL=$(1) OUT=$(BUILD)/$(1)/grid/$(RUN) FLOW_HOME=$(FLOW_HOME) \
+	    DEF=$(call flow_results,$(1))/2_floorplan.def LEFS="$(2)" \
+	    openroad -exit -no_init scripts/grid_drop.tcl > $(BUILD)/$(1)/grid/$(RUN).log 2>&1; \
+	status=$$?; \
+	grep -E "^(virus|pass|MISS)" $(BUILD)/$(1)/grid/$(RUN).log; \
+	for net in VDD VSS; do \
+	    python3 scripts/ir_map.py $(BUILD)/$(1)/grid/$(RUN)/$$net.drop.csv \
+	        $(BUILD)/$(1)/pictures/$(RUN)_grid_$$net.png --die $(3) --limit-mv $(4); \
+	done; \
+	exit $$status
+endef
+
 grid-drop-slice:
-	LEVEL=horntail_slice OUT=$(BUILD)/horntail_slice/grid/$(RUN) FLOW_HOME=$(FLOW_HOME) \
-	    DEF=$(SLICE_RESULTS)/2_floorplan.def LEFS="$(SLICE_LEFS)" \
-	    openroad -exit -no_init scripts/grid_drop.tcl | tee $(BUILD)/horntail_slice/grid/$(RUN).log
+	$(call grid_drop,horntail_slice,$(SLICE_LEFS),200.016 151.2,3.5)
 
 grid-drop-top:
-	LEVEL=horntail OUT=$(BUILD)/horntail/grid/$(RUN) FLOW_HOME=$(FLOW_HOME) \
-	    DEF=$(TOP_RESULTS)/2_floorplan.def LEFS="$(TOP_LEFS)" \
-	    openroad -exit -no_init scripts/grid_drop.tcl | tee $(BUILD)/horntail/grid/$(RUN).log
+	$(call grid_drop,horntail,$(TOP_LEFS),470.016 352.08,13.3)
 
 # Placed timing at the slow corner, with the entry and issue stages of the
 # lookup pipeline
+TOP_FINAL_STAGE ?= 6_final
+
 SLICE_STAGES = entry lane_* *u_queue*/D  issue *u_queue* *u_group.macro_addr*/D
 TOP_STAGES   = lane - *u_crossbar*/D
 
@@ -169,6 +222,27 @@ timing-slice:
 	    $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/report_placed.tcl \
 	    > $(BUILD)/horntail_slice/timing_$(RUN).rpt 2>&1
 	@grep -E "^(worst|tns|cell counts|SLVT|Design area)" $(BUILD)/horntail_slice/timing_$(RUN).rpt
+
+# Extracted timing of the routed slice at both corners
+timing-slice-final:
+	ODB=$(SLICE_RESULTS)/6_final.odb SDC=$(SLICE_RESULTS)/1_2_yosys.sdc SPEF=$(SLICE_RESULTS)/6_final.spef \
+	    FLOW_HOME=$(FLOW_HOME) \
+	    SLOW_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib" \
+	    FAST_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib" STAGES="$(SLICE_STAGES)" \
+	    $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/report_routed.tcl \
+	    > $(BUILD)/horntail_slice/timing_$(RUN)_final.rpt 2>&1
+	@grep -E "^(worst|tns|Design area)" $(BUILD)/horntail_slice/timing_$(RUN)_final.rpt
+
+# The top's routed timing sees each slice through its Liberty view
+timing-top-final:
+	ODB=$(TOP_RESULTS)/$(TOP_FINAL_STAGE).odb SDC=$(TOP_RESULTS)/1_2_yosys.sdc SPEF=$(TOP_RESULTS)/$(TOP_FINAL_STAGE).spef \
+	    FLOW_HOME=$(FLOW_HOME) \
+	    SLOW_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_slow.lib" \
+	    FAST_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_fast.lib" \
+	    STAGES="$(TOP_STAGES)" \
+	    $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/report_routed.tcl \
+	    > $(BUILD)/horntail/timing_$(RUN)_final.rpt 2>&1
+	@grep -E "^(worst|tns|Design area)" $(BUILD)/horntail/timing_$(RUN)_final.rpt
 
 timing-top:
 	ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb SDC=$(TOP_RESULTS)/3_place.sdc FLOW_HOME=$(FLOW_HOME) \

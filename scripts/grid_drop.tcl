@@ -48,11 +48,11 @@ set slice_mw [expr { 8 * 3.2 + $logic_mw_um2 * (200.016 * 151.2 - 8 * 16.72 * 84
 dict set macro_mw horntail_slice $slice_mw
 
 # ---- Block loads on their supply pins ----------------------------------
-# A block given its power as one instance draws it all at its centre, and
-# the analysis then carries the whole current through the block's own pin
-# shapes to the grid. Each macro and slice draws its power instead in equal
-# parts at every via that lands on its supply pins, by a small load cell
-# on the pin layer under each via. The load cells exist only in this run.
+# A block given its power as one instance draws it all at one node, and
+# the analysis then carries the whole current through that node to the
+# grid. Each macro and slice draws its power instead in equal parts at
+# every via that lands on its supply pins, by a small load cell on the
+# via's upper layer. The load cells exist only in this run.
 proc pin_layer { master net } {
   foreach mterm [$master getMTerms] {
     if { [$mterm getName] eq $net } {
@@ -89,7 +89,7 @@ proc landing_vias { block net layer box } {
 set lef [open $out/load_points.lef w]
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
 foreach net { VDD VSS } {
-  foreach layer { M4 M6 } {
+  foreach layer { M5 M7 } {
     puts $lef "MACRO load_${net}_$layer\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 0.04 BY 0.04 ;"
     puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE [expr { $net eq {VDD} ? {POWER} : {GROUND} }] ;"
     puts $lef "    PORT\n      LAYER $layer ;\n        RECT 0 0 0.04 0.04 ;\n    END\n  END $net\nEND load_${net}_$layer"
@@ -101,6 +101,7 @@ read_lef $out/load_points.lef
 
 set instance_mw 0.0
 set load_count 0
+set unloaded {}
 set half [expr { round(0.02 * $dbu) }]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -108,13 +109,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set power [dict get $macro_mw [$master getName]]
+  # The block itself draws nothing and is left out of the worst drop
+  set_pdnsim_inst_power -inst [$inst getName] -power 0
+  dict set unloaded [$inst getName] 1
   foreach net { VDD VSS } {
     set layer [pin_layer $master $net]
     set points [landing_vias $block $net $layer [$inst getBBox]]
     if { [llength $points] == 0 } {
       utl::error FLW 130 "No via lands on $net of [$inst getName]"
     }
-    set load_master [[ord::get_db] findMaster load_${net}_$layer]
+    set upper [[ord::get_db_tech] findRoutingLayer [expr { [[[ord::get_db_tech] findLayer $layer] getRoutingLevel] + 1 }]]
+    set load_master [[ord::get_db] findMaster load_${net}_[$upper getName]]
     set index 0
     foreach point $points {
       lassign $point x y
@@ -212,6 +217,9 @@ foreach net { VDD VSS } {
   gets $file
   while { [gets $file line] >= 0 } {
     set fields [split $line ,]
+    if { [dict exists $unloaded [lindex $fields 0]] } {
+      continue
+    }
     set drop [expr { abs([lindex $fields end] - $voltage) }]
     puts $map [format "%s,%s,%.3f" [lindex $fields 3] [lindex $fields 4] [expr { 1000 * $drop }]]
     if { $drop > $worst } {

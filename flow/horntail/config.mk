@@ -26,6 +26,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(SLICE_VIEWS)/horntail_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(SLICE_VIEWS)/horntail_slice_slow.lib
+export ADDITIONAL_GDS  = $(SLICE_GDS)
 
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -65,9 +66,26 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(SHARED)/dont_use.tcl
 
 # ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(SLICE_VIEWS)/horntail_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(SLICE_VIEWS)/horntail_slice_fast.lib
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# As in the slice, repair after the tree runs in the post hook. The tree
+# balances the slices' clock pins by the insertion delay in their views.
+export PRE_CTS_TCL            = $(SHARED)/cts_pre.tcl
+export POST_CTS_TCL           = $(SHARED)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS)
+
 export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN   = 15
 export SKIP_REPORT_METRICS = 1

@@ -15,19 +15,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # from x = 35 um and rows from y = 26 um, with VDD where column plus row is
 # even. Each bump lands on the M9 strap of its own net. One VDD and one
 # VSS strap run 3 um either side of every bump column, inside a 16 um pad,
-# and the M8 straps sit the same way about the bump rows.
+# and every 16 um pad across a bump row covers M8 straps of both nets.
 
 # ---- Core grid ---------------------------------------------------------
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+# The drop at the virus power is set mostly by M8 and M9, then by M7 and
+# M5. M8 may be at most 2 um wide, so it runs at twice the bump-row density
+# instead, and M9 straps are 4 um wide about the same centre lines. M5 runs
+# at the slice's 2.7 um pitch, which the predictor macros' M4 rails need.
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 0.5
-add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 4.0   -pitch 12.5 -offset 9.42 \
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 9.42 \
   -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 4.0   -pitch 12.5 -offset 5.92 \
+add_pdn_stripe -grid top -layer M9 -width 4.0   -spacing 2.0   -pitch 12.5 -offset 4.92 \
   -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}

@@ -64,9 +64,27 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(SHARED)/dont_use.tcl
 
 # ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Repairs see both corners. The macros have a typical view only, which both
+# corners read.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+# The repair after the tree runs in the post hook, once the SDC has read
+# the tree's mean arrival. CTS_SKEW_ARGS holds the router's skew bound.
+export PRE_CTS_TCL            = $(SHARED)/cts_pre.tcl
+export POST_CTS_TCL           = $(SHARED)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS)
+
+# Hold inside the slice reads a few ps worse in flat timing at the top
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 15
 export SKIP_REPORT_METRICS = 1

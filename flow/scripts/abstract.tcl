@@ -26,8 +26,15 @@ source $platform/setRC.tcl
 # ---- Timing view -------------------------------------------------------
 # The clock's source latency stays out of the model; the top's tree
 # balances to the arrivals inside.
-estimate_parasitics -placement
 regexp {^([0-9])_} [file tail $::env(ODB)] -> stage
+if { $stage >= 5 } {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $::env(ODB)].spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 if { $stage >= 4 } {
   set_propagated_clock [all_clocks]
 }

@@ -24,6 +24,12 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports mbist_mode]
 
+# The tester holds both resets deasserted while it shifts. Without this the
+# bypassed reset pins would time as data into the other domain's reset
+# synchronizer and through the ready gating to ahb_hreadyout.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports ahb_rst_n]
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------

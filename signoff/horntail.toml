@@ -94,3 +94,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+# Address bits 5:0 are the line offset and bits 7:6 the channel's own slice
+[[allow]]
+what   = "constant_output"
+names  = ["invalidate_addr"]
+reason = "a back-invalidation names a 64-byte line of its own slice, so bits 5:0 of each channel's address are zero and bits 7:6 are the channel number"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lookup_addr", "ahb_htrans", "ahb_hwdata"]
+reason = "the filter ignores the line offset (lookup address bits 5:0), the slave tells only IDLE from a transfer (HTRANS bit 0 separates NONSEQ from SEQ, which it treats alike), and its registers hold no field above bit 19 of the write data"

@@ -85,3 +85,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice's reset arrives already synchronized from the top, so its test interface has no reset bypass to select; the port is kept so that every partition instance is wired alike"

@@ -86,6 +86,9 @@ export POST_CTS_TCL           = $(SHARED)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS)
 
-export SETUP_SLACK_MARGIN  = 0
+# The lookup inputs carry hold buffers at the fast corner and little setup
+# slack at the slow one. Repair keeps 10 ps of setup in hand, because the
+# routed parasitics took about 6 ps from those paths after the last repair.
+export SETUP_SLACK_MARGIN  = 10
 export HOLD_SLACK_MARGIN   = 15
 export SKIP_REPORT_METRICS = 1

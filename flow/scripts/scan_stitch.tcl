@@ -180,7 +180,7 @@ proc chain_output { block master chain net } {
   $input connect $net
   if { $old ne "NULL" && [llength [$old getBTerms]] == 0 } {
     set users [$old getITerms]
-    if { [llength $users] == 1 && [string match TIE* [[[lindex $users 0] getInst] getMaster] getName]] } {
+    if { [llength $users] == 1 && [string match TIE* [[[[lindex $users 0] getInst] getMaster] getName]] } {
       odb::dbInst_destroy [[lindex $users 0] getInst]
     }
     if { [llength [$old getITerms]] == 0 } {
@@ -254,3 +254,58 @@ foreach entry $::env(SCAN_CHAIN_CLOCKS) {
 }
 
 utl::info FLW 122 "Stitched $stitched scan flops"
+
+# ---- Leftover ties -----------------------------------------------------
+# The netlist ties each scan output, through a buffer that placement may
+# remove. Once the port moves to the chain's buffer, the tie still drives a
+# net named after the port, and a netlist written from the layout joins the
+# two. Ties and buffers that nothing reads are removed with their nets, by
+# name, because one removal can leave the next cell unread.
+proc unread { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$iterm getIoType] ne "OUTPUT" } {
+      continue
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+      return 0
+    }
+    foreach user [$net getITerms] {
+      if { [$user getIoType] eq "INPUT" } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set removed 0
+set candidates [lmap inst [$block getInsts] { $inst getName }]
+while { [llength $candidates] > 0 } {
+  set next {}
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || ![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || ![unread $inst] } {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+    utl::info FLW 123 "Removing unread [[$inst getMaster] getName] [$inst getName]"
+    odb::dbInst_destroy $inst
+    incr removed
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        lappend next [[$iterm getInst] getName]
+      }
+      if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  set candidates [lsort -unique $next]
+}
+utl::info FLW 124 "Removed $removed unread ties and buffers"

@@ -150,6 +150,7 @@ module horntail_tb;
 
   // Set once the design has come out of its first reset
   bit                design_ready;
+  bit                reset_acted;
   logic [22:0]       next_fresh_tag;
 
   // ==========================================================================
@@ -168,6 +169,10 @@ module horntail_tb;
     if (design_ready && ($isunknown(lookup_ready) || $isunknown(result_valid) || $isunknown(invalidate_valid)
                          || $isunknown(invalidate_active) || $isunknown(mbist_done) || $isunknown(mbist_fail)))
       scoreboard.fail("a control output is unknown");
+
+    // Nothing is judged before the first reset has acted, because a netlist
+    // starts from any state
+    if (!reset_acted) return;
 
     // Results
     for (int port = 0; port < PORTS; port++) begin
@@ -402,6 +407,8 @@ module horntail_tb;
     core_rst_n = 1'b0;
     ahb_rst_n  = 1'b0;
     cycles(12);
+    reset_acted      = 1'b1;
+    receiver.judging = 1'b1;
     ahb_rst_n = 1'b1;
     cycles(4);
     core_rst_n = 1'b1;
@@ -611,6 +618,116 @@ module horntail_tb;
     expect_lookup(6, line_address(0, 104, fresh_tag()), OP_READ_SHARED, 3'd5, 1'b0, 8'h00);
     wait_quiet();
     if (scoreboard.eviction_log.size() != evictions_before + 1) fail("allocation into the full set did not evict");
+
+    test_victim_sweep();
+  endtask
+
+  // ==========================================================================
+  // Victims on every lane
+  // ==========================================================================
+
+  line_t      lane_lines[LANES][16];
+  logic [7:0] lane_masks[LANES][16];
+  line_t      lane_extra[LANES];
+
+  function automatic logic [7:0] agents_from(int fewest);
+    return random_agents($urandom_range(fewest + 3 > AGENTS ? AGENTS : fewest + 3, fewest));
+  endfunction
+
+  // Fills one set of the lane from the lane's own port, the line at the given
+  // way alone with the fewest sharers
+  function automatic void fill_lane_set(int lane, int set, int position, int fewest);
+    for (int index = 0; index < 16; index++) begin
+      lane_lines[lane][index] = make_line(fresh_tag(), set, lane);
+      lane_masks[lane][index] = index == position ? random_agents(fewest) : agents_from(fewest + 1);
+      for (int agent = 0; agent < AGENTS; agent++) begin
+        if (lane_masks[lane][index][agent])
+          void'(send(lane, address_of(lane_lines[lane][index]), OP_READ_SHARED, 3'(agent)));
+      end
+    end
+  endfunction
+
+  // Back-invalidations of one lane's set since the given log position
+  function automatic int lane_messages(int logged, int lane, int set, output message_t last);
+    int count;
+    count = 0;
+    for (int index = logged; index < scoreboard.eviction_log.size(); index++) begin
+      message_t message;
+      message = scoreboard.eviction_log[index];
+      if (lane_of(message.line) == lane && set_of(message.line) == set) begin
+        last = message;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic test_victim_sweep();
+    int       position[LANES];
+    int       logged;
+    int       set;
+    message_t message;
+
+    // Every way of every lane as the only line with the fewest sharers
+    for (int round = 0; round < 16; round++) begin
+      set = 160 + round;
+      for (int lane = 0; lane < LANES; lane++) begin
+        position[lane] = (round + 3 * lane) % 16;
+        fill_lane_set(lane, set, position[lane], 1 + (round + lane) % 4);
+      end
+      wait_quiet();
+      logged = scoreboard.eviction_log.size();
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_extra[lane] = make_line(fresh_tag(), set, lane);
+        void'(send(lane, address_of(lane_extra[lane]), OP_READ_SHARED, 3'(lane)));
+      end
+      wait_quiet();
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_messages(logged, lane, set, message) != 1)
+          fail($sformatf("lane %0d set %0d: %0d back-invalidations after one allocation into a full set", lane, set,
+                         lane_messages(logged, lane, set, message)));
+        else if (message.line != lane_lines[lane][position[lane]]
+                 || message.targets != lane_masks[lane][position[lane]])
+          fail($sformatf("lane %0d set %0d: victim %010h targets %02h, but only %010h has as few as %0d sharers",
+                         lane, set, address_of(message.line), message.targets,
+                         address_of(lane_lines[lane][position[lane]]), $countones(lane_masks[lane][position[lane]])));
+        lane_lines[lane][position[lane]] = lane_extra[lane];
+        lane_masks[lane][position[lane]] = 8'(1 << lane);
+      end
+    end
+
+    // Ways freed by EVICT and by INVALIDATE take the next allocations
+    logged = scoreboard.eviction_log.size();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int evicted;
+      int invalidated;
+      evicted     = (position[lane] + 1) % 16;
+      invalidated = (position[lane] + 2) % 16;
+      for (int agent = 0; agent < AGENTS; agent++) begin
+        if (lane_masks[lane][evicted][agent])
+          void'(send(lane, address_of(lane_lines[lane][evicted]), OP_EVICT, 3'(agent)));
+      end
+      void'(send(lane, line_address(lane, set, fresh_tag()), OP_READ_SHARED, 3'd1));
+      void'(send(lane, address_of(lane_lines[lane][invalidated]), OP_INVALIDATE, 3'd2));
+      void'(send(lane, line_address(lane, set, fresh_tag()), OP_READ_UNIQUE, 3'd3));
+    end
+    wait_quiet();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_messages(logged, lane, set, message) != 0)
+        fail($sformatf("lane %0d set %0d: allocation evicted %010h although a way had been freed", lane, set,
+                       address_of(message.line)));
+      void'(send(lane, line_address(lane, set, fresh_tag()), OP_READ_SHARED, 3'd4));
+    end
+    wait_quiet();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_messages(logged, lane, set, message) != 1)
+        fail($sformatf("lane %0d set %0d: %0d back-invalidations after one allocation into a full set", lane, set,
+                       lane_messages(logged, lane, set, message)));
+      else if ($countones(message.targets) != 1)
+        fail($sformatf("lane %0d set %0d: victim %010h has %0d sharers, lines with one were valid", lane, set,
+                       address_of(message.line), $countones(message.targets)));
+    end
   endtask
 
   // ==========================================================================
@@ -724,6 +841,142 @@ module horntail_tb;
              groups, scoreboard.unordered_batches, scoreboard.ambiguous_lines);
 
     test_blocked_allocation();
+    test_eviction_race();
+  endtask
+
+  // A lookup to the victim, queued right behind the allocation that evicts
+  // it, is applied only after the completion. Lookups held on lines evicted
+  // just before fill the first queue entries, so the two requests meet in
+  // every later entry.
+  task automatic test_eviction_race();
+    int          query[LANES];
+    line_t       fewest[LANES];
+    line_t       evicted[LANES][$];
+    longint      release_edge;
+    logic [7:0]  race_set;
+
+    // Full blocker sets, each with one line of a single sharer
+    for (int lane = 0; lane < LANES; lane++) begin
+      fill_lane_set(lane, 8'h3D, lane % 16, 1);
+      fewest[lane] = lane_lines[lane][lane % 16];
+    end
+    wait_quiet();
+
+    for (int round = 0; round < 14; round++) begin
+      int blockers;
+      blockers = round / 2;
+      for (int lane = 0; lane < LANES; lane++) begin
+        race_set = ((lane + round) % 2 == 0 ? 8'hA6 : 8'h59) ^ 8'(round << 4);
+        fill_lane_set(lane, race_set, (5 * lane + 7 * round) % 16, 1);
+      end
+      wait_quiet();
+
+      // Evictions of the blocker set whose lines the blockers then wait for
+      for (int channel = 0; channel < CHANNELS; channel++) receiver.done_hold[channel] = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        evicted[lane].delete();
+        for (int index = 0; index < blockers; index++) begin
+          line_t added;
+          added = make_line(fresh_tag(), 8'h3D, lane);
+          void'(send(lane, address_of(added), OP_READ_SHARED, 3'(lane)));
+          evicted[lane].push_back(fewest[lane]);
+          fewest[lane] = added;
+        end
+      end
+
+      // The blockers enter once the queue is empty, so they take its lowest entries
+      cycles(60);
+      foreach (evicted[lane]) begin
+        foreach (evicted[lane][index])
+          void'(send(lane, address_of(evicted[lane][index]), OP_QUERY, 3'(index % AGENTS)));
+      end
+      cycles(30);
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        race_set = ((lane + round) % 2 == 0 ? 8'hA6 : 8'h59) ^ 8'(round << 4);
+        void'(send(lane, line_address(lane, race_set, fresh_tag()), OP_READ_SHARED, 3'(lane)));
+        query[lane] = send(lane, address_of(lane_lines[lane][(5 * lane + 7 * round) % 16]), OP_QUERY, 3'(lane));
+      end
+      cycles(80);
+      foreach (query[lane]) begin
+        if (scoreboard.requests[query[lane]].done)
+          fail($sformatf("lane %0d, %0d held lookups queued: victim's lookup finished before its completion",
+                         lane, blockers));
+      end
+      release_edge = core_edge;
+      for (int channel = 0; channel < CHANNELS; channel++) receiver.done_hold[channel] = 1'b0;
+      wait_quiet();
+      foreach (query[lane]) begin
+        if (scoreboard.requests[query[lane]].result_edge <= release_edge || scoreboard.requests[query[lane]].hit)
+          fail($sformatf("lane %0d, %0d held lookups queued: victim's lookup hit %0d at edge %0d, released at %0d",
+                         lane, blockers, scoreboard.requests[query[lane]].hit,
+                         scoreboard.requests[query[lane]].result_edge, release_edge));
+      end
+    end
+
+    // The same with the victim's lookup in the first entry: a held lookup
+    // keeps that entry while the allocation enters behind another held
+    // lookup of its own set, and leaves before the victim's lookup arrives
+    for (int round = 0; round < 2; round++) begin
+      line_t held_line[LANES];
+      line_t own_set_line[LANES];
+      line_t victim_line[LANES];
+      for (int lane = 0; lane < LANES; lane++) begin
+        race_set = ((lane + round) % 2 == 0 ? 8'h7B : 8'h84);
+        fill_lane_set(lane, race_set, (3 * lane + round) % 16, 1);
+        own_set_line[lane] = lane_lines[lane][(3 * lane + round) % 16];
+      end
+      wait_quiet();
+
+      // Two evictions per lane with completions held, the blocker set's first
+      for (int channel = 0; channel < CHANNELS; channel++) receiver.done_hold[channel] = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        line_t added;
+        added = make_line(fresh_tag(), 8'h3D, lane);
+        void'(send(lane, address_of(added), OP_READ_SHARED, 3'(lane)));
+        held_line[lane] = fewest[lane];
+        fewest[lane]    = added;
+      end
+      cycles(40);
+      for (int lane = 0; lane < LANES; lane++) begin
+        race_set = ((lane + round) % 2 == 0 ? 8'h7B : 8'h84);
+        victim_line[lane] = make_line(fresh_tag(), race_set, lane);
+        void'(send(lane, address_of(victim_line[lane]), OP_READ_SHARED, 3'(lane)));
+      end
+      cycles(40);
+
+      // Blocker in entry 0, then a held lookup of the race set and the allocation
+      for (int lane = 0; lane < LANES; lane++) void'(send(lane, address_of(held_line[lane]), OP_QUERY, 3'(lane)));
+      cycles(10);
+      for (int lane = 0; lane < LANES; lane++) begin
+        race_set = ((lane + round) % 2 == 0 ? 8'h7B : 8'h84);
+        void'(send(lane, address_of(own_set_line[lane]), OP_QUERY, 3'(lane)));
+        void'(send(lane, line_address(lane, race_set, fresh_tag()), OP_READ_SHARED, 3'(lane)));
+      end
+      cycles(10);
+
+      // The blocker's completions, then the victim's lookup
+      for (int channel = 0; channel < CHANNELS; channel++) receiver.done_allowance[channel] = 2;
+      cycles(30);
+      for (int lane = 0; lane < LANES; lane++)
+        query[lane] = send(lane, address_of(victim_line[lane]), OP_QUERY, 3'(lane));
+      cycles(10);
+      for (int channel = 0; channel < CHANNELS; channel++) receiver.done_allowance[channel] = 2;
+      cycles(80);
+      foreach (query[lane]) begin
+        if (scoreboard.requests[query[lane]].done)
+          fail($sformatf("lane %0d, first entry: victim's lookup finished before its completion", lane));
+      end
+      release_edge = core_edge;
+      for (int channel = 0; channel < CHANNELS; channel++) receiver.done_hold[channel] = 1'b0;
+      wait_quiet();
+      foreach (query[lane]) begin
+        if (scoreboard.requests[query[lane]].result_edge <= release_edge || scoreboard.requests[query[lane]].hit)
+          fail($sformatf("lane %0d, first entry: victim's lookup hit %0d at edge %0d, released at %0d", lane,
+                         scoreboard.requests[query[lane]].hit, scoreboard.requests[query[lane]].result_edge,
+                         release_edge));
+      end
+    end
   endtask
 
   // Same-set requests queued behind an allocation that cannot reserve a
@@ -801,8 +1054,9 @@ module horntail_tb;
     logic [39:0] neighbour;
     line_t       allocated[$];
     int          id;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 80000;
     worst_wake_latency = 0;
+    test_predictor_levels();
 
     // Shortest interval, predictor off
     reg_write(REG_PREDICT_CTRL, 32'h0008_0810);
@@ -870,8 +1124,357 @@ module horntail_tb;
     end
     wait_quiet();
 
+    test_sleep_lanes();
     test_predictor();
     $display("sleep: worst lookup latency with a wake %0d cycles", worst_wake_latency);
+  endtask
+
+  // ==========================================================================
+  // Occupancy and deferred writes on every lane
+  // ==========================================================================
+
+  // A set of the lane that holds no valid line
+  function automatic line_t empty_set_line(int lane);
+    for (int set = SETS - 1; set >= 0; set--) begin
+      line_t line;
+      line = make_line(fresh_tag(), set, lane);
+      if (scoreboard.directory.set_for(line).valid_count() == 0) return line;
+    end
+    return make_line(fresh_tag(), 0, lane);
+  endfunction
+
+  // With no group needed the lookup takes 9 cycles, even with every group of
+  // the lane asleep
+  task automatic expect_no_wake(int lane, line_t line, string what);
+    int id;
+    wait_asleep(lane_groups(lane));
+    id = send(lane, address_of(line), OP_QUERY, 3'd0);
+    wait_done(id);
+    if (latency(id) != 9)
+      fail($sformatf("lane %0d set %0d, %s: %0d cycles with no group needed and every group asleep, expected 9",
+                     lane, set_of(line), what, latency(id)));
+  endtask
+
+  function automatic void query_lines(ref line_t lines[$]);
+    foreach (lines[index]) void'(send(lane_of(lines[index]), address_of(lines[index]), OP_QUERY, 3'(index % AGENTS)));
+  endfunction
+
+  // Lookups to sets that hold nothing wake no group. With an interval of 256
+  // cycles a group woken by one of them is still awake when SLEEP_STATE is
+  // read.
+  task automatic check_no_needless_wakes(string what);
+    logic [31:0] state;
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0801);
+    wait_asleep(32'hFFFF_FFFF, 3000);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int set = 64 * quarter; set < 64 * quarter + 64; set++) begin
+          line_t line;
+          line = make_line(fresh_tag(), set, lane);
+          if (scoreboard.directory.set_for(line).valid_count() == 0)
+            void'(send(lane, address_of(line), OP_QUERY, 3'(set % AGENTS)));
+        end
+      end
+      wait_quiet();
+      reg_read(REG_SLEEP_STATE, state);
+      if (state != 32'h0)
+        fail($sformatf("%s: SLEEP_STATE %08h after lookups to empty sets %0d to %0d", what, state, 64 * quarter,
+                       64 * quarter + 63));
+    end
+  endtask
+
+  // One line of every set of every lane, looked up four sets at a time with
+  // its groups asleep. An empty set is given a line first. Before each batch
+  // a lookup to a spare empty set writes an empty occupancy.
+  task automatic check_occupied_sets();
+    line_t probes[LANES][$];
+    line_t spare[LANES];
+    int    batches;
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0400);
+    for (int lane = 0; lane < LANES; lane++) begin
+      spare[lane] = empty_set_line(lane);
+      for (int set = 0; set < SETS; set++) begin
+        line_t        line;
+        hts_set_model set_model;
+        if (set == set_of(spare[lane])) continue;
+        line      = make_line(fresh_tag(), set, lane);
+        set_model = scoreboard.directory.set_for(line);
+        if (set_model.valid_count() == 0) begin
+          void'(send(lane, address_of(line), OP_READ_UNIQUE, 3'(set % AGENTS)));
+        end
+        else begin
+          foreach (set_model.entries[tag]) begin
+            line = make_line(tag, set, lane);
+            break;
+          end
+        end
+        probes[lane].push_back(line);
+      end
+    end
+    wait_quiet();
+
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0401);
+    wait_asleep(32'hFFFF_FFFF);
+    batches = (probes[0].size() + 3) / 4;
+    for (int batch = 0; batch < batches; batch++) begin
+      for (int lane = 0; lane < LANES; lane++) void'(send(lane, address_of(spare[lane]), OP_QUERY, 3'd0));
+      cycles(12);
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = 4 * batch; index < 4 * batch + 4 && index < probes[lane].size(); index++)
+          void'(send(lane, address_of(probes[lane][index]), OP_QUERY, 3'(index % AGENTS)));
+      end
+      wait_quiet();
+      cycles(40);
+    end
+  endtask
+
+  // Allocations into sets whose first groups are full and asleep go to the
+  // next group as deferred writes, ten per lane at once so that every entry
+  // of the deferred-write store takes one
+  task automatic check_deferred_bursts();
+    line_t lines[$];
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0400);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 12; index++) begin
+        for (int group = 1; group < GROUPS; group++) begin
+          for (int set = 0; set < 10; set++) begin
+            if (index < 4 * group) begin
+              line_t line;
+              line = make_line(fresh_tag(), 140 + 10 * group + set, lane);
+              lines.push_back(line);
+              void'(send(lane, address_of(line), OP_READ_UNIQUE, 3'((index + set) % AGENTS)));
+            end
+          end
+        end
+      end
+    end
+    wait_quiet();
+
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0401);
+    for (int group = 0; group < GROUPS; group++) begin
+      wait_asleep(32'hFFFF_FFFF);
+
+      // A lookup that reads no group goes through the merge first
+      for (int lane = 0; lane < LANES; lane++) void'(send(lane, line_address(lane, 139, fresh_tag()), OP_QUERY, 3'd0));
+      wait_quiet();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int set = 0; set < 10; set++) begin
+          line_t line;
+          line = make_line(fresh_tag(), 140 + 10 * group + set, lane);
+          lines.push_back(line);
+          void'(send(lane, address_of(line), OP_READ_SHARED, 3'((lane + set) % AGENTS)));
+        end
+      end
+      wait_quiet();
+    end
+    wait_asleep(32'hFFFF_FFFF);
+    query_lines(lines);
+    wait_quiet();
+  endtask
+
+  task automatic test_sleep_lanes();
+    line_t       full_lines[$];
+    line_t       burst_lines[$];
+    line_t       freed_lines[$];
+    logic [31:0] state;
+
+    check_no_needless_wakes("sleep run");
+
+    // Built with every group awake, so each set fills its ways in order
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0400);
+    reg_read(REG_SLEEP_STATE, state);
+    reg_expect(REG_SLEEP_STATE, 32'hFFFF_FFFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      line_t line;
+
+      // Full set and one kept line
+      for (int index = 0; index < 17; index++) begin
+        line = make_line(fresh_tag(), index < 16 ? 230 : 236, lane);
+        full_lines.push_back(line);
+        void'(send(lane, address_of(line), OP_READ_SHARED, 3'(index % AGENTS)));
+      end
+
+      // Back-to-back allocations into eight sets
+      for (int index = 0; index < 8; index++) begin
+        line = make_line(fresh_tag(), 240 + index, lane);
+        burst_lines.push_back(line);
+        void'(send(lane, address_of(line), OP_READ_UNIQUE, 3'(lane)));
+      end
+
+      // Single lines freed by INVALIDATE and by EVICT, written last
+      line = make_line(fresh_tag(), 237, lane);
+      freed_lines.push_back(line);
+      void'(send(lane, address_of(line), OP_READ_SHARED, 3'd2));
+      void'(send(lane, address_of(line), OP_INVALIDATE, 3'd0));
+      line = make_line(fresh_tag(), 238, lane);
+      freed_lines.push_back(line);
+      void'(send(lane, address_of(line), OP_READ_SHARED, 3'd3));
+      void'(send(lane, address_of(line), OP_EVICT, 3'd3));
+    end
+    wait_quiet();
+
+    // Empty and freed sets need no wake
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0401);
+    wait_asleep(32'hFFFF_FFFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_no_wake(lane, make_line(fresh_tag(), 239, lane), "empty set");
+      expect_no_wake(lane, freed_lines[2 * lane], "line freed by INVALIDATE");
+      expect_no_wake(lane, freed_lines[2 * lane + 1], "line freed by EVICT");
+    end
+
+    // Every line found with its groups asleep
+    query_lines(burst_lines);
+    wait_quiet();
+    wait_asleep(32'hFFFF_FFFF);
+    query_lines(full_lines);
+    wait_quiet();
+
+    check_deferred_bursts();
+    check_occupied_sets();
+  endtask
+
+  // ==========================================================================
+  // Predictor levels
+  // ==========================================================================
+
+  localparam logic [5:0] TRAINED_REGION = 6'h19;
+  localparam logic [5:0] OTHER_REGION   = 6'h26;
+
+  line_t trained_lines[LANES][16];
+  int    window_fill[AGENTS];
+  int    window_hits[AGENTS][LANES];
+  int    miss_count;
+
+  function automatic logic [31:0] predict_setting(int window_exp, int threshold);
+    return 32'h0004_0001 | (32'(window_exp) << 8) | (32'(threshold) << 4);
+  endfunction
+
+  // Region r is address bits 31:26, which are tag bits 14:9
+  function automatic line_t miss_line(logic [5:0] region = TRAINED_REGION);
+    miss_count++;
+    return make_line({8'hA8, region, 9'(miss_count)}, 211 + (miss_count / LANES) % 4, miss_count % LANES);
+  endfunction
+
+  // Lookups of one agent go through the agent's own port
+  function automatic int agent_lookup(int agent, line_t line);
+    window_fill[agent]++;
+    return send(agent, address_of(line), OP_QUERY, 3'(agent));
+  endfunction
+
+  // Every window but its last result in parallel, then the last results one
+  // at a time. Two window ends of one macro in a cycle would write one row.
+  task automatic close_windows(int window);
+    for (int agent = 0; agent < AGENTS; agent++) begin
+      while (window_fill[agent] < window - 1) void'(agent_lookup(agent, miss_line()));
+    end
+    wait_quiet();
+    for (int agent = 0; agent < AGENTS; agent++) begin
+      if (window_fill[agent] != window - 1)
+        fail($sformatf("agent %0d: %0d results in a window of %0d", agent, window_fill[agent], window));
+      wait_done(agent_lookup(agent, miss_line()));
+      cycles(8);
+      window_fill[agent] = 0;
+    end
+  endtask
+
+  function automatic int expected_wakes(int agent, int window_exp, int threshold);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int level;
+      level = window_hits[agent][lane] >> (window_exp - 5);
+      if (level > 3) level = 3;
+      if (level >= threshold) count++;
+    end
+    return count;
+  endfunction
+
+  // One lookup of the agent in the region, read WAKES after it
+  task automatic count_wakes(int agent, logic [5:0] region, int expected, string what, inout logic [31:0] wakes);
+    logic [31:0] now;
+    wait_done(agent_lookup(agent, miss_line(region)));
+    cycles(8);
+    reg_read(REG_WAKES, now);
+    if (now - wakes != expected)
+      fail($sformatf("agent %0d, %s: %0d predictor wakes, expected %0d", agent, what, now - wakes, expected));
+    wakes = now;
+  endtask
+
+  // Each agent restarts after an idle interval and reads its trained row
+  task automatic check_restarts(int window_exp, int threshold);
+    logic [31:0] wakes;
+    reg_write(REG_PREDICT_CTRL, predict_setting(window_exp, threshold));
+    reg_read(REG_WAKES, wakes);
+    for (int agent = 0; agent < AGENTS; agent++) begin
+      cycles(20);
+      count_wakes(agent, TRAINED_REGION, expected_wakes(agent, window_exp, threshold),
+                  $sformatf("window 2^%0d, threshold %0d", window_exp, threshold), wakes);
+    end
+  endtask
+
+  // Hits of each agent on every lane, in one group per lane. Two agents share
+  // each group in every phase, and over the first four phases each agent
+  // hits every group of every lane once.
+  task automatic train_agents(int phase, int window_exp);
+    reg_write(REG_PREDICT_CTRL, predict_setting(window_exp, 1));
+    for (int agent = 0; agent < AGENTS; agent++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int hits;
+        int way;
+        case (phase)
+          0:       hits = 1 + (agent + lane) % 5;
+          1:       hits = 2 + (agent + 3 * lane) % 7;
+          2:       hits = 1 + (agent + 2 * lane) % 5;
+          3:       hits = 1 + (agent + 3 * lane) % 5;
+          default: hits = 1;
+        endcase
+        way = 4 * ((agent / 2 + lane + phase) % 4) + 2 * (phase % 2) + agent % 2;
+        window_hits[agent][lane] = hits;
+        repeat (hits) void'(agent_lookup(agent, trained_lines[lane][way]));
+      end
+    end
+    close_windows(1 << window_exp);
+  endtask
+
+  task automatic test_predictor_levels();
+    logic [31:0] wakes;
+    miss_count = 0;
+    foreach (window_fill[agent]) window_fill[agent] = 0;
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0400);
+    reg_write(REG_PREDICT_CTRL, predict_setting(5, 1));
+
+    // Sixteen lines in one set of each lane, filled in way order from the
+    // lane's port, two by each agent
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 16; index++) begin
+        trained_lines[lane][index] = make_line({8'hA7, TRAINED_REGION, 9'(16 * lane + index)}, 210, lane);
+        void'(send(lane, address_of(trained_lines[lane][index]), OP_READ_SHARED, 3'(index % AGENTS)));
+        window_fill[index % AGENTS]++;
+      end
+    end
+    close_windows(32);
+
+    // Levels 1 to 3 over 32 results, then 1 to 3 over 64, then the other groups
+    train_agents(0, 5);
+    for (int threshold = 1; threshold <= 3; threshold++) check_restarts(5, threshold);
+    train_agents(1, 6);
+    for (int threshold = 1; threshold <= 3; threshold++) check_restarts(6, threshold);
+    train_agents(2, 5);
+    check_restarts(5, 1);
+    train_agents(3, 5);
+    check_restarts(5, 1);
+
+    // Rows are kept per region
+    reg_read(REG_WAKES, wakes);
+    for (int agent = 0; agent < AGENTS; agent++) begin
+      count_wakes(agent, OTHER_REGION, 0, "untrained region", wakes);
+      count_wakes(agent, TRAINED_REGION, expected_wakes(agent, 5, 1), "back to the trained region", wakes);
+    end
+
+    // One hit per lane over 64 results is level 0
+    train_agents(4, 6);
+    check_restarts(6, 1);
+    wait_quiet();
   endtask
 
   // A trained agent that restarts makes the predictor wake groups (R12)
@@ -927,17 +1530,24 @@ module horntail_tb;
   // Parity
   // ==========================================================================
 
+  // The target lands in the given group behind four filler lines per group
   task automatic parity_case(int lane, int set, int flip_bit, logic [2:0] opcode, logic [2:0] agent,
-                             bit hold_completions = 1'b0);
+                             bit hold_completions = 1'b0, int group = 0);
     line_t       target;
     line_t       stored;
     line_t       recovery[$];
     line_t       others[3];
+    line_t       fillers[$];
     int          flips_before;
     int          id;
     logic [7:0]  after;
     logic [22:0] tag;
 
+    for (int index = 0; index < 4 * group; index++) begin
+      fillers.push_back(make_line(fresh_tag(), set, lane));
+      void'(send(lane, address_of(fillers[index]), OP_READ_SHARED, 3'(index % AGENTS)));
+    end
+    wait_quiet();
     tag    = 23'h5A_0000 | 23'(fresh_tag());
     target = make_line(tag, set, lane);
     build_line(lane, address_of(target), 8'h05);
@@ -998,16 +1608,33 @@ module horntail_tb;
     expect_lookup(lane, address_of(target), OP_QUERY, 3'd0, after != 8'h00, after);
     foreach (others[index])
       expect_lookup(lane, address_of(others[index]), OP_QUERY, 3'd0, 1'b1, 8'(1 << (index + 4)));
+    sweep(fillers);
   endtask
 
   task automatic test_parity();
-    watchdog_cycles = 30000;
+    logic [2:0] opcodes[6];
+    int         cases;
+    watchdog_cycles = 60000;
     parity_case(1, 30, 5,  OP_READ_SHARED, 3'd4);
     parity_case(2, 31, 25, OP_READ_SHARED, 3'd4);
     parity_case(5, 32, 31, OP_QUERY,       3'd1, 1'b1);
     parity_case(7, 33, 22, OP_READ_UNIQUE, 3'd6);
     parity_case(0, 34, 27, OP_EVICT,       3'd0);
-    reg_expect(REG_PARITY_ERRORS, 32'd5);
+    cases = 5;
+
+    // Every group of every lane, each lane with opcodes that allocate and
+    // opcodes that only free the erroneous way
+    opcodes = '{OP_QUERY, OP_READ_SHARED, OP_INVALIDATE, OP_READ_UNIQUE, OP_EVICT, 3'd6};
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        int set;
+        set = 128 + (lane * 29 + group * 67) % 128;
+        parity_case(lane, set, (lane * 11 + group * 7) % 32, opcodes[(lane + group) % 6], 3'((lane + group) % AGENTS),
+                    group == 1 && lane % 3 == 0, group);
+        cases++;
+      end
+    end
+    reg_expect(REG_PARITY_ERRORS, cases);
     reg_expect(REG_ERRORS, 32'h20, 32'h20);
     reg_write(REG_ERRORS, 32'h20);
     reg_expect(REG_ERRORS, 32'h00, 32'h20);
@@ -1027,6 +1654,7 @@ module horntail_tb;
     int          id_other;
     longint      release_edge;
     logic [39:0] other_line;
+    int          evictions_before;
     watchdog_cycles = 40000;
 
     // No credits: allocations stall and nothing is lost
@@ -1075,20 +1703,30 @@ module horntail_tb;
     if (scoreboard.requests[id_query].result_edge <= release_edge || scoreboard.requests[id_read].result_edge <= release_edge)
       fail("lookup to an evicted line finished before its back-invalidation completed");
 
-    // Credit overflow on channel 1 alone
+    // Credit overflow on each channel alone
     reg_expect(REG_ERRORS, 32'h0, 32'hF);
-    receiver.extra_credits[1] = 16;
-    cycles(40);
-    reg_expect(REG_ERRORS, 32'h2, 32'hF);
-    reg_write(REG_ERRORS, 32'h1);
-    reg_expect(REG_ERRORS, 32'h2, 32'hF);
-    reg_write(REG_ERRORS, 32'h2);
-    reg_expect(REG_ERRORS, 32'h0, 32'hF);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      logic [31:0] own;
+      own = 32'h1 << channel;
+      receiver.extra_credits[channel] = 16;
+      cycles(40);
+      reg_expect(REG_ERRORS, own, 32'hF);
+      reg_write(REG_ERRORS, ~own & 32'hF);
+      reg_expect(REG_ERRORS, own, 32'hF);
+      reg_write(REG_ERRORS, own);
+      reg_expect(REG_ERRORS, 32'h0, 32'hF);
+    end
 
-    // Channel still works
-    for (int index = 0; index < 17; index++)
-      void'(send(index % PORTS, line_address(1, 80, fresh_tag()), OP_READ_UNIQUE, 3'(index % AGENTS)));
+    // Every channel still works
+    evictions_before = scoreboard.evictions;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 17; index++)
+        void'(send((lane + index) % PORTS, line_address(lane, 80, fresh_tag()), OP_READ_UNIQUE, 3'(index % AGENTS)));
+    end
     wait_quiet();
+    if (scoreboard.evictions != evictions_before + LANES)
+      fail($sformatf("%0d back-invalidations after the overflow, expected %0d", scoreboard.evictions - evictions_before,
+                     LANES));
     sweep_tracked();
   endtask
 
@@ -1217,7 +1855,7 @@ module horntail_tb;
   // MBIST
   // ==========================================================================
 
-  task automatic run_mbist(bit expect_fail);
+  task automatic run_mbist(bit expect_fail, string fault = "no fault", bit with_traffic = 1'b1);
     longint rise_edge;
     longint fall_edge;
     int     waited;
@@ -1227,7 +1865,7 @@ module horntail_tb;
     no_handshake_from   = rise_edge + 3;
     no_handshake_to     = 64'sh7FFF_FFFF_FFFF_FFFF;
     no_handshake_reason = "during MBIST";
-    keep_ports_busy(1);
+    if (with_traffic) keep_ports_busy(1);
     waited = 0;
     while (mbist_done !== 1'b1) begin
       @(negedge core_clk);
@@ -1241,7 +1879,7 @@ module horntail_tb;
     if (waited > 2048) fail($sformatf("mbist_done rose %0d cycles after mbist_mode, limit 2048", waited));
     $display("mbist: done %0d cycles after mbist_mode rose, fail %0d", waited, mbist_fail);
     if (scoreboard.outstanding_count() != 0) fail("lookups accepted before MBIST had no result when it ended");
-    if (mbist_fail !== expect_fail) fail($sformatf("mbist_fail %0d, expected %0d", mbist_fail, expect_fail));
+    if (mbist_fail !== expect_fail) fail($sformatf("%s: mbist_fail %0d, expected %0d", fault, mbist_fail, expect_fail));
     reg_expect(REG_STATUS, {29'b0, expect_fail, 2'b11}, 32'h7);
     cycles(40);
     if (mbist_done !== 1'b1 || mbist_fail !== expect_fail) fail("MBIST result did not hold while mbist_mode stayed high");
@@ -1252,6 +1890,26 @@ module horntail_tb;
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("mbist_done or mbist_fail still high after mbist_mode fell");
     scoreboard.clear_all();
     wait_design_ready();
+  endtask
+
+  // A march stopped once mbist_fail rises. The arrays are then undefined, so
+  // the fault is removed and a core reset follows.
+  task automatic mbist_until_fail(string fault);
+    int waited;
+    @(negedge core_clk);
+    mbist_mode          = 1'b1;
+    no_handshake_from   = core_edge + 4;
+    no_handshake_to     = 64'sh7FFF_FFFF_FFFF_FFFF;
+    no_handshake_reason = "during MBIST";
+    waited = 0;
+    while (mbist_fail !== 1'b1 && mbist_done !== 1'b1 && waited < 2100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (mbist_fail !== 1'b1) fail($sformatf("%s: mbist_fail did not rise", fault));
+    hts_fault_pkg::stuck_enable = 1'b0;
+    mbist_mode = 1'b0;
+    core_reset(8, 1'b0);
   endtask
 
   function automatic string macro_path(int bits, int which);
@@ -1268,7 +1926,7 @@ module horntail_tb;
 
   task automatic test_mbist();
     line_t filled[$];
-    watchdog_cycles = 40000;
+    watchdog_cycles = 100000;
     if (hts_fault_pkg::macro_paths.size() != 34)
       fail($sformatf("%0d macros found, expected 34", hts_fault_pkg::macro_paths.size()));
 
@@ -1289,6 +1947,9 @@ module horntail_tb;
     cycles(2);
     run_mbist(1'b0);
     wait_quiet();
+
+    // Occupancy cleared with the arrays
+    check_no_needless_wakes("after MBIST");
     sweep(filled);
     foreach (filled[index]) begin
       if (scoreboard.state(filled[index]) != 8'h00) fail("entry still valid after MBIST");
@@ -1307,6 +1968,26 @@ module horntail_tb;
     $display("mbist: bit 60 stuck at 1 in %s", hts_fault_pkg::stuck_path);
     run_mbist(1'b1);
     hts_fault_pkg::stuck_enable = 1'b0;
+    wait_quiet();
+
+    // A cell of the last row that fails only the falling write of the down
+    // element, so that only the final read sees it
+    hts_fault_pkg::transition_path   = macro_path(128, 22);
+    hts_fault_pkg::transition_row    = SETS - 1;
+    hts_fault_pkg::transition_bit    = 93;
+    hts_fault_pkg::transition_enable = 1'b1;
+    run_mbist(1'b1, $sformatf("transition fault in %s", hts_fault_pkg::transition_path), 1'b0);
+    hts_fault_pkg::transition_enable = 1'b0;
+
+    // A stuck bit in each macro alone, every collar's compare
+    foreach (hts_fault_pkg::macro_paths[index]) begin
+      hts_fault_pkg::stuck_path   = hts_fault_pkg::macro_paths[index];
+      hts_fault_pkg::stuck_bit    = (index * 37 + 5) % hts_fault_pkg::macro_bits[index];
+      hts_fault_pkg::stuck_value  = index % 2 == 0;
+      hts_fault_pkg::stuck_enable = 1'b1;
+      mbist_until_fail($sformatf("bit %0d stuck at %0d in %s", hts_fault_pkg::stuck_bit, hts_fault_pkg::stuck_value,
+                                 hts_fault_pkg::stuck_path));
+    end
     run_mbist(1'b0);
 
     // Normal operation afterwards
@@ -1524,6 +2205,9 @@ module horntail_tb;
     $display("FIGURE wake_latency_cycles %0d", worst);
     if (worst > 13) fail($sformatf("uncontended lookup with a wake took %0d cycles, limit 13", worst));
     if (wakes_seen == 0) fail("no lookup waited for a wake");
+
+    // An empty set needs no group
+    for (int lane = 0; lane < LANES; lane++) expect_no_wake(lane, empty_set_line(lane), "empty set");
   endtask
 
   // ==========================================================================

@@ -28,6 +28,14 @@ package hts_fault_pkg;
   int          stuck_bit     = 0;
   bit          stuck_value   = 1'b0;
 
+  // Transition fault
+  // The cell keeps a stored 1 when a 0 is written, so only a read after a
+  // falling write sees it.
+  bit          transition_enable = 1'b0;
+  string       transition_path   = "";
+  int          transition_row    = 0;
+  int          transition_bit    = 0;
+
   function automatic int register_macro(string path, int bits);
     macro_paths.push_back(path);
     macro_bits.push_back(bits);
@@ -69,6 +77,16 @@ package hts_fault_pkg;
     logic [127:0] result;
     result = data;
     if (stuck_enable && stuck_path == path && stuck_bit < bits) result[stuck_bit] = stuck_value;
+    return result;
+  endfunction
+
+  function automatic logic [127:0] apply_write(string path, int bits, int row, logic [127:0] stored,
+                                               logic [127:0] data);
+    logic [127:0] result;
+    result = apply_stuck(path, bits, data);
+    if (transition_enable && transition_path == path && transition_row == row && transition_bit < bits
+        && stored[transition_bit] && !result[transition_bit])
+      result[transition_bit] = 1'b1;
     return result;
   endfunction
 

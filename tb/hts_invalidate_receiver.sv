@@ -19,6 +19,7 @@ module hts_invalidate_receiver #(
   int     depth[CHANNELS];
   bit     credit_enable[CHANNELS];
   bit     done_hold[CHANNELS];
+  int     done_allowance[CHANNELS];
   int     extra_credits[CHANNELS];
   bit     pulse_while_inactive;
   int     done_delay_min;
@@ -29,6 +30,7 @@ module hts_invalidate_receiver #(
   int     available[CHANNELS];
   longint due[CHANNELS][$];
   bit     active_seen[CHANNELS];
+  bit     judging;
   int     received[CHANNELS];
   int     resets[CHANNELS];
   int     errors;
@@ -36,17 +38,19 @@ module hts_invalidate_receiver #(
 
   initial begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      depth[channel]         = 8;
-      credit_enable[channel] = 1'b1;
-      done_hold[channel]     = 1'b0;
-      extra_credits[channel] = 0;
-      owed[channel]          = 0;
-      available[channel]     = 0;
-      active_seen[channel]   = 1'b0;
-      received[channel]      = 0;
-      resets[channel]        = 0;
+      depth[channel]          = 8;
+      credit_enable[channel]  = 1'b1;
+      done_hold[channel]      = 1'b0;
+      done_allowance[channel] = 0;
+      extra_credits[channel]  = 0;
+      owed[channel]           = 0;
+      available[channel]      = 0;
+      active_seen[channel]    = 1'b0;
+      received[channel]       = 0;
+      resets[channel]         = 0;
     end
     pulse_while_inactive = 1'b0;
+    judging              = 1'b0;
     done_delay_min       = 1;
     done_delay_max       = 1;
     errors               = 0;
@@ -68,6 +72,10 @@ module hts_invalidate_receiver #(
       next_edge = edge_count + 1;
       invalidate_credit[channel] = 1'b0;
       invalidate_done[channel]   = 1'b0;
+
+      // Nothing is judged before the bench's first reset has acted, because a
+      // netlist starts from any state
+      if (!judging) continue;
 
       // Channel reset while inactive
       if (invalidate_active[channel] !== 1'b1) begin
@@ -102,8 +110,10 @@ module hts_invalidate_receiver #(
         due[channel].push_back(next_edge + $urandom_range(done_delay_max, done_delay_min));
       end
 
-      // Completion, oldest first
-      if (!done_hold[channel] && due[channel].size() != 0 && due[channel][0] <= next_edge) begin
+      // Completion, oldest first, and a counted few while held
+      if ((!done_hold[channel] || done_allowance[channel] > 0) && due[channel].size() != 0
+          && due[channel][0] <= next_edge) begin
+        if (done_hold[channel]) done_allowance[channel]--;
         void'(due[channel].pop_front());
         invalidate_done[channel] = 1'b1;
         owed[channel]++;

@@ -41,7 +41,8 @@ module fakeram_256x128
    always @(posedge clk) begin
       if (ce_in) begin
          if (we_in)
-            mem[addr_in] <= BITS'(hts_fault_pkg::apply_stuck(path, BITS, 128'(wd_in)));
+            mem[addr_in] <= BITS'(hts_fault_pkg::apply_write(path, BITS, int'(addr_in), 128'(mem[addr_in]),
+                                                             128'(wd_in)));
          rd_out <= BITS'(hts_fault_pkg::apply_stuck(path, BITS, 128'(mem[addr_in])));
       end
       else begin

@@ -659,8 +659,8 @@ the serial-order check of section 3.3.
 |      | outstanding                    | before the march, and unsent messages    |                            |
 |      |                                | are sent first                           |                            |
 +------+--------------------------------+------------------------------------------+----------------------------+
-| 33   | mbist_mode falling before      | March stopped, arrays undefined, a core  | Not driven                 |
-|      | mbist_done                     | reset must follow                        |                            |
+| 33   | mbist_mode falling before      | March stopped, arrays undefined, a core  | mbist run, then a core     |
+|      | mbist_done                     | reset must follow                        | reset                      |
 +------+--------------------------------+------------------------------------------+----------------------------+
 | 34   | Core reset during MBIST        | March stopped, done and fail cleared,    | mbist_done                 |
 |      |                                | MBIST runs again after initialization    |                            |

@@ -451,7 +451,10 @@ over a power-of-two window without a divider, as in "Proposal and Evaluation
 of a Variable-Level Cache with Reduced Mode-Switching Overhead", section
 5.1.2.2, and level 1 means about one lookup in 32. The levels are written to
 the row of the agent's current region, and the counts restart. A change of
-region restarts the counts without a write.
+region does not restart the window, so the counts of a window that spans a
+change of region are written to the row of the later region. The levels are
+hints, so this costs only prediction accuracy for an agent that moves between
+regions faster than its window.
 
 An agent's traffic starts at its first lookup after 2^IDLE_EXP core cycles
 without one, or at a change of region. The predictor then reads the row and

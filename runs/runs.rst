@@ -110,3 +110,62 @@ has a record beside this file.
      - \-
      - mutants 80% / 60% (top)
      - ``bench1.rst``
+   * - grid1
+     - both
+     - ``d9b48a0``
+     - floorplan, grid-only drop
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top 1.49%, slice 0.29%
+     - ``grid1.rst``
+
+   * - base
+     - slice
+     - ``70dfed5``
+     - routed, GDS, views
+     - +18.3
+     - 0
+     - +5.9
+     - none
+     - 0
+     - 46,228 cells, 60%
+     - ``route_base_r5.rst``
+
+   * - base
+     - top
+     - ``70dfed5``
+     - routed, GDS
+     - -2.8
+     - -11.6
+     - +1.9
+     - none
+     - 0
+     - 50,156 cells
+     - ``route_base_r5.rst``
+
+   * - r5
+     - slice
+     - ``afdd5e4``
+     - routed, GDS, views
+     - +36.2
+     - 0
+     - +13.9
+     - none
+     - 0
+     - 45,909 cells
+     - ``route_base_r5.rst``
+
+   * - r5
+     - top
+     - ``afdd5e4``
+     - routed, GDS
+     - +14.4
+     - 0
+     - +1.5
+     - none
+     - 0
+     - 50,672 cells
+     - ``route_base_r5.rst``

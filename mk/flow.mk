@@ -251,3 +251,29 @@ timing-top:
 	    $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/report_placed.tcl \
 	    > $(BUILD)/horntail/timing_$(RUN).rpt 2>&1
 	@grep -E "^(worst|tns|cell counts|SLVT|Design area)" $(BUILD)/horntail/timing_$(RUN).rpt
+
+# ------------------------------------------------------------------------------
+# Top ECO
+# ------------------------------------------------------------------------------
+
+# A routed top is repaired in place and written as a new variant (RUN), which
+# takes its constraints from the base run and is merged with that run's
+# slices.
+ECO_BASE    ?= r5
+ECO_RESULTS  = $(call flow_work,horntail)/results/asap7/horntail/$(ECO_BASE)
+ECO_LOGS     = $(call flow_work,horntail)/logs/asap7/horntail/$(RUN)
+
+.PHONY: eco-top
+eco-top: SLICE_RESULTS = $(call flow_work,horntail_slice)/results/asap7/horntail_slice/$(ECO_BASE)
+eco-top: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(TOP_RESULTS) $(call flow_reports,horntail) $(ECO_LOGS)
+	ODB=$(ECO_RESULTS)/6_final.odb SDC=$(ECO_RESULTS)/6_final.sdc SPEF=$(ECO_RESULTS)/6_final.spef \
+	    RESULTS=$(TOP_RESULTS) DRC_REPORT=$(call flow_reports,horntail)/6_eco_drc.rpt FLOW_HOME=$(FLOW_HOME) \
+	    SLOW_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_slow.lib" \
+	    FAST_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_fast.lib" \
+	    $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco_top.tcl \
+	    > $(ECO_LOGS)/6_eco.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_eco.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.sdc
+	$(call stock_flow,horntail) do-gds
+	@grep -E '^(scan_en tree|violator|  [A-Z]|placed|rerouting|worst|tns)' $(ECO_LOGS)/6_eco.log
+	@grep 'Number of violations' $(ECO_LOGS)/6_eco.log | tail -n 1

@@ -1,0 +1,238 @@
+# ============================================================================
+# eco_top.tcl
+# Scan enable slew repair on the routed top
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results  $::env(RESULTS)
+
+# ---- Corners -----------------------------------------------------------
+define_corners slow fast
+foreach { corner tag } { slow SS fast FF } {
+  foreach vt { LVT RVT SLVT } {
+    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2201*.lib* \
+                       $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $file
+    }
+  }
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $::env(ODB)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+
+source $platform/setRC.tcl
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+
+proc report_summary { label } {
+  puts "---- timing $label"
+  report_worst_slack -max -digits 2
+  report_tns -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -min -digits 2
+}
+
+report_summary before
+
+# ---- Scan enable tree --------------------------------------------------
+# The SDC holds scan_en at 0, and the timer then gives its nets no real
+# slew. The case is lifted while the tree is measured and put back for the
+# timing reports.
+set max_slew    320.0
+set target_slew [expr { 0.85 * $max_slew }]
+
+proc scan_enable_drivers { } {
+  set drivers {}
+  set nets [get_nets -of_objects [get_ports scan_en]]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        set lib_cell [get_lib_cells -of_objects $cell]
+        if { [get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] } {
+          lappend drivers $cell
+          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $drivers
+}
+
+proc load_slew { cell } {
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return $worst
+}
+
+# Sizes of the driver's own kind and threshold voltage, smallest first
+proc larger_sizes { master } {
+  regexp {^(BUF|INV)x([0-9]+)[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> kind drive vt
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_${vt}] {
+    set name [get_name $lib_cell]
+    if { [string match *xp* $name] || $name eq $master } {
+      continue
+    }
+    regexp {x([0-9]+)} $name -> size
+    if { $size >= $drive } {
+      lappend sizes [list $name [get_property $lib_cell area]]
+    }
+  }
+  return [lmap size [lsort -real -index 1 $sizes] { lindex $size 0 }]
+}
+
+unset_case_analysis [get_ports scan_en]
+set drivers [scan_enable_drivers]
+puts "scan_en tree: [llength $drivers] buffers and inverters"
+
+set changed {}
+foreach cell $drivers {
+  set slew [load_slew $cell]
+  if { $slew <= $max_slew } {
+    continue
+  }
+  set name [get_full_name $cell]
+  set master [get_name [get_lib_cells -of_objects $cell]]
+  set fanout [llength [get_pins -of_objects \
+    [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]] -filter "direction==input"]]
+  puts [format "violator %s %s fanout %d load slew %.1f ps" $name $master $fanout $slew]
+  set done 0
+  foreach size [larger_sizes $master] {
+    replace_cell $cell $size
+    set slew [load_slew $cell]
+    puts [format "  %s load slew %.1f ps" $size $slew]
+    if { $slew <= $target_slew } {
+      set done 1
+      break
+    }
+  }
+  if { !$done } {
+    error "no size of $master drives the load of $name within $target_slew ps"
+  }
+  lappend changed [$block findInst $name]
+}
+
+if { [llength $changed] == 0 } {
+  puts "no scan_en driver over $max_slew ps"
+}
+
+# ---- Placement ---------------------------------------------------------
+# Only the fill next to a resized cell is taken out, so the rest of the
+# fill pattern stays as it was.
+set spacers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" && [lsearch -exact $spacers [$master getName]] < 0 } {
+    lappend spacers [$master getName]
+  }
+}
+
+set margin_x [ord::microns_to_dbu 3.0]
+set margin_y [ord::microns_to_dbu 0.54]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $margin_x }]
+  set y0 [expr { [$box yMin] - $margin_y }]
+  set x1 [expr { [$box xMax] + $margin_x }]
+  set y1 [expr { [$box yMax] + $margin_y }]
+  foreach filler [$block getInsts] {
+    if { [[$filler getMaster] getType] ne "CORE_SPACER" } {
+      continue
+    }
+    set fbox [$filler getBBox]
+    if { [$fbox xMax] > $x0 && [$fbox xMin] < $x1 && [$fbox yMax] > $y0 && [$fbox yMin] < $y1 } {
+      odb::dbInst_destroy $filler
+    }
+  }
+}
+
+global_route -start_incremental
+
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0 } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach inst $changed {
+  puts "placed [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
+}
+
+# ---- Routing -----------------------------------------------------------
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0 } {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  puts "rerouting [$net getName]"
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+
+global_route -end_incremental
+detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter 64 -verbose 1
+
+# ---- Fill and supply ---------------------------------------------------
+filler_placement $spacers
+check_placement
+global_connect
+
+# ---- Results -----------------------------------------------------------
+write_db $results/6_final.odb
+write_def $results/6_final.def
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master getType] in { CORE_SPACER CORE_WELLTAP } } {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $results/6_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef -corner slow $results/6_final.spef
+read_spef -corner fast $results/6_final.spef
+
+# ---- Checks ------------------------------------------------------------
+puts "---- scan_en slews after"
+foreach cell $drivers {
+  puts [format "%s %s load slew %.1f ps" [get_full_name $cell] \
+    [get_name [get_lib_cells -of_objects $cell]] [load_slew $cell]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set_case_analysis 0 [get_ports scan_en]
+report_summary after
+check_antennas

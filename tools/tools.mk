@@ -18,6 +18,9 @@ EQUIV_EXE    ?= eqcheck
 SYNTH_THREADS ?= 8
 RUN_THREADS   ?= 4
 
+# The tree builder spends skew on timing unless a bound is given
+export CTS_SKEW_ARGS ?= -max_skew 30
+
 # abc hangs under a long TMPDIR
 export TMPDIR := /tmp
 
@@ -122,15 +125,21 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_
 
 EQUIV_NETLIST_horntail_slice ?= $(BUILD)/horntail_slice/synth/synth.v
 EQUIV_NETLIST_horntail       ?= $(BUILD)/horntail/synth/synth.v
+EQUIV_HINTS_horntail_slice   ?= $(BUILD)/horntail_slice/synth/stages
+EQUIV_HINTS_horntail         ?= $(BUILD)/horntail/synth/stages
 EQUIV_CLOCKS_horntail_slice  := core_clk
 EQUIV_CLOCKS_horntail        := core_clk ahb_clk
 EQUIV_BOXES_horntail         := --blackbox horntail_slice
 EQUIV_WALL_S                 ?= 3600
+EQUIV_DIR                    ?= equiv
 
-# Set for a netlist with stitched chains, which is compared with shift held off
-EQUIV_SCAN ?=
+# Set for a netlist with stitched chains, which is compared with shift held
+# off. The chains drive the scan outputs that the RTL ties low, so these
+# ports are taken off the reference and off the netlist's copy.
+EQUIV_SCAN   ?=
+SCAN_OUTPUTS := scan_out
 
-EQUIV_WORK = $(realpath $(BUILD))/$*/equiv
+EQUIV_WORK = $(abspath $(or $(realpath $(BUILD)),$(BUILD)))/$*/$(EQUIV_DIR)
 
 empty :=
 space := $(empty) $(empty)
@@ -141,10 +150,11 @@ yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(1)))]
 equiv-horntail_slice equiv-horntail: equiv-%:
 	rm -rf $(EQUIV_WORK) && mkdir -p $(EQUIV_WORK)/in
 	$(SYNTH_EXE) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(EQUIV_BOXES_$*) \
+	    $(if $(EQUIV_SCAN),$(addprefix --remove-port ,$(SCAN_OUTPUTS))) \
 	    -o $(EQUIV_WORK)/in/ref.v --findings $(EQUIV_WORK)/in/findings.txt $(call design_files,$*) \
 	    > $(EQUIV_WORK)/ref.log 2>&1 || { tail -n 20 $(EQUIV_WORK)/ref.log; exit 1; }
 	cp $(EQUIV_NETLIST_$*) $(EQUIV_WORK)/in/net.v
-	if [ -d $(dir $(EQUIV_NETLIST_$*))stages ]; then cp -r $(dir $(EQUIV_NETLIST_$*))stages $(EQUIV_WORK)/in/stages; fi
+	if [ -d $(EQUIV_HINTS_$*) ]; then cp -r $(EQUIV_HINTS_$*) $(EQUIV_WORK)/in/stages; fi
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -162,7 +172,37 @@ equiv-horntail_slice equiv-horntail: equiv-%:
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: equiv.json"; \
 	  echo "log_file: equiv.log"; } > $(EQUIV_WORK)/job.yaml
-	cd $(EQUIV_WORK) && $(EQUIV_EXE) --config job.yaml
+	cd $(EQUIV_WORK) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 \
+	    || { status=$$?; tail -n 20 run.log; echo "$*: equivalence exit status $$status"; exit 1; }
+	@grep 'Verdict' $(EQUIV_WORK)/equiv.log || true
+
+# ------------------------------------------------------------------------------
+# Layout netlists
+# ------------------------------------------------------------------------------
+
+# The netlist of the latest stage that the flow has written, placed or later
+# (the ECO stage's where it exists), and its copy without the scan outputs
+LAYOUT_STAGES ?= 6_final 5_route 4_cts 3_6_place_repair_timing
+
+layout_odb = $(firstword $(wildcard $(call flow_results,$(1))_eco/6_final.odb \
+                 $(foreach stage,$(LAYOUT_STAGES),$(call flow_results,$(1))/$(stage).odb)))
+
+.PHONY: netlists $(addprefix netlist-,$(LEVELS)) equiv-layout
+netlists: $(addprefix netlist-,$(LEVELS))
+
+$(addprefix netlist-,$(LEVELS)): netlist-%:
+	@mkdir -p $(BUILD)/$*/netlist
+	@if [ -z "$(call layout_odb,$*)" ]; then echo "$*: no placed database in $(call flow_results,$*)"; exit 1; fi
+	ODB=$(call layout_odb,$*) NETLIST=$(BUILD)/$*/netlist/$*.v \
+	    CHECK_NETLIST=$(BUILD)/$*/netlist/$*_equiv.v DROP_PORTS="$(SCAN_OUTPUTS)" \
+	    $(PNR_EXE) -exit -no_init -threads 1 scripts/write_netlist.tcl > $(BUILD)/$*/netlist/write.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$*/netlist/write.log; exit 1; }
+	@grep -E '^(read|wrote) ' $(BUILD)/$*/netlist/write.log
+
+# Each level's layout netlist against its RTL, the top with the slice boxed
+equiv-layout: netlists
+	$(MAKE) --no-print-directory equiv EQUIV_SCAN=1 EQUIV_DIR=equiv_layout \
+	    $(foreach level,$(LEVELS),EQUIV_NETLIST_$(level)=$(BUILD)/$(level)/netlist/$(level)_equiv.v)
 
 .PHONY: FORCE
 FORCE:

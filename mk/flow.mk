@@ -258,8 +258,9 @@ timing-top:
 
 # A routed top is repaired in place and written as a new variant (RUN), which
 # takes its constraints from the base run and is merged with that run's
-# slices.
-ECO_BASE    ?= r5
+# slices. `make eco` writes RUN_eco from RUN, again only when the routed top
+# or the ECO script has changed in content.
+ECO_BASE    ?= base
 ECO_RESULTS  = $(call flow_work,horntail)/results/asap7/horntail/$(ECO_BASE)
 ECO_LOGS     = $(call flow_work,horntail)/logs/asap7/horntail/$(RUN)
 
@@ -275,5 +276,20 @@ eco-top: $(ECO_RESULTS)/6_final.odb
 	    > $(ECO_LOGS)/6_eco.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_eco.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.sdc
 	$(call stock_flow,horntail) do-gds
-	@grep -E '^(scan_en tree|violator|  [A-Z]|placed|rerouting|worst|tns)' $(ECO_LOGS)/6_eco.log
+	@grep -E '^(scan_en tree|violator|  [A-Z]|hold|worst|tns)' $(ECO_LOGS)/6_eco.log
 	@grep 'Number of violations' $(ECO_LOGS)/6_eco.log | tail -n 1
+
+ECO_STAMP_INPUTS = $(TOP_RESULTS)/6_final.odb flow/scripts/eco_top.tcl
+
+.PHONY: eco
+eco: gds-top
+	@mkdir -p $(TOP_RESULTS)_eco
+	@sha1sum $(ECO_STAMP_INPUTS) | awk '{ print $$1 }' > $(TOP_RESULTS)_eco/eco_inputs.new
+	@if cmp -s $(TOP_RESULTS)_eco/eco_inputs.new $(TOP_RESULTS)_eco/eco_inputs.sha \
+	    && [ -f $(TOP_RESULTS)_eco/6_final.gds ]; then \
+	    echo "eco: $(RUN)_eco is up to date"; rm $(TOP_RESULTS)_eco/eco_inputs.new; \
+	else \
+	    $(MAKE) --no-print-directory eco-top RUN=$(RUN)_eco ECO_BASE=$(RUN) && \
+	    mv $(TOP_RESULTS)_eco/eco_inputs.new $(TOP_RESULTS)_eco/eco_inputs.sha; \
+	fi
+

@@ -130,6 +130,77 @@ if { [llength $changed] == 0 } {
   puts "no scan_en driver over $max_slew ps"
 }
 
+# ---- Hold at the fast corner -------------------------------------------
+# Repair after the tree leaves the last few hold misses where a buffer on
+# the shared net would take setup slack from other endpoints. Here each
+# missing path gets a buffer in front of the input pin on it that has the
+# most setup slack at the slow corner, if that is room for one buffer and
+# margin (ECO_SETUP_ROOM_PS; a BUFx2 takes about 33 ps there). scan_en stays
+# free, so that shift paths into the scan inputs are repaired as well.
+set hold_target  [expr { [info exists ::env(ECO_HOLD_TARGET_PS)] ? $::env(ECO_HOLD_TARGET_PS) : 5.0 }]
+set setup_room   [expr { [info exists ::env(ECO_SETUP_ROOM_PS)] ? $::env(ECO_SETUP_ROOM_PS) : 45.0 }]
+set hold_buffer  BUFx2_ASAP7_75t_R
+set hold_count   0
+set hold_skipped {}
+
+# The input pins along a path, after its startpoint (a register's clock pin
+# or a port)
+proc hold_candidates { path } {
+  set pins {}
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] eq "input" && ![get_property $pin is_port] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+for { set round 1 } { $round <= 4 } { incr round } {
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+               -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  puts "hold round $round: [llength $paths] endpoints under $hold_target ps"
+  set buffered {}
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set best ""
+    set best_room 0.0
+    foreach pin [hold_candidates $path] {
+      set room [get_property $pin slack_max]
+      if { $room ne "" && $room >= $setup_room && $room > $best_room } {
+        set best $pin
+        set best_room $room
+      }
+    }
+    if { $best eq "" } {
+      lappend hold_skipped [get_full_name [get_property $path endpoint]]
+      continue
+    }
+    set name [get_full_name $best]
+    if { [lsearch -exact $buffered $name] >= 0 } {
+      continue
+    }
+    incr hold_count
+    set inst [insert_buffer -buffer_cell $hold_buffer -load_pins [list $best] \
+                -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count]
+    lappend changed [$block findInst [get_full_name $inst]]
+    lappend buffered $name
+    puts [format "hold %s slack %.1f ps: %s before %s (setup room %.1f ps)" \
+            [get_full_name [get_property $path endpoint]] $slack [get_full_name $inst] $name $best_room]
+  }
+  if { [llength $buffered] == 0 } {
+    break
+  }
+}
+puts "hold buffers inserted: $hold_count"
+foreach endpoint [lsort -unique $hold_skipped] {
+  puts "hold endpoint without room for a buffer: $endpoint"
+}
+report_summary "after hold repair, before routing"
+
 # ---- Placement ---------------------------------------------------------
 # Only the fill next to a resized cell is taken out, so the rest of the
 # fill pattern stays as it was.

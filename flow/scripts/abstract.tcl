@@ -1,11 +1,13 @@
 # ============================================================================
 # abstract.tcl
-# Partition LEF and one corner's Liberty
+# A level's LEF and one corner's Liberty
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(CORNER_NAME)
 set views    $::env(VIEWS)
+set design   [expr { [info exists ::env(DESIGN)] ? $::env(DESIGN) : "horntail_slice" }]
+set macros   [expr { [info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : "$platform/lib/NLDM/fakeram_256x128.lib" }]
 
 # ---- One corner's libraries --------------------------------------------
 set tags { slow SS  typ TT  fast FF }
@@ -17,7 +19,10 @@ foreach vt { L R SL } {
     read_liberty $file
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+# Macros and hardened blocks, with this corner's view where it has one
+foreach lib $macros {
+  read_liberty $lib
+}
 
 read_db $::env(ODB)
 read_sdc $::env(SDC)
@@ -39,9 +44,9 @@ if { $stage >= 4 } {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name horntail_slice_$corner $views/horntail_slice_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # ---- Physical view -----------------------------------------------------
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $views/horntail_slice.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

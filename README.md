@@ -41,11 +41,32 @@ The test command, which CI runs, is
 
     make test
 
-It runs the sign-off command's lock, design and bench checks at both levels
-and the early sign-off on the synthesized netlists. Other targets:
-`make synth`, `make place` (both levels to placement), `make sim` (the bench
-in the simulator), `make equiv`, `make model` (the protocol models, outside
-CI; needs Debian's `rumur`), `make check-floorplan`.
+It runs these steps in order and stops at the first that fails. The two
+levels are checked side by side in steps 1, 3 and 4, and each step prints its
+wall time.
+
+1. The sign-off command's lock, design, bench, coverage and mutants checks at
+   both levels.
+2. The layout flow through detailed routing, GDS and the hand-off views
+   (`make handoff`): the slice to GDS with its abstract and a timing view per
+   corner, then the top to GDS and its ECO stage, and the top's own views.
+3. The early sign-off on each level's placed DEF.
+4. The equivalence of each level's routed netlist with its RTL, with scan
+   shift held off and the slice boxed at the top (`make equiv-layout`).
+5. The floorplan and scan targets (`make check-floorplan`).
+6. The sign-off command's macros, grid, routing, parasitics, sdc,
+   constrained, exceptions and slack checks on each level's routed layout
+   (`make routed`). An unconstrained endpoint, an SDC object that matches
+   nothing, an illegal macro, an unconnected supply, an unrouted net, a
+   wiring violation or negative slack fails the step unless
+   `signoff/pending` lists it.
+
+Other targets: `make synth`, `make place` (both levels to placement),
+`make route` (both levels to GDS), `make handoff` (GDS, LEF, Liberty per
+corner, netlist, SPEF and SDC of each level in `build/handoff/`), `make sim`
+(the bench in the simulator), `make equiv` (the synthesized netlists),
+`make checks` and the other project checks in `mk/checks.mk`, `make model`
+(the protocol models, outside CI; needs Debian's `rumur`).
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys,
@@ -61,7 +82,7 @@ named with their versions in [tools/README.rst](tools/README.rst).
 | `formal/`      | Murphi models of the message protocol and the bank pipeline |
 | `constraints/` | SDC by level and mode (`func`, `scan_shift`, `mbist`)       |
 | `flow/`        | Floorplan, grid, pins, scan and placement scripts by level  |
-| `scripts/`     | The project's own checks (floorplan targets, grid drop)     |
+| `scripts/`     | Floorplan targets, grid drop and the layout netlist writer  |
 | `signoff/`     | Sign-off configurations, the specification's limits, pending items |
 | `doc/`         | Specification, interface, review table, integration notes   |
 | `runs/`        | Table of runs and a record of each                          |

@@ -9,6 +9,9 @@ LEVELS := horntail_slice horntail
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# The layout run (the flow's variant) that every target reads and writes
+RUN ?= base
+
 include tools/tools.mk
 include tools/checks_tools.mk
 include $(filter-out mk/model.mk,$(wildcard mk/*.mk))

@@ -8,12 +8,13 @@ FAULTS_DIR  := $(CHECKS_DIR)/faults
 KIT_VERILOG  = $(FLOW_HOME)/platforms/asap7/verilog
 KIT_NLDM     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# The run that the flow status names, unless RUN is given
-STATUS_RUN  := $(shell sed -n '1s/.*run \([A-Za-z0-9_]*\).*/\1/p' $(BUILD)/flow_status.md 2>/dev/null)
-CHECK_RUN   ?= $(if $(filter command line,$(origin RUN)),$(RUN),$(STATUS_RUN))
-CHECK_STAGE ?= 3_6_place_repair_timing
+# The run of the layout, unless CHECK_RUN is given
+CHECK_RUN   ?= $(RUN)
+CHECK_STAGE ?= 6_final
 
+# The top's ECO stage stands for its final layout where it exists
 check_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/$(CHECK_RUN)
+check_final   = $(firstword $(wildcard $(call check_results,$(1))_eco/$(2)) $(call check_results,$(1))/$(2))
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-rtl
 .PHONY: check-reset-x-netlist check-vt check-clock-tree check-clock-tree-slice check-clock-tree-top
@@ -31,7 +32,7 @@ check-tools:
 # ------------------------------------------------------------------------------
 
 SLICE_CHECK_DEF = $(call check_results,horntail_slice)/$(CHECK_STAGE).def
-TOP_CHECK_DEF   = $(call check_results,horntail)/$(CHECK_STAGE).def
+TOP_CHECK_DEF   = $(call check_final,horntail,$(CHECK_STAGE).def)
 CHECK_CELLS     = $(CHECKS_DIR)/cells.v
 
 CHECK_SLICE_NETLIST ?= $(CHECKS_DIR)/horntail_slice/$(CHECK_RUN)_$(CHECK_STAGE).v
@@ -85,8 +86,8 @@ check-scan-top: check-tools $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_
 
 RESET_X_DIR          = $(CHECKS_DIR)/reset_x
 RESET_X_MODELS       = $(CHECK_CELLS) $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
-RESET_X_SLICE_NETLIST ?= $(BUILD)/horntail_slice/synth/synth.v
-RESET_X_TOP_NETLIST   ?= $(BUILD)/horntail/synth/synth.v
+RESET_X_SLICE_NETLIST ?= $(call check_final,horntail_slice,6_final.v)
+RESET_X_TOP_NETLIST   ?= $(call check_final,horntail,6_final.v)
 
 # The bench's last line is its verdict, so a run that stops early never passes
 define reset_x_run
@@ -128,7 +129,8 @@ CLOCK_STAGE  ?= $(firstword $(foreach stage,6_final 5_route 4_cts $(CHECK_STAGE)
 MAX_SKEW_PS  ?=
 CLOCK_LIBS    = $(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
-clock_tree = ODB=$(2) DEF=$(3) LEFS="$(4)" SDC=$(5) LIBS="$(CLOCK_LIBS) $(6)" \
+clock_tree = ODB=$(2) DEF=$(3) LEFS="$(4)" SDC=$(5) LIBS="$(CLOCK_LIBS) $(6)" BLOCK_INSERTION="$(7)" \
+    SPEF=$(if $(2),$(wildcard $(basename $(2)).spef)) \
     FLOW_HOME=$(FLOW_HOME) $(if $(MAX_SKEW_PS),MAX_SKEW_PS=$(MAX_SKEW_PS)) CLOCKS="$(CLOCKS)" \
     $(CHECK_TIMER) -exit -no_init -threads $(RUN_THREADS) scripts/clock_tree.tcl \
     > $(CHECKS_DIR)/$(1)/clock_tree.rpt 2>&1; status=$$?; \
@@ -136,7 +138,7 @@ clock_tree = ODB=$(2) DEF=$(3) LEFS="$(4)" SDC=$(5) LIBS="$(CLOCK_LIBS) $(6)" \
     grep -q '^clock tree .*: PASS' $(CHECKS_DIR)/$(1)/clock_tree.rpt && [ $$status -eq 0 ]
 
 CLOCK_SLICE_ODB ?= $(call check_results,horntail_slice)/$(CLOCK_STAGE).odb
-CLOCK_TOP_ODB   ?= $(call check_results,horntail)/$(CLOCK_STAGE).odb
+CLOCK_TOP_ODB   ?= $(call check_final,horntail,$(CLOCK_STAGE).odb)
 CLOCK_TOP_DEF   ?=
 
 check-clock-tree: check-clock-tree-slice check-clock-tree-top
@@ -146,9 +148,13 @@ check-clock-tree-slice: check-tools
 	$(call clock_tree,horntail_slice,$(CLOCK_SLICE_ODB),,,$(call check_results,horntail_slice)/3_place.sdc,$(KIT_NLDM)/fakeram_256x128.lib)
 
 # A DEF in CLOCK_TOP_DEF is read in place of the database
-check-clock-tree-top: check-tools
+# The slice's clock pin counts with the slice's own mean insertion delay,
+# from the slice's run of the same script
+SLICE_INSERTION_PS = $$(awk '$$1 == "core_clk" && $$2 ~ /^[0-9]+$$/ { print $$4 }' $(CHECKS_DIR)/horntail_slice/clock_tree.rpt)
+
+check-clock-tree-top: check-tools check-clock-tree-slice
 	@mkdir -p $(CHECKS_DIR)/horntail
-	$(call clock_tree,horntail,$(if $(CLOCK_TOP_DEF),,$(CLOCK_TOP_ODB)),$(CLOCK_TOP_DEF),$(TOP_LEFS),$(call check_results,horntail)/3_place.sdc,$(KIT_NLDM)/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_slow.lib)
+	$(call clock_tree,horntail,$(if $(CLOCK_TOP_DEF),,$(CLOCK_TOP_ODB)),$(CLOCK_TOP_DEF),$(TOP_LEFS),$(call check_results,horntail)/3_place.sdc,$(KIT_NLDM)/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_slow.lib,horntail_slice $(SLICE_INSERTION_PS))
 
 # ------------------------------------------------------------------------------
 # Flat timing across the hierarchy

@@ -64,6 +64,90 @@ proc macro_clock_pins { block clock } {
   return $pins
 }
 
+# A hardened block is a sink at its clock pin, where the timer stops. Its
+# own insertion delay, as its level's run of this script gives it, is added
+# there (BLOCK_INSERTION: master name and picoseconds, in pairs).
+set block_insertion [expr { [info exists ::env(BLOCK_INSERTION)] ? $::env(BLOCK_INSERTION) : {} }]
+proc block_offset { pin } {
+  global block_insertion
+  set master [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+  if { [dict exists $block_insertion $master] } {
+    return [dict get $block_insertion $master]
+  }
+  return 0.0
+}
+
+# ---- Trunk -------------------------------------------------------------
+# The chain of single buffers from each clock's source to the first net
+# that branches, and the branches of that net with what each one drives
+proc describe_trunk { block clock } {
+  set net [get_nets -quiet -of_objects [lindex [get_property $clock sources] 0]]
+  if { $net eq "" } {
+    return
+  }
+  set dbnet [$block findNet [get_full_name $net]]
+  set depth 0
+  while { $dbnet ne "NULL" && $depth < 20 } {
+    set loads {}
+    foreach iterm [$dbnet getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![regexp {^(BUF|INV)} [$master getName]] } {
+      break
+    }
+    lassign [$inst getLocation] x y
+    puts [format "trunk %-8s %-28s %-22s at (%.1f, %.1f) um" [get_name $clock] [$inst getName] \
+      [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set dbnet "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set dbnet [$iterm getNet]
+      }
+    }
+    incr depth
+  }
+  if { $dbnet eq "NULL" } {
+    return
+  }
+  foreach iterm [$dbnet getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set drives [[$inst getMaster] getName]
+    if { ![[$inst getMaster] isBlock] } {
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+          set names {}
+          foreach load [[$out getNet] getITerms] {
+            if { ![$load isOutputSignal] } {
+              lappend names [[$load getInst] getName]
+            }
+          }
+          set blocks [lsearch -all -inline -regexp $names {u_slice}]
+          set drives [expr { [llength $blocks] > 0 ? "block [join $blocks {, }]" : "[llength $names] tree cells or registers" }]
+        }
+      }
+    }
+    puts [format "tap   %-8s %-28s at (%.1f, %.1f) um drives %s" [get_name $clock] [$inst getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $drives]
+  }
+}
+
+foreach clock [all_clocks] {
+  if { [llength [get_property $clock sources]] > 0 } {
+    describe_trunk $block $clock
+  }
+}
+
 set clocked {}
 set header [format "%-10s %6s %9s %9s %9s %9s %9s  %s" \
   clock sinks "min ps" "mean ps" "max ps" "skew ps" "limit ps" "latest sink"]
@@ -98,6 +182,7 @@ foreach clock [all_clocks] {
       incr misses
       continue
     }
+    set arrival [expr { $arrival + [block_offset $pin] }]
     if { $least eq "" || $arrival < [lindex $least 0] } {
       set least [list $arrival [get_full_name $pin]]
     }
@@ -120,6 +205,9 @@ foreach clock [all_clocks] {
     [lindex $least 0] [expr { $total / $count }] [lindex $most 0] $skew $limit [lindex $most 1]]
   puts [format "%-10s %6s earliest sink %s, %d sinks on macros or blocks" "" "" \
     [lindex $least 1] [llength $macro_pins]]
+  if { [dict size $block_insertion] > 0 } {
+    puts [format "%-10s %6s block clock pins count with their own insertion delay: %s" "" "" $block_insertion]
+  }
   puts [format "%-4s  %s skew %.1f ps" $verdict $name $skew]
 }
 

@@ -94,3 +94,13 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the slice's reset arrives already synchronized from the top, so its test interface has no reset bypass to select; the port is kept so that every partition instance is wired alike"
+
+# ------------------------------------------------------------------------------
+# Power and drop
+# ------------------------------------------------------------------------------
+
+# The power virus over its steady window; the slice is fed over its M6 pins
+[power]
+workload = "test=virus"
+from_ns  = "virus_window_start_ns"
+to_ns    = "virus_window_end_ns"

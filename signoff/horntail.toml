@@ -55,18 +55,14 @@ lib  = { slow = "$views/horntail_slice_slow.lib", typical = "$views/horntail_sli
 # ------------------------------------------------------------------------------
 
 # Scan shift bypasses the synchronizers, so the reset entry covers the
-# functional modes only
+# functional modes only. The sign-off searches no crossing in scan_shift,
+# which only shifts the chains, so that mode needs no entry: there
+# test_mode selects the raw reset pins, which the tester holds steady.
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ahb_rst_n"]
 modes  = ["func", "mbist"]
 reason = "asynchronous reset pins, each released through its own domain's two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ahb_rst_n"]
-modes  = ["scan_shift"]
-reason = "test_mode selects the raw reset pin, which the tester holds steady through shift"
 
 # test_mode is fixed before a test starts and held for its length
 [[crossing]]

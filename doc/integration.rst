@@ -12,7 +12,8 @@ Horntail-SF is the snoop filter of the coherent interconnect, delivered as one
 hard block (``horntail``) that contains four instances of the partition
 ``horntail_slice``. Its ports and registers are specified in
 ``doc/interface.rst`` and its design in ``doc/specification.rst``. The
-Makefile builds the views below from a clean checkout.
+Makefile builds the views below from a clean checkout: ``make handoff`` writes
+them to ``build/handoff/LEVEL/``.
 
 +------------+--------------------+----------------------------------------------------------+
 | View       | Level              | Contents                                                 |
@@ -24,15 +25,19 @@ Makefile builds the views below from a clean checkout.
 | LEF        | horntail,          | Abstracts with pins, blockages and supply pins           |
 |            | horntail_slice     |                                                          |
 +------------+--------------------+----------------------------------------------------------+
-| Liberty    | horntail,          | Timing views at the slow and fast corners, from the      |
-|            | horntail_slice     | routed design                                            |
+| Liberty    | horntail,          | Timing views at the slow, typical and fast corners, from |
+|            | horntail_slice     | the routed design, each written in a session of its own  |
+|            |                    | from the SDC without driving cells                       |
 +------------+--------------------+----------------------------------------------------------+
-| Netlist    | horntail           | Gate-level Verilog with scan chains stitched             |
+| Netlist    | horntail,          | Gate-level Verilog with scan chains stitched, without    |
+|            | horntail_slice     | filler and tap cells                                     |
 +------------+--------------------+----------------------------------------------------------+
 | SPEF       | horntail,          | Extracted parasitics of each level                       |
 |            | horntail_slice     |                                                          |
 +------------+--------------------+----------------------------------------------------------+
-| SDC        | horntail           | Constraints of func, scan_shift and mbist                |
+| SDC        | horntail,          | Constraints of func, scan_shift and mbist, and the func  |
+|            | horntail_slice     | constraints as the layout wrote them                     |
+|            |                    | (``LEVEL_layout.sdc``)                                   |
 +------------+--------------------+----------------------------------------------------------+
 
 Placement and pins

@@ -276,6 +276,7 @@ eco-top: $(ECO_RESULTS)/6_final.odb
 	    > $(ECO_LOGS)/6_eco.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_eco.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.sdc
 	$(call stock_flow,horntail) do-gds
+	$(call flow_picture,horntail,6_final,$(TOP_LEFS))
 	@grep -E '^(scan_en tree|violator|  [A-Z]|hold|worst|tns)' $(ECO_LOGS)/6_eco.log
 	@grep 'Number of violations' $(ECO_LOGS)/6_eco.log | tail -n 1
 

@@ -38,14 +38,16 @@ abstract-top: eco
 # Hand-off
 # ------------------------------------------------------------------------------
 
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level from
-# its final database
+# GDS, LEF, Liberty for each corner, netlist and SPEF of each level from its
+# final database, with the SDC of each mode and the one that the layout
+# wrote (LEVEL_layout.sdc, func with the port budgets resolved)
 define handoff_copy
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	cp $(2)/6_final.gds  $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp $(2)/6_final.v    $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	cp $(2)/6_final.sdc  $(HANDOFF_DIR)/$(1)/$(1).sdc
+	cp $(2)/6_final.sdc  $(HANDOFF_DIR)/$(1)/$(1)_layout.sdc
+	cp $(foreach mode,func scan_shift mbist,constraints/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
 	cp $(3)/$(1).lef     $(HANDOFF_DIR)/$(1)/
 	cp $(foreach corner,$(4),$(3)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
 	ls -l $(HANDOFF_DIR)/$(1)

@@ -23,13 +23,13 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # The drop at the virus power is set mostly by M8 and M9, then by M7 and
-# M5. M8 may be at most 2 um wide, so it runs at twice the bump-row density
-# instead, and M9 straps are 4 um wide about the same centre lines. M5 runs
-# at the slice's 2.7 um pitch, which the predictor macros' M4 rails need.
+# M5. M8 may be at most 2 um wide and needs 1 um of spacing over the die's
+# width, so it runs at a 6 um pitch, and M9 straps are 4 um wide. M5 runs at
+# the slice's 2.7 um pitch, which the predictor macros' M4 rails need.
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 0.5
-add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 9.42 \
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 9.42 \
   -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 4.0   -spacing 2.0   -pitch 12.5 -offset 4.92 \
   -extend_to_boundary
@@ -45,10 +45,15 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ---- Slices ------------------------------------------------------------
-# The M7 straps land on each slice's M6 supply pins.
+# Over the slices M7 runs at twice the core grid's density and lands on
+# each slice's M6 supply pins. A slice draws about 96 mA, and the sign-off
+# takes it at the middle of each M6 pin, so the M6 pins and the M8 straps
+# between the slice and the nearest bump column carry most of the drop.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells horntail_slice \
   -halo {0 0 0 0}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # ---- Predictor macros --------------------------------------------------
 define_pdn_grid -name predictors -voltage_domains CORE -macro -cells fakeram_256x64 \

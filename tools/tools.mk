@@ -79,11 +79,13 @@ $(BUILD)/horntail/synth/synth.v: $(BUILD)/horntail/synth/inputs.sha
 # ------------------------------------------------------------------------------
 
 # The bench's macro models where they exist, else the kit's, and the kit's
-# model of the clock gate cell
+# models of the clock gate and of the reset bypass cells
 SIM_MODELS = $(or $(wildcard tb/models/fakeram_*.sv), \
                   $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
                   $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v) \
-             $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+             $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+                 asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
+                 asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 SIM_PERIOD_NS ?= 0.952
 SIM_SEED      ?= 1
 

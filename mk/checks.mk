@@ -188,6 +188,25 @@ check-flat-timing: check-tools
 # Static drop of both levels added
 # ------------------------------------------------------------------------------
 
+# The sign-off's virus drop maps of each level and rail, with the level's
+# share of the supply (0.5% and 1.9% of 0.7 V) as the top of the scale and
+# the three worst hot spots framed and named
+.PHONY: ir-maps
+IR_MAP_horntail_slice = 200.016 151.2 3.5
+IR_MAP_horntail       = 470.016 352.08 13.3
+
+ir-maps:
+	@mkdir -p $(CHECKS_DIR)
+	@{ for level in horntail_slice horntail; do \
+	    case $$level in horntail_slice) run=$(SIGNOFF_SLICE_RUN); set -- $(IR_MAP_horntail_slice);; \
+	                    *) run=$(SIGNOFF_TOP_RUN); set -- $(IR_MAP_horntail);; esac; \
+	    for net in VDD VSS; do \
+	        echo "$$level $$net"; \
+	        python3 scripts/ir_map.py $$run/ir/$$net.voltage.csv $(BUILD)/$$level/pictures/virus_ir_$$net.png \
+	            --die $$1 $$2 --limit-mv $$3 --net $$net --hot-spots 3 --depth 4 || exit 1; \
+	    done; \
+	done; } > $(CHECKS_DIR)/ir_maps.txt; status=$$?; cat $(CHECKS_DIR)/ir_maps.txt; exit $$status
+
 check-ir-hier:
 	python3 scripts/ir_hier.py --top-run $(SIGNOFF_TOP_RUN) --slice-run $(SIGNOFF_SLICE_RUN) \
 	    --supply 0.7 --total-pct 2.4 --clock-pct 1.6

@@ -25,12 +25,14 @@ if { [llength $missing] > 0 } {
 }
 
 # ---- Libraries ---------------------------------------------------------
-# The macros have one view, used at both corners
+# The macros have one view, used at both corners. The kit ships a second,
+# later SIMPLE_RVT view at FF, so the releases that the layout used are
+# named.
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
 foreach vt { LVT RVT SLVT } {
   foreach group { AO INVBUF OA SIMPLE SEQ } {
-    lappend libraries {*}[glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    lappend libraries {*}[glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_{2201*,211120}.lib*]
   }
 }
 if { [llength $libraries] != 15 } {

@@ -133,11 +133,15 @@ if { [llength $changed] == 0 } {
 # ---- Hold at the fast corner -------------------------------------------
 # Repair after the tree leaves the last few hold misses where a buffer on
 # the shared net would take setup slack from other endpoints. Here each
-# missing path gets a buffer in front of the input pin on it that has the
-# most setup slack at the slow corner, if that is room for one buffer and
-# margin (ECO_SETUP_ROOM_PS; a BUFx2 takes about 33 ps there). scan_en stays
-# free, so that shift paths into the scan inputs are repaired as well.
-set hold_target  [expr { [info exists ::env(ECO_HOLD_TARGET_PS)] ? $::env(ECO_HOLD_TARGET_PS) : 5.0 }]
+# path under 10 ps of hold slack (ECO_HOLD_TARGET_PS) gets a buffer in front
+# of the input pin on it that has the most setup slack at the slow corner,
+# if that is room for one buffer and margin (ECO_SETUP_ROOM_PS; a BUFx2
+# takes about 33 ps there). The target covers the port input paths, which
+# flat timing across the hierarchy reads about 7 ps worse, because there the
+# mean clock arrival that the port budgets start from includes the slices'
+# registers. scan_en stays free, so that shift paths into the scan inputs
+# are repaired as well.
+set hold_target  [expr { [info exists ::env(ECO_HOLD_TARGET_PS)] ? $::env(ECO_HOLD_TARGET_PS) : 10.0 }]
 set setup_room   [expr { [info exists ::env(ECO_SETUP_ROOM_PS)] ? $::env(ECO_SETUP_ROOM_PS) : 45.0 }]
 set hold_buffer  BUFx2_ASAP7_75t_R
 set hold_count   0

@@ -3,8 +3,9 @@ Runs
 ====
 
 Every run that decided something is listed below, newest last. Slack is the
-worst setup (WNS) and hold slack at SS in picoseconds, with ideal clocks
-before the clock tree. Area is the standard-cell count and the utilization of
+worst setup (WNS) and hold slack in picoseconds: at SS with ideal clocks
+before the clock tree, and with the built tree after it, where routed runs
+give the worst over every mode and corner (hold at FF). Area is the standard-cell count and the utilization of
 the level's core. A dash marks a figure the stage does not produce. Each run
 has a record beside this file.
 
@@ -169,3 +170,27 @@ has a record beside this file.
      - 0
      - 50,672 cells
      - ``route_base_r5.rst``
+
+   * - r6
+     - slice
+     - ``8a3f68b``
+     - routed, GDS, views, whole sign-off PASS
+     - +36.2
+     - 0
+     - +13.9
+     - none
+     - 0
+     - 45,909 cells, 60.2%
+     - ``signoff_r6.rst``
+
+   * - r6
+     - top
+     - ``8a3f68b``
+     - routed, GDS, ECO, whole sign-off PASS
+     - +22.0
+     - 0
+     - +9.2
+     - none
+     - 0
+     - 49,861 cells
+     - ``signoff_r6.rst``

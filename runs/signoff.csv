@@ -4,19 +4,19 @@ horntail,bench_lookup_latency_cycles,9
 horntail,bench_virus_window_end_ns,4670.5
 horntail,bench_virus_window_start_ns,862.5
 horntail,bench_wake_latency_cycles,13
-horntail,cell_area_um2,7022.4
+horntail,cell_area_um2,7026.99
 horntail,core_area_um2,163712
 horntail,die_area_um2,165483
 horntail,excepted_endpoints,1236
 horntail,exceptions,27
-horntail,hold_slack_ns,0.006749
+horntail,hold_slack_ns,0.009234
 horntail,max_delays_ns,0.952
 horntail,period_ns,0.952
-horntail,power_mw,295.286
-horntail,setup_slack_ns,0.02149
+horntail,power_mw,295.3
+horntail,setup_slack_ns,0.021959
 horntail,synth_cells,41196
 horntail,timed_endpoints,49046
-horntail,wire_length_um,437360
+horntail,wire_length_um,437462
 horntail_slice,bench_bank_accesses_per_cycle,8
 horntail_slice,bench_lookup_latency_cycles,9
 horntail_slice,bench_virus_window_end_ns,4670.5

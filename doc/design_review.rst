@@ -155,3 +155,89 @@ interface specification.
 |      | in reset, so the write completes OKAY    |           | the slave can take it.               |                        |
 |      | and is lost.                             |           |                                      |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
+
+Results of the covering tests and runs
+======================================
+
+The table gives, for each finding, the result of the test or run that covers
+it, from run r6 and the bench at commit ``8a3f68b``. Bench runs are those of
+``designs/horntail.json``, which the sign-off's bench, gatesim and mutants
+checks run at both levels.
+
++-----------+------------------------------------------------+---------------------------------------------+
+| ID        | Test or run                                    | Result                                      |
++===========+================================================+=============================================+
+| R1, R6    | races, pipeline model                          | pass                                        |
++-----------+------------------------------------------------+---------------------------------------------+
+| R2, R10   | sleep, pipeline model                          | pass                                        |
++-----------+------------------------------------------------+---------------------------------------------+
+| R3        | sleep, pipeline model                          | pass                                        |
++-----------+------------------------------------------------+---------------------------------------------+
+| R4        | random, sleep                                  | pass; the victim check holds on every       |
+|           |                                                | eviction                                    |
++-----------+------------------------------------------------+---------------------------------------------+
+| R5        | latency, placed timing                         | 9 cycles; placed slack +45.6 ps (slice)     |
++-----------+------------------------------------------------+---------------------------------------------+
+| R7        | credits, resets, message model                 | pass                                        |
++-----------+------------------------------------------------+---------------------------------------------+
+| R8        | mbist                                          | pass                                        |
++-----------+------------------------------------------------+---------------------------------------------+
+| R9        | parity, message model                          | pass                                        |
++-----------+------------------------------------------------+---------------------------------------------+
+| R11, R13  | resets, registers                              | pass                                        |
++-----------+------------------------------------------------+---------------------------------------------+
+| R12       | sleep                                          | pass                                        |
++-----------+------------------------------------------------+---------------------------------------------+
+| R14       | placed timing at SS of the entry and issue     | slice +45.6 ps, top +46.7 ps placed; routed |
+|           | stages                                         | sign-off slice +36.2 ps, top +22.0 ps       |
++-----------+------------------------------------------------+---------------------------------------------+
+| R15       | hierarchical clock-cell drop                   | open: 2.52% at 1.25 times the virus         |
+|           |                                                | against 2%, at each slice's clock root      |
++-----------+------------------------------------------------+---------------------------------------------+
+| R16       | grid-only drop at the floorplan, virus drop at | grid-only top 1.49%, slice 0.29%; virus     |
+|           | both levels                                    | top 1.74%, slice 0.36%; both levels         |
+|           |                                                | added at 1.25 times the virus at most       |
+|           |                                                | 2.52% against 3%                            |
++-----------+------------------------------------------------+---------------------------------------------+
+| R17       | virus                                          | 8.00 accesses per bank-cycle, no idle       |
+|           |                                                | bank-cycle in the window                    |
++-----------+------------------------------------------------+---------------------------------------------+
+| R18       | first synthesis cell area                      | slice cells 6,598.5 um2 routed, 60.2% of    |
+|           |                                                | the 200 x 151 um outline                    |
++-----------+------------------------------------------------+---------------------------------------------+
+| S1 to S5  | credits, races, parity, sleep, resets,         | pass                                        |
+|           | registers, message and pipeline models         |                                             |
++-----------+------------------------------------------------+---------------------------------------------+
+
+Surviving mutants
+-----------------
+
+The top's draw of the sign-off's mutants leaves three alive, above both bars
+(28 of 30 and 19 of 20). Each was studied for a port-level test, and none was
+found that the specification allows.
+
++--------+------------------------------------------+--------------------------------------------------+
+| Mutant | Change                                   | Why the bench cannot catch it                    |
++========+==========================================+==================================================+
+| 5      | One presence bit of way 0 read as set in | The extra count only moves the victim from way 0 |
+|        | the victim selector of one bank          | to another way with equally few sharers, and the |
+|        |                                          | choice among equals is free. A SAT proof over    |
+|        |                                          | all inputs of the selector, run once and not     |
+|        |                                          | kept in the project, showed that the mutated     |
+|        |                                          | selector still returns a valid way with the      |
+|        |                                          | fewest sharers.                                  |
++--------+------------------------------------------+--------------------------------------------------+
+| 9      | The MBIST drain after the march lasts 4  | mbist_done rises 4 cycles earlier. The           |
+|        | cycles in place of 8                     | specification bounds the test's length only, and |
+|        |                                          | the last read's result still reaches mbist_fail  |
+|        |                                          | by the cycle mbist_done rises. A drain of 3      |
+|        |                                          | cycles fails the bench.                          |
++--------+------------------------------------------+--------------------------------------------------+
+| 107    | Deferred entry 6 takes its group from    | The register differs only while a lookup that    |
+|        | every passing lookup except in its fill  | read other groups passes the compare stage with  |
+|        | cycle                                    | entry 6 waiting, which the sleep rules appear to |
+|        |                                          | exclude. A monitor on a mutated copy saw 1,105   |
+|        |                                          | fills of entry 6 over the bench and 1,000 seeds  |
+|        |                                          | of a stress sequence outside it with no          |
+|        |                                          | difference. This is not proved.                  |
++--------+------------------------------------------+--------------------------------------------------+

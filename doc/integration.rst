@@ -51,7 +51,7 @@ arrives. The AHB-Lite fabric and the test controller connect on the west edge.
 ==============  ==============================================================================
 Item            Value
 ==============  ==============================================================================
-Outline         about 470 um x 352 um
+Outline         470.016 um x 352.08 um, each partition 200.016 um x 151.2 um
 Routing layers  M1 to M7, M8 and M9 for the power grid
 South edge      lookup_*, result_* and invalidate_*, 800 pins grouped by port around the spine
 West edge       ahb_*, test and MBIST pins, clocks and resets, 135 pins

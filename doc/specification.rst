@@ -978,3 +978,37 @@ The figures below rest on abstract or typical-only models and are estimates.
 | Light sleep                    | not modeled  | The abstract macros have no sleep pin, so    |
 |                                |              | the saving is not measured                   |
 +--------------------------------+--------------+----------------------------------------------+
+
+Measured results
+================
+
+The figures below are measured on the layouts of run r6 (variant ``base``,
+the top's ECO stage ``base_eco``) by the sign-off command and the project's
+own checks, and are recorded in ``runs/signoff.csv`` and
+``runs/signoff_r6.rst``.
+
++--------------------------------+------------------+------------------+
+| Figure                         | Partition        | Top              |
++================================+==================+==================+
+| Cells at the first synthesis   | 41,019           | 41,196           |
++--------------------------------+------------------+------------------+
+| Placed cells, routed           | 45,909           | 49,861           |
++--------------------------------+------------------+------------------+
+| Standard-cell area             | 6,598.5 um2      | 7,027.0 um2      |
++--------------------------------+------------------+------------------+
+| Macro area                     | 11,235.8 um2     | 2 macros and 4   |
+|                                |                  | partitions       |
++--------------------------------+------------------+------------------+
+| Die                            | 200.016 x 151.2  | 470.016 x 352.08 |
+|                                | um               | um               |
++--------------------------------+------------------+------------------+
+| Utilization of the core        | 60.2%            | \-               |
++--------------------------------+------------------+------------------+
+| Virus power                    | 67.1 mW          | 295.3 mW         |
++--------------------------------+------------------+------------------+
+
+The partition's cells and macros take 17,834 um2, so 62% utilization gives
+a core of 28,765 um2, about 191.6 x 150.1 um, against the 198.9 x 150.1 um
+core that the outline above holds at 60.2%. The outline is kept: both levels
+close timing and routing at 60.2%, and the smaller partition would narrow
+the die by about 15 um, to about 455 x 352 um.

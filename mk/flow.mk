@@ -115,15 +115,21 @@ gds-slice: route-slice
 SLICE_ABSTRACT_STAGE ?= 6_final
 SLICE_CORNERS        ?= slow typ fast
 
+# The views are written beside the old ones and replace only those whose
+# content changed, because the top's flow redoes every stage after a view
+# with a newer date.
 abstract-slice: $(if $(filter 6_final,$(SLICE_ABSTRACT_STAGE)),gds-slice,place-slice)
-	@mkdir -p $(SLICE_VIEWS)
-	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/abstract.sdc
+	@mkdir -p $(SLICE_VIEWS)/next
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/next/abstract.sdc
 	for corner in $(SLICE_CORNERS); do \
-	    ODB=$(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb SDC=$(SLICE_VIEWS)/abstract.sdc \
-	    CORNER_NAME=$$corner VIEWS=$(SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	    ODB=$(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb SDC=$(SLICE_VIEWS)/next/abstract.sdc \
+	    CORNER_NAME=$$corner VIEWS=$(SLICE_VIEWS)/next FLOW_HOME=$(FLOW_HOME) \
 	        $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/abstract.tcl \
 	        > $(SLICE_VIEWS)/abstract_$$corner.log 2>&1 || { tail -n 20 $(SLICE_VIEWS)/abstract_$$corner.log; exit 1; }; \
 	done
+	@for view in $(SLICE_VIEWS)/next/*; do \
+	    cmp -s $$view $(SLICE_VIEWS)/$$(basename $$view) || mv $$view $(SLICE_VIEWS)/; \
+	done; rm -rf $(SLICE_VIEWS)/next
 	ls -l $(SLICE_VIEWS)
 
 # ------------------------------------------------------------------------------

@@ -67,8 +67,9 @@ Noted from the sign-off's reports, which pass:
 - The slice's worst slew is 319.4 ps at a macro clock gate's test enable,
   against 320 ps.
 - Macro timing and power come from the kit's typical-only macro views.
-- CI took 65 minutes in a clean clone on a machine shared with a whole
-  sign-off run, against an aim of 30; most of it is the routed checks.
+- CI took 75 minutes in a clean clone with an empty HOME (commit `6b3eece`),
+  against an aim of 30. The routed checks take 51 of them, mostly in
+  single-threaded timing runs of each mode and corner.
 
 ### RTL freeze
 

@@ -210,10 +210,10 @@ define grid_drop
 endef
 
 grid-drop-slice:
-	$(call grid_drop,horntail_slice,$(SLICE_LEFS),200.016 151.2,3.5)
+	$(call grid_drop,horntail_slice,$(SLICE_LEFS),193.104 151.2,3.5)
 
 grid-drop-top:
-	$(call grid_drop,horntail,$(TOP_LEFS),470.016 352.08,13.3)
+	$(call grid_drop,horntail,$(TOP_LEFS),456.192 352.08,13.3)
 
 # Placed timing at the slow corner, with the entry and issue stages of the
 # lookup pipeline

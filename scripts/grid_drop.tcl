@@ -44,7 +44,14 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # A slice at the top draws its macros and its share of the logic power
-set slice_mw [expr { 8 * 3.2 + $logic_mw_um2 * (200.016 * 151.2 - 8 * 16.72 * 84.0) }]
+set slice_master [[ord::get_db] findMaster horntail_slice]
+if { $slice_master ne "NULL" } {
+  set slice_um2 [expr { [$slice_master getWidth] * [$slice_master getHeight] / double($dbu * $dbu) }]
+} else {
+  set die [$block getDieArea]
+  set slice_um2 [expr { [$die dx] * [$die dy] / double($dbu * $dbu) }]
+}
+set slice_mw [expr { 8 * 3.2 + $logic_mw_um2 * ($slice_um2 - 8 * 16.72 * 84.0) }]
 dict set macro_mw horntail_slice $slice_mw
 
 # ---- Block loads on their supply pins ----------------------------------

@@ -97,3 +97,10 @@ max    = 13
 [[goal]]
 figure = "bench_bank_accesses_per_cycle"
 min    = 8.0
+
+# Outline at the partition utilization of 62% (cells, taps and macros over
+# the core): four partitions of about 194 x 151 um beside the spine and the
+# south strip as floorplanned, a die of about 458 x 352 um
+[[goal]]
+figure = "die_area_um2"
+max    = 161500

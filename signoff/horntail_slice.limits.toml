@@ -30,3 +30,9 @@ top_supply_layer = "M6"
 [power]
 # Estimate for an active 256x128 macro
 macro_mw = { fakeram_256x128 = 3.2 }
+
+# Partition outline at a utilization of 62% (cells, taps and macros over
+# the core), about 194 x 151 um
+[[goal]]
+figure = "die_area_um2"
+max    = 29400

@@ -34,9 +34,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 470.016 x 352.08 um, 8704 sites by 1304 rows, with a four-row core margin
-export DIE_AREA        = 0 0 470.016 352.08
-export CORE_AREA       = 1.08 1.08 468.936 351.0
+# 456.192 x 352.08 um, 8448 sites by 1304 rows, with a four-row core margin:
+# two 193.104 um slices and the 67.824 um spine across, two 151.2 um slices,
+# the 11.88 um channel and the 35.64 um south strip up
+export DIE_AREA        = 0 0 456.192 352.08
+export CORE_AREA       = 1.08 1.08 455.112 351.0
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] .. scripts pin_groups.tcl]
 
 # Figures are distances in microns along the edge from the die's south-west
-# corner. The spine's centre line is at 235 um.
+# corner. The spine's centre line is at 228.096 um.
 
 set lookup_fields     { lookup_valid 1 lookup_ready 1 lookup_addr 40 lookup_opcode 3
                         lookup_agent 3 lookup_tag 8
@@ -16,12 +16,12 @@ set invalidate_fields { invalidate_valid 1 invalidate_active 1 invalidate_credit
 
 # ---- South edge: lookup and result ports around the spine --------------
 foreach port {0 1 2 3 4 5 6 7} {
-  set low [expr { 155 + 20 * $port }]
+  set low [expr { 148 + 20 * $port }]
   port_group bottom $low [expr { $low + 18 }] $port $lookup_fields
 }
 
 # ---- South edge: back-invalidation channels, two each side -------------
-foreach { channel low } {0 115  1 135  2 315  3 335} {
+foreach { channel low } {0 108  1 128  2 308  3 328} {
   port_group bottom $low [expr { $low + 18 }] $channel $invalidate_fields
 }
 

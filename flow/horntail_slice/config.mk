@@ -32,9 +32,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 200.016 x 151.2 um, 3704 sites by 560 rows, with a two-row core margin
-export DIE_AREA        = 0 0 200.016 151.2
-export CORE_AREA       = 0.54 0.54 199.476 150.66
+# 193.104 x 151.2 um, 3576 sites by 560 rows, with a two-row core margin.
+# The cells and macros of the routed slice fill 62% of this core.
+export DIE_AREA        = 0 0 193.104 151.2
+export CORE_AREA       = 0.54 0.54 192.564 150.66
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -7,10 +7,11 @@ include = "signoff/horntail_slice.limits.toml"
 design  = "designs/horntail_slice.json"
 
 [vars]
-layout = "build/horntail_slice/flow/results/asap7/horntail_slice/base"
+build  = "build"
+layout = "$build/horntail_slice/flow/results/asap7/horntail_slice/base"
 
 [files]
-synth = "build/horntail_slice/synth/synth.v"
+synth = "$build/horntail_slice/synth/synth.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 

@@ -12,13 +12,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---- Core grid ---------------------------------------------------------
 # The M6 straps are the partition's supply pins. The top lands its M7
-# straps on them, so they run the full width at a steady pitch.
+# straps on them, so they run the full width at a steady pitch. Most of the
+# virus drop inside the slice lies in the 18 nm followpin rails between two
+# stacks, so M5 runs at 1.35 um, which halves the longest rail run. M6 at
+# 2.7 um halves each pin's current against 5.4 um.
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid slice -layer M5 -width 0.12  -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
 
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}

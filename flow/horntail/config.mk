@@ -81,9 +81,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# As in the slice, repair after the tree runs in the post hook. The tree
-# balances the slices' clock pins by the insertion delay in their views.
-export PRE_CTS_TCL            = $(SHARED)/cts_pre.tcl
+# The core clock's trunk is placed by the pre hook, and the tree builder
+# grows only the leaves below its two taps, where it balances the slices'
+# clock pins by the insertion delay in their views. As in the slice, repair
+# after the tree runs in the post hook.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(SHARED)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS)

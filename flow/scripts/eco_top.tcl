@@ -133,15 +133,16 @@ if { [llength $changed] == 0 } {
 # ---- Hold at the fast corner -------------------------------------------
 # Repair after the tree leaves the last few hold misses where a buffer on
 # the shared net would take setup slack from other endpoints. Here each
-# path under 10 ps of hold slack (ECO_HOLD_TARGET_PS) gets a buffer in front
+# path under 15 ps of hold slack (ECO_HOLD_TARGET_PS) gets a buffer in front
 # of the input pin on it that has the most setup slack at the slow corner,
 # if that is room for one buffer and margin (ECO_SETUP_ROOM_PS; a BUFx2
 # takes about 33 ps there). The target covers the port input paths, which
-# flat timing across the hierarchy reads about 7 ps worse, because there the
+# the sign-off read up to 4 ps worse than this stage's own timing, and flat
+# timing across the hierarchy about 7 ps worse, because there the
 # mean clock arrival that the port budgets start from includes the slices'
 # registers. scan_en stays free, so that shift paths into the scan inputs
 # are repaired as well.
-set hold_target  [expr { [info exists ::env(ECO_HOLD_TARGET_PS)] ? $::env(ECO_HOLD_TARGET_PS) : 10.0 }]
+set hold_target  [expr { [info exists ::env(ECO_HOLD_TARGET_PS)] ? $::env(ECO_HOLD_TARGET_PS) : 15.0 }]
 set setup_room   [expr { [info exists ::env(ECO_SETUP_ROOM_PS)] ? $::env(ECO_SETUP_ROOM_PS) : 45.0 }]
 set hold_buffer  BUFx2_ASAP7_75t_R
 set hold_count   0
@@ -160,7 +161,7 @@ proc hold_candidates { path } {
   return $pins
 }
 
-for { set round 1 } { $round <= 4 } { incr round } {
+for { set round 1 } { $round <= 6 } { incr round } {
   set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
                -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
   if { [llength $paths] == 0 } {

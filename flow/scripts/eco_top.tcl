@@ -130,6 +130,35 @@ if { [llength $changed] == 0 } {
   puts "no scan_en driver over $max_slew ps"
 }
 
+# ---- Input port buffers ------------------------------------------------
+# Every input port must meet its logic through a buffer. The flow's port
+# buffering leaves out a port whose loads only repair touched, and in one
+# run ahb_rst_n reached its synchronizer and reset bypass directly. Such a
+# port gets a buffer in front of all its loads.
+set port_count 0
+foreach port [get_ports -filter "direction==input"] {
+  set net [get_nets -quiet -of_objects $port]
+  if { $net eq "" } {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set bare 0
+  foreach pin $loads {
+    if { ![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  incr port_count
+  set inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+              -buffer_name eco_port_$port_count -net_name eco_port_net_$port_count]
+  lappend changed [$block findInst [get_full_name $inst]]
+  puts "port buffer [get_name $port]: [get_full_name $inst] before [llength $loads] loads"
+}
+puts "port buffers inserted: $port_count"
+
 # ---- Hold at the fast corner -------------------------------------------
 # Repair after the tree leaves the last few hold misses where a buffer on
 # the shared net would take setup slack from other endpoints. Here each

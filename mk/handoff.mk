@@ -39,24 +39,31 @@ abstract-top: eco
 # ------------------------------------------------------------------------------
 
 # GDS, LEF, Liberty for each corner, netlist and SPEF of each level from its
-# final database, with the SDC of each mode and the one that the layout
-# wrote (LEVEL_layout.sdc, func with the port budgets resolved)
+# final database, with the SDC of each mode written out with its port
+# budgets resolved on the final layout, and the one that the layout wrote
+# (LEVEL_layout.sdc, func)
 define handoff_copy
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	cp $(2)/6_final.gds  $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp $(2)/6_final.v    $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp $(2)/6_final.sdc  $(HANDOFF_DIR)/$(1)/$(1)_layout.sdc
-	cp $(foreach mode,func scan_shift mbist,constraints/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
+	for mode in func scan_shift mbist; do \
+	    ODB=$(2)/6_final.odb SPEF=$(2)/6_final.spef SDC=constraints/$(1)_$$mode.sdc \
+	    MACRO_LIBS="$(5)" OUT=$(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
+	        $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/write_mode_sdc.tcl \
+	        > $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc.log; exit 1; }; \
+	done
 	cp $(3)/$(1).lef     $(HANDOFF_DIR)/$(1)/
 	cp $(foreach corner,$(4),$(3)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
 	ls -l $(HANDOFF_DIR)/$(1)
 endef
 
 handoff-slice: gds-slice abstract-slice
-	$(call handoff_copy,horntail_slice,$(SLICE_RESULTS),$(SLICE_VIEWS),$(SLICE_CORNERS))
+	$(call handoff_copy,horntail_slice,$(SLICE_RESULTS),$(SLICE_VIEWS),$(SLICE_CORNERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib)
 
 handoff-top: abstract-top
-	$(call handoff_copy,horntail,$(TOP_FINAL),$(TOP_VIEWS),$(TOP_CORNERS))
+	$(call handoff_copy,horntail,$(TOP_FINAL),$(TOP_VIEWS),$(TOP_CORNERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_slow.lib)
 
 handoff: handoff-slice handoff-top

@@ -1855,9 +1855,16 @@ module horntail_tb;
   // MBIST
   // ==========================================================================
 
+  // Entry 2, hold 8, march 1,536 and flush 8 cycles, from the first edge
+  // that samples mbist_mode high with nothing outstanding
+  localparam int MBIST_CYCLES = 1554;
+
+  // Without traffic the caller has waited for quiet, so the entry takes no
+  // drain and mbist_done must rise exactly MBIST_CYCLES after mbist_mode
   task automatic run_mbist(bit expect_fail, string fault = "no fault", bit with_traffic = 1'b1);
     longint rise_edge;
     longint fall_edge;
+    longint duration;
     int     waited;
     @(negedge core_clk);
     mbist_mode          = 1'b1;
@@ -1876,8 +1883,14 @@ module horntail_tb;
         break;
       end
     end
+    duration = core_edge - rise_edge;
     if (waited > 2048) fail($sformatf("mbist_done rose %0d cycles after mbist_mode, limit 2048", waited));
-    $display("mbist: done %0d cycles after mbist_mode rose, fail %0d", waited, mbist_fail);
+    $display("mbist: done %0d cycles after mbist_mode rose, fail %0d", duration, mbist_fail);
+    if (duration < MBIST_CYCLES)
+      fail($sformatf("mbist_done rose %0d cycles after mbist_mode, before the %0d of a run", duration, MBIST_CYCLES));
+    else if (!with_traffic && duration != MBIST_CYCLES)
+      fail($sformatf("mbist_done rose %0d cycles after mbist_mode on a quiet entry, expected %0d", duration,
+                     MBIST_CYCLES));
     if (scoreboard.outstanding_count() != 0) fail("lookups accepted before MBIST had no result when it ended");
     if (mbist_fail !== expect_fail) fail($sformatf("%s: mbist_fail %0d, expected %0d", fault, mbist_fail, expect_fail));
     reg_expect(REG_STATUS, {29'b0, expect_fail, 2'b11}, 32'h7);

@@ -34,39 +34,73 @@ synth-top: $(BUILD)/horntail/synth/synth.v
 # Checks run on every landing
 # ------------------------------------------------------------------------------
 
-# The two levels are checked side by side on 8 threads. The slice's mutants
-# take half the top's time even on 2 threads, so the top gets the other 6.
-LEVEL_JOBS                := 2
-BENCH_JOBS_horntail_slice ?= 2
-BENCH_JOBS_horntail       ?= 6
-EARLY_JOBS                ?= 4
-
 BENCH_CHECKS  ?= lock,design,bench
 TEST_CHECKS   ?= lock,design,bench,coverage,mutants
 
 # The routed layouts are held to their constraints, macros, supplies, wiring
 # and slack; a failure that signoff/pending does not list fails the step
 ROUTED_CHECKS ?= macros,grid,routing,parasitics,sdc,constrained,exceptions,slack
-ROUTED_JOBS   ?= 6
+
+# Cores of each sign-off run. A run audits the constraints of at most two
+# modes at a time, whatever its cores, and the top's three audits take about
+# 20 minutes after its timing runs, which sets the length of CI. The routing
+# windows run on four threads in one core's place.
+LEVEL_JOBS                 := 2
+BENCH_JOBS_horntail_slice  ?= 2
+BENCH_JOBS_horntail        ?= 5
+EARLY_JOBS                 ?= 2
+ROUTED_JOBS_horntail_slice ?= 4
+ROUTED_JOBS_horntail       ?= 7
+TEST_EQUIV_THREADS         ?= 2
 
 # Step name and command, with the wall time printed after it
 timed = @start=$$(date +%s); $(2) || exit 1; echo "step $(1): $$(( $$(date +%s) - start )) s"
 by_level = $(MAKE) --no-print-directory -j $(LEVEL_JOBS) --output-sync=target
+serial   = $(MAKE) --no-print-directory -j 1
 
-.PHONY: test bench $(addprefix bench-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) equiv layout
+TEST_STEPS = test-function-slice test-function-top test-layout test-routed-top test-routed-slice test-layout-checks
+
+.PHONY: test $(TEST_STEPS)
+.PHONY: bench $(addprefix bench-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) equiv layout
 .PHONY: routed $(addprefix routed-,$(LEVELS))
-test:
-	$(call timed,function,$(by_level) bench BENCH_CHECKS=$(TEST_CHECKS))
-	$(call timed,layout,$(MAKE) --no-print-directory layout)
-	$(call timed,early,$(by_level) early)
-	$(call timed,equivalence,$(by_level) equiv-layout)
-	$(call timed,floorplan,$(MAKE) --no-print-directory check-floorplan)
-	$(call timed,routed,$(MAKE) --no-print-directory routed)
 
+# CI runs three lanes on at most 15 cores:
+#
+#   layout (8)                -> routed top (7)
+#   function, slice (2)       -> early, equivalence, floorplan (2)
+#   function, top (5)         -> routed slice (4)
+#
+# The function checks need no layout. After a failure no new step starts,
+# and make fails once the running ones have ended.
+test:
+	+$(MAKE) --no-print-directory -j 4 --output-sync=target test-routed-top test-routed-slice test-layout-checks
+
+test-function-slice:
+	+$(call timed,function slice,$(serial) bench-horntail_slice BENCH_CHECKS=$(TEST_CHECKS))
+
+test-function-top:
+	+$(call timed,function top,$(serial) bench-horntail BENCH_CHECKS=$(TEST_CHECKS))
+
+test-layout:
+	+$(call timed,layout,$(serial) layout)
+
+test-routed-top: test-layout
+	+$(call timed,routed top,$(serial) routed-horntail)
+
+test-routed-slice: test-layout test-function-top
+	+$(call timed,routed slice,$(serial) routed-horntail_slice)
+
+test-layout-checks: test-layout test-function-slice
+	+$(call timed,early,$(serial) early)
+	+$(call timed,equivalence,$(serial) equiv-layout RUN_THREADS=$(TEST_EQUIV_THREADS))
+	+$(call timed,floorplan,$(serial) check-floorplan)
+
+# Each run has a folder of its own, because a run empties its folder and the
+# default one holds the level's whole sign-off
 bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	signoff run signoff/$*.toml --only $(BENCH_CHECKS) -j $(BENCH_JOBS_$*)
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_$* -j $(BENCH_JOBS_$*)
 
 # Early sign-off reads the placed DEF of each level
 EARLY_INPUT_horntail_slice ?= $(call flow_results,horntail_slice)/3_6_place_repair_timing.def
@@ -82,19 +116,18 @@ early-horntail: $(EARLY_INPUT_horntail)
 
 equiv: $(addprefix equiv-,$(LEVELS))
 
-# The routed checks of each level, in a folder of their own. The top's
-# checks read the slice's views, so the levels run one after the other.
-routed: $(addprefix routed-,$(LEVELS))
-
-routed-horntail: routed-horntail_slice
+# The top's routed checks read the slice's views from the flow, not the
+# slice's checks, so the levels run side by side
+routed:
+	+$(by_level) $(addprefix routed-,$(LEVELS))
 
 $(addprefix routed-,$(LEVELS)): routed-%:
-	signoff run signoff/$*.toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff/routed_$* -j $(ROUTED_JOBS)
+	signoff run signoff/$*.toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff/routed_$* -j $(ROUTED_JOBS_$*)
 
-# The flow as far as it goes. The top is synthesized against the slice's
-# timing views, so the slice abstract is written by a make of its own first
-# and is not written again by the second.
-FLOW_LAST = $(lastword $(filter $(FLOW_TARGETS),$(FLOW_STAGES)))
+# The flow as far as it goes, short of the sign-off. The top is synthesized
+# against the slice's timing views, so the slice abstract is written by a
+# make of its own first and is not written again by the second.
+FLOW_LAST = $(lastword $(filter $(FLOW_TARGETS),$(filter-out signoff,$(FLOW_STAGES))))
 
 layout:
 	@if [ -z "$(FLOW_LAST)" ]; then echo "layout: the flow provides no stage"; exit 1; fi

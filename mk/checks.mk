@@ -152,6 +152,10 @@ check-clock-tree-slice: check-tools
 # from the slice's run of the same script
 SLICE_INSERTION_PS = $$(awk '$$1 == "core_clk" && $$2 ~ /^[0-9]+$$/ { print $$4 }' $(CHECKS_DIR)/horntail_slice/clock_tree.rpt)
 
+# Insertion and skew are also given for each slice's clock pin, the port
+# registers of the south strip, the back-invalidation channels and the rest
+# of the spine
+check-clock-tree-top: export SINK_GROUPS = core_clk ports g_port* channels g_channel* spine *
 check-clock-tree-top: check-tools check-clock-tree-slice
 	@mkdir -p $(CHECKS_DIR)/horntail
 	$(call clock_tree,horntail,$(if $(CLOCK_TOP_DEF),,$(CLOCK_TOP_ODB)),$(CLOCK_TOP_DEF),$(TOP_LEFS),$(call check_results,horntail)/3_place.sdc,$(KIT_NLDM)/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_slow.lib,horntail_slice $(SLICE_INSERTION_PS))
@@ -163,7 +167,7 @@ check-clock-tree-top: check-tools check-clock-tree-slice
 SIGNOFF_TOP_RUN   ?= $(BUILD)/signoff/horntail
 SIGNOFF_SLICE_RUN ?= $(BUILD)/signoff/horntail_slice
 FLAT_MODES        ?= func scan_shift mbist
-FLAT_CORNERS      ?= SS FF
+FLAT_CORNERS      ?= SS TT FF
 
 check-flat-timing: check-tools
 	@mkdir -p $(CHECKS_DIR)/flat
@@ -181,8 +185,14 @@ check-flat-timing: check-tools
 	            || failed=$$((failed + 1)); \
 	    done; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "flat timing: PASS, $$runs mode and corner runs"; \
-	else echo "flat timing: FAIL, $$failed of $$runs mode and corner runs"; exit 1; fi
+	worst=$$(for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	        sed -nE 's/^flat timing ([a-z_]+) ([A-Z]+): [A-Z]+, setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps.*/\1 \2 \3 \4/p' \
+	            $(CHECKS_DIR)/flat/$$mode.$$corner.rpt; \
+	    done; done | awk 'NR == 1 || $$3 < setup { setup = $$3; setup_at = $$1 " " $$2 } \
+	                      NR == 1 || $$4 < hold { hold = $$4; hold_at = $$1 " " $$2 } \
+	                      END { if (NR) printf ", worst setup %.1f ps (%s), hold %.1f ps (%s)", setup, setup_at, hold, hold_at }'); \
+	if [ $$failed -eq 0 ]; then echo "flat timing: PASS, $$runs mode and corner runs$$worst"; \
+	else echo "flat timing: FAIL, $$failed of $$runs mode and corner runs$$worst"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Static drop of both levels added
@@ -225,6 +235,10 @@ expect_failure = if $(MAKE) --no-print-directory $(1) > $(FAULTS_DIR)/$(2).log 2
         echo "MISS  $(2): $(firstword $(1)) failed for another reason ($(FAULTS_DIR)/$(2).log)"; status=1; \
     fi
 
+# A level whose whole run ends in SIGNOFF OPEN, which is not signed off
+OPEN_LEVEL = SIGNOFF_LOGS=$(FAULTS_DIR)/open SIGNOFF_SUMMARY=$(FAULTS_DIR)/open/summary.txt \
+             SUMMARY_ARGS="--level horntail_slice=$(FAULTS_DIR)/open/horntail_slice"
+
 check-faults: check-tools $(CHECK_SLICE_NETLIST)
 	@mkdir -p $(FAULTS_DIR)
 	python3 tests/faults/cut_scan_enable.py $(CHECK_SLICE_NETLIST) $(FAULTS_DIR)/scan_enable.v
@@ -232,6 +246,10 @@ check-faults: check-tools $(CHECK_SLICE_NETLIST)
 	python3 tests/faults/swap_to_slvt.py $(SLICE_CHECK_DEF) $(FAULTS_DIR)/slvt.def 40
 	python3 tests/faults/float_clock_pin.py $(TOP_CHECK_DEF) $(FAULTS_DIR)/clock_pin.def ahb_clk
 	python3 tests/faults/ir_runs.py $(FAULTS_DIR)/ir --top-at-slice-pct 2.1
+	@mkdir -p $(FAULTS_DIR)/open/horntail_slice
+	jq '.verdict = "OPEN"' $(SIGNOFF_SLICE_RUN)/report.json > $(FAULTS_DIR)/open/horntail_slice/report.json
+	echo "SIGNOFF OPEN horntail_slice: every failed check is pending" > $(FAULTS_DIR)/open/horntail_slice.log
+	echo 0 > $(FAULTS_DIR)/open/horntail_slice.status
 	@status=0; \
 	$(call expect_failure,check-scan-slice CHECK_SLICE_NETLIST=$(FAULTS_DIR)/scan_enable.v,scan,scan shift); \
 	$(call expect_failure,check-reset-x-netlist RESET_X_TOP_NETLIST=$(FAULTS_DIR)/reset_x.v RESET_X_DIR=$(FAULTS_DIR)/reset_x,reset_x,reset X); \
@@ -239,5 +257,6 @@ check-faults: check-tools $(CHECK_SLICE_NETLIST)
 	$(call expect_failure,check-clock-tree-top CLOCK_TOP_DEF=$(FAULTS_DIR)/clock_pin.def CLOCKS=ahb_clk,clock_tree,clock tree); \
 	$(call expect_failure,check-flat-timing SIGNOFF_TOP_RUN=$(FAULTS_DIR)/none FLAT_MODES=func FLAT_CORNERS=SS,flat_timing,flat timing); \
 	$(call expect_failure,check-ir-hier SIGNOFF_TOP_RUN=$(FAULTS_DIR)/ir/horntail SIGNOFF_SLICE_RUN=$(FAULTS_DIR)/ir/horntail_slice,ir_hier,hierarchical IR); \
+	$(call expect_failure,signoff-summary $(OPEN_LEVEL),open_level,signoff); \
 	if [ $$status -eq 0 ]; then echo "faults: PASS, every check failed on its bad input"; \
 	else echo "faults: FAIL, a check passed or failed for another reason"; exit 1; fi

@@ -16,12 +16,14 @@ set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
 set dbu    [$block getDbUnitsPerMicron]
 set misses 0
+set targets 0
 
 proc um { value } {
   return [expr { $value / double($::dbu) }]
 }
 
 proc check { ok text } {
+  incr ::targets
   if { $ok } {
     puts "pass  $text"
   } else {
@@ -42,12 +44,12 @@ close $config
 
 # ---- Plan figures ------------------------------------------------------
 if { $level eq "horntail_slice" } {
-  set die_size      {200 151}
+  set die_size      {193 151}
   set top_layer     M6
   set utilization   {55 70}
   set chain_clocks  {core_clk:0-3}
 } else {
-  set die_size      {470 352}
+  set die_size      {456 352}
   set top_layer     M7
   set utilization   {0 70}
   set chain_clocks  {core_clk:16-18 ahb_clk:19}
@@ -412,4 +414,5 @@ if { !$stitched } {
 }
 
 puts "$misses misses"
+puts "floorplan $level: [expr { $misses > 0 ? "FAIL" : "PASS" }], $misses misses of $targets targets"
 exit [expr { $misses > 0 }]

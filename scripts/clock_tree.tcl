@@ -149,6 +149,7 @@ foreach clock [all_clocks] {
 }
 
 set clocked {}
+set skews {}
 set header [format "%-10s %6s %9s %9s %9s %9s %9s  %s" \
   clock sinks "min ps" "mean ps" "max ps" "skew ps" "limit ps" "latest sink"]
 puts $header
@@ -209,6 +210,42 @@ foreach clock [all_clocks] {
     puts [format "%-10s %6s block clock pins count with their own insertion delay: %s" "" "" $block_insertion]
   }
   puts [format "%-4s  %s skew %.1f ps" $verdict $name $skew]
+  lappend skews [format "%s %.1f ps" $name $skew]
+}
+
+# ---- Sink groups -------------------------------------------------------
+# Insertion delay and skew of named groups of one clock's sinks, each block
+# clock pin as a group of its own (SINK_GROUPS: the clock, then group names
+# and instance patterns in pairs, the first match taking a sink)
+if { [info exists ::env(SINK_GROUPS)] && $::env(SINK_GROUPS) ne "" } {
+  set groups [lassign $::env(SINK_GROUPS) group_clock]
+  set clock [get_clocks $group_clock]
+  set arrivals {}
+  foreach pin [lsort -unique [concat [all_registers -clock $clock -clock_pins] \
+                                     [macro_clock_pins $block $group_clock]]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+      continue
+    }
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    if { [block_offset $pin] != 0.0 } {
+      dict lappend arrivals "pin $inst" [expr { $arrival + [block_offset $pin] }]
+      continue
+    }
+    foreach { group pattern } $groups {
+      if { [string match $pattern $inst] } {
+        dict lappend arrivals $group $arrival
+        break
+      }
+    }
+  }
+  puts [format "%-32s %6s %9s %9s %9s %9s" group sinks "min ps" "mean ps" "max ps" "skew ps"]
+  dict for { group values } $arrivals {
+    set values [lsort -real $values]
+    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    puts [format "%-32s %6d %9.1f %9.1f %9.1f %9.1f" $group [llength $values] [lindex $values 0] \
+      $mean [lindex $values end] [expr { [lindex $values end] - [lindex $values 0] }]]
+  }
 }
 
 # ---- Registers that no clock reaches -----------------------------------
@@ -229,8 +266,8 @@ if { $misses > 0 } {
   exit 1
 }
 if { [info exists ::env(MAX_SKEW_PS)] } {
-  puts "clock tree $level: PASS, every judged clock within $limit ps of skew ($buffers tree cells, $parasitics)"
+  puts "clock tree $level: PASS, every judged clock within $limit ps of skew, [join $skews {, }] ($buffers tree cells, $parasitics)"
 } else {
-  puts "clock tree $level: PASS, every register clocked, skew recorded above ($buffers tree cells, $parasitics)"
+  puts "clock tree $level: PASS, every register clocked, skew [join $skews {, }] ($buffers tree cells, $parasitics)"
 }
 exit 0

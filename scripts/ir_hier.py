@@ -173,9 +173,13 @@ def main():
         print(f"{'pass' if ok else 'MISS'}  {net:4} {kind:15} {top_part:7.3f} {slice_part:8.3f} "
               f"{total:7.3f} {limit:8.1f}  {where}")
     checked = len(block_clock_cells) * len(slices) + len(top_clock_cells)
+    worst_slice = max(total for _, _, _, kind, _, _, total, _ in rows if kind == "slice")
+    worst_clock = max(total for _, _, _, kind, _, _, total, _ in rows if kind != "slice")
     status = "PASS" if misses == 0 else "FAIL"
     print(f"hierarchical IR: {status}, {misses} misses over {len(slices)} slices and "
-          f"{checked} clock cells on both rails, at {args.supply} V")
+          f"{checked} clock cells on both rails, at {args.supply} V; worst slice "
+          f"{worst_slice:.2f}% against {args.total_pct:g}%, worst clock cell "
+          f"{worst_clock:.2f}% against {args.clock_pct:g}%")
     sys.exit(1 if misses else 0)
 
 

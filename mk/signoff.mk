@@ -1,0 +1,101 @@
+# ==============================================================================
+# signoff.mk
+# Whole sign-off of both levels with the project checks
+# ==============================================================================
+
+FLOW_TARGETS += signoff
+
+# One whole run at a time. The project checks that read only the layouts
+# run beside the slice's run, on at most RUN_THREADS more threads.
+SIGNOFF_JOBS_horntail_slice ?= 6
+SIGNOFF_JOBS_horntail       ?= 6
+
+# Without --record the record check compares each run with runs/signoff.csv.
+# Set SIGNOFF_RECORD=1 only after a change that moves the main figures, and
+# commit the file that the runs then write.
+SIGNOFF_RECORD ?=
+
+SIGNOFF_LOGS    = $(BUILD)/signoff/logs
+SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
+
+# Project checks by what they read, with the make target of each
+LAYOUT_CHECKS = scan reset_x vt clock_tree floorplan
+RUN_CHECKS    = flat_timing ir_hier
+
+check_target.scan        = check-scan
+check_target.reset_x     = check-reset-x
+check_target.vt          = check-vt
+check_target.clock_tree  = check-clock-tree
+check_target.floorplan   = check-floorplan
+check_target.flat_timing = check-flat-timing
+check_target.ir_hier     = check-ir-hier
+
+.PHONY: signoff signoff-layout signoff-beside-slice signoff-layout-checks signoff-run-checks
+.PHONY: signoff-checks signoff-summary $(addprefix signoff-part-,$(LEVELS)) $(addprefix signoff-run-,$(LEVELS))
+
+# ------------------------------------------------------------------------------
+# Parts
+# ------------------------------------------------------------------------------
+
+# A part runs one target serially, with its output in its log and its exit
+# status beside it, and never fails itself, so that every part runs and the
+# summary judges them all. A dry run (make -n) prints each part's commands.
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+part = $(if $(dry_run),$(MAKE) --no-print-directory -j 1 $(2) || echo "$(1): exit status $$?",start=$$(date +%s); \
+    $(MAKE) --no-print-directory -j 1 $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+    status=$$?; echo $$status > $(SIGNOFF_LOGS)/$(1).status; \
+    echo "$(1): exit status $$status after $$(( $$(date +%s) - start )) s")
+
+layout_built = $(if $(dry_run),true,[ "$$(cat $(SIGNOFF_LOGS)/layout.status 2>/dev/null)" = 0 ])
+
+# The top is synthesized against the slice's Liberty, which must exist when
+# its make starts, so the slice's views are written by a make of their own
+signoff-layout:
+	+$(MAKE) --no-print-directory abstract-slice
+	+$(MAKE) --no-print-directory route -o abstract-slice
+
+$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(if $(SIGNOFF_RECORD),--record)
+
+$(addprefix signoff-part-,$(LEVELS)): signoff-part-%:
+	+@$(call part,$*,signoff-run-$*)
+
+signoff-layout-checks:
+	+@$(foreach check,$(LAYOUT_CHECKS),$(call part,$(check),$(check_target.$(check)));)
+
+signoff-run-checks:
+	+@$(foreach check,$(RUN_CHECKS),$(call part,$(check),$(check_target.$(check)));)
+
+signoff-beside-slice: signoff-part-horntail_slice signoff-layout-checks
+
+# ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+
+# Layouts, the slice's whole run beside the layout checks, the top's whole
+# run, whose levels check reads the slice's report, then the checks that
+# read both runs. A failed layout stops here, because the runs would judge
+# an older one.
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	+@$(call part,layout,signoff-layout)
+	+@if $(layout_built); then $(MAKE) --no-print-directory -j 2 signoff-beside-slice; fi
+	+@if $(layout_built); then $(call part,horntail,signoff-run-horntail); fi
+	+@if $(layout_built); then $(MAKE) --no-print-directory signoff-run-checks; fi
+	+@$(MAKE) --no-print-directory signoff-summary
+
+# The project checks alone, on the layouts in the build and the last whole
+# runs, whose verdicts are read from their reports
+signoff-checks: SUMMARY_ARGS += --earlier-runs
+signoff-checks:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	+@$(MAKE) --no-print-directory signoff-layout-checks signoff-run-checks
+	+@$(MAKE) --no-print-directory signoff-summary SUMMARY_ARGS="$(SUMMARY_ARGS)"
+
+# Only SIGNOFF PASS at both levels and a pass of every check signs off
+SUMMARY_ARGS ?= $(foreach level,$(LEVELS),--level $(level)=$(BUILD)/signoff/$(level)) \
+                --checks $(LAYOUT_CHECKS) $(RUN_CHECKS)
+
+signoff-summary:
+	python3 scripts/signoff_summary.py --logs $(SIGNOFF_LOGS) --out $(SIGNOFF_SUMMARY) $(SUMMARY_ARGS)

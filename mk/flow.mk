@@ -300,3 +300,15 @@ eco: gds-top
 	    mv $(TOP_RESULTS)_eco/eco_inputs.new $(TOP_RESULTS)_eco/eco_inputs.sha; \
 	fi
 
+
+# ------------------------------------------------------------------------------
+# Bump straps against the kit deck's wide-metal rules
+# ------------------------------------------------------------------------------
+
+WIDE_METAL_GDS ?= $(TOP_RESULTS)_eco/6_final.gds
+
+.PHONY: check-wide-metal
+check-wide-metal:
+	@mkdir -p $(BUILD)/checks/wide_metal
+	python3 scripts/wide_metal_drc.py $(WIDE_METAL_GDS) \
+	    --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --work $(BUILD)/checks/wide_metal

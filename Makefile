@@ -54,7 +54,8 @@ ROUTED_JOBS_horntail       ?= 7
 TEST_EQUIV_THREADS         ?= 2
 
 # Step name and command, with the wall time printed after it
-timed = @start=$$(date +%s); $(2) || exit 1; echo "step $(1): $$(( $$(date +%s) - start )) s"
+timed = @start=$$(date +%s); $(2) || { echo "step $(1): FAIL after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+    echo "step $(1): $$(( $$(date +%s) - start )) s"
 by_level = $(MAKE) --no-print-directory -j $(LEVEL_JOBS) --output-sync=target
 serial   = $(MAKE) --no-print-directory -j 1
 
@@ -70,30 +71,31 @@ TEST_STEPS = test-function-slice test-function-top test-layout test-routed-top t
 #   function, slice (2)       -> early, equivalence, floorplan (2)
 #   function, top (5)         -> routed slice (4)
 #
-# The function checks need no layout. After a failure no new step starts,
-# and make fails once the running ones have ended.
+# The function checks need no layout. Each step's output is printed when it
+# ends. After a failure no new step starts, and make fails once the running
+# ones have ended.
 test:
-	+$(MAKE) --no-print-directory -j 4 --output-sync=target test-routed-top test-routed-slice test-layout-checks
+	+$(MAKE) --no-print-directory -j 4 --output-sync=line test-routed-top test-routed-slice test-layout-checks
 
 test-function-slice:
-	+$(call timed,function slice,$(serial) bench-horntail_slice BENCH_CHECKS=$(TEST_CHECKS))
+	$(call timed,function slice,$(serial) bench-horntail_slice BENCH_CHECKS=$(TEST_CHECKS))
 
 test-function-top:
-	+$(call timed,function top,$(serial) bench-horntail BENCH_CHECKS=$(TEST_CHECKS))
+	$(call timed,function top,$(serial) bench-horntail BENCH_CHECKS=$(TEST_CHECKS))
 
 test-layout:
-	+$(call timed,layout,$(serial) layout)
+	$(call timed,layout,$(serial) layout)
 
 test-routed-top: test-layout
-	+$(call timed,routed top,$(serial) routed-horntail)
+	$(call timed,routed top,$(serial) routed-horntail)
 
 test-routed-slice: test-layout test-function-top
-	+$(call timed,routed slice,$(serial) routed-horntail_slice)
+	$(call timed,routed slice,$(serial) routed-horntail_slice)
 
 test-layout-checks: test-layout test-function-slice
-	+$(call timed,early,$(serial) early)
-	+$(call timed,equivalence,$(serial) equiv-layout RUN_THREADS=$(TEST_EQUIV_THREADS))
-	+$(call timed,floorplan,$(serial) check-floorplan)
+	$(call timed,early,$(serial) early)
+	$(call timed,equivalence,$(serial) equiv-layout RUN_THREADS=$(TEST_EQUIV_THREADS))
+	$(call timed,floorplan,$(serial) check-floorplan)
 
 # Each run has a folder of its own, because a run empties its folder and the
 # default one holds the level's whole sign-off

@@ -143,6 +143,9 @@ CLOCK_TOP_DEF   ?=
 
 check-clock-tree: check-clock-tree-slice check-clock-tree-top
 
+# The slice's tree is always judged whole, because its mean insertion delay
+# stands for the slice's clock pin at the top
+check-clock-tree-slice: override CLOCKS :=
 check-clock-tree-slice: check-tools
 	@mkdir -p $(CHECKS_DIR)/horntail_slice
 	$(call clock_tree,horntail_slice,$(CLOCK_SLICE_ODB),,,$(call check_results,horntail_slice)/3_place.sdc,$(KIT_NLDM)/fakeram_256x128.lib)
@@ -150,7 +153,7 @@ check-clock-tree-slice: check-tools
 # A DEF in CLOCK_TOP_DEF is read in place of the database
 # The slice's clock pin counts with the slice's own mean insertion delay,
 # from the slice's run of the same script
-SLICE_INSERTION_PS = $$(awk '$$1 == "core_clk" && $$2 ~ /^[0-9]+$$/ { print $$4 }' $(CHECKS_DIR)/horntail_slice/clock_tree.rpt)
+SLICE_INSERTION_PS = $$(awk '$$1 == "core_clk" && $$2 ~ /^[0-9]+$$/ && $$4 ~ /^[0-9.]+$$/ { print $$4 }' $(CHECKS_DIR)/horntail_slice/clock_tree.rpt)
 
 # Insertion and skew are also given for each slice's clock pin, the port
 # registers of the south strip, the back-invalidation channels and the rest
@@ -229,7 +232,7 @@ check-ir-hier:
 # whose summary line names the check: target, fault, summary
 expect_failure = if $(MAKE) --no-print-directory $(1) > $(FAULTS_DIR)/$(2).log 2>&1; then \
         echo "MISS  $(2): $(firstword $(1)) passed on its bad input"; status=1; \
-    elif summary=$$(grep -E '^([a-z]+ )?$(3)[^,]*: FAIL' $(FAULTS_DIR)/$(2).log | tail -n 1); then \
+    elif summary=$$(grep -E '^([a-z]+ )?$(3)[^,]*: FAIL' $(FAULTS_DIR)/$(2).log | tail -n 1); [ -n "$$summary" ]; then \
         echo "pass  $(2): $$summary"; \
     else \
         echo "MISS  $(2): $(firstword $(1)) failed for another reason ($(FAULTS_DIR)/$(2).log)"; status=1; \

@@ -39,11 +39,13 @@ check_target.ir_hier     = check-ir-hier
 
 # A part runs one target serially, with its output in its log and its exit
 # status beside it, and never fails itself, so that every part runs and the
-# summary judges them all. A dry run (make -n) prints each part's commands.
+# summary judges them all. A check goes on to its other level past a failed
+# one (-k), which the layout must not, because the top would then be built
+# on an older slice. A dry run (make -n) prints each part's commands.
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 part = $(if $(dry_run),$(MAKE) --no-print-directory -j 1 $(2) || echo "$(1): exit status $$?",start=$$(date +%s); \
-    $(MAKE) --no-print-directory -j 1 $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+    $(MAKE) --no-print-directory -j 1 $(3) $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
     status=$$?; echo $$status > $(SIGNOFF_LOGS)/$(1).status; \
     echo "$(1): exit status $$status after $$(( $$(date +%s) - start )) s")
 
@@ -62,10 +64,10 @@ $(addprefix signoff-part-,$(LEVELS)): signoff-part-%:
 	+@$(call part,$*,signoff-run-$*)
 
 signoff-layout-checks:
-	+@$(foreach check,$(LAYOUT_CHECKS),$(call part,$(check),$(check_target.$(check)));)
+	+@$(foreach check,$(LAYOUT_CHECKS),$(call part,$(check),$(check_target.$(check)),-k);)
 
 signoff-run-checks:
-	+@$(foreach check,$(RUN_CHECKS),$(call part,$(check),$(check_target.$(check)));)
+	+@$(foreach check,$(RUN_CHECKS),$(call part,$(check),$(check_target.$(check)),-k);)
 
 signoff-beside-slice: signoff-part-horntail_slice signoff-layout-checks
 

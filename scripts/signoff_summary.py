@@ -91,7 +91,9 @@ def check_row(logs, part):
         pattern = re.compile(rf"^{re.escape(start)}: (PASS|FAIL), (.*)$")
         found = [match for match in map(pattern.match, text) if match]
         if not found:
-            return title, "FAIL", f"no '{start}' line in {log} (exit status {status})", False
+            verdicts.append("missing")
+            figures.append(f"no '{start}' line in {log}")
+            continue
         verdict, figure = found[-1].groups()
         verdicts.append(verdict)
         figures.append(f"{label} {figure}" if label else figure)

@@ -60,7 +60,13 @@ define handoff_copy
 	ls -l $(HANDOFF_DIR)/$(1)
 endef
 
-handoff-slice: gds-slice abstract-slice
+# The views are taken from the routed slice as it stands, so that the GDS is
+# the file the sign-off judged: a finish run would merge it again and write
+# a new file with the same content.
+$(SLICE_RESULTS)/6_final.gds:
+	$(MAKE) gds-slice
+
+handoff-slice: $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/horntail_slice.lef
 	$(call handoff_copy,horntail_slice,$(SLICE_RESULTS),$(SLICE_VIEWS),$(SLICE_CORNERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib)
 
 handoff-top: abstract-top

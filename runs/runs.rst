@@ -7,7 +7,11 @@ worst setup (WNS) and hold slack in picoseconds: at SS with ideal clocks
 before the clock tree, and with the built tree after it, where routed runs
 give the worst over every mode and corner (hold at FF). Area is the standard-cell count and the utilization of
 the level's core. A dash marks a figure the stage does not produce. Each run
-has a record beside this file.
+has a record beside this file. The trials pre and r7a to r7g were built from
+the working tree with the change that their record names, and the commit
+given is the first that holds their scripts (r7d is that commit with the
+tree builder's own tree at the top); "(flow)" marks the flow's own timing
+where the sign-off's was not run.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +198,123 @@ has a record beside this file.
      - 0
      - 49,861 cells
      - ``signoff_r6.rst``
+
+   * - pre
+     - slice
+     - ``5df0c71``
+     - routed, GDS, views
+     - +24.7
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 62.7%
+     - ``closure_r7.rst``
+
+   * - pre
+     - top
+     - ``5df0c71``
+     - routed, GDS, ECO
+     - +15.1
+     - 0
+     - +6.7
+     - none
+     - 0
+     - \-
+     - ``closure_r7.rst``
+
+   * - r7a
+     - top
+     - ``abc4c28``
+     - routed, GDS, ECO
+     - +14.6
+     - 0
+     - -1.9
+     - none
+     - 0
+     - \-
+     - ``closure_r7.rst``
+
+   * - r7m
+     - slice
+     - ``abc4c28``
+     - routed, GDS
+     - +24.3 (flow)
+     - 0
+     - +9.6 (flow)
+     - none
+     - 0
+     - 62.5%
+     - ``closure_r7.rst``
+
+   * - r7b
+     - slice
+     - ``4b593be``
+     - routed, GDS, views
+     - +29.8
+     - 0
+     - +13.2
+     - none
+     - 0
+     - 62.8%
+     - ``closure_r7.rst``
+
+   * - r7b
+     - top
+     - ``4b593be``
+     - routed, GDS, ECO
+     - +11.8
+     - 0
+     - +3.2
+     - none
+     - 0
+     - \-
+     - ``closure_r7.rst``
+
+   * - r7d
+     - top
+     - ``4b593be``
+     - routed, GDS, ECO
+     - +6.5
+     - 0
+     - +9.3
+     - none
+     - 0
+     - \-
+     - ``closure_r7.rst``
+
+   * - r7f
+     - top
+     - ``b5b1cae``
+     - routed, GDS, ECO
+     - +11.4
+     - 0
+     - +3.2
+     - none
+     - 0
+     - \-
+     - ``closure_r7.rst``
+
+   * - r7g
+     - slice
+     - ``92c0337``
+     - routed, GDS, views
+     - +29.5
+     - 0
+     - +10.8
+     - none
+     - 0
+     - 62.5%
+     - ``closure_r7.rst``
+
+   * - r7g
+     - top
+     - ``92c0337``
+     - routed, GDS, ECO
+     - +13.6
+     - 0
+     - +11.4
+     - none
+     - 0
+     - \-
+     - ``closure_r7.rst``

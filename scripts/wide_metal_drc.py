@@ -32,6 +32,7 @@ def main():
     arguments = parser.parse_args()
     if not arguments.gds.exists():
         fail(f"missing {arguments.gds}")
+    arguments.work = arguments.work.resolve()
     arguments.work.mkdir(parents=True, exist_ok=True)
 
     # ---- Straps only -------------------------------------------------------

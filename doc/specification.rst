@@ -55,8 +55,7 @@ channel. Way groups that are not used for a whole interval enter the macros'
 light sleep, and a predictor wakes them early when an agent's traffic starts.
 
 The ports, opcodes, results, channel protocol and registers are specified in
-the interface specification (``doc/interface.rst``), which the testbench is
-written from.
+the Horntail-SF Interface Specification, which the testbench is written from.
 
 Address map and entry format
 ============================
@@ -516,36 +515,53 @@ gate is an ICG behind ``hts_clock_gate`` with its test enable on ``scan_en``.
 |            |                                  |                    | off                                |
 +------------+----------------------------------+--------------------+------------------------------------+
 
+An MBIST run entered with no lookup outstanding takes exactly 1,554 core
+cycles, from the first core_clk edge that samples ``mbist_mode`` high to the
+edge that raises ``mbist_done``. Outstanding lookups, deferred writes and
+back-invalidations lengthen only the entry. The steps are listed below.
+
+=======  ======  ================================================================
+Step     Cycles  Content
+=======  ======  ================================================================
+Entry    2       mbist_mode registered, then every bank and port found idle
+Hold     8       Every group held awake and the predictor stopped
+March    1,536   w0, r0 w1, r1 w0 and r0 on each of the 256 rows
+Flush    8       Collar compare and both error registers, so that mbist_fail is
+                 final when mbist_done rises
+=======  ======  ================================================================
+
 Floorplan
 =========
 
 Die and regions
 ---------------
 
-The die is a rectangle of about 470 um by 352 um, laid out as listed below.
+The die is a rectangle of 456.192 um by 352.08 um (160,616 um2, within the
+limit of 161,500 um2), laid out as listed below.
 
-+------------------------+----------------+------------------------------------------------------+
-| Region                 | Size (um)      | Position                                             |
-+========================+================+======================================================+
-| Die                    | 470 x 352      | Origin at the south-west corner                      |
-+------------------------+----------------+------------------------------------------------------+
-| South strip            | 470 x 25       | Along the south edge, port registers and result      |
-|                        |                | merge                                                |
-+------------------------+----------------+------------------------------------------------------+
-| Spine                  | 70 x 327       | Between the partition columns, from the strip to the |
-|                        |                | north edge                                           |
-+------------------------+----------------+------------------------------------------------------+
-| Partitions             | 200 x 151 each | 2x2 array, west pair unflipped, east pair mirrored   |
-|                        |                | about the vertical axis                              |
-+------------------------+----------------+------------------------------------------------------+
-| Channel                | at most 12     | Between the north and south partition of each side   |
-|                        | high           |                                                      |
-+------------------------+----------------+------------------------------------------------------+
++--------------+-----------------------+----------------------------------------------------------------+
+| Region       | Size (um)             | Position (um)                                                  |
++==============+=======================+================================================================+
+| Die          | 456.192 x 352.08      | Origin at the south-west corner, core 1.08 inside each edge    |
++--------------+-----------------------+----------------------------------------------------------------+
+| South strip  | 454.032 x 35.64       | y = 1.08 to 36.72, port registers and result merge             |
++--------------+-----------------------+----------------------------------------------------------------+
+| Partitions   | 193.104 x 151.2 each  | West pair at x = 1.08 to 194.184, unflipped. East pair at x =  |
+|              |                       | 262.008 to 455.112, mirrored about the vertical axis. South    |
+|              |                       | pair at y = 36.72 to 187.92, north pair at y = 199.8 to 351.0  |
++--------------+-----------------------+----------------------------------------------------------------+
+| Spine        | 67.824 x 314.28       | x = 194.184 to 262.008 (centre line 228.096), from the strip   |
+|              |                       | to the north edge of the core                                  |
++--------------+-----------------------+----------------------------------------------------------------+
+| Channel      | 193.104 x 11.88 each  | y = 187.92 to 199.8, between the north and south partition of  |
+|              |                       | each side                                                      |
++--------------+-----------------------+----------------------------------------------------------------+
 
-The width is two partitions and the spine (200 + 70 + 200 = 470 um). The
-height is the strip, two partitions and the channel (25 + 151 + 12 + 151 =
-339 um), and the remaining 13 um are left above the strip and at the north
-edge. Mirroring the east pair puts every partition's pins on the spine edge.
+The width is the two core margins, two partitions and the spine (1.08 +
+193.104 + 67.824 + 193.104 + 1.08 = 456.192 um). The height is the two core
+margins, the strip, two partitions and the channel (1.08 + 35.64 + 151.2 +
+11.88 + 151.2 + 1.08 = 352.08 um). Mirroring the east pair puts every
+partition's pins on the spine edge, about 34 um from the spine's centre line.
 The spine holds the top's logic and macros as follows.
 
 ==========================  ===================================
@@ -559,75 +575,163 @@ North half                  Register block and MBIST controller
 Partition
 ---------
 
-The eight macros stand in one row along the partition's north edge. They are
-paired with their pin edges facing a logic channel of 12 to 14 um, which holds
-the per-way compare logic and the row registers. Four pairs take 4 x (2 x
-16.72 + 13) = 186 um of the 200 um width. Bank 0's two pairs are nearest the
-spine and bank 1's farther out. Each bank's queue, control and merge lie in
-the band of about 67 um below its macros. Utilization, counting standard
-cells, taps and macros over the core area, starts at 62%.
+The partition is 193.104 um by 151.2 um, with its core 0.54 um inside each
+edge (192.024 x 150.12 um, 28,826 um2). The eight macros (16.72 x 84 um)
+stand in one row along the core's north edge. They are paired with their pin
+edges facing a logic channel of 12.42 um, which holds the per-way compare
+logic and the row registers, and the backs of neighbouring pairs abut. Four
+pairs take 4 x (2 x 16.72 + 12.42) = 183.44 um, flush with the core's west
+edge, which leaves 8.6 um at the spine edge. Bank 0's two pairs are nearest
+the spine and bank 1's farther out. Each bank's queue, control and merge lie
+in the band of about 66 um below its macros. Utilization counts standard
+cells, taps and macros over the core area, and the core is sized for 62% of
+the routed content of section 10.1.
 
 Pins
 ----
 
-The signal pins are placed as listed below. The 236 partition pins take about
-0.3 um each of the 67 um band, far more than the 0.048 um track pitch of M4.
+The top's signal pins are placed as listed below. Positions are measured
+along the edge from the die's south-west corner.
 
-+--------------+--------------------------------------------------------------+--------+
-| Edge         | Pins                                                         | Count  |
-+==============+==============================================================+========+
-| South        | lookup_*, result_* and invalidate_*, grouped by port and     | 800    |
-|              | channel around the spine                                     |        |
-+--------------+--------------------------------------------------------------+--------+
-| West         | ahb_*, test and MBIST pins, clocks and resets, at the height | 135    |
-|              | of the south strip and of the west channel                   |        |
-+--------------+--------------------------------------------------------------+--------+
-| Partition,   | Every partition signal pin, in the band below the macros     | 236    |
-| spine edge   |                                                              |        |
-+--------------+--------------------------------------------------------------+--------+
++--------+----------------------------------------------+----------------------------+-------+
+| Edge   | Pins                                         | Position (um)              | Count |
++========+==============================================+============================+=======+
+| South  | Lookup and result port p, p = 0 to 7, 74     | x = 148 + 20p to 166 + 20p | 592   |
+|        | pins each                                    |                            |       |
++--------+----------------------------------------------+----------------------------+-------+
+| South  | Back-invalidation channels 0 to 3, 52 pins   | x from 108, 128, 308 and   | 208   |
+|        | each                                         | 328, 18 um each            |       |
++--------+----------------------------------------------+----------------------------+-------+
+| West   | core_clk, ahb_clk and ahb_*                  | y = 188.0 to 196.7, in the | 88    |
+|        |                                              | west channel               |       |
++--------+----------------------------------------------+----------------------------+-------+
+| West   | scan_in and scan_out of chains 4 to 7 and 12 | y = 196.9 to 199.7         | 16    |
+|        | to 15, which run through the north           |                            |       |
+|        | partitions                                   |                            |       |
++--------+----------------------------------------------+----------------------------+-------+
+| West   | Resets, test_mode, scan_en, mbist_* and the  | y = 3 to 35, in the south  | 31    |
+|        | other scan ports                             | strip                      |       |
++--------+----------------------------------------------+----------------------------+-------+
+
+Every partition pin lies on M4 on the partition's east edge, which faces the
+spine in the unflipped copies, in the groups below. Heights are measured from
+the partition's south edge. The scan ports sit at the south-east corner, so
+that the top reaches them from the channel or the south strip over a short
+route, and the clock pin sits at the partition's mid-height.
+
++----------------------------------------------+--------------+-------+
+| Pins                                         | Height (um)  | Count |
++==============================================+==============+=======+
+| scan_in, scan_out                            | 0.6 to 2     | 8     |
++----------------------------------------------+--------------+-------+
+| lane_*                                       | 2.4 to 22    | 92    |
++----------------------------------------------+--------------+-------+
+| bank_result_*                                | 22 to 34     | 44    |
++----------------------------------------------+--------------+-------+
+| inv_*, credit_overflow                       | 34 to 46     | 45    |
++----------------------------------------------+--------------+-------+
+| wake_request, group_awake, sleep_*,          | 46 to 56     | 29    |
+| init_done, bank_idle, parity_error,          |              |       |
+| eviction, reserved_opcode                    |              |       |
++----------------------------------------------+--------------+-------+
+| mbist_*, test_mode, scan_en                  | 56 to 66     | 16    |
++----------------------------------------------+--------------+-------+
+| core_clk                                     | 75.4 to 75.8 | 1     |
++----------------------------------------------+--------------+-------+
+| core_rst_n                                   | 77 to 78     | 1     |
++----------------------------------------------+--------------+-------+
+
+The densest group, lane_*, gives each pin about 0.21 um of edge, more than
+the two M4 tracks (0.096 um) kept between neighbouring pins.
 
 Power grid and bumps
 --------------------
 
-The power grid uses the layers below. VDD and VSS bumps alternate on a 50 um
-pitch over the whole die, about 32 of each, so each rail has one bump per
-5,000 um2. The M8 and M9 straps are sized for each bump's current (about 18 mA
-per VDD bump at 1.25 times the estimated virus power at 0.7 V). A grid-only
-drop run at the floorplan stage gates placement.
+VDD and VSS bumps with 16 um pads alternate on a 50 um pitch in both
+directions, in columns at x = 35 + 50i (i = 0 to 8) and rows at y = 26 + 50j
+(j = 0 to 6), with VDD where i + j is even. This gives 32 VDD and 31 VSS
+bumps, one bump of each rail per 5,000 um2. The M9 pitch of 6.25 um is an
+eighth of the bump pitch, so every pad covers the same pattern: two whole M9
+straps of each rail, VDD centred 1.5625 um east and 4.6875 um west of the
+bump column and VSS 1.5625 um west and 4.6875 um east. Each bump feeds the
+two straps of its own rail. At 1.25 times the estimated virus power, 400 mW
+at 0.7 V is 571 mA per rail, or about 18 mA per VDD bump on average.
 
-+----------+--------------------------------------+----------------------------------------------+
-| Layer    | Partition                            | Top                                          |
-+==========+======================================+==============================================+
-| M1, M2   | Standard-cell rails                  | Standard-cell rails in the spine and strip   |
-+----------+--------------------------------------+----------------------------------------------+
-| M5, M6   | Straps, the M6 straps are the supply | Straps in the spine and strip                |
-|          | pins                                 |                                              |
-+----------+--------------------------------------+----------------------------------------------+
-| M7       | Not used                             | Straps landing on the partitions' M6 pins    |
-+----------+--------------------------------------+----------------------------------------------+
-| M8, M9   | Not used                             | Straps over the whole die, a landing strap   |
-|          |                                      | under every bump                             |
-+----------+--------------------------------------+----------------------------------------------+
-| Signal   | M1 to M6                             | M1 to M7                                     |
-| routing  |                                      |                                              |
-+----------+--------------------------------------+----------------------------------------------+
+The grid uses the layers below, and its drop under the virus is analyzed in
+the Horntail-SF Static IR Drop Analysis. A grid-only drop run at the
+floorplan stage gates placement.
+
++----------------+-------------------------------+--------------------------------+-------------------------------+
+| Layer          | Partition                     | Top over the partitions        | Top elsewhere                 |
++================+===============================+================================+===============================+
+| M1, M2         | Standard-cell rails, 0.018 um | \-                             | Standard-cell rails, 0.018 um |
++----------------+-------------------------------+--------------------------------+-------------------------------+
+| M5             | 0.12 um at 2.7 um, with vias  | \-                             | 0.12 um at 2.7 um             |
+|                | to the macros' M4 rails that  |                                |                               |
+|                | it crosses                    |                                |                               |
++----------------+-------------------------------+--------------------------------+-------------------------------+
+| M6             | 0.288 um at 2.7 um across the | The partitions' pins           | 0.288 um at 5.4 um            |
+|                | whole core, the supply pins   |                                |                               |
++----------------+-------------------------------+--------------------------------+-------------------------------+
+| M7             | Not used                      | 0.544 um at 2.7 um in VSS and  | 0.544 um at 5.4 um            |
+|                |                               | VDD pairs 0.2 um apart, one    |                               |
+|                |                               | pair straddling the middle of  |                               |
+|                |                               | every M6 pin, with vias to M6  |                               |
+|                |                               | at a 0.08 um cut pitch and to  |                               |
+|                |                               | M8                             |                               |
++----------------+-------------------------------+--------------------------------+-------------------------------+
+| M8             | Not used                      | 2 um at 6 um (1 um spacing),   | As over the partitions        |
+|                |                               | horizontal                     |                               |
++----------------+-------------------------------+--------------------------------+-------------------------------+
+| M9             | Not used                      | 2 um at 6.25 um, vertical      | As over the partitions        |
++----------------+-------------------------------+--------------------------------+-------------------------------+
+| Signal routing | M1 to M6                      | M1 to M7                       | M1 to M7                      |
++----------------+-------------------------------+--------------------------------+-------------------------------+
 
 Clocking plan
 =============
 
 ``core_clk`` enters on the west edge at the height of the west channel and
-runs along that channel to the spine. A trunk runs down the spine, with a tap
-to each partition's clock pin at its mid-height and a branch along the south
-strip to the port registers. The trunk buffers and the partition clock pins
-sit on strong parts of the grid, because the clock cells have the tightest
-drop limit. The port registers of the south strip are balanced to the mean
-clock arrival, from which the port budgets are counted, and their skew is
-checked at sign-off.
+runs along that channel to the spine's centre line, where it turns north and
+south to one tap on each side of the channel. The trunk is placed by the
+layout's script before the tree is built, every stage a BUFx16f LVT buffer,
+as listed below.
+
++--------------------+------------------------------------+------------------------------------------------+
+| Stage              | Place (um)                         | Drives                                         |
++====================+====================================+================================================+
+| Root               | At the pin, x = 3, y = 188         | First repeater                                 |
++--------------------+------------------------------------+------------------------------------------------+
+| Repeaters 1 and 2  | x = 76 and 152, y = 193.86, the    | Next stage, legs of about 75 um                |
+|                    | channel's centre line              |                                                |
++--------------------+------------------------------------+------------------------------------------------+
+| Entry              | x = 228.1, y = 193.86, the spine's | North and south buffers                        |
+|                    | centre line                        |                                                |
++--------------------+------------------------------------+------------------------------------------------+
+| North buffer       | x = 228.1, y = 275.2, the height   | North tap: both north partition clock pins,    |
+|                    | of the north partitions' clock     | about 34 um away, and the top's registers      |
+|                    | pins                               | north of the channel (about 1,800)             |
++--------------------+------------------------------------+------------------------------------------------+
+| South buffer       | x = 228.1, y = 112.1, the height   | South tap: both south partition clock pins and |
+|                    | of the south partitions' clock     | the top's registers south of the channel       |
+|                    | pins                               | (about 5,800, the port registers of the south  |
+|                    |                                    | strip included)                                |
++--------------------+------------------------------------+------------------------------------------------+
+
+The tree builder grows only the leaves below the two taps, with a skew bound
+of 30 ps, and balances each partition's clock pin by the insertion delay of
+its Liberty view (about 250 to 280 ps inside a partition at SS). The trunk buffers
+and the partition clock pins sit on strong parts of the grid, because the
+clock cells have the tightest drop limit. The port registers of the south
+strip are balanced to the mean clock arrival, from which the port budgets are
+counted, and their skew is checked at sign-off.
 
 Inside a partition the tree feeds the eight macro clock gates, one per group,
-and the flip-flops of the two banks. ``ahb_clk`` enters on the west edge at
-the height of the south strip and feeds only the AHB-Lite side of the register
-block and its synchronizers, one scan chain's worth of flip-flops. In
+and the flip-flops of the two banks. Its root buffer is kept out of the
+partition's drop hot spots, which lie in the logic columns between the
+macros. ``ahb_clk`` enters on the west edge beside ``core_clk`` and has a
+tree of its own, which feeds only the AHB-Lite side of the register block
+and its synchronizers, one scan chain's worth of flip-flops. In
 ``scan_shift`` both clocks come from their own pins at 10 ns.
 
 Budgets
@@ -636,27 +740,38 @@ Budgets
 Cells and area
 --------------
 
-A partition is estimated at 66,000 cells, about 6,000 of them flip-flops
-(including 2,048 occupancy bits and 1,024 row bits), and the top at 35,000.
-The partition area follows from those counts as shown below.
+The partition was planned at 66,000 cells, about 6,000 of them flip-flops
+(including 2,048 occupancy bits and 1,024 row bits), and the top at 35,000,
+about 300,000 cells in all. The first synthesis (run syn1) gave about 41,000
+cells per partition, 7,792 of them flip-flops, and about 40,500 at the top,
+and the routed layouts of run r6 hold about 233,000 placed cells in all
+(45,909 per partition and 49,861 at the top). The size is therefore taken as
+measured rather than planned. The design is complete at its full size:
+BANKS_PER_SLICE is 2, the top of its range, no logic was padded to reach a
+count and no function was cut to stay under one. The partition holds more
+flip-flops than planned, because each way group keeps its own 128-bit
+write-data register, and about 33,000 other cells against the 60,000
+estimated.
 
-===========================  ======  ===============  ==========
-Item                         Count   Area each (um2)  Area (um2)
-===========================  ======  ===============  ==========
-Scan flip-flops              6,000   0.36             2,160
-Other cells                  60,000  0.085            5,100
-Macros 256x128               8       1,404.5          11,236
-Total                                                 18,496
-Core at 62% utilization                               29,832
-Partition outline 200 x 151                           30,200
-===========================  ======  ===============  ==========
+The partition's area follows from the routed content of run r6 as shown
+below.
 
-The top's 35,000 cells take about 4,000 um2 and its two macros 1,404 um2,
-against about 34,600 um2 of spine and strip, so the top is limited by wiring
-rather than cell area. Cell counts are measured at the first synthesis, and
-BANKS_PER_SLICE stays at 2 unless a count far above the estimate calls for 1.
-SLVT cells are at most 28% of all placed cells of the four partition instances
-and the top.
+=========================================  ======  ==========
+Item                                       Count   Area (um2)
+=========================================  ======  ==========
+Standard cells, taps and clock tree (r6)   45,909  6,598.5
+Macros 256x128, 16.72 x 84 um              8       11,235.8
+Total                                              17,834.3
+Core at 62% utilization                            28,765
+Core, 192.024 x 150.12 um                          28,826
+Partition outline, 193.104 x 151.2 um              29,197
+=========================================  ======  ==========
+
+The core holds the total at 61.9%, and the outline stays within the limit
+of 29,400 um2. The top's 49,861 placed cells take about 7,000 um2 and its two
+macros 1,404 um2, against about 37,500 um2 of spine and strip, so the top is
+limited by wiring rather than cell area. SLVT cells are at most 28% of all placed cells of the
+four partition instances and the top.
 
 Power and static IR drop
 ------------------------
@@ -675,10 +790,11 @@ in every cycle. Its power is estimated as below.
 +--------------------+------------+----------------------------------------------------+
 | Clock pins         | 15         | Flip-flop and gate clock pins at 1.05 GHz          |
 +--------------------+------------+----------------------------------------------------+
-| Total              | about 320  | About 2 W/mm2 over 0.165 mm2                       |
+| Total              | about 320  | About 2 W/mm2 over the die's 0.161 mm2             |
 +--------------------+------------+----------------------------------------------------+
 
-Static drop is linear in current, so the 3% limit at 1.25 times the virus
+The measured virus power and the SRAM macros' share of it are given in
+section 13. Static drop is linear in current, so the 3% limit at 1.25 times the virus
 power is a 2.4% limit at the virus power. The drops of the two levels add, and
 the limit is shared as below.
 
@@ -961,54 +1077,90 @@ Estimates
 
 The figures below rest on abstract or typical-only models and are estimates.
 
-+--------------------------------+--------------+----------------------------------------------+
-| Figure                         | Value        | Basis                                        |
-+================================+==============+==============================================+
-| Active 256x128 macro power     | 3.2 mW       | Estimate, the abstract macro has no power    |
-|                                |              | data                                         |
-+--------------------------------+--------------+----------------------------------------------+
-| Active 256x64 macro power      | 1.8 mW       | Estimate, as above                           |
-+--------------------------------+--------------+----------------------------------------------+
-| Virus power                    | about 320 mW | Estimate from the figures above and the cell |
-|                                |              | count                                        |
-+--------------------------------+--------------+----------------------------------------------+
-| Macro timing                   | typical only | Single typical Liberty view, derated by 10%  |
-|                                |              | at sign-off                                  |
-+--------------------------------+--------------+----------------------------------------------+
-| Light sleep                    | not modeled  | The abstract macros have no sleep pin, so    |
-|                                |              | the saving is not measured                   |
-+--------------------------------+--------------+----------------------------------------------+
++--------------------------------+--------------+------------------------------------------------------+
+| Figure                         | Value        | Basis                                                |
++================================+==============+======================================================+
+| Active 256x128 macro power     | 3.2 mW       | Estimate. The kit's abstract view carries the same   |
+|                                |              | placeholder power for both macro sizes, and the      |
+|                                |              | sign-off adds this figure to each instance on top of |
+|                                |              | it                                                   |
++--------------------------------+--------------+------------------------------------------------------+
+| Active 256x64 macro power      | 1.8 mW       | Estimate, as above                                   |
++--------------------------------+--------------+------------------------------------------------------+
+| Virus power                    | about 320 mW | Estimate from the figures above and the cell count   |
++--------------------------------+--------------+------------------------------------------------------+
+| Measured virus power, SRAM     | section 13   | Rest on the macro power above, so they are estimates |
+| share and static drop          |              |                                                      |
++--------------------------------+--------------+------------------------------------------------------+
+| Macro timing                   | typical only | Single typical Liberty view, derated by 10% at       |
+|                                |              | sign-off                                             |
++--------------------------------+--------------+------------------------------------------------------+
+| Light sleep                    | not modeled  | The abstract macros have no sleep pin, so the saving |
+|                                |              | is not measured                                      |
++--------------------------------+--------------+------------------------------------------------------+
 
 Measured results
 ================
 
-The figures below are measured on the layouts of run r6 (variant ``base``,
-the top's ECO stage ``base_eco``) by the sign-off command and the project's
-own checks, and are recorded in ``runs/signoff.csv`` and
-``runs/signoff_r6.rst``.
+The figures below are measured by the sign-off command and the project's own
+checks on the layouts of the run named in each row, and are recorded with
+that run under ``runs/``. Figures that rest on the macros' estimated power
+are marked as estimates.
 
-+--------------------------------+------------------+------------------+
-| Figure                         | Partition        | Top              |
-+================================+==================+==================+
-| Cells at the first synthesis   | 41,019           | 41,196           |
-+--------------------------------+------------------+------------------+
-| Placed cells, routed           | 45,909           | 49,861           |
-+--------------------------------+------------------+------------------+
-| Standard-cell area             | 6,598.5 um2      | 7,027.0 um2      |
-+--------------------------------+------------------+------------------+
-| Macro area                     | 11,235.8 um2     | 2 macros and 4   |
-|                                |                  | partitions       |
-+--------------------------------+------------------+------------------+
-| Die                            | 200.016 x 151.2  | 470.016 x 352.08 |
-|                                | um               | um               |
-+--------------------------------+------------------+------------------+
-| Utilization of the core        | 60.2%            | \-               |
-+--------------------------------+------------------+------------------+
-| Virus power                    | 67.1 mW          | 295.3 mW         |
-+--------------------------------+------------------+------------------+
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Figure                       | Partition                | Top                      | Limit          | Run             |
++==============================+==========================+==========================+================+=================+
+| Cells at synthesis           | 41,019                   | 40,996                   | \-             | r8              |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Placed cells, routed         | 46,401                   | 49,808                   | \-             | r8              |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Placed cells, four           | \-                       | 235,412                  | \-             | r8              |
+| partitions and the top       |                          |                          |                |                 |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Standard-cell area           | 6,661.2 um2              | 7,045.1 um2              | \-             | r8              |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Macro area                   | 11,235.8 um2             | 1,404.5 um2 and 4        | \-             | \-              |
+|                              |                          | partitions               |                |                 |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Die                          | 193.104 x 151.2 um       | 456.192 x 352.08 um      | 29,400 and     | r8              |
+|                              | (29,197 um2)             | (160,616 um2)            | 161,500 um2    |                 |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Utilization of the core      | 62.5%                    | \-                       | \-             | r8              |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Setup slack, every mode and  | +29.5 ps (SS)            | +13.6 ps (SS)            | at least 0     | r8              |
+| corner                       |                          |                          |                |                 |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Hold slack, every mode and   | +10.8 ps (FF)            | +11.4 ps (FF)            | at least 0     | r8              |
+| corner                       |                          |                          |                |                 |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Flat setup and hold slack    | \-                       | setup +0.7 ps (SS),      | at least 0     | r8              |
+| across the hierarchy         |                          | hold +9.8 ps (FF)        |                |                 |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Clock latency and skew at SS | 263 ps, 21.3 ps          | 458 ps, 22.6 ps          | \-             | r8              |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Virus power at TT (estimate) | 67.1 mW                  | 295.4 mW                 | \-             | r8              |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| SRAM share of the virus      | 74.0%                    | 70.4% of                 | \-             | r8              |
+| power (estimate)             |                          | the die                  |                |                 |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Virus drop, own (estimate)   | 0.13% (VSS)              | 1.34% (VSS)              | 0.5% and 1.9%  | r8              |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Virus drop of a partition    | \-                       | 1.47% (VSS)              | 2.4%           | r8              |
+| cell, both levels added      |                          |                          |                |                 |
+| (estimate)                   |                          |                          |                |                 |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Virus drop of a clock cell,  | \-                       | 1.47% (VSS)              | 1.6%           | r8              |
+| both levels added (estimate) |                          |                          |                |                 |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| SLVT share of all placed     | \-                       | 3.1%                     | at most 28%    | r8              |
+| cells                        |                          |                          |                |                 |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Uncontended lookup latency,  | \-                       | 9 and 13 cycles          | at most 9 and  | bench, r6       |
+| groups awake, with a wake    |                          |                          | 13             |                 |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
+| Bank accesses per cycle in   | \-                       | 8.00                     | at least 8.0   | bench, r6       |
+| the virus                    |                          |                          |                |                 |
++------------------------------+--------------------------+--------------------------+----------------+-----------------+
 
-The partition's cells and macros take 17,834 um2, so 62% utilization gives
-a core of 28,765 um2, about 191.6 x 150.1 um, against the 198.9 x 150.1 um
-core that the outline above holds at 60.2%. The outline is kept: both levels
-close timing and routing at 60.2%, and the smaller partition would narrow
-the die by about 15 um, to about 455 x 352 um.
+The bench figures depend on the RTL alone, which is frozen, so the layout
+does not change them.

@@ -160,7 +160,8 @@ Results of the covering tests and runs
 ======================================
 
 The table gives, for each finding, the result of the test or run that covers
-it, from run r6 and the bench at commit ``8a3f68b``. Bench runs are those of
+it, from run r8 (``make signoff`` at commit ``58c07c8``) unless it says
+otherwise. Bench runs are those of
 ``designs/horntail.json``, which the sign-off's bench, gatesim and mutants
 checks run at both levels.
 
@@ -188,25 +189,49 @@ checks run at both levels.
 +-----------+------------------------------------------------+---------------------------------------------+
 | R12       | sleep                                          | pass                                        |
 +-----------+------------------------------------------------+---------------------------------------------+
-| R14       | placed timing at SS of the entry and issue     | slice +45.6 ps, top +46.7 ps placed; routed |
-|           | stages                                         | sign-off slice +36.2 ps, top +22.0 ps       |
+| R14       | placed timing at SS of the entry and issue     | r6 placed: slice +45.6 ps, top +46.7 ps;    |
+|           | stages, sign-off                               | r8 sign-off: slice +29.5 ps, top +13.6 ps   |
 +-----------+------------------------------------------------+---------------------------------------------+
-| R15       | hierarchical clock-cell drop                   | open: 2.52% at 1.25 times the virus         |
-|           |                                                | against 2%, at each slice's clock root      |
+| R15       | hierarchical clock-cell drop                   | 1.83% at 1.25 times the virus against 2%    |
+|           |                                                | (r6: 2.52%, open then)                      |
 +-----------+------------------------------------------------+---------------------------------------------+
-| R16       | grid-only drop at the floorplan, virus drop at | grid-only top 1.49%, slice 0.29%; virus     |
-|           | both levels                                    | top 1.74%, slice 0.36%; both levels         |
-|           |                                                | added at 1.25 times the virus at most       |
-|           |                                                | 2.52% against 3%                            |
+| R16       | grid-only drop at the floorplan, virus drop at | virus top 1.34%, slice 0.13%; both levels   |
+|           | both levels                                    | added at 1.25 times the virus at most       |
+|           |                                                | 1.83% against 3%                            |
 +-----------+------------------------------------------------+---------------------------------------------+
 | R17       | virus                                          | 8.00 accesses per bank-cycle, no idle       |
 |           |                                                | bank-cycle in the window                    |
 +-----------+------------------------------------------------+---------------------------------------------+
-| R18       | first synthesis cell area                      | slice cells 6,598.5 um2 routed, 60.2% of    |
-|           |                                                | the 200 x 151 um outline                    |
+| R18       | first synthesis cell area, outline             | slice cells 6,661 um2 routed, 62.5% of the  |
+|           |                                                | 193.104 x 151.2 um outline                  |
 +-----------+------------------------------------------------+---------------------------------------------+
 | S1 to S5  | credits, races, parity, sleep, resets,         | pass                                        |
 |           | registers, message and pipeline models         |                                             |
++-----------+------------------------------------------------+---------------------------------------------+
+| C1, A1    | check-ir-hier                                  | pass, worst clock cell and partition 1.83%  |
+|           |                                                | at 1.25 times the virus                     |
++-----------+------------------------------------------------+---------------------------------------------+
+| C2        | goals, check-floorplan                         | slice 29,197 um2, top 160,616 um2; 18 of 18 |
+|           |                                                | targets at each level                       |
++-----------+------------------------------------------------+---------------------------------------------+
+| C3, A4    | ir at both levels, ir-maps                     | slice 0.13% VSS, top 1.34% VSS; each hot    |
+|           |                                                | spot in doc/ir_analysis.rst                 |
++-----------+------------------------------------------------+---------------------------------------------+
+| C4        | check-wide-metal                               | r8: no strap over 2 um, no deck marker;     |
+|           |                                                | r6: 74 straps of 4 um                       |
++-----------+------------------------------------------------+---------------------------------------------+
+| C5, A2    | check-clock-tree                               | top 475.9 to 505.4 ps, skew 29.5 ps; slice  |
+|           |                                                | pins within 2.4 ps of each other            |
++-----------+------------------------------------------------+---------------------------------------------+
+| C6        | make signoff                                   | SIGNOFF PASS at both levels, every project  |
+|           |                                                | check passes (run r8)                       |
++-----------+------------------------------------------------+---------------------------------------------+
+| C7        | proof-victim, proof-deferred, mbist, mutants   | proved; top mutants 29 of 30 and 19 of 20,  |
+|           |                                                | 5 and 107 left with their proofs            |
++-----------+------------------------------------------------+---------------------------------------------+
+| C8        | clean-clone CI run                             | 33 minutes at ``a40802e`` (75 before)       |
++-----------+------------------------------------------------+---------------------------------------------+
+| A3        | check-floorplan                                | pass at the new outline                     |
 +-----------+------------------------------------------------+---------------------------------------------+
 
 Surviving mutants
@@ -241,3 +266,102 @@ found that the specification allows.
 |        |                                          | of a stress sequence outside it with no          |
 |        |                                          | difference. This is not proved.                  |
 +--------+------------------------------------------+--------------------------------------------------+
+
+Closure findings
+================
+
+Reading the layout and documents of run r6 gave the findings below. Each
+was fixed or stays open with its figure, and the runs named cover it
+(``runs/closure_r7.rst`` and ``runs/signoff_r8.rst``).
+
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| ID   | Failing case                             | Severity  | Fix                                  | Covered by             |
++======+==========================================+===========+======================================+========================+
+| C1   | The slice's worst clock cell sees 2.52%  | serious   | The slice's M5 pitch is 1.35 um and  | check-ir-hier in r8:   |
+|      | at 1.25 times the virus with both levels |           | its M6 pins 2.7 um, and the top lands| 1.83% at 1.25 times    |
+|      | added, against 2% (r6). The top's drop   |           | one M7 pair 0.2 um either side of    | the virus              |
+|      | at the middle of the slice's M6 pins is  |           | each pin's middle.                   |                        |
+|      | most of it.                              |           |                                      |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| C2   | The partitions sit at 60.2% against the  | serious   | Slice 193.104 x 151.2 um (62.5%),    | goals, check-floorplan |
+|      | starting 62%, and the die is 470 x 352   |           | die 456.192 x 352.08 um, with the    | in r8                  |
+|      | um against the 161,500 um2 goal.         |           | spine, channel and strip kept.       |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| C3   | The slice's virus hot spots (clock root  | serious   | M5 at 1.35 um, trunk buffer move     | ir in r7m, r8;         |
+|      | and channel logic) are not cleared, and  |           | tried and taken back (r7b, r7g).     | closure_r7, r8         |
+|      | no record traces each to its fix.        |           | Slice 0.36% to 0.13%, top 1.74% to   |                        |
+|      |                                          |           | 1.34% (doc/ir_analysis.rst). Open:   |                        |
+|      |                                          |           | the top's setup slack is 1.5 ps      |                        |
+|      |                                          |           | below the same outline's before the  |                        |
+|      |                                          |           | grid and trunk (+13.6 against +15.1  |                        |
+|      |                                          |           | ps), its hold 4.7 ps above. One tap, |                        |
+|      |                                          |           | a tighter skew bound and the buffer  |                        |
+|      |                                          |           | move were tried (r7c, r7e, r7g).     |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| C4   | The top's M9 straps are 4 um wide, twice | moderate  | Two 2 um straps of each rail under   | wide_metal_drc.py on   |
+|      | the deck's 2 um maximum, which the       |           | every pad at a 6.25 um pitch.        | r6 and r8              |
+|      | deck's own rule does not flag.           |           |                                      |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| C5   | The top's clock tree is the tree         | moderate  | flow/horntail/clock_trunk.tcl places | check-clock-tree in r8 |
+|      | builder's, with no designed trunk.       |           | the trunk, the tree builder grows    |                        |
+|      |                                          |           | only the leaves below two taps.      |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| C6   | ``make signoff`` does not exist.         | serious   | mk/signoff.mk: both levels to GDS,   | r8                     |
+|      |                                          |           | both whole runs, every project check,|                        |
+|      |                                          |           | one summary.                         |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| C7   | Surviving mutants 5 and 107 rest on      | moderate  | Kept proofs (make proof-victim,      | proofs, bench in r8    |
+|      | checks that are not kept, and mutant 9   |           | make proof-deferred); the            |                        |
+|      | on a duration that the specification     |           | specification gives 1,554 cycles and |                        |
+|      | does not state.                          |           | the bench checks it.                 |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| C8   | CI took 75 minutes against an aim of 30. | moderate  | Three lanes on 15 cores, the routed  | clean-clone CI run     |
+|      |                                          |           | checks of both levels side by side.  |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+
+Review of the changed floorplan, grid and clock
+===============================================
+
+The new outline, grid and clock trunk were reviewed before their first
+layout, on the requirements and the changed plan alone. The reviewer
+modelled the top's grid with the sign-off's layer resistances and drew each
+slice's current at the middle of its M6 pins, as the sign-off does.
+
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| ID   | Failing case                             | Severity  | Fix or reason                        | Covered by             |
++======+==========================================+===========+======================================+========================+
+| A1   | With r6's slice clock root (0.36% VSS),  | serious   | The slice's own drop was cut, not    | check-ir-hier in r8    |
+|      | the top's modelled 1.20 to 1.27% at the  |           | the top's: M5 at 1.35 um takes the   |                        |
+|      | slice pins gives 1.95 to 2.03% at 1.25   |           | slice's worst clock cell to 0.13%.   |                        |
+|      | times the virus against 2%, since M8 and |           | Splitting each M6 pin into shorter   |                        |
+|      | M9 keep 85% of the top's share.          |           | shapes, which would move the         |                        |
+|      |                                          |           | analysis' feed points, was not done. |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| A2   | The two tap trees are balanced by        | moderate  | The tap legs are equal (81.5 and     | check-clock-tree per   |
+|      | nothing but symmetry, so the north and   |           | 81.6 um). The clock check now gives  | sink group in r8       |
+|      | south trees may differ by 5 to 9 ps.     |           | insertion per slice pin and group.   |                        |
+|      |                                          |           | One tap for every top register (r7c) |                        |
+|      |                                          |           | lost 4 ps of hold and was dropped.   |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| A3   | check_floorplan.tcl expects 200 x 151 um | moderate  | Targets of 193 x 151 and 456 x 352   | check-floorplan in r8  |
+|      | and 470 x 352 um within 2%, so CI fails. |           | um.                                  |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| A4   | Moving the slice's clock root gains only | moderate  | Confirmed by r7b (0.13% before and   | closure_r7             |
+|      | 0.03%, since gated clock buffers at the  |           | after), and the move was taken back. |                        |
+|      | channel tops read nearly as much.        |           |                                      |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| A5   | A lookup port window has 74 pins, not    | minor     | Corrected in the specification.      | pins.tcl               |
+|      | 66.                                      |           |                                      |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| A6   | "67 mW per slice (8 macros at 3.2 mW)"   | minor     | Macro and cell power are given       | power in r8            |
+|      | mixes the macros' 25.6 mW with the total.|           | apart.                               |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| A7   | The specification puts ahb_clk at the    | minor     | The specification follows pins.tcl.  | check-floorplan        |
+|      | south strip and every partition pin      |           |                                      |                        |
+|      | below the macros, while core_clk and     |           |                                      |                        |
+|      | core_rst_n sit above the band.           |           |                                      |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| A8   | 456.192 / 352.08 = 1.30, narrower than   | minor     | Accepted. The height is set by two   | none                   |
+|      | 4:3.                                     |           | slices, the channel and the strip,   |                        |
+|      |                                          |           | and the width by the 62% partitions. |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+

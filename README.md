@@ -9,67 +9,77 @@ logic, a crossbar to the eight set banks, an AHB-Lite register block, the
 MBIST controller and a wake predictor. The design is implemented in ASAP7 at
 1.05 GHz with 34 SRAM macros.
 
-![Top level routed, run r6](runs/pictures/horntail_r6_6_final.png)
+![Top level routed, run r8](runs/pictures/horntail_r8_6_final.png)
 
 ## Status
 
-Both levels are routed to GDS and pass the whole sign-off: `signoff run`
-ends in **SIGNOFF PASS** on the slice and on the top, in the modes `func`,
+Release 1.0 is the commit that carries this README. Its layout scripts,
+constraints, RTL, testbench and sign-off configuration equal those of commit
+`58c07c8`, from which `make signoff` in a clean clone (run r8,
+`runs/signoff_r8.rst`) rebuilt both levels to GDS and ended with
+**SIGNOFF PASS** on the slice and on the top, in the modes `func`,
 `scan_shift` and `mbist` at SS, TT and FF, with the power virus as the drop
-workload and the bumps as sources (run r6, `runs/signoff_r6.rst`).
+workload and the bumps as sources, and with every project check passing.
 `signoff/pending` is empty. The RTL is frozen (see below).
 
-The figures below come from commit `8a3f68b` and run r6. Targets are the
-specification's. The sign-off figures are also in `runs/signoff.csv`.
+The figures below come from run r8. Targets are the specification's; the
+drop limits of the levels are their shares of the 3% and 2% targets at the
+virus power. The sign-off figures are also in `runs/signoff.csv`.
 
-| Target                                   | Limit           | Measured                         | Run            |
-|------------------------------------------|-----------------|----------------------------------|----------------|
-| Uncontended lookup latency, groups awake | at most 9       | 9 cycles                         | bench          |
-| Uncontended lookup latency with a wake   | at most 13      | 13 cycles                        | bench          |
-| Bank accesses per cycle in the virus     | at least 8.0    | 8.00                             | bench          |
-| Slice cells, first synthesis             | estimate 66,000 | 41,019                           | r6             |
-| Top cells, first synthesis               | estimate 35,000 | 41,196                           | r6             |
-| Placed setup slack at SS, slice and top  | at least -48 ps | +45.6 ps, +46.7 ps               | r6, placed     |
-| Setup slack, every mode and corner       | at least 0      | slice +36.2 ps, top +22.0 ps     | r6, sign-off   |
-| Hold slack, every mode and corner        | at least 0      | slice +13.9 ps, top +9.2 ps      | r6, sign-off   |
-| Virus drop, partition's own              | at most 0.5%    | 0.36% (VSS)                      | r6, sign-off   |
-| Virus drop, top                          | at most 1.9%    | 1.74% (VDD), 1.62% (VSS)         | r6, sign-off   |
-| Partition drop, both levels, 1.25 x virus | at most 3%     | at most 2.52%                    | r6, own check  |
-| Clock-cell drop, both levels, 1.25 x virus | at most 2%    | 2.52% (open)                     | r6, own check  |
-| SLVT share of all placed cells           | at most 28%     | 3.5%                             | r6, own check  |
-| Lines and branches covered               | at least 90%    | slice 100%, 100%; top 99.0%, 98.6% | r6, sign-off |
-| Mutants caught                           | 85% and 70%     | slice 100%, 100%; top 93%, 95%   | r6, sign-off   |
-| Virus power at TT                        | \-              | slice 67.1 mW, top 295.3 mW      | r6, sign-off   |
+| Target                                     | Limit             | Measured                               | Source         |
+|--------------------------------------------|-------------------|----------------------------------------|----------------|
+| Uncontended lookup latency, groups awake   | at most 9         | 9 cycles                               | r8, bench      |
+| Uncontended lookup latency with a wake     | at most 13        | 13 cycles                              | r8, bench      |
+| Bank accesses per cycle in the virus       | at least 8.0      | 8.00                                   | r8, bench      |
+| Slice die area                             | at most 29,400 um2 | 29,197 um2 (193.104 x 151.2 um, 62.5%) | r8, sign-off   |
+| Top die area                               | at most 161,500 um2 | 160,616 um2 (456.192 x 352.08 um)    | r8, sign-off   |
+| Setup slack, every mode and corner         | at least 0        | slice +29.5 ps, top +13.6 ps           | r8, sign-off   |
+| Hold slack, every mode and corner          | at least 0        | slice +10.8 ps, top +11.4 ps           | r8, sign-off   |
+| Flat timing across both levels             | at least 0        | setup +0.7 ps, hold +9.8 ps            | r8, own check  |
+| Virus drop, partition's own                | at most 0.5%      | 0.13% (VSS), 0.10% (VDD)               | r8, sign-off   |
+| Virus drop, top                            | at most 1.9%      | 1.34% (VSS), 1.33% (VDD)               | r8, sign-off   |
+| Partition drop, both levels, 1.25 x virus  | at most 3%        | 1.83%                                  | r8, own check  |
+| Clock-cell drop, both levels, 1.25 x virus | at most 2%        | 1.83%                                  | r8, own check  |
+| SLVT share of all placed cells             | at most 28%       | 3.1%                                   | r8, own check  |
+| Lines and branches covered                 | at least 90%      | slice 100%, 100%; top 99.0%, 98.6%     | r8, sign-off   |
+| Mutants caught                             | 85% and 70%       | slice 100%, 100%; top 97%, 95%         | r8, sign-off   |
+| Bump straps within the deck's width        | at most 2 um      | 2 um, no deck marker                   | r8, own check  |
+| Virus power at TT                          | \-                | slice 67.1 mW, top 295.4 mW            | r8, sign-off   |
+| Cells, first synthesis                     | estimate 66,000 and 35,000 | slice 41,019, top 40,996      | r8, synthesis  |
 
-Open items, none of which the sign-off command judges:
+Open items:
 
-- The clock cells inside each slice see the top's drop at the slice plus the
-  slice's own, 2.52% at 1.25 times the virus against 2% (review finding
-  R15). The slice's worst clock cell is its clock root buffer at its own hot
-  spot, and the top's drop is taken at the middle of the slice's pins.
-- Three of the top's drawn mutants survive the bench (victim choice among
-  ways with equal sharers, the MBIST drain time, the group of deferred entry
-  6). The specification leaves the first two free at the ports, and the
-  third needs a state that the bench has not been seen to reach; the reasons
-  are in `doc/design_review.rst`.
-- The top's clock tree is the tree builder's, bounded to 30 ps of skew. It
-  forms the planned trunk along the west channel into the spine, with a tap
-  beside each slice's clock pin, but no trunk was placed by hand.
-- The partition outline is kept at 200 x 151 um (60.2% utilization), where
-  62% of the measured cell and macro area would give about 192 x 151 um.
+- The top's setup slack is 1.5 ps below that of the same outline before the
+  grid and clock trunk changes (+13.6 ps against +15.1 ps), while its hold
+  slack is 4.7 ps above it. Both sit on the port inputs, whose window moves
+  by a few picoseconds from layout to layout (`runs/closure_r7.rst`).
+- Two of the top's drawn mutants survive the bench: 5 (victim choice among
+  ways with equal sharers) and 107 (the group of deferred entry 6). Each has
+  a kept proof that no port-level test can catch it (`make proof-victim`,
+  `make proof-deferred`), and the reasons are in `doc/design_review.rst`.
+- Flat timing across both levels has 0.7 ps of setup slack left on the
+  core reset synchronizer's output to `lookup_ready[0]`, which the top's
+  own sign-off reads at +56 ps. Flat timing counts the output budget from
+  the mean clock arrival of every register, the slices' included, which
+  lie about 20 ps later than the top's own.
 
 Noted from the sign-off's reports, which pass:
 
-- Its DRC ran the kit's deck on 346 of the top's 1,728 windows, and leaves
-  unjudged 760,243 markers in 15 rules that stock blocks break too. Among
-  them is the deck's 2 um maximum width of M9, which the top's 4 um bump
-  straps exceed.
-- The slice's worst slew is 319.4 ps at a macro clock gate's test enable,
-  against 320 ps.
-- Macro timing and power come from the kit's typical-only macro views.
-- CI took 75 minutes in a clean clone with an empty HOME (commit `6b3eece`),
-  against an aim of 30. The routed checks take 51 of them, mostly in
-  single-threaded timing runs of each mode and corner.
+- Its DRC ran the kit's deck on 332 of the top's 1,656 windows, and leaves
+  unjudged 817,707 markers in 14 rules that stock blocks break too.
+- The kit deck's rule for the 2 um maximum width of M8 and M9 shrinks twice
+  by 1 um, so it flags only shapes wider than 4 um. `make check-wide-metal`
+  measures the straps as well (`runs/closure_r7.rst`).
+- Macro timing and power come from the kit's typical-only macro views, and
+  the sign-off adds the specification's macro power to that of the view, so
+  the drop figures are estimates on the high side (`doc/ir_analysis.rst`).
+- With `--only ir` and no passing whole run of the slice, the top's drop
+  analysis takes each slice at zero power and says nothing of it.
+- CI took 33 minutes (1,978 s) in a clean clone with an empty HOME (commit
+  `a40802e`), against an aim of 30 and 75 minutes before. The longest lane
+  is the top's function checks (10 minutes) followed by the slice's routed
+  checks (23 minutes on 4 cores); the layout and the top's routed checks
+  took 8 and 15 minutes beside them.
 
 ### RTL freeze
 
@@ -84,44 +94,83 @@ The test command, which CI runs, is
 
     make test
 
-It runs these steps in order and stops at the first that fails. The two
-levels are checked side by side in steps 1, 3 and 4, and each step prints its
-wall time.
+It runs the steps below in three lanes on at most 15 cores. Each step
+prints its output and its wall time when it ends. After a failure no new
+step starts, and the command fails once the steps still running have ended.
 
-1. The sign-off command's lock, design, bench, coverage and mutants checks at
-   both levels.
-2. The layout flow through detailed routing, GDS and the hand-off views
-   (`make handoff`): the slice to GDS with its abstract and a timing view per
-   corner, then the top to GDS and its ECO stage, and the top's own views.
-3. The early sign-off on each level's placed DEF.
-4. The equivalence of each level's routed netlist with its RTL, with scan
-   shift held off and the slice boxed at the top (`make equiv-layout`).
-5. The floorplan and scan targets (`make check-floorplan`).
-6. The sign-off command's macros, grid, routing, parasitics, sdc,
-   constrained, exceptions and slack checks on each level's routed layout
-   (`make routed`). An unconstrained endpoint, an SDC object that matches
-   nothing, an illegal macro, an unconnected supply, an unrouted net, a
-   wiring violation or negative slack fails the step unless
-   `signoff/pending` lists it.
+| Step            | Starts after    | Cores | Content                                                      |
+|-----------------|-----------------|-------|--------------------------------------------------------------|
+| layout          | start           | 8     | The layout flow through GDS and the hand-off views (`make handoff`): the slice with its abstract and a timing view per corner, then the top with its ECO stage and its own views |
+| function slice  | start           | 2     | The sign-off command's lock, design, bench, coverage and mutants checks on the slice |
+| function top    | start           | 5     | The same checks on the top                                   |
+| routed top      | layout          | 7     | The sign-off command's macros, grid, routing, parasitics, sdc, constrained, exceptions and slack checks on the top's routed layout (`make routed-horntail`) |
+| routed slice    | layout, function top | 4 | The same checks on the slice (`make routed-horntail_slice`) |
+| early           | layout, function slice | 2 | The early sign-off on each level's placed DEF, one level after the other |
+| equivalence     | early           | 2     | Each level's routed netlist against its RTL, with scan shift held off and the slice boxed at the top (`make equiv-layout`) |
+| floorplan       | equivalence     | 1     | The floorplan and scan targets (`make check-floorplan`)      |
+
+The top's routed checks read the slice's views from the flow, not the
+slice's routed checks, so the two levels are checked side by side. An
+unconstrained endpoint, an SDC object that matches nothing, an illegal
+macro, an unconnected supply, an unrouted net, a wiring violation or
+negative slack fails a routed step unless `signoff/pending` lists it.
+
+The whole sign-off of both levels is
+
+    make signoff
+
+It rebuilds both levels to GDS with the top's ECO stage (`make route`), runs
+`signoff run` whole on the slice with the project checks that read only the
+layouts beside it, then whole on the top, whose `levels` check reads the
+slice's report, and last the checks that read both runs. Every part runs
+even when another has failed, with its log in `build/signoff/logs/`. The
+command prints one line for each level with its verdict and one for each
+project check with its main figure, writes them to
+`build/signoff/summary.txt`, and fails unless both levels end in SIGNOFF
+PASS and every project check passes. SIGNOFF OPEN is not signed off. A
+failed layout stops the command before the runs, which would otherwise judge
+an older layout.
+
+The runs compare their main figures with `runs/signoff.csv`. After a change
+that moves them, `make signoff SIGNOFF_RECORD=1` runs with `--record`, which
+writes the file instead, and the file is committed. Each whole run uses 6
+cores (`SIGNOFF_JOBS_horntail_slice`, `SIGNOFF_JOBS_horntail`).
+
+The project checks, for what the sign-off command does not measure, are
+listed below. `make signoff-checks` runs them alone on the layout of `RUN`
+and the last whole runs. `make check-faults` sees each of them but the
+floorplan check fail on a bad input, and sees the summary refuse a level
+that ends in SIGNOFF OPEN.
+
+| Check                      | Target              | Input                                        |
+|----------------------------|---------------------|----------------------------------------------|
+| Scan shift, every chain    | `check-scan`        | Netlists of the routed layouts               |
+| Four-state reset run       | `check-reset-x`     | RTL and routed netlists                      |
+| SLVT share                 | `check-vt`          | Routed DEFs                                  |
+| Clock trees                | `check-clock-tree`  | Routed databases                             |
+| Floorplan and scan targets | `check-floorplan`   | Placed DEFs                                  |
+| Flat timing                | `check-flat-timing` | Both whole runs, each mode at SS, TT and FF  |
+| Drop of both levels added  | `check-ir-hier`     | Drop results of both whole runs              |
 
 Other targets: `make synth`, `make place` (both levels to placement),
 `make route` (both levels to GDS), `make handoff` (GDS, LEF, Liberty per
 corner, netlist, SPEF and SDC of each level in `build/handoff/`), `make sim`
 (the bench in the simulator), `make equiv` (the synthesized netlists),
-`make checks` and the other project checks in `mk/checks.mk`, `make model`
-(the protocol models, outside CI; needs Debian's `rumur`).
-
-The project's own checks, for what the sign-off command does not measure,
-are run by hand on the layout of `RUN` and on the last whole sign-off runs:
-`make checks` (scan shift through every chain, four-state reset run, SLVT
-share, clock trees), `make check-flat-timing`, `make check-ir-hier`,
-`make ir-maps`, and `make check-faults`, which sees each of them fail on a
-bad input. Only SIGNOFF PASS from the sign-off command signs a level off.
+`make routed` (both levels' routed checks side by side), `make checks`
+(the scan, reset, SLVT and clock tree checks), `make ir-maps`,
+`make check-wide-metal` (the kit deck's M8 and M9 rules and the strap
+width on the top's GDS), `make check-views` (the slice's Liberty against its
+layout at each corner, and every hand-off SDC read without the sign-off's
+helper), `make proofs` (the victim rule and deferred entry 6, which the
+mutants 5 and 107 rest on; `make proof-faults` sees each fail on its bad
+input), `make check-mbist-duration`, and `make model` (the protocol models,
+outside CI; needs Debian's `rumur`).
 
 Required tools: the installed `signoff` command, which is the project's
-sign-off, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys,
-KLayout, `jq`, and the synthesis, layout, simulation and equivalence tools
-named with their versions in [tools/README.rst](tools/README.rst).
+sign-off, OpenROAD-flow-scripts with the ASAP7 platform, OpenSTA (`sta`),
+Verilator, Yosys, SymbiYosys with Yices for the proofs, KLayout with its
+Python module, `jq`, and the synthesis, layout, simulation and equivalence
+tools named with their versions in [tools/README.rst](tools/README.rst).
 
 ## Layout
 
@@ -129,7 +178,7 @@ named with their versions in [tools/README.rst](tools/README.rst).
 |----------------|-------------------------------------------------------------|
 | `rtl/`         | SystemVerilog RTL, one module per file                      |
 | `tb/`, `model/`| Self-checking testbench and its reference model             |
-| `formal/`      | Murphi models of the message protocol and the bank pipeline |
+| `formal/`      | Murphi models of the message protocol and the bank pipeline, and the proofs of the victim rule and deferred entry 6 |
 | `constraints/` | SDC by level and mode (`func`, `scan_shift`, `mbist`)       |
 | `flow/`        | Floorplan, grid, pins, scan, clock tree, ECO and view scripts by level |
 | `mk/`          | Make fragments: layout, hand-off, project checks, models    |

@@ -318,3 +318,26 @@ where the sign-off's was not run.
      - 0
      - \-
      - ``closure_r7.rst``
+   * - r8
+     - slice
+     - ``58c07c8``
+     - routed, GDS, views, whole sign-off PASS (``make signoff``)
+     - +29.5
+     - 0
+     - +10.8
+     - none
+     - 0
+     - 46,401 cells, 62.5%
+     - ``signoff_r8.rst``
+
+   * - r8
+     - top
+     - ``58c07c8``
+     - routed, GDS, ECO, whole sign-off PASS (``make signoff``)
+     - +13.6
+     - 0
+     - +11.4
+     - none
+     - 0
+     - 49,808 cells
+     - ``signoff_r8.rst``

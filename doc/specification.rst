@@ -560,7 +560,9 @@ limit of 161,500 um2), laid out as listed below.
 The width is the two core margins, two partitions and the spine (1.08 +
 193.104 + 67.824 + 193.104 + 1.08 = 456.192 um). The height is the two core
 margins, the strip, two partitions and the channel (1.08 + 35.64 + 151.2 +
-11.88 + 151.2 + 1.08 = 352.08 um). Mirroring the east pair puts every
+11.88 + 151.2 + 1.08 = 352.08 um). The outline is therefore 1.30 times as
+wide as it is high, a little narrower than 4:3, because the partitions are
+sized for 62% and the spine for its own logic. Mirroring the east pair puts every
 partition's pins on the spine edge, about 34 um from the spine's centre line.
 The spine holds the top's logic and macros as follows.
 

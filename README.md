@@ -57,6 +57,12 @@ Open items:
   ways with equal sharers) and 107 (the group of deferred entry 6). Each has
   a kept proof that no port-level test can catch it (`make proof-victim`,
   `make proof-deferred`), and the reasons are in `doc/design_review.rst`.
+- The bump current check (`scripts/bump_currents.py`) fails on r8: the
+  segment currents out of the pads' feed points add up to 6% more than each
+  rail's current (447.4 and 451.3 mA against 422.0 mA), where r6's pads of
+  one strap each summed exactly. The currents per bump in
+  `doc/integration.rst` and `doc/ir_analysis.rst` are therefore marked as
+  not confirmed.
 - Flat timing across both levels has 0.7 ps of setup slack left on the
   core reset synchronizer's output to `lookup_ready[0]`, which the top's
   own sign-off reads at +56 ps. Flat timing counts the output budget from

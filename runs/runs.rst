@@ -225,7 +225,7 @@ where the sign-off's was not run.
 
    * - r7a
      - top
-     - ``abc4c28``
+     - ``c0cdc80``
      - routed, GDS, ECO
      - +14.6
      - 0
@@ -237,7 +237,7 @@ where the sign-off's was not run.
 
    * - r7m
      - slice
-     - ``abc4c28``
+     - ``c0cdc80``
      - routed, GDS
      - +24.3 (flow)
      - 0
@@ -297,7 +297,7 @@ where the sign-off's was not run.
 
    * - r7g
      - slice
-     - ``92c0337``
+     - ``dabed2b``
      - routed, GDS, views
      - +29.5
      - 0
@@ -309,7 +309,7 @@ where the sign-off's was not run.
 
    * - r7g
      - top
-     - ``92c0337``
+     - ``dabed2b``
      - routed, GDS, ECO
      - +13.6
      - 0

@@ -34,7 +34,14 @@ stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SDC=$(call flow_results,$(1))/1_2_yosys.sdc \
     SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) SLICE_GDS=$(SLICE_RESULTS)/6_final.gds \
     -o $(call flow_results,$(1))/1_2_yosys.v \
-    -o $(call flow_results,$(1))/1_2_yosys.sdc
+    -o $(call flow_results,$(1))/1_2_yosys.sdc \
+    $(call old_hooks,$(1))
+
+# The stock flow also remakes a stage whose hook scripts are newer than its
+# results, as in any fresh checkout. Their content is stamped below, so make
+# is told to take them as old. The config names them below a folder with a
+# trailing slash, so both spellings are given.
+old_hooks = $(foreach hook,$(notdir $(wildcard flow/$(1)/*.tcl)),-o $(CURDIR)/flow/$(1)/$(hook) -o $(CURDIR)/flow/$(1)//$(hook))
 
 # A stage is redone when the content of its inputs changes: a new netlist or
 # SDC restarts the flow, and new settings or hooks restart it at the

@@ -314,25 +314,28 @@ Clock buffers and inverters   at most 1.6% at the virus power, both levels
 Current per bump
 ----------------
 
+The check ``make check-bump-currents`` (``scripts/bump_currents.py``) takes
+the M9 nodes that the drop analysis holds at the supply, which are those
+inside or on the edge of the source rectangle of a feed point, and adds for
+each bump the current of every segment from its held nodes to the rest of
+the grid. In run r8 the bumps of each rail add up to the rail's 422.0 mA at
+the run's power, and the check passes (Horntail-SF Static IR Drop Analysis,
+section 7).
+
 The current through each bump under the virus, at TT, is given below for run
-r8, from ``scripts/bump_currents.py``. Each cell gives the rail
-and the current of the bump at that column and row. In r6 each rail carried
-421.9 mA, and single bumps carried 1.35 mA to 37.0 mA. In run r8 the script
-failed its own check, because the bumps add up to 447.4 mA on VDD and
-451.3 mA on VSS against 422.0 mA for each rail (6.0% and 7.0% over, where
-0.5% is allowed). The cause has not been found, so the figures below are not
-confirmed.
+r8. Each cell gives the rail and the current of the bump at that column and
+row.
 
 ======  =======================  =======================  =======================  =======================  =======================
 y (um)  x = 35                   x = 85                   x = 135                  x = 185                  x = 235
 ======  =======================  =======================  =======================  =======================  =======================
-326     VDD 7.72 mA              VSS 38.18 mA             VDD 17.07 mA             VSS 3.46 mA              VDD 1.33 mA
-276     VSS 6.59 mA              VDD 37.42 mA             VSS 13.72 mA             VDD 4.33 mA              VSS 2.37 mA
-226     VDD 8.25 mA              VSS 35.69 mA             VDD 21.58 mA             VSS 4.60 mA              VDD 6.63 mA
-176     VSS 6.73 mA              VDD 30.50 mA             VSS 14.61 mA             VDD 6.23 mA              VSS 10.00 mA
+326     VDD 7.72 mA              VSS 32.53 mA             VDD 17.07 mA             VSS 3.05 mA              VDD 1.33 mA
+276     VSS 6.59 mA              VDD 35.18 mA             VSS 13.72 mA             VDD 3.83 mA              VSS 2.37 mA
+226     VDD 7.33 mA              VSS 35.69 mA             VDD 18.46 mA             VSS 4.60 mA              VDD 5.65 mA
+176     VSS 6.49 mA              VDD 30.50 mA             VSS 13.90 mA             VDD 6.23 mA              VSS 9.64 mA
 126     VDD 5.77 mA              VSS 40.35 mA             VDD 15.86 mA             VSS 6.71 mA              VDD 10.44 mA
-76      VSS 6.70 mA              VDD 36.93 mA             VSS 13.51 mA             VDD 7.42 mA              VSS 6.50 mA
-26      VDD 3.72 mA              VSS 22.77 mA             VDD 10.32 mA             VSS 8.66 mA              VDD 7.57 mA
+76      VSS 6.70 mA              VDD 32.11 mA             VSS 13.51 mA             VDD 6.44 mA              VSS 6.50 mA
+26      VDD 3.72 mA              VSS 14.09 mA             VDD 10.32 mA             VSS 7.14 mA              VDD 7.57 mA
 ======  =======================  =======================  =======================  =======================  =======================
 
 The east half of the die continues below.
@@ -340,18 +343,22 @@ The east half of the die continues below.
 ======  =======================  =======================  =======================  =======================
 y (um)  x = 285                  x = 335                  x = 385                  x = 435
 ======  =======================  =======================  =======================  =======================
-326     VSS 6.80 mA              VDD 23.29 mA             VSS 23.22 mA             VDD 6.19 mA
-276     VDD 5.45 mA              VSS 29.87 mA             VDD 28.14 mA             VSS 5.35 mA
-226     VSS 6.44 mA              VDD 29.36 mA             VSS 22.85 mA             VDD 6.28 mA
-176     VDD 6.67 mA              VSS 27.46 mA             VDD 23.22 mA             VSS 5.00 mA
+326     VSS 5.74 mA              VDD 23.29 mA             VSS 20.60 mA             VDD 6.19 mA
+276     VDD 5.02 mA              VSS 29.87 mA             VDD 25.04 mA             VSS 5.35 mA
+226     VSS 6.44 mA              VDD 25.79 mA             VSS 22.85 mA             VDD 5.55 mA
+176     VDD 6.67 mA              VSS 25.90 mA             VDD 23.22 mA             VSS 4.71 mA
 126     VSS 6.98 mA              VDD 23.31 mA             VSS 22.14 mA             VDD 4.64 mA
-76      VDD 8.44 mA              VSS 25.45 mA             VDD 26.59 mA             VSS 4.46 mA
-26      VSS 8.66 mA              VDD 13.76 mA             VSS 15.48 mA             VDD 2.93 mA
+76      VDD 7.26 mA              VSS 25.45 mA             VDD 23.79 mA             VSS 4.46 mA
+26      VSS 7.18 mA              VDD 13.76 mA             VSS 10.74 mA             VDD 2.93 mA
 ======  =======================  =======================  =======================  =======================
 
-At the run's power each rail carries 422.0 mA (VDD) and 422.0 mA (VSS).
-The analysis holds each feed point at the supply, so these currents leave
-out the package, and they are estimates because the macro power is.
+The largest current in r8 is 40.35 mA, through the VSS bump at x = 85 um,
+y = 126 um, and the largest on VDD is 35.18 mA at x = 85 um, y = 276 um.
+Neither the technology LEF of the ASAP7 kit nor the Horntail-SF Snoop Filter
+Specification states a current limit for a bump or for M9, and the sign-off
+limits hold none, so these currents are not judged against a limit. The
+analysis holds each feed point at the supply, so the currents leave out the
+package, and they are estimates because the macro power is.
 
 SRAM power
 ----------
@@ -446,5 +453,5 @@ Project checks of ``make signoff``  pass, 7 of 7
 Clock-cell drop, both levels added  pass, worst 1.47% against 1.6%
 Liberty views against the layout    PASS at SS, TT and FF
 Hand-off SDC read alone             PASS, all eight files
-Current through the bumps           FAIL, bumps 6.0% (VDD) and 7.0% (VSS) over the rail
+Current through the bumps           PASS, 422.0 mA on each rail (0.5% allowed)
 ==================================  =================================================

@@ -244,40 +244,51 @@ rails, and the check reads as follows.
 Current through the bumps
 =========================
 
-Each bump feeds its own rail's M9 straps under its 16 um pad, and the
-analysis holds the M9 nodes within 2 um of each feed point at the supply.
-``scripts/bump_currents.py`` adds, for each bump, the current of every
-segment of the rail's solution (``ir/NET.current.csv``) that leaves those
-nodes. It takes the feed points from ``[power] sources`` of the top's
-configuration and the bump pattern of the Horntail-SF Snoop Filter
-Specification, section 8.4, and it fails unless each rail's bumps add up to
-the rail's current at the run's power within 0.5%.
+Each bump feeds its own rail's M9 straps under its 16 um pad. The sign-off
+gives the analysis a source rectangle centred on every feed point (2 um
+square in r8, 4 um square in r6), and the analysis holds at the supply every
+M9 node inside a rectangle or on its edge. ``scripts/bump_currents.py`` takes
+exactly those nodes, from the rectangles in the run's ``ir/NET.tcl``, and
+adds for each bump the current of every segment of the rail's solution
+(``ir/NET.current.csv``) from one of its held nodes to a node that is not
+held. The held nodes are the highest (VDD) or lowest (VSS) of their rail, so
+each of these segments carries current out of the bump. The rule was read
+from the r8 solution, in which segments between two held nodes carry at most
+3.3 nA, and leaving out the nodes on the edges loses 5.6% of the VDD current.
+
+The feed points are those of ``[power] sources`` in the top's configuration,
+which must be the one the run used, and the bump pattern is that of the
+Horntail-SF Snoop Filter Specification, section 8.4. The check fails if a feed
+point is not a source of the run or holds no node, if a source of the run is
+no feed point, or if a file is missing or a line cannot be read. It passes
+only if each rail's bumps add up to the rail's current at the run's power
+within 0.5%. Its result on r8 is below.
 
 .. code-block:: text
 
-   python3 scripts/bump_currents.py --run build/signoff/horntail --config signoff/horntail.toml
+   make check-bump-currents
+   bump currents: PASS, VDD 32 bumps 422.0 mA (0.00% from the rail's 422.0 mA), 1.33 to 35.18 mA, most at (85, 276); VSS 31 bumps 422.0 mA (0.00% from the rail's 422.0 mA), 2.37 to 40.35 mA, most at (85, 126)
 
-The rail figures are below, and the current of every bump is tabulated in
-the Horntail-SF Integration Notes, section 6.2.
+The rail figures of both runs are below, and the current of every bump is
+tabulated in the Horntail-SF Integration Notes, section 6.2.
 
-====  =====  ========  ================  ========================  ================
-Rail  Bumps  r6 total  r6 range          r8 total                  r8 range
-====  =====  ========  ================  ========================  ================
-VDD   32     421.9 mA  1.35 to 37.00 mA  447.4 mA (rail 422.0 mA)  1.33 to 37.42 mA
-VSS   31     421.9 mA  2.28 to 34.62 mA  451.3 mA (rail 422.0 mA)  2.37 to 40.35 mA
-====  =====  ========  ================  ========================  ================
+====  =====  ========  ================  ========  ================
+Rail  Bumps  r6 total  r6 range          r8 total  r8 range
+====  =====  ========  ================  ========  ================
+VDD   32     421.9 mA  1.35 to 37.00 mA  422.0 mA  1.33 to 35.18 mA
+VSS   31     421.9 mA  2.28 to 34.62 mA  422.0 mA  2.37 to 40.35 mA
+====  =====  ========  ================  ========  ================
 
-In run r8 the script failed its own check. The bumps add up to 447.4 mA on
-VDD and 451.3 mA on VSS against 422.0 mA for each rail at the run's power,
-6.0% and 7.0% over where 0.5% is allowed. The cause of the gap has not been
-found, so the r8 currents of single bumps are not confirmed.
+In r8 the bumps of columns 1 and 7 (x = 85 and 385 um), nearest the middle
+of the slices where the analysis draws each slice's current, carry 20.6 to
+40.4 mA each above the south strip, and the bumps over the spine and along
+the die's edges carry 1.3 to 10.4 mA. The largest is 40.35 mA, through the
+VSS bump at x = 85 um, y = 126 um. Neither the technology LEF of the ASAP7
+kit nor the specification states a current limit for a bump or for M9, and
+the sign-off limits hold none, so no bump current is judged against a limit.
 
-In r6 the bumps of columns 1 and 7 (x = 85 and 385 um), nearest the middle
-of the slices where the analysis draws each slice's current, carried 26 to
-37 mA each above the south strip, and the bumps over the spine and along the
-die's edges carried 1 to 10 mA. The r6 figures were computed with the feed
-points of that run, centred 2 um east of the column for VDD and 4 um west for
-VSS on 4 um straps.
+The r6 figures were computed with the feed points of that run, centred 2 um
+east of the column for VDD and 4 um west for VSS on 4 um straps.
 
 Not covered
 ===========

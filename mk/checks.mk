@@ -18,7 +18,7 @@ check_final   = $(firstword $(wildcard $(call check_results,$(1))_eco/$(2)) $(ca
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-rtl
 .PHONY: check-reset-x-netlist check-vt check-clock-tree check-clock-tree-slice check-clock-tree-top
-.PHONY: check-flat-timing check-ir-hier check-faults
+.PHONY: check-flat-timing check-ir-hier check-bump-currents check-faults
 
 checks: check-scan check-reset-x check-vt check-clock-tree
 
@@ -225,6 +225,17 @@ check-ir-hier:
 	    --supply 0.7 --total-pct 2.4 --clock-pct 1.6
 
 # ------------------------------------------------------------------------------
+# Current through each bump
+# ------------------------------------------------------------------------------
+
+# The configuration must be the one the top's run used
+BUMP_CONFIG ?= signoff/horntail.toml
+
+check-bump-currents:
+	python3 scripts/bump_currents.py --run $(SIGNOFF_TOP_RUN) --config $(BUMP_CONFIG) \
+	    --supply 0.7 --tolerance-pct 0.5
+
+# ------------------------------------------------------------------------------
 # Every check on a bad input
 # ------------------------------------------------------------------------------
 
@@ -242,7 +253,13 @@ expect_failure = if $(MAKE) --no-print-directory $(1) > $(FAULTS_DIR)/$(2).log 2
 OPEN_LEVEL = SIGNOFF_LOGS=$(FAULTS_DIR)/open SIGNOFF_SUMMARY=$(FAULTS_DIR)/open/summary.txt \
              SUMMARY_ARGS="--level horntail_slice=$(FAULTS_DIR)/open/horntail_slice"
 
-check-faults: check-tools $(CHECK_SLICE_NETLIST)
+# The top's configuration with its VDD feed points 1.5625 um east, in the
+# gaps between the M9 straps, which the top's run was never given
+$(FAULTS_DIR)/bump_sources.toml: signoff/horntail.toml
+	@mkdir -p $(@D)
+	sed -e 's/6\.5625,/8.125,/g' -e 's/0\.3125,/1.875,/g' $< > $@
+
+check-faults: check-tools $(CHECK_SLICE_NETLIST) $(FAULTS_DIR)/bump_sources.toml
 	@mkdir -p $(FAULTS_DIR)
 	python3 tests/faults/cut_scan_enable.py $(CHECK_SLICE_NETLIST) $(FAULTS_DIR)/scan_enable.v
 	python3 tests/faults/open_register_input.py $(RESET_X_TOP_NETLIST) 'u_mbist.mbist_done' $(FAULTS_DIR)/reset_x.v
@@ -260,6 +277,7 @@ check-faults: check-tools $(CHECK_SLICE_NETLIST)
 	$(call expect_failure,check-clock-tree-top CLOCK_TOP_DEF=$(FAULTS_DIR)/clock_pin.def CLOCKS=ahb_clk,clock_tree,clock tree); \
 	$(call expect_failure,check-flat-timing SIGNOFF_TOP_RUN=$(FAULTS_DIR)/none FLAT_MODES=func FLAT_CORNERS=SS,flat_timing,flat timing); \
 	$(call expect_failure,check-ir-hier SIGNOFF_TOP_RUN=$(FAULTS_DIR)/ir/horntail SIGNOFF_SLICE_RUN=$(FAULTS_DIR)/ir/horntail_slice,ir_hier,hierarchical IR); \
+	$(call expect_failure,check-bump-currents BUMP_CONFIG=$(FAULTS_DIR)/bump_sources.toml,bump_currents,bump currents); \
 	$(call expect_failure,signoff-summary $(OPEN_LEVEL),open_level,signoff); \
 	if [ $$status -eq 0 ]; then echo "faults: PASS, every check failed on its bad input"; \
 	else echo "faults: FAIL, a check passed or failed for another reason"; exit 1; fi

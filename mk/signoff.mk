@@ -8,7 +8,7 @@ FLOW_TARGETS += signoff
 # One whole run at a time. The project checks that read only the layouts
 # run beside the slice's run, on at most RUN_THREADS more threads.
 SIGNOFF_JOBS_horntail_slice ?= 6
-SIGNOFF_JOBS_horntail       ?= 6
+SIGNOFF_JOBS_horntail       ?= 8
 
 # Without --record the record check compares each run with runs/signoff.csv.
 # Set SIGNOFF_RECORD=1 only after a change that moves the main figures, and
@@ -20,15 +20,16 @@ SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 
 # Project checks by what they read, with the make target of each
 LAYOUT_CHECKS = scan reset_x vt clock_tree floorplan
-RUN_CHECKS    = flat_timing ir_hier
+RUN_CHECKS    = flat_timing ir_hier bump_currents
 
-check_target.scan        = check-scan
-check_target.reset_x     = check-reset-x
-check_target.vt          = check-vt
-check_target.clock_tree  = check-clock-tree
-check_target.floorplan   = check-floorplan
-check_target.flat_timing = check-flat-timing
-check_target.ir_hier     = check-ir-hier
+check_target.scan          = check-scan
+check_target.reset_x       = check-reset-x
+check_target.vt            = check-vt
+check_target.clock_tree    = check-clock-tree
+check_target.floorplan     = check-floorplan
+check_target.flat_timing   = check-flat-timing
+check_target.ir_hier       = check-ir-hier
+check_target.bump_currents = check-bump-currents
 
 .PHONY: signoff signoff-layout signoff-beside-slice signoff-layout-checks signoff-run-checks
 .PHONY: signoff-checks signoff-summary $(addprefix signoff-part-,$(LEVELS)) $(addprefix signoff-run-,$(LEVELS))

@@ -13,16 +13,17 @@ from pathlib import Path
 # Each check's title and the lines that its log must hold, each of the form
 # "<start>: PASS|FAIL, <figures>", with the label of their figures
 CHECKS = {
-    "scan":        ("scan shift",      [("scan shift horntail_slice", "slice"),
-                                        ("scan shift horntail", "top")]),
-    "reset_x":     ("reset X",         [("rtl reset X", "RTL"), ("netlist reset X", "netlist")]),
-    "flat_timing": ("flat timing",     [("flat timing", "")]),
-    "ir_hier":     ("hierarchical IR", [("hierarchical IR", "")]),
-    "vt":          ("SLVT share",      [("SLVT share", "")]),
-    "clock_tree":  ("clock tree",      [("clock tree horntail_slice", "slice"),
-                                        ("clock tree horntail", "top")]),
-    "floorplan":   ("floorplan",       [("floorplan horntail_slice", "slice"),
-                                        ("floorplan horntail", "top")]),
+    "scan":          ("scan shift",      [("scan shift horntail_slice", "slice"),
+                                          ("scan shift horntail", "top")]),
+    "reset_x":       ("reset X",         [("rtl reset X", "RTL"), ("netlist reset X", "netlist")]),
+    "flat_timing":   ("flat timing",     [("flat timing", "")]),
+    "ir_hier":       ("hierarchical IR", [("hierarchical IR", "")]),
+    "bump_currents": ("bump currents",   [("bump currents", "")]),
+    "vt":            ("SLVT share",      [("SLVT share", "")]),
+    "clock_tree":    ("clock tree",      [("clock tree horntail_slice", "slice"),
+                                          ("clock tree horntail", "top")]),
+    "floorplan":     ("floorplan",       [("floorplan horntail_slice", "slice"),
+                                          ("floorplan horntail", "top")]),
 }
 
 

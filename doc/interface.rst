@@ -535,9 +535,10 @@ Chains    Clock     Place
 19        ahb_clk   Top
 ========  ========  ================================
 
-With ``test_mode`` high both resets come straight from their pins. ``scan_en``
-is the test enable of every clock gate, so the macro clocks run during shift
-whatever the sleep state.
+With ``test_mode`` high both resets come straight from their pins, so the
+tester must hold ``core_rst_n`` and ``ahb_rst_n`` high while it shifts. The
+scan shift constraints hold them there. ``scan_en`` is the test enable of every
+clock gate, so the macro clocks run during shift whatever the sleep state.
 
 Requests that meet
 ==================

@@ -42,14 +42,14 @@ TEST_CHECKS   ?= lock,design,bench,coverage,mutants
 ROUTED_CHECKS ?= macros,grid,routing,parasitics,sdc,constrained,exceptions,slack
 
 # Cores of each sign-off run. A run audits the constraints of at most two
-# modes at a time, whatever its cores, and the top's three audits take about
-# 20 minutes after its timing runs, which sets the length of CI. The routing
-# windows run on four threads in one core's place.
+# modes at a time, whatever its cores, and the slice's three audits took 15
+# minutes after its timing runs in CI, which sets the length of CI. The
+# routing windows run on four threads in one core's place.
 LEVEL_JOBS                 := 2
 BENCH_JOBS_horntail_slice  ?= 2
 BENCH_JOBS_horntail        ?= 5
 EARLY_JOBS                 ?= 2
-ROUTED_JOBS_horntail_slice ?= 4
+ROUTED_JOBS_horntail_slice ?= 6
 ROUTED_JOBS_horntail       ?= 7
 TEST_EQUIV_THREADS         ?= 2
 
@@ -67,10 +67,12 @@ TEST_STEPS = test-function-slice test-function-top test-layout test-routed-top t
 
 # CI runs three lanes on at most 15 cores:
 #
-#   layout (8)                -> routed top (7)
+#   layout (8)                -> routed slice (6)
 #   function, slice (2)       -> early, equivalence, floorplan (2)
-#   function, top (5)         -> routed slice (4)
+#   function, top (5)         -> routed top (7)
 #
+# The slice's routed checks are the longest step, because its constraint
+# audits run two modes at a time, so they start as soon as the layout ends.
 # The function checks need no layout. Each step's output is printed when it
 # ends. After a failure no new step starts, and make fails once the running
 # ones have ended.
@@ -86,10 +88,10 @@ test-function-top:
 test-layout:
 	$(call timed,layout,$(serial) layout)
 
-test-routed-top: test-layout
+test-routed-top: test-layout test-function-top
 	$(call timed,routed top,$(serial) routed-horntail)
 
-test-routed-slice: test-layout test-function-top
+test-routed-slice: test-layout
 	$(call timed,routed slice,$(serial) routed-horntail_slice)
 
 test-layout-checks: test-layout test-function-slice

@@ -161,9 +161,11 @@ Results of the covering tests and runs
 
 The table gives, for each finding, the result of the test or run that covers
 it, from run r8 (``make signoff`` at commit ``58c07c8``) unless it says
-otherwise. Bench runs are those of
-``designs/horntail.json``, which the sign-off's bench, gatesim and mutants
-checks run at both levels.
+otherwise. Bench runs are those of ``designs/horntail.json``, which the
+sign-off's bench, gatesim and mutants checks run at both levels. The protocol
+models and the proofs are not part of ``make signoff``, and r8 ran neither.
+The models' results are those of ``make model`` in section 11.4 of the
+specification, and the proofs' are given under the surviving mutants below.
 
 +-----------+------------------------------------------------+---------------------------------------------+
 | ID        | Test or run                                    | Result                                      |
@@ -177,7 +179,8 @@ checks run at both levels.
 | R4        | random, sleep                                  | pass; the victim check holds on every       |
 |           |                                                | eviction                                    |
 +-----------+------------------------------------------------+---------------------------------------------+
-| R5        | latency, placed timing                         | 9 cycles; placed slack +45.6 ps (slice)     |
+| R5        | latency, placed timing                         | 9 cycles; placed slack +45.6 ps (slice) in  |
+|           |                                                | r6, sign-off +29.5 ps in r8                 |
 +-----------+------------------------------------------------+---------------------------------------------+
 | R7        | credits, resets, message model                 | pass                                        |
 +-----------+------------------------------------------------+---------------------------------------------+
@@ -196,8 +199,9 @@ checks run at both levels.
 |           |                                                | (r6: 2.52%, open then)                      |
 +-----------+------------------------------------------------+---------------------------------------------+
 | R16       | grid-only drop at the floorplan, virus drop at | virus top 1.34%, slice 0.13%; both levels   |
-|           | both levels                                    | added at 1.25 times the virus at most       |
-|           |                                                | 1.83% against 3%                            |
+|           | both levels                                    | added at 1.25 times the virus at most 1.83% |
+|           |                                                | against 3%; grid-only drop last run on the  |
+|           |                                                | base grid (grid1), not on r8's              |
 +-----------+------------------------------------------------+---------------------------------------------+
 | R17       | virus                                          | 8.00 accesses per bank-cycle, no idle       |
 |           |                                                | bank-cycle in the window                    |
@@ -226,10 +230,13 @@ checks run at both levels.
 | C6        | make signoff                                   | SIGNOFF PASS at both levels, every project  |
 |           |                                                | check passes (run r8)                       |
 +-----------+------------------------------------------------+---------------------------------------------+
-| C7        | proof-victim, proof-deferred, mbist, mutants   | proved; top mutants 29 of 30 and 19 of 20,  |
-|           |                                                | 5 and 107 left with their proofs            |
+| C7        | proof-victim, proof-deferred, mbist, mutants   | proofs passed at 843c4b1, not run in r8;    |
+|           |                                                | top mutants 29 of 30 and 19 of 20 in r8,    |
+|           |                                                | with 5 and 107 left to their proofs and 9   |
+|           |                                                | caught                                      |
 +-----------+------------------------------------------------+---------------------------------------------+
-| C8        | clean-clone CI run                             | 33 minutes at ``a40802e`` (75 before)       |
+| C8        | clean-clone CI run                             | 33 minutes at ``a40802e`` (75 before),      |
+|           |                                                | still 3 minutes over the aim of 30          |
 +-----------+------------------------------------------------+---------------------------------------------+
 | A3        | check-floorplan                                | pass at the new outline                     |
 +-----------+------------------------------------------------+---------------------------------------------+
@@ -237,42 +244,53 @@ checks run at both levels.
 Surviving mutants
 -----------------
 
-The top's draw of the sign-off's mutants leaves three alive, above both bars
-(28 of 30 and 19 of 20). Each was studied for a port-level test, and none was
-found that the specification allows.
+The top's draw of the sign-off's mutants leaves two alive in r8, above both
+bars (29 of 30 and 19 of 20). Each was studied for a port-level test, none
+was found that the specification allows, and a proof kept in ``formal/``
+shows why (``make proof-victim``, ``make proof-deferred``, in
+``mk/proofs.mk``). Mutant 9, the third survivor of r6, is caught in r8 by
+the bench's check of the MBIST duration (C7).
+
+CI does not run the proofs either. Both passed when they were added in
+commit ``843c4b1``, and ``make proof-faults`` saw each fail on its bad input
+(a selector without one exchange of its sorting network, and a bank whose
+lookups pass ready deferred writes). Neither ``rtl/`` nor ``formal/`` has
+changed since.
 
 +--------+------------------------------------------+--------------------------------------------------+
-| Mutant | Change                                   | Why the bench cannot catch it                    |
+| Mutant | Change                                   | Why the bench cannot catch it, or how it does    |
 +========+==========================================+==================================================+
 | 5      | One presence bit of way 0 read as set in | The extra count only moves the victim from way 0 |
 |        | the victim selector of one bank          | to another way with equally few sharers, and the |
-|        |                                          | choice among equals is free. A SAT proof over    |
-|        |                                          | all inputs of the selector, run once and not     |
-|        |                                          | kept in the project, showed that the mutated     |
-|        |                                          | selector still returns a valid way with the      |
-|        |                                          | fewest sharers.                                  |
+|        |                                          | choice among equals is free. make proof-victim   |
+|        |                                          | proves for all inputs that the selector as       |
+|        |                                          | written, the selector with this change and the   |
+|        |                                          | merge stage's allocation each pick a valid way   |
+|        |                                          | with the fewest sharers after the invalid ways.  |
 +--------+------------------------------------------+--------------------------------------------------+
-| 9      | The MBIST drain after the march lasts 4  | mbist_done rises 4 cycles earlier. The           |
-|        | cycles in place of 8                     | specification bounds the test's length only, and |
-|        |                                          | the last read's result still reaches mbist_fail  |
-|        |                                          | by the cycle mbist_done rises. A drain of 3      |
-|        |                                          | cycles fails the bench.                          |
+| 9      | The MBIST flush after the march lasts 4  | Caught in r8. mbist_done rises after 1,550       |
+|        | cycles in place of 8                     | cycles, and the bench requires exactly the 1,554 |
+|        |                                          | of the specification on a quiet entry and never  |
+|        |                                          | fewer (make check-mbist-duration runs that check |
+|        |                                          | alone).                                          |
 +--------+------------------------------------------+--------------------------------------------------+
-| 107    | Deferred entry 6 takes its group from    | The register differs only while a lookup that    |
-|        | every passing lookup except in its fill  | read other groups passes the compare stage with  |
-|        | cycle                                    | entry 6 waiting, which the sleep rules appear to |
-|        |                                          | exclude. A monitor on a mutated copy saw 1,105   |
-|        |                                          | fills of entry 6 over the bench and 1,000 seeds  |
-|        |                                          | of a stress sequence outside it with no          |
-|        |                                          | difference. This is not proved.                  |
+| 107    | Deferred entry 6 takes its group from    | The register could differ only while a lookup    |
+|        | every passing lookup except in its fill  | that read other groups passes the compare stage  |
+|        | cycle                                    | with entry 6 waiting. make proof-deferred proves |
+|        |                                          | by a depth-20 induction over one bank, with way  |
+|        |                                          | data, occupancy, victim choice and MBIST free,   |
+|        |                                          | that entry 6 holds the same group as the mutated |
+|        |                                          | copy whenever it is filled, and a cover shows    |
+|        |                                          | that it is filled.                               |
 +--------+------------------------------------------+--------------------------------------------------+
 
 Closure findings
 ================
 
 Reading the layout and documents of run r6 gave the findings below. Each
-was fixed or stays open with its figure, and the runs named cover it
-(``runs/closure_r7.rst`` and ``runs/signoff_r8.rst``).
+was fixed or stays open with its figure, and the run or check named covers
+it (``runs/closure_r7.rst``, ``runs/signoff_r8.rst``, and the proofs and CI
+run given in the results above).
 
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | ID   | Failing case                             | Severity  | Fix                                  | Covered by             |
@@ -310,8 +328,8 @@ was fixed or stays open with its figure, and the runs named cover it
 |      |                                          |           | both whole runs, every project check,|                        |
 |      |                                          |           | one summary.                         |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| C7   | Surviving mutants 5 and 107 rest on      | moderate  | Kept proofs (make proof-victim,      | proofs, bench in r8    |
-|      | checks that are not kept, and mutant 9   |           | make proof-deferred); the            |                        |
+| C7   | Surviving mutants 5 and 107 rest on      | moderate  | Kept proofs (make proof-victim,      | proofs at 843c4b1;     |
+|      | checks that are not kept, and mutant 9   |           | make proof-deferred); the            | bench, mutants in r8   |
 |      | on a duration that the specification     |           | specification gives 1,554 cycles and |                        |
 |      | does not state.                          |           | the bench checks it.                 |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+

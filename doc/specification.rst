@@ -668,7 +668,7 @@ floorplan stage gates placement.
 +================+===============================+================================+===============================+
 | M1, M2         | Standard-cell rails, 0.018 um | \-                             | Standard-cell rails, 0.018 um |
 +----------------+-------------------------------+--------------------------------+-------------------------------+
-| M5             | 0.12 um at 2.7 um, with vias  | \-                             | 0.12 um at 2.7 um             |
+| M5             | 0.12 um at 1.35 um, with vias | \-                             | 0.12 um at 2.7 um             |
 |                | to the macros' M4 rails that  |                                |                               |
 |                | it crosses                    |                                |                               |
 +----------------+-------------------------------+--------------------------------+-------------------------------+
@@ -722,19 +722,23 @@ as listed below.
 
 The tree builder grows only the leaves below the two taps, with a skew bound
 of 30 ps, and balances each partition's clock pin by the insertion delay of
-its Liberty view (about 250 to 280 ps inside a partition at SS). The trunk buffers
-and the partition clock pins sit on strong parts of the grid, because the
-clock cells have the tightest drop limit. The port registers of the south
-strip are balanced to the mean clock arrival, from which the port budgets are
-counted, and their skew is checked at sign-off.
+its Liberty view (273 to 299 ps from the pin to the partition's registers at
+SS in r8). The trunk buffers and the partition clock pins sit on strong parts
+of the grid, because the clock cells have the tightest drop limit. The port
+registers of the south strip are balanced to the mean clock arrival, from
+which the port budgets are counted, and their skew is checked at sign-off.
 
 Inside a partition the tree feeds the eight macro clock gates, one per group,
-and the flip-flops of the two banks. Its root buffer is kept out of the
-partition's drop hot spots, which lie in the logic columns between the
-macros. ``ahb_clk`` enters on the west edge beside ``core_clk`` and has a
-tree of its own, which feeds only the AHB-Lite side of the register block
-and its synchronizers, one scan chain's worth of flip-flops. In
-``scan_shift`` both clocks come from their own pins at 10 ns.
+and the flip-flops of the two banks. Its buffers stay where the tree builder
+places them, because moving the root out of the logic channels between the
+macros gained no drop and cost the top 8 ps of hold (``runs/closure_r7.rst``).
+The buffer ``clkbuf_1_0__f_core_clk`` therefore stays in the channel between
+bank 1's macro pairs, where it is the partition's worst cell on VSS, at
+0.13% in r8 against the 0.3% planned for partition clock cells. ``ahb_clk``
+enters on the west edge beside ``core_clk`` and has a tree of its own, which
+feeds only the AHB-Lite side of the register block and its synchronizers,
+one scan chain's worth of flip-flops. In ``scan_shift`` both clocks come from
+their own pins at 10 ns.
 
 Budgets
 =======
@@ -746,14 +750,14 @@ The partition was planned at 66,000 cells, about 6,000 of them flip-flops
 (including 2,048 occupancy bits and 1,024 row bits), and the top at 35,000,
 about 300,000 cells in all. The first synthesis (run syn1) gave about 41,000
 cells per partition, 7,792 of them flip-flops, and about 40,500 at the top,
-and the routed layouts of run r6 hold about 233,000 placed cells in all
-(45,909 per partition and 49,861 at the top). The size is therefore taken as
-measured rather than planned. The design is complete at its full size:
-BANKS_PER_SLICE is 2, the top of its range, no logic was padded to reach a
-count and no function was cut to stay under one. The partition holds more
-flip-flops than planned, because each way group keeps its own 128-bit
-write-data register, and about 33,000 other cells against the 60,000
-estimated.
+and the routed layouts of run r6, from which the outline is sized, held about
+233,000 placed cells in all (45,909 per partition and 49,861 at the top,
+against 235,412 in r8). The size is therefore taken as measured rather than
+planned. The design is complete at its full size: BANKS_PER_SLICE is 2, the
+top of its range, no logic was padded to reach a count and no function was
+cut to stay under one. The partition holds more flip-flops than planned,
+because each way group keeps its own 128-bit write-data register, and about
+33,000 other cells against the 60,000 estimated.
 
 The partition's area follows from the routed content of run r6 as shown
 below.
@@ -769,11 +773,12 @@ Core, 192.024 x 150.12 um                          28,826
 Partition outline, 193.104 x 151.2 um              29,197
 =========================================  ======  ==========
 
-The core holds the total at 61.9%, and the outline stays within the limit
-of 29,400 um2. The top's 49,861 placed cells take about 7,000 um2 and its two
-macros 1,404 um2, against about 37,500 um2 of spine and strip, so the top is
-limited by wiring rather than cell area. SLVT cells are at most 28% of all placed cells of the
-four partition instances and the top.
+The core holds r6's total at 61.9% and r8's routed partition at 62.5%, and
+the outline stays within the limit of 29,400 um2. The top's 49,808 placed
+cells take 7,045 um2 in r8 and its two macros 1,404 um2, against about
+37,500 um2 of spine and strip, so the top is limited by wiring rather than
+cell area. SLVT cells are at most 28% of all placed cells of the four
+partition instances and the top.
 
 Power and static IR drop
 ------------------------
@@ -890,8 +895,9 @@ all runs together take less than 40 s.
 | registers  | Reset values, access types, clamping, ERROR cases,   | Register map                   |
 |            | wait states                                          |                                |
 +------------+------------------------------------------------------+--------------------------------+
-| mbist      | MBIST with traffic outstanding and after every group | mbist_done, mbist_fail, empty  |
-|            | has slept, a stuck bit in one macro                  | filter after                   |
+| mbist      | MBIST with traffic outstanding and after every group | mbist_done at the length of    |
+|            | has slept, a stuck bit in one macro                  | section 7, mbist_fail, empty   |
+|            |                                                      | filter after                   |
 +------------+------------------------------------------------------+--------------------------------+
 | resets     | Each reset alone in mid-traffic, a lookup and an     | Cancelled lookups, ready and   |
 |            | AHB-Lite access in the first cycle after each reset  | hreadyout, forwarded values    |
@@ -964,6 +970,13 @@ that the requests to a line and the completions of a channel keep their order
 model checks that no accepted write is lost, that no access reaches a sleeping
 group, that the requests to a set keep their order and that the bank cannot
 deadlock.
+
+Two properties are also proved on the RTL in ``formal/`` (``make proofs``,
+outside CI and ``make signoff``). The victim proof shows for all inputs that
+the victim selector and the merge stage's allocation pick a valid way with
+the fewest sharers after the invalid ways. The deferred-group proof shows by
+induction over one bank that deferred entry 6 keeps the group of its fill
+cycle. ``make proof-faults`` checks that each proof fails on a bad input.
 
 Flow checks
 -----------
@@ -1157,10 +1170,10 @@ are marked as estimates.
 | SLVT share of all placed     | \-                       | 3.1%                     | at most 28%    | r8              |
 | cells                        |                          |                          |                |                 |
 +------------------------------+--------------------------+--------------------------+----------------+-----------------+
-| Uncontended lookup latency,  | \-                       | 9 and 13 cycles          | at most 9 and  | bench, r6       |
+| Uncontended lookup latency,  | \-                       | 9 and 13 cycles          | at most 9 and  | bench, r8       |
 | groups awake, with a wake    |                          |                          | 13             |                 |
 +------------------------------+--------------------------+--------------------------+----------------+-----------------+
-| Bank accesses per cycle in   | \-                       | 8.00                     | at least 8.0   | bench, r6       |
+| Bank accesses per cycle in   | \-                       | 8.00                     | at least 8.0   | bench, r8       |
 | the virus                    |                          |                          |                |                 |
 +------------------------------+--------------------------+--------------------------+----------------+-----------------+
 

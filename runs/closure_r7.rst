@@ -63,8 +63,9 @@ a gated clock's buffer at the top of another channel, while the slice tree's
 skew rose from 26 to 42 ps and its insertion from 286 to 292 ps. The top
 then lost 8 ps of hold at its port inputs against r7g, which differs only in
 that move, so the move was taken back. The slice's clock buffers stay where
-the tree builder puts them, and the former hot spot at the clock root is
-cleared by the M5 pitch.
+the tree builder puts them. The M5 pitch cut the drop at the clock root to
+about a third (2.50 mV in r6, 0.90 mV in r8), and that buffer is still the
+slice's worst cell on VSS in r8, well within the 0.5% share.
 
 Top timing
 ----------

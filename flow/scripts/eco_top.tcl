@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_top.tcl
-# Scan enable slew repair on the routed top
+# Scan enable, port and hold repair on the routed top
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -159,19 +159,141 @@ foreach port [get_ports -filter "direction==input"] {
 }
 puts "port buffers inserted: $port_count"
 
+# ---- Output port paths -------------------------------------------------
+# The port budgets count from the mean clock arrival of the registers that
+# the timer sees. Here that is the top's own registers, but across the
+# hierarchy it is every register, the slices' included, and the register
+# picked as reference there shares less of the tree with the port logic.
+# In r8 that took 37 to 41 ps of setup from the worst outputs at SS
+# (lookup_ready[0] 38.0 ps in this stage's timing and 0.7 ps flat, and
+# result_presence[2] 51.4 and 10.3 ps once the first had been sized up).
+# Each output path under 60 ps at the slow corner
+# (ECO_PORT_SETUP_TARGET_PS) therefore has its cells sized up, one at a
+# time, where that gains slack, costs no other endpoint setup, takes no
+# setup from the paths through its drivers and leaves the hold slack
+# through the cell at least where it was or at 20 ps.
+set port_target  [expr { [info exists ::env(ECO_PORT_SETUP_TARGET_PS)] ? $::env(ECO_PORT_SETUP_TARGET_PS) : 60.0 }]
+set port_resized 0
+
+# Setup slack at the drivers of a cell's inputs, which a larger input
+# capacitance takes from every path through them
+proc upstream_slacks { cell } {
+  set slacks {}
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+      lappend slacks [get_property $driver slack_max]
+    }
+  }
+  return $slacks
+}
+
+# A change may take upstream slack only where at least 40 ps remain
+proc upstream_kept { before after } {
+  foreach old $before new $after {
+    if { $old ne "" && $new ne "" && $new < min($old, 40.0) - 0.1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Larger drives of a cell's own function, at any threshold voltage
+proc faster_masters { master } {
+  if { ![regexp {^(.+)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> kind drive vt] } {
+    return {}
+  }
+  set found {}
+  foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_*] {
+    set name [get_name $lib_cell]
+    if { $name eq $master || ![regexp {^.+x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $name -> size other_vt] } {
+      continue
+    }
+    if { $size >= $drive } {
+      lappend found $name
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc port_slack { port } {
+  return [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $port] 0] slack]
+}
+
+# The timer's worst slacks are in seconds
+proc design_slacks { } {
+  return [list [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }]]
+}
+
+lassign [design_slacks] start_setup start_hold
+for { set round 1 } { $round <= 4 } { incr round } {
+  set paths [find_timing_paths -path_delay max -corner slow -to [all_outputs] -slack_max $port_target \
+               -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  puts "output round $round: [llength $paths] ports under $port_target ps"
+  set resized 0
+  foreach path $paths {
+    set port [get_property $path endpoint]
+    set path_drivers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+        continue
+      }
+      if { ![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_sequential] } {
+        lappend path_drivers $pin
+      }
+    }
+    foreach pin $path_drivers {
+      set cell [get_cells -of_objects $pin]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set best $master
+      set best_slack [port_slack $port]
+      set hold_floor [expr { min([get_property $pin slack_min], 20.0) }]
+      set upstream   [upstream_slacks $cell]
+      foreach candidate [faster_masters $master] {
+        replace_cell $cell $candidate
+        set slack [port_slack $port]
+        lassign [design_slacks] setup hold
+        if { $slack > $best_slack + 0.5 && $setup >= min($start_setup, $slack) - 0.1 && $hold >= $start_hold - 0.1
+             && [get_property $pin slack_min] >= $hold_floor - 0.1 && [upstream_kept $upstream [upstream_slacks $cell]] } {
+          set best $candidate
+          set best_slack $slack
+        }
+      }
+      replace_cell $cell $best
+      if { $best eq $master } {
+        continue
+      }
+      incr resized
+      incr port_resized
+      set name [get_full_name $cell]
+      lappend changed [$block findInst $name]
+      puts [format "output %s: %s %s to %s, slack %.1f ps" [get_full_name $port] $name $master $best $best_slack]
+    }
+  }
+  if { $resized == 0 } {
+    break
+  }
+}
+puts "output port cells resized: $port_resized"
+
 # ---- Hold at the fast corner -------------------------------------------
 # Repair after the tree leaves the last few hold misses where a buffer on
 # the shared net would take setup slack from other endpoints. Here each
 # path under 15 ps of hold slack (ECO_HOLD_TARGET_PS) gets a buffer in front
 # of the input pin on it that has the most setup slack at the slow corner,
 # if that is room for one buffer and margin (ECO_SETUP_ROOM_PS; a BUFx2
-# takes about 33 ps there). The target covers the port input paths, which
-# the sign-off read up to 4 ps worse than this stage's own timing, and flat
-# timing across the hierarchy about 7 ps worse, because there the
-# mean clock arrival that the port budgets start from includes the slices'
-# registers. scan_en stays free, so that shift paths into the scan inputs
-# are repaired as well.
-set hold_target  [expr { [info exists ::env(ECO_HOLD_TARGET_PS)] ? $::env(ECO_HOLD_TARGET_PS) : 15.0 }]
+# takes about 33 ps there). Paths from input ports are held to 20 ps
+# (ECO_PORT_HOLD_TARGET_PS), because the sign-off reads them up to 4 ps
+# worse than this stage's own timing, and flat timing across the hierarchy
+# up to 6 ps worse (9.8 ps in r8 at 15 ps), for the reason given above for
+# the output paths. Raising the target of every path to 20 ps took 1,044
+# buffers in a trial, against 72. scan_en stays free, so that shift paths
+# into the scan inputs are repaired as well.
+set hold_target      [expr { [info exists ::env(ECO_HOLD_TARGET_PS)] ? $::env(ECO_HOLD_TARGET_PS) : 15.0 }]
+set port_hold_target [expr { [info exists ::env(ECO_PORT_HOLD_TARGET_PS)] ? $::env(ECO_PORT_HOLD_TARGET_PS) : 20.0 }]
 set setup_room   [expr { [info exists ::env(ECO_SETUP_ROOM_PS)] ? $::env(ECO_SETUP_ROOM_PS) : 45.0 }]
 set hold_buffer  BUFx2_ASAP7_75t_R
 set hold_count   0
@@ -191,12 +313,18 @@ proc hold_candidates { path } {
 }
 
 for { set round 1 } { $round <= 6 } { incr round } {
-  set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
-               -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max [expr { max($hold_target, $port_hold_target) }] \
+               -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
+  set paths [lmap path $paths {
+    if { [get_property $path slack] >= $hold_target && ![get_property [get_property $path startpoint] is_port] } {
+      continue
+    }
+    set path
+  }]
   if { [llength $paths] == 0 } {
     break
   }
-  puts "hold round $round: [llength $paths] endpoints under $hold_target ps"
+  puts "hold round $round: [llength $paths] endpoints under $hold_target ps, or $port_hold_target ps from a port"
   set buffered {}
   foreach path $paths {
     set slack [get_property $path slack]
@@ -233,6 +361,86 @@ puts "hold buffers inserted: $hold_count"
 foreach endpoint [lsort -unique $hold_skipped] {
   puts "hold endpoint without room for a buffer: $endpoint"
 }
+
+# ---- Port input hold without room for a buffer -------------------------
+# A port input path whose setup room is below that of a buffer gets its
+# cells swapped, one at a time, for another size or threshold voltage of
+# their own function, where that gains hold, leaves at least 25 ps of setup
+# through the cell (ECO_PORT_SETUP_FLOOR_PS) and takes no setup from the
+# paths through its drivers. A larger input alone took 5 ps from a sibling
+# port path in a trial.
+set setup_floor [expr { [info exists ::env(ECO_PORT_SETUP_FLOOR_PS)] ? $::env(ECO_PORT_SETUP_FLOOR_PS) : 25.0 }]
+set port_swapped 0
+
+proc like_masters { master } {
+  if { ![regexp {^(.+)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> kind drive vt] } {
+    return {}
+  }
+  set found {}
+  foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_*] {
+    set name [get_name $lib_cell]
+    if { $name ne $master && [regexp {^.+x[0-9]+f?_ASAP7_75t_(L|R|SL)$} $name] } {
+      lappend found $name
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc hold_slack { endpoint } {
+  return [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0] slack]
+}
+
+foreach endpoint [lsort -unique $hold_skipped] {
+  set pin [get_pins $endpoint]
+  set path [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0]
+  if { [get_property $path slack] >= $port_hold_target || ![get_property [get_property $path startpoint] is_port] } {
+    continue
+  }
+  foreach point [get_property $path points] {
+    set out [get_property $point pin]
+    if { [get_property $out is_port] || [get_property $out direction] ne "output" } {
+      continue
+    }
+    set cell [get_cells -of_objects $out]
+    if { [get_property [get_lib_cells -of_objects $cell] is_sequential] } {
+      continue
+    }
+    set master [get_name [get_lib_cells -of_objects $cell]]
+    set best $master
+    set best_hold [hold_slack $pin]
+    set best_area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set start_hold $best_hold
+    set upstream   [upstream_slacks $cell]
+    foreach candidate [like_masters $master] {
+      replace_cell $cell $candidate
+      set hold [hold_slack $pin]
+      set area [get_property [lindex [get_lib_cells */$candidate] 0] area]
+      if { $hold < $start_hold + 0.2 || [get_property $out slack_max] < $setup_floor
+           || ![upstream_kept $upstream [upstream_slacks $cell]] } {
+        continue
+      }
+      # The cell that comes nearest the target, and of those the smallest
+      set reach      [expr { min($hold, $port_hold_target) }]
+      set best_reach [expr { min($best_hold, $port_hold_target) }]
+      if { $reach > $best_reach + 0.2 || ($reach >= $best_reach - 0.2 && $area < $best_area) } {
+        set best $candidate
+        set best_hold $hold
+        set best_area $area
+      }
+    }
+    replace_cell $cell $best
+    if { $best ne $master } {
+      incr port_swapped
+      lappend changed [$block findInst [get_full_name $cell]]
+      puts [format "port hold %s: %s %s to %s, hold %.1f ps, setup through it %.1f ps" $endpoint \
+              [get_full_name $cell] $master $best $best_hold [get_property $out slack_max]]
+    }
+    if { $best_hold >= $port_hold_target } {
+      break
+    }
+  }
+}
+puts "port hold cells swapped: $port_swapped"
 report_summary "after hold repair, before routing"
 
 # ---- Placement ---------------------------------------------------------

@@ -383,3 +383,47 @@ slice's current at the middle of its M6 pins, as the sign-off does.
 |      | 4:3.                                     |           | slices, the channel and the strip,   |                        |
 |      |                                          |           | and the width by the 62% partitions. |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
+
+Findings on release 1.0
+=======================
+
+Reading release 1.0 (run r8) as an integration team would gave the findings
+below. Release 1.0.1 fixes each at its cause, and the runs named cover it
+(``runs/ports_r9.rst``, ``runs/signoff_r9.rst``).
+
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| ID   | Failing case                             | Severity  | Fix                                  | Covered by             |
++======+==========================================+===========+======================================+========================+
+| M1   | Flat timing keeps +0.7 ps of setup on    | serious   | Traced: 25.2 ps lie in how the two   | r9a to r9c, r9         |
+|      | the reset synchronizer's output to       |           | timers take the reference register's |                        |
+|      | lookup_ready[0], where the top's own     |           | clock, 30.4 ps in which register is  |                        |
+|      | sign-off reads +56.0 ps, and +9.8 ps of  |           | the reference. The ECO stage sizes   |                        |
+|      | hold on a port input (r8).               |           | output paths to 60 ps at SS and      |                        |
+|      |                                          |           | holds port inputs to 20 ps of hold.  |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| M2   | The bump current check fails by 6%       | moderate  | The check takes exactly the nodes    | check-bump-currents on |
+|      | (447.4 and 451.3 against 422.0 mA), so   |           | that the analysis holds at the       | r6, r8 and r9; its     |
+|      | no per-bump current is confirmed.        |           | supply, read from the run, and fails | fault case             |
+|      |                                          |           | on any point it cannot place. It     |                        |
+|      |                                          |           | runs in make signoff.                |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| M3   | The review's section on surviving        | moderate  | Every statement that r8 superseded   | make proofs and        |
+|      | mutants contradicts finding C7 and the   |           | is brought up to date, and the       | proof-faults at        |
+|      | README (three survivors, proofs not      |           | proofs were run again.               | fac3170                |
+|      | kept).                                   |           |                                      |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| M4   | The scan shift constraints hold both     | minor     | The held pins carry no budget, and   | sdc, constrained and   |
+|      | resets at 1 while a comment says that    |           | the comments and the interface say   | exceptions in r9       |
+|      | the reset is timed as data, and both     |           | that the tester holds both resets    |                        |
+|      | keep input delays.                       |           | high while it shifts.                |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| M5   | "Release 1.0 is the commit that carries  | minor     | A release table in the README: the   | README                 |
+|      | this README" stops being true at the     |           | commits of the layout inputs and of  |                        |
+|      | next commit.                             |           | the documents, the run and the       |                        |
+|      |                                          |           | changes.                             |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| M6   | CI takes 33 minutes against the aim of   | moderate  | The slice's routed checks start when | clean-clone CI run     |
+|      | 30, and make signoff at its default of 6 |           | the layout ends, on 6 cores. The     |                        |
+|      | jobs takes 153 minutes where the README  |           | top's whole run takes 8 jobs by      |                        |
+|      | gives r8's 86 at 8 jobs.                 |           | default, as in the record.           |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+

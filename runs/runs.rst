@@ -11,7 +11,8 @@ has a record beside this file. The trials pre and r7a to r7g were built from
 the working tree with the change that their record names, and the commit
 given is the first that holds their scripts (r7d is that commit with the
 tree builder's own tree at the top); "(flow)" marks the flow's own timing
-where the sign-off's was not run.
+where the sign-off's was not run. The trials r9a and r9b ran ECO stages
+that were never committed, and r9c is the stage of ``fac3170``.
 
 .. list-table::
    :header-rows: 1
@@ -341,3 +342,59 @@ where the sign-off's was not run.
      - 0
      - 49,808 cells
      - ``signoff_r8.rst``
+
+   * - r9a
+     - top
+     - \-
+     - ECO stage on r8, slack, electrical
+     - +10.8
+     - 0
+     - +11.3
+     - none
+     - 0
+     - \-
+     - ``ports_r9.rst``
+   * - r9b
+     - top
+     - \-
+     - ECO stage on r8, slack, electrical
+     - +8.7
+     - 0
+     - +14.8
+     - none
+     - 0
+     - \-
+     - ``ports_r9.rst``
+   * - r9c
+     - top
+     - ``fac3170``
+     - ECO stage on r8, slack, electrical
+     - +14.1
+     - 0
+     - +11.7
+     - none
+     - 0
+     - \-
+     - ``ports_r9.rst``
+   * - r9
+     - slice
+     - ``fac3170``
+     - routed, GDS, views, whole sign-off PASS (``make signoff``)
+     - +29.5
+     - 0
+     - +10.8
+     - none
+     - 0
+     - 46,401 cells, 62.5%
+     - ``signoff_r9.rst``
+   * - r9
+     - top
+     - ``fac3170``
+     - routed, GDS, ECO, whole sign-off PASS (``make signoff``)
+     - +14.1
+     - 0
+     - +11.7
+     - none
+     - 0
+     - 49,918 cells
+     - ``signoff_r9.rst``

@@ -4,19 +4,19 @@ horntail,bench_lookup_latency_cycles,9
 horntail,bench_virus_window_end_ns,4670.5
 horntail,bench_virus_window_start_ns,862.5
 horntail,bench_wake_latency_cycles,13
-horntail,cell_area_um2,7045.06
+horntail,cell_area_um2,7071.88
 horntail,core_area_um2,158875
 horntail,die_area_um2,160616
 horntail,excepted_endpoints,1236
 horntail,exceptions,27
-horntail,hold_slack_ns,0.011391
+horntail,hold_slack_ns,0.011673
 horntail,max_delays_ns,0.952
 horntail,period_ns,0.952
-horntail,power_mw,295.398
-horntail,setup_slack_ns,0.013558
+horntail,power_mw,295.455
+horntail,setup_slack_ns,0.01406
 horntail,synth_cells,40996
 horntail,timed_endpoints,49046
-horntail,wire_length_um,437747
+horntail,wire_length_um,438239
 horntail_slice,bench_bank_accesses_per_cycle,8
 horntail_slice,bench_lookup_latency_cycles,9
 horntail_slice,bench_virus_window_end_ns,4670.5

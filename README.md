@@ -9,70 +9,73 @@ logic, a crossbar to the eight set banks, an AHB-Lite register block, the
 MBIST controller and a wake predictor. The design is implemented in ASAP7 at
 1.05 GHz with 34 SRAM macros.
 
-![Top level routed, run r8](runs/pictures/horntail_r8_6_final.png)
+![Top level routed, run r9](runs/pictures/horntail_r9_6_final.png)
 
 ## Status
 
-Release 1.0 is the commit that carries this README. Its layout scripts,
-constraints, RTL, testbench and sign-off configuration equal those of commit
-`58c07c8`, from which `make signoff` in a clean clone (run r8,
-`runs/signoff_r8.rst`) rebuilt both levels to GDS and ended with
-**SIGNOFF PASS** on the slice and on the top, in the modes `func`,
-`scan_shift` and `mbist` at SS, TT and FF, with the power virus as the drop
-workload and the bumps as sources, and with every project check passing.
-`signoff/pending` is empty. The RTL is frozen (see below).
+The current release is 1.0.1. `make signoff` in a clean clone of the commit
+of its layout inputs (run r9, `runs/signoff_r9.rst`) rebuilt both levels to
+GDS and ended with **SIGNOFF PASS** on the slice and on the top, in the
+modes `func`, `scan_shift` and `mbist` at SS, TT and FF, with the power
+virus as the drop workload and the bumps as sources, and with every project
+check passing. `signoff/pending` is empty. The RTL is frozen (see below).
 
-The figures below come from run r8. Targets are the specification's; the
+The releases are listed below. The layout inputs are the RTL, constraints,
+layout scripts and sign-off configuration that the run rebuilt from; the
+documents commit carries the run's figures.
+
+| Release | Layout inputs | Documents | Sign-off run | Changes from the previous release |
+|---------|---------------|-----------|--------------|-----------------------------------|
+| 1.0     | `58c07c8`     | `d1c3a44` | r8, 86 min (top at 8 cores) | First release at the 62% outline, with the designed grid and clock trunk |
+| 1.0.1   | `fac3170`     | the commit that adds this row | r9, 79 min (defaults: 6 and 8 cores) | Port paths held to flat timing's margins in the top's ECO stage; bump current check fixed and run by `make signoff`; scan shift constraints hold the reset pins without a budget; CI lanes; documents brought up to date |
+
+The figures below come from run r9. Targets are the specification's; the
 drop limits of the levels are their shares of the 3% and 2% targets at the
 virus power. The sign-off figures are also in `runs/signoff.csv`.
 
 | Target                                     | Limit             | Measured                               | Source         |
 |--------------------------------------------|-------------------|----------------------------------------|----------------|
-| Uncontended lookup latency, groups awake   | at most 9         | 9 cycles                               | r8, bench      |
-| Uncontended lookup latency with a wake     | at most 13        | 13 cycles                              | r8, bench      |
-| Bank accesses per cycle in the virus       | at least 8.0      | 8.00                                   | r8, bench      |
-| Slice die area                             | at most 29,400 um2 | 29,197 um2 (193.104 x 151.2 um, 62.5%) | r8, sign-off   |
-| Top die area                               | at most 161,500 um2 | 160,616 um2 (456.192 x 352.08 um)    | r8, sign-off   |
-| Setup slack, every mode and corner         | at least 0        | slice +29.5 ps, top +13.6 ps           | r8, sign-off   |
-| Hold slack, every mode and corner          | at least 0        | slice +10.8 ps, top +11.4 ps           | r8, sign-off   |
-| Flat timing across both levels             | at least 0        | setup +0.7 ps, hold +9.8 ps            | r8, own check  |
-| Virus drop, partition's own                | at most 0.5%      | 0.13% (VSS), 0.10% (VDD)               | r8, sign-off   |
-| Virus drop, top                            | at most 1.9%      | 1.34% (VSS), 1.33% (VDD)               | r8, sign-off   |
-| Partition drop, both levels, 1.25 x virus  | at most 3%        | 1.83%                                  | r8, own check  |
-| Clock-cell drop, both levels, 1.25 x virus | at most 2%        | 1.83%                                  | r8, own check  |
-| SLVT share of all placed cells             | at most 28%       | 3.1%                                   | r8, own check  |
-| Lines and branches covered                 | at least 90%      | slice 100%, 100%; top 99.0%, 98.6%     | r8, sign-off   |
-| Mutants caught                             | 85% and 70%       | slice 100%, 100%; top 97%, 95%         | r8, sign-off   |
-| Bump straps within the deck's width        | at most 2 um      | 2 um, no deck marker                   | r8, own check  |
-| Virus power at TT                          | \-                | slice 67.1 mW, top 295.4 mW            | r8, sign-off   |
-| Cells, first synthesis                     | estimate 66,000 and 35,000 | slice 41,019, top 40,996      | r8, synthesis  |
+| Uncontended lookup latency, groups awake   | at most 9         | 9 cycles                               | r9, bench      |
+| Uncontended lookup latency with a wake     | at most 13        | 13 cycles                              | r9, bench      |
+| Bank accesses per cycle in the virus       | at least 8.0      | 8.00                                   | r9, bench      |
+| Slice die area                             | at most 29,400 um2 | 29,197 um2 (193.104 x 151.2 um, 62.5%) | r9, sign-off   |
+| Top die area                               | at most 161,500 um2 | 160,616 um2 (456.192 x 352.08 um)    | r9, sign-off   |
+| Setup slack, every mode and corner         | at least 0        | slice +29.5 ps, top +14.1 ps           | r9, sign-off   |
+| Hold slack, every mode and corner          | at least 0        | slice +10.8 ps, top +11.7 ps           | r9, sign-off   |
+| Flat timing across both levels             | at least 0        | setup +15.2 ps, hold +10.8 ps          | r9, own check  |
+| Virus drop, partition's own                | at most 0.5%      | 0.13% (VSS), 0.10% (VDD)               | r9, sign-off   |
+| Virus drop, top                            | at most 1.9%      | 1.34% (VSS), 1.33% (VDD)               | r9, sign-off   |
+| Partition drop, both levels, 1.25 x virus  | at most 3%        | 1.83%                                  | r9, own check  |
+| Clock-cell drop, both levels, 1.25 x virus | at most 2%        | 1.83%                                  | r9, own check  |
+| Current through each bump                  | \-                | 1.33 to 40.35 mA, rails within 0.01%   | r9, own check  |
+| SLVT share of all placed cells             | at most 28%       | 3.1%                                   | r9, own check  |
+| Lines and branches covered                 | at least 90%      | slice 100%, 100%; top 99.0%, 98.6%     | r9, sign-off   |
+| Mutants caught                             | 85% and 70%       | slice 100%, 100%; top 97%, 95%         | r9, sign-off   |
+| Bump straps within the deck's width        | at most 2 um      | 2 um, no deck marker                   | r9, own check  |
+| Virus power at TT                          | \-                | slice 67.1 mW, top 295.5 mW            | r9, sign-off   |
+| Cells, first synthesis                     | estimate 66,000 and 35,000 | slice 41,019, top 40,996      | r9, synthesis  |
 
 Open items:
 
-- The top's setup slack is 1.5 ps below that of the same outline before the
-  grid and clock trunk changes (+13.6 ps against +15.1 ps), while its hold
-  slack is 4.7 ps above it. Both sit on the port inputs, whose window moves
+- The top's setup slack is 1.0 ps below that of the same outline before the
+  grid and clock trunk changes (+14.1 ps against +15.1 ps), while its hold
+  slack is 5.0 ps above it. Both sit on the port inputs, whose window moves
   by a few picoseconds from layout to layout (`runs/closure_r7.rst`).
 - Two of the top's drawn mutants survive the bench: 5 (victim choice among
   ways with equal sharers) and 107 (the group of deferred entry 6). Each has
   a kept proof that no port-level test can catch it (`make proof-victim`,
   `make proof-deferred`), and the reasons are in `doc/design_review.rst`.
-- The bump current check (`scripts/bump_currents.py`) fails on r8: the
-  segment currents out of the pads' feed points add up to 6% more than each
-  rail's current (447.4 and 451.3 mA against 422.0 mA), where r6's pads of
-  one strap each summed exactly. The currents per bump in
-  `doc/integration.rst` and `doc/ir_analysis.rst` are therefore marked as
-  not confirmed.
-- Flat timing across both levels has 0.7 ps of setup slack left on the
-  core reset synchronizer's output to `lookup_ready[0]`, which the top's
-  own sign-off reads at +56 ps. Flat timing counts the output budget from
-  the mean clock arrival of every register, the slices' included, which
-  lie about 20 ps later than the top's own.
+  Neither CI nor `make signoff` runs the proofs; both passed at `fac3170`.
 
 Noted from the sign-off's reports, which pass:
 
+- The sign-off's timer counts a port budget's reference register at its
+  late clock arrival with no common-path credit, where the flow's timer,
+  which flat timing uses, counts its early arrival with that credit. On
+  r8's `lookup_ready[0]` this made 25 ps of the 55 ps between the top's
+  own sign-off and flat timing (`runs/ports_r9.rst`).
 - Its DRC ran the kit's deck on 332 of the top's 1,656 windows, and leaves
-  unjudged 817,707 markers in 14 rules that stock blocks break too.
+  unjudged 817,676 markers in 14 rules that stock blocks break too.
 - The kit deck's rule for the 2 um maximum width of M8 and M9 shrinks twice
   by 1 um, so it flags only shapes wider than 4 um. `make check-wide-metal`
   measures the straps as well (`runs/closure_r7.rst`).
@@ -81,11 +84,8 @@ Noted from the sign-off's reports, which pass:
   the drop figures are estimates on the high side (`doc/ir_analysis.rst`).
 - With `--only ir` and no passing whole run of the slice, the top's drop
   analysis takes each slice at zero power and says nothing of it.
-- CI took 33 minutes (1,978 s) in a clean clone with an empty HOME (commit
-  `a40802e`), against an aim of 30 and 75 minutes before. The longest lane
-  is the top's function checks (10 minutes) followed by the slice's routed
-  checks (23 minutes on 4 cores); the layout and the top's routed checks
-  took 8 and 15 minutes beside them.
+- Neither the kit nor the specification states a current limit for a bump
+  or for M9, so the bump currents are reported and not judged.
 
 ### RTL freeze
 
@@ -109,8 +109,8 @@ step starts, and the command fails once the steps still running have ended.
 | layout          | start           | 8     | The layout flow through GDS and the hand-off views (`make handoff`): the slice with its abstract and a timing view per corner, then the top with its ECO stage and its own views |
 | function slice  | start           | 2     | The sign-off command's lock, design, bench, coverage and mutants checks on the slice |
 | function top    | start           | 5     | The same checks on the top                                   |
-| routed top      | layout          | 7     | The sign-off command's macros, grid, routing, parasitics, sdc, constrained, exceptions and slack checks on the top's routed layout (`make routed-horntail`) |
-| routed slice    | layout, function top | 4 | The same checks on the slice (`make routed-horntail_slice`) |
+| routed top      | layout, function top | 7 | The sign-off command's macros, grid, routing, parasitics, sdc, constrained, exceptions and slack checks on the top's routed layout (`make routed-horntail`) |
+| routed slice    | layout          | 6     | The same checks on the slice (`make routed-horntail_slice`) |
 | early           | layout, function slice | 2 | The early sign-off on each level's placed DEF, one level after the other |
 | equivalence     | early           | 2     | Each level's routed netlist against its RTL, with scan shift held off and the slice boxed at the top (`make equiv-layout`) |
 | floorplan       | equivalence     | 1     | The floorplan and scan targets (`make check-floorplan`)      |
@@ -139,8 +139,9 @@ an older layout.
 
 The runs compare their main figures with `runs/signoff.csv`. After a change
 that moves them, `make signoff SIGNOFF_RECORD=1` runs with `--record`, which
-writes the file instead, and the file is committed. Each whole run uses 6
-cores (`SIGNOFF_JOBS_horntail_slice`, `SIGNOFF_JOBS_horntail`).
+writes the file instead, and the file is committed. The slice's whole run
+uses 6 cores and the top's 8 (`SIGNOFF_JOBS_horntail_slice`,
+`SIGNOFF_JOBS_horntail`); run r9 took 79 minutes so.
 
 The project checks, for what the sign-off command does not measure, are
 listed below. `make signoff-checks` runs them alone on the layout of `RUN`
@@ -157,6 +158,7 @@ that ends in SIGNOFF OPEN.
 | Floorplan and scan targets | `check-floorplan`   | Placed DEFs                                  |
 | Flat timing                | `check-flat-timing` | Both whole runs, each mode at SS, TT and FF  |
 | Drop of both levels added  | `check-ir-hier`     | Drop results of both whole runs              |
+| Current through each bump  | `check-bump-currents` | The top's drop results and its bump feed points |
 
 Other targets: `make synth`, `make place` (both levels to placement),
 `make route` (both levels to GDS), `make handoff` (GDS, LEF, Liberty per

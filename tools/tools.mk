@@ -74,6 +74,21 @@ $(BUILD)/horntail/synth/synth.v: $(BUILD)/horntail/synth/inputs.sha
 	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 	@cat $(@D)/vt_share.rpt
 
+# The error interrupt ECO's top, from its patched copy of the sources
+ECO_IRQ_SYNTH_INPUTS = tools/synth.tcl $(BUILD)/eco_irq/src/constraints/horntail_func.sdc \
+                       $(call design_files,horntail_irq) $(SLICE_LIB)
+
+$(BUILD)/eco_irq/synth/inputs.sha: FORCE eco-irq-sources
+	$(call content_stamp,$(ECO_IRQ_SYNTH_INPUTS))
+
+$(BUILD)/eco_irq/synth/synth.v: $(BUILD)/eco_irq/synth/inputs.sha
+	jq -r '.files[]' designs/horntail_irq.json > $(@D)/files.f
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) tools/synth.tcl horntail $(@D) \
+	    $(BUILD)/eco_irq/src/constraints/horntail_func.sdc $(@D)/files.f $(SLICE_LIB) > $(@D)/synth.log 2>&1 \
+	    || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+	@cat $(@D)/vt_share.rpt
+
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
@@ -92,24 +107,28 @@ SIM_SEED      ?= 1
 # One plusarg word a run, in place of the bench's list (+test=parity)
 SIM_RUNS      ?=
 
+# The design description whose RTL and bench are run, and their build folder
+SIM_DESIGN    ?= designs/horntail.json
+SIM_DIR       ?= $(BUILD)/sim
+
 .PHONY: sim
 sim:
-	@mkdir -p $(BUILD)/sim
-	@{ jq -r '.files[], .bench.files[]' designs/horntail.json; printf '%s\n' $(SIM_MODELS); } > $(BUILD)/sim/files.f
-	@if [ -n "$(SIM_RUNS)" ]; then printf '%s\n' $(SIM_RUNS); else jq -r '.bench.plusargs[]' designs/horntail.json; fi \
-	    > $(BUILD)/sim/runs.txt
+	@mkdir -p $(SIM_DIR)
+	@{ jq -r '.files[], .bench.files[]' $(SIM_DESIGN); printf '%s\n' $(SIM_MODELS); } > $(SIM_DIR)/files.f
+	@if [ -n "$(SIM_RUNS)" ]; then printf '%s\n' $(SIM_RUNS); else jq -r '.bench.plusargs[]' $(SIM_DESIGN); fi \
+	    > $(SIM_DIR)/runs.txt
 	@status=0; \
 	while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' =' ',='); \
-	    $(SIM_EXE) sim -f $(BUILD)/sim/files.f --top $$(jq -r '.bench.top' designs/horntail.json) \
+	    $(SIM_EXE) sim -f $(SIM_DIR)/files.f --top $$(jq -r '.bench.top' $(SIM_DESIGN)) \
 	        --seed $(SIM_SEED) --threads $(RUN_THREADS) $$args +period_ns=$(SIM_PERIOD_NS) \
-	        > $(BUILD)/sim/$$name.log 2>&1; \
-	    if [ $$? -eq 0 ] && [ "$$(tail -n 1 $(BUILD)/sim/$$name.log)" = "BENCH PASS" ]; then \
+	        > $(SIM_DIR)/$$name.log 2>&1; \
+	    if [ $$? -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ]; then \
 	        echo "PASS $$name"; \
 	    else \
-	        echo "FAIL $$name ($(BUILD)/sim/$$name.log)"; status=1; \
+	        echo "FAIL $$name ($(SIM_DIR)/$$name.log)"; status=1; \
 	    fi; \
-	done < $(BUILD)/sim/runs.txt; \
+	done < $(SIM_DIR)/runs.txt; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -129,6 +148,8 @@ EQUIV_NETLIST_horntail_slice ?= $(BUILD)/horntail_slice/synth/synth.v
 EQUIV_NETLIST_horntail       ?= $(BUILD)/horntail/synth/synth.v
 EQUIV_HINTS_horntail_slice   ?= $(BUILD)/horntail_slice/synth/stages
 EQUIV_HINTS_horntail         ?= $(BUILD)/horntail/synth/stages
+EQUIV_DESIGN_horntail_slice  ?= horntail_slice
+EQUIV_DESIGN_horntail        ?= horntail
 EQUIV_CLOCKS_horntail_slice  := core_clk
 EQUIV_CLOCKS_horntail        := core_clk ahb_clk
 EQUIV_BOXES_horntail         := --blackbox horntail_slice
@@ -153,7 +174,7 @@ equiv-horntail_slice equiv-horntail: equiv-%:
 	rm -rf $(EQUIV_WORK) && mkdir -p $(EQUIV_WORK)/in
 	$(SYNTH_EXE) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(EQUIV_BOXES_$*) \
 	    $(if $(EQUIV_SCAN),$(addprefix --remove-port ,$(SCAN_OUTPUTS))) \
-	    -o $(EQUIV_WORK)/in/ref.v --findings $(EQUIV_WORK)/in/findings.txt $(call design_files,$*) \
+	    -o $(EQUIV_WORK)/in/ref.v --findings $(EQUIV_WORK)/in/findings.txt $(call design_files,$(EQUIV_DESIGN_$*)) \
 	    > $(EQUIV_WORK)/ref.log 2>&1 || { tail -n 20 $(EQUIV_WORK)/ref.log; exit 1; }
 	cp $(EQUIV_NETLIST_$*) $(EQUIV_WORK)/in/net.v
 	if [ -d $(EQUIV_HINTS_$*) ]; then cp -r $(EQUIV_HINTS_$*) $(EQUIV_WORK)/in/stages; fi
@@ -186,8 +207,8 @@ equiv-horntail_slice equiv-horntail: equiv-%:
 # (the ECO stage's where it exists), and its copy without the scan outputs
 LAYOUT_STAGES ?= 6_final 5_route 4_cts 3_6_place_repair_timing
 
-layout_odb = $(firstword $(wildcard $(call flow_results,$(1))_eco/6_final.odb \
-                 $(foreach stage,$(LAYOUT_STAGES),$(call flow_results,$(1))/$(stage).odb)))
+layout_odb = $(or $(LAYOUT_ODB_$(1)),$(firstword $(wildcard $(call flow_results,$(1))_eco/6_final.odb \
+                 $(foreach stage,$(LAYOUT_STAGES),$(call flow_results,$(1))/$(stage).odb))))
 
 .PHONY: netlists $(addprefix netlist-,$(LEVELS)) equiv-layout
 netlists: $(addprefix netlist-,$(LEVELS))

@@ -71,6 +71,9 @@ TEST_STEPS = test-function-slice test-function-top test-layout test-routed-top t
 #   function, slice (2)       -> early, equivalence, floorplan (2)
 #   function, top (5)         -> routed top (7)
 #
+# The layout includes the error interrupt ECO on the routed top, and the
+# top's function, routed and equivalence checks judge the top after it, with
+# the patched RTL and bench.
 # The slice's routed checks are the longest step, because its constraint
 # audits run two modes at a time, so they start as soon as the layout ends.
 # The function checks need no layout. Each step's output is printed when it
@@ -83,20 +86,20 @@ test-function-slice:
 	$(call timed,function slice,$(serial) bench-horntail_slice BENCH_CHECKS=$(TEST_CHECKS))
 
 test-function-top:
-	$(call timed,function top,$(serial) bench-horntail BENCH_CHECKS=$(TEST_CHECKS))
+	$(call timed,function top,$(serial) bench-horntail_irq BENCH_CHECKS=$(TEST_CHECKS))
 
 test-layout:
 	$(call timed,layout,$(serial) layout)
 
 test-routed-top: test-layout test-function-top
-	$(call timed,routed top,$(serial) routed-horntail)
+	$(call timed,routed top,$(serial) routed-horntail_irq)
 
 test-routed-slice: test-layout
 	$(call timed,routed slice,$(serial) routed-horntail_slice)
 
 test-layout-checks: test-layout test-function-slice
 	$(call timed,early,$(serial) early)
-	$(call timed,equivalence,$(serial) equiv-layout RUN_THREADS=$(TEST_EQUIV_THREADS))
+	$(call timed,equivalence,$(serial) equiv-layout-irq RUN_THREADS=$(TEST_EQUIV_THREADS))
 	$(call timed,floorplan,$(serial) check-floorplan)
 
 # Each run has a folder of its own, because a run empties its folder and the

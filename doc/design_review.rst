@@ -427,3 +427,68 @@ below. Release 1.0.1 fixes each at its cause, and the runs named cover it
 |      | jobs takes 153 minutes where the README  |           | top's whole run takes 8 jobs by      |                        |
 |      | gives r8's 86 at 8 jobs.                 |           | default, as in the record.           |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
+
+Review of the error interrupt ECO
+=================================
+
+Release 1.1's ECO (the interrupt text of ``doc/interface.rst``, the patches
+in ``eco/irq/``, ``scripts/eco_cones.py``, ``flow/scripts/eco_irq.tcl`` and
+``signoff/horntail_irq.toml``) was reviewed against the requirements and the
+plan by a reviewer with no part in it, after the first trial layout and
+before the recorded runs. It worked the crossing, each reset alone, the new
+cells' place and timing at the west edge, the scan chain and the method.
+The rise and fall bounds of the interface were recomputed and hold.
+
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| ID   | Failing case                             | Severity  | Fix                                  | Covered by             |
++======+==========================================+===========+======================================+========================+
+| E1   | The ECO script stops on a destroyed      | serious   | The script runs to the end, and each | e5, r10                |
+|      | object, and the only routed database     |           | run's log stands beside its database |                        |
+|      | came from an earlier version.            |           | (``runs/eco_irq_r10.rst``).          |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| E2   | The repair's legalisation runs with the  | serious   | Every release cell stays locked      | frozen in e2 to e5 and |
+|      | release cells free: 1,120 cells and 12   |           | until the results are written.       | r10: 0 cells moved     |
+|      | clock buffers move, and 2,251 release    |           |                                      |                        |
+|      | nets are routed again.                   |           |                                      |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| E3   | irq has 1,130 ps outside where the       | moderate  | irq gets 1,250 ps (50%) in func and  | sdc in r10, make       |
+|      | limits' default entry asks for 1,250,    |           | mbist; the ECO writes its own layout | handoff                |
+|      | and the layout's SDC and the hand-off do |           | SDC, and the hand-off reads the      |                        |
+|      | not constrain it.                        |           | patched constraints.                 |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| E4   | Chain 19 is cut at its output buffer in  | moderate  | The new flops follow the chain's     | e2 to e5, scan check   |
+|      | the south-west corner, so the scan wire  |           | last flop, 15 um away, and the       | in r10                 |
+|      | runs 630 um and six repair buffers land  |           | buffers to the pin carry the chain   |                        |
+|      | far from the register block.             |           | as before.                           |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| E5   | Chain 19 grows from 96 to 115 flops and  | moderate  | Stated in the integration notes;     | scan check in r10      |
+|      | now inverts, and the integration notes   |           | patterns of release 1.0.x do not     |                        |
+|      | still give 96 and true polarity.         |           | apply to release 1.1.                |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| E6   | A structural comparison rewires 89       | moderate  | A SAT proof per cone keeps 49 inputs | e3 to e5, equiv in r10 |
+|      | fabric inputs and copies 228 cells,      |           | on their release logic and copies 40 |                        |
+|      | where about 40 inputs change function,   |           | (165 cells). The old cones of the 40 |                        |
+|      | and leaves 199 release cells without a   |           | stay, since no release cell is       |                        |
+|      | load.                                    |           | removed: 83 cells without a load.    |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| E7   | The frozen table keeps the clock tree    | moderate  | Exceptions for the pin, its          | frozen and goals in    |
+|      | without naming the new leaf and sinks,   |           | neighbour, the leaf and the new      | r10                    |
+|      | the supply layers are not held, and the  |           | registers, with a reason; V7 to M9   |                        |
+|      | configuration has no targets of its own. |           | held; goals on cells added, moved,   |                        |
+|      |                                          |           | removed and resized and on nets      |                        |
+|      |                                          |           | routed again.                        |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| E8   | make signoff and make handoff leave the  | moderate  | make signoff runs the release, then  | r10; CI run            |
+|      | ECO out.                                 |           | the ECO with its own summary; make   |                        |
+|      |                                          |           | handoff writes the top after the     |                        |
+|      |                                          |           | ECO; CI judges that top.             |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| E9   | irq is a register gated with the         | minor     | None in the RTL, which keeps irq low | interface, section 5.4 |
+|      | synchronized AHB reset, so in the cycle  |           | in every cycle of the reset as       |                        |
+|      | in which the reset asserts it can pulse  |           | specified. The interface states that |                        |
+|      | after the edge.                          |           | irq is sampled on ahb_clk and never  |                        |
+|      |                                          |           | used as an edge.                     |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| E10  | "Every other port behaves as in release  | minor     | Qualified: 0x028 answers OKAY and    | interface, section 5.4 |
+|      | 1.0" is false at offset 0x028.           |           | reads 0 from release 1.1.            |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+

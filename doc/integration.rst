@@ -175,6 +175,8 @@ along the edge from the south-west corner.
 | core_clk, ahb_clk, ahb_*           | West  | y = 188.0 to 196.7 (west       | 88      | ahb_*: 1,130 ps  |
 |                                    |       | channel)                       |         | (45%)            |
 +------------------------------------+-------+--------------------------------+---------+------------------+
+| irq (from release 1.1)             | West  | y = 187.932, below core_clk    | 1       | 1,250 ps (50%)   |
++------------------------------------+-------+--------------------------------+---------+------------------+
 | scan_in and scan_out of chains 4   | West  | y = 196.9 to 199.7             | 16      | 50% of own clock |
 | to 7 and 12 to 15                  |       |                                |         |                  |
 +------------------------------------+-------+--------------------------------+---------+------------------+
@@ -408,22 +410,26 @@ high and both clocks at 10 ns from their own pins. No chain mixes clocks. The
 chains are listed below, and the netlists carry their order.
 
 ==========  ===========  ========  ==========================  =====================  ===========
-Chains      Ports        Clock     Place                       Flip-flops each        r6 polarity
+Chains      Ports        Clock     Place                       Flip-flops each        Polarity
 ==========  ===========  ========  ==========================  =====================  ===========
 0 to 15     scan_in[n],  core_clk  Chain 4s+k is chain k of    1,948                  true
             scan_out[n]            slice s
 16, 17      as above     core_clk  Top                         2,523                  inverting
 18          as above     core_clk  Top                         2,524                  true
-19          as above     ahb_clk   Top                         96                     true
+19          as above     ahb_clk   Top                         96 in release 1.0.x,   true, and
+                                                               115 from release 1.1   inverting
+                                                                                      from 1.1
 ==========  ===========  ========  ==========================  =====================  ===========
 
 The longest chain holds 2,524 flip-flops, so one load takes 2,524 shift
 cycles (25.2 us at 10 ns). An inverting chain delivers the complement of the
 bit that was shifted in. The chains are stitched by location in the layout,
 and the lengths and polarities above come from the project's scan check on
-the routed netlists of run r6 (``make check-scan``), in which a pattern
-shifted through every chain. The polarity follows the stitching, and in run
-r8 the inverting chains are 16 and 17.
+the routed netlists (``make check-scan``), in which a pattern shifted through
+every chain, in runs r8 and r9 for release 1.0.x and r10 for release 1.1. The
+ECO of release 1.1 adds its 19 registers at the end of chain 19, after
+``u_ahb_reset.u_sync.second_stage``, so test patterns of release 1.0.x do not
+apply to it.
 
 MBIST
 -----

@@ -10,10 +10,10 @@ Block
 
 Horntail-SF answers lookups from eight home-node ports with the agents that
 may hold a 64-byte line, keeps its entries inclusive of the eight agents'
-caches by back-invalidations on four channels, and is configured through an
-AHB-Lite slave. The lookup, result and back-invalidation ports run on
-``core_clk`` (952 ps). The AHB-Lite port runs on ``ahb_clk`` (2.5 ns), which
-is asynchronous to it.
+caches by back-invalidations on four channels, is configured through an
+AHB-Lite slave and reports errors on an interrupt. The lookup, result and
+back-invalidation ports run on ``core_clk`` (952 ps). The AHB-Lite port and
+the interrupt run on ``ahb_clk`` (2.5 ns), which is asynchronous to it.
 
 Ports
 =====
@@ -97,7 +97,7 @@ Four channels run on ``core_clk``, channel c carrying the evictions of slice c
 AHB-Lite port
 -------------
 
-The AHB-Lite slave runs on ``ahb_clk``.
+The AHB-Lite slave and the interrupt run on ``ahb_clk``.
 
 +----------------+------+-------+--------------------------------------------------------------+
 | Port           | Dir  | Width | Description                                                  |
@@ -122,6 +122,10 @@ The AHB-Lite slave runs on ``ahb_clk``.
 | ahb_hresp      | out  | 1     | 0 OKAY, 1 ERROR                                              |
 +----------------+------+-------+--------------------------------------------------------------+
 | ahb_hrdata     | out  | 32    | Read data                                                    |
++----------------+------+-------+--------------------------------------------------------------+
+| irq            | out  | 1     | Registered level, high while an enabled ERRORS bit is set,   |
+|                |      |       | low whenever the synchronized AHB reset is asserted, from    |
+|                |      |       | release 1.1 (section 5.4)                                    |
 +----------------+------+-------+--------------------------------------------------------------+
 
 Test ports
@@ -315,10 +319,11 @@ Offset  Register       Domain  Access  Reset
 0x01C   WAKES          core    WC      0x0000_0000
 0x020   ERRORS         core    W1C     0x0000_0000
 0x024   SLEEP_STATE    core    RO      0xFFFF_FFFF
+0x028   IRQ_ENABLE     fabric  RW      0x0000_0000
 ======  =============  ======  ======  ===========
 
 Reset values are those after the domain's own reset. After initialization
-STATUS reads 0x0000_00F1.
+STATUS reads 0x0000_00F1. IRQ_ENABLE exists from release 1.1 (section 5.4).
 
 Fields
 ------
@@ -376,6 +381,13 @@ The fields are listed below. Bits not listed read 0 and ignore writes.
 | SLEEP_STATE   | 31:0   | AWAKE              | 1s    | Bit 8s+4b+g set when group g of bank b of      |
 |               |        |                    |       | slice s is awake                               |
 +---------------+--------+--------------------+-------+------------------------------------------------+
+| IRQ_ENABLE    | 3:0    | CREDIT_OVERFLOW    | 0     | Bit c lets ERRORS.CREDIT_OVERFLOW of channel c |
+|               |        |                    |       | raise irq                                      |
++---------------+--------+--------------------+-------+------------------------------------------------+
+| IRQ_ENABLE    | 4      | RESERVED_OPCODE    | 0     | Lets ERRORS.RESERVED_OPCODE raise irq          |
++---------------+--------+--------------------+-------+------------------------------------------------+
+| IRQ_ENABLE    | 5      | PARITY             | 0     | Lets ERRORS.PARITY raise irq                   |
++---------------+--------+--------------------+-------+------------------------------------------------+
 
 The access types have the meanings below. A count or error bit whose event
 falls in the same core cycle as its clear keeps that event.
@@ -395,6 +407,8 @@ whenever either reset ends. Forwarding finishes within 32 fabric cycles after
 a write, or after the later of the two resets is released. A core-domain
 access waits until every earlier forwarding is done, so it observes the
 configuration written before it. Configuration writes always complete OKAY.
+IRQ_ENABLE is also held and read in the fabric domain, and it is not
+forwarded.
 
 AHB-Lite behaviour
 ------------------
@@ -409,11 +423,12 @@ cycles.
 | IDLE or BUSY, or ahb_hsel low                      | OKAY, no wait state, no effect           |
 +----------------------------------------------------+------------------------------------------+
 | Size other than word, haddr bits 1:0 not zero, or  | ERROR                                    |
-| offset above 0x024                                 |                                          |
+| offset above 0x028                                 |                                          |
 +----------------------------------------------------+------------------------------------------+
 | Write to ID, STATUS or SLEEP_STATE                 | ERROR                                    |
 +----------------------------------------------------+------------------------------------------+
-| Other access to ID, SLEEP_CTRL or PREDICT_CTRL     | OKAY, no wait state                      |
+| Other access to ID, SLEEP_CTRL, PREDICT_CTRL or    | OKAY, no wait state                      |
+| IRQ_ENABLE                                         |                                          |
 +----------------------------------------------------+------------------------------------------+
 | Core-domain register, core domain running          | OKAY after at most 16 wait states        |
 +----------------------------------------------------+------------------------------------------+
@@ -440,6 +455,86 @@ held in its address phase and then performed. This keeps the slave from
 accepting a transfer that the logic behind it, still in reset, would lose.
 The fabric must tolerate ``ahb_hreadyout`` being low in reset.
 
+Interrupt
+---------
+
+``irq`` is high while an ERRORS bit and the same bit of IRQ_ENABLE are both
+set. Each ERRORS bit crosses to the fabric domain through a separate
+two-stage synchronizer, and the enabled bits are combined into one register
+on ``ahb_clk``, which drives the port through a gate with the synchronized
+AHB reset. With IRQ_ENABLE at its reset value ``irq`` stays low and every
+other port behaves as in release 1.0, except that an access to offset 0x028
+answers OKAY and reads 0 where release 1.0 answers ERROR. ``irq`` and
+IRQ_ENABLE exist from release 1.1, which adds them to the released top as an
+ECO. Release 1.0.x has no ``irq`` port, and the ID register is the same in
+both, so software tells them apart by an access to 0x028.
+
+``irq`` is a level that the interrupt controller must sample on ``ahb_clk``,
+within the output budget of the integration notes. In the cycle in which the
+synchronized AHB reset asserts, the register and the reset change at the same
+edge, and ``irq`` can pulse after that edge for less than the budget. A
+sampler on ``ahb_clk`` never sees the pulse, but ``irq`` must not be used as
+an edge or as a clock.
+
+The delays of ``irq`` are listed below. C0 is the ``core_clk`` edge at which
+the ERRORS bit is set. D0 is the ``ahb_clk`` edge that samples the address
+phase of the write, where its data phase starts. Edge n is the nth rising
+edge after the reference, and ``irq`` takes its new value at that edge. The
+counts assume the periods of section 1 and a delay of at most one core period
+(952 ps) on every path between the domains.
+
++--------------------------------+------+---------------------+--------------------------------+
+| Change of irq                  | From | ahb_clk edge        | core_clk cycles                |
++================================+======+=====================+================================+
+| Rise after an ERRORS bit is    | C0   | 3rd or 4th          | 5.25 to 8.88, so irq is low at |
+| set whose enable is set        |      |                     | the 5th edge and high from the |
+|                                |      |                     | 9th                            |
++--------------------------------+------+---------------------+--------------------------------+
+| Fall after a W1C write of      | D0   | 4th or 5th          | 10.5 to 13.1                   |
+| ERRORS that clears the last    |      |                     |                                |
+| enabled bit that is set        |      |                     |                                |
++--------------------------------+------+---------------------+--------------------------------+
+| Rise or fall after a write of  | D0   | 1st, which ends the | 2.63                           |
+| IRQ_ENABLE                     |      | data phase          |                                |
++--------------------------------+------+---------------------+--------------------------------+
+
+A zero-delay simulation shows a rise at the 3rd edge, because the 4th needs a
+synchronizer that resolves late or a slow crossing. The W1C row holds when
+the write finds the handshake idle, with no forwarding in progress and no
+core-domain transfer ended at D0 or at either of the two edges before it.
+Whatever the handshake, ``irq`` falls at the earliest two edges before the
+edge that ends the W1C write's data phase and at the latest at that edge. It
+is therefore low once the write has completed.
+
+A reset of either domain acts on ``irq`` and IRQ_ENABLE as below.
+
++----------------+------------+-------------------------------------------------------------+
+| Reset          | IRQ_ENABLE | irq                                                         |
++================+============+=============================================================+
+| ahb_rst_n      | Cleared    | Low in every cycle in which the synchronized AHB reset is   |
+| alone          |            | asserted, together with ahb_hreadyout, and low after it     |
+|                |            | until IRQ_ENABLE is written. ERRORS keeps its bits, and a   |
+|                |            | write that enables a set bit raises irq at the end of its   |
+|                |            | data phase                                                  |
++----------------+------------+-------------------------------------------------------------+
+| core_rst_n     | Kept       | ERRORS is cleared at E3 of section 6, and irq falls at the  |
+| alone          |            | 3rd or 4th ahb_clk edge after E3, as a rise does after C0   |
++----------------+------------+-------------------------------------------------------------+
+| Both           | Cleared    | As ahb_rst_n alone, with ERRORS cleared                     |
++----------------+------------+-------------------------------------------------------------+
+
+In test mode the AHB reset comes from the ``ahb_rst_n`` pin, and the ``irq``
+register is a scan flop of chain 19. During shift ``irq`` therefore shows the
+chain data passing through that flop while ``ahb_rst_n`` is high, and it is
+low while ``ahb_rst_n`` is low. The integrator must mask ``irq`` at the
+interrupt controller while ``test_mode`` is high. Both resets must be applied
+after ``test_mode`` falls and before ``irq`` is unmasked, because shift leaves
+chain data in IRQ_ENABLE and ERRORS.
+
+MBIST leaves IRQ_ENABLE and ``irq`` working as in functional operation. The
+march sets no ERRORS bit. The channels stay active, however, and a credit
+that overflows during MBIST still sets its bit and can raise ``irq``.
+
 Resets
 ======
 
@@ -453,8 +548,9 @@ below.
 | alone          | cancelled, channels reset, arrays initialized, | again when the reset ends      |
 |                | groups awake, predictor rows cleared           |                                |
 +----------------+------------------------------------------------+--------------------------------+
-| ahb_rst_n      | Lookups go on with the old configuration until | SLEEP_CTRL and PREDICT_CTRL to |
-| alone          | the defaults arrive                            | their defaults, then forwarded |
+| ahb_rst_n      | Lookups go on with the old configuration until | Every register to its reset    |
+| alone          | the defaults arrive                            | value, SLEEP_CTRL and          |
+|                |                                                | PREDICT_CTRL then forwarded    |
 +----------------+------------------------------------------------+--------------------------------+
 | Both           | As core_rst_n alone                            | As ahb_rst_n alone             |
 +----------------+------------------------------------------------+--------------------------------+
@@ -538,7 +634,8 @@ Chains    Clock     Place
 With ``test_mode`` high both resets come straight from their pins, so the
 tester must hold ``core_rst_n`` and ``ahb_rst_n`` high while it shifts. The
 scan shift constraints hold them there. ``scan_en`` is the test enable of every
-clock gate, so the macro clocks run during shift whatever the sleep state.
+clock gate, so the macro clocks run during shift whatever the sleep state. What ``irq`` shows in test mode is given in section
+5.4.
 
 Requests that meet
 ==================
@@ -696,4 +793,9 @@ the serial-order check of section 3.3.
 +------+--------------------------------+------------------------------------------+----------------------------+
 | 43   | mbist_mode high during a core  | MBIST starts after initialization        | mbist_done                 |
 |      | reset                          |                                          |                            |
++------+--------------------------------+------------------------------------------+----------------------------+
+| 44   | W1C of one enabled ERRORS bit  | irq may be low for one fabric cycle,     | irq high again within the  |
+|      | and an event that sets another | because the bits cross through separate  | rise bound of section 5.4  |
+|      | enabled bit, in the same core  | synchronizers                            |                            |
+|      | cycle                          |                                          |                            |
 +------+--------------------------------+------------------------------------------+----------------------------+

@@ -12,9 +12,12 @@ KIT_NLDM     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_RUN   ?= $(RUN)
 CHECK_STAGE ?= 6_final
 
-# The top's ECO stage stands for its final layout where it exists
+# The top's ECO stage stands for its final layout where it exists, and
+# TOP_FINAL_DIR names another final top (a functional ECO's)
+TOP_FINAL_DIR ?=
 check_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/$(CHECK_RUN)
-check_final   = $(firstword $(wildcard $(call check_results,$(1))_eco/$(2)) $(call check_results,$(1))/$(2))
+check_final   = $(if $(and $(TOP_FINAL_DIR),$(filter horntail,$(1))),$(TOP_FINAL_DIR)/$(2), \
+                  $(firstword $(wildcard $(call check_results,$(1))_eco/$(2)) $(call check_results,$(1))/$(2)))
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-rtl
 .PHONY: check-reset-x-netlist check-vt check-clock-tree check-clock-tree-slice check-clock-tree-top
@@ -85,6 +88,9 @@ check-scan-top: check-tools $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_
 # ------------------------------------------------------------------------------
 
 RESET_X_DIR          = $(CHECKS_DIR)/reset_x
+RESET_X_DESIGN      ?= designs/horntail.json
+RESET_X_BENCH       ?= tests/reset_x_tb.sv
+RESET_X_PACKAGE     ?= rtl/hts_pkg.sv
 RESET_X_MODELS       = $(CHECK_CELLS) $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
 RESET_X_SLICE_NETLIST ?= $(call check_final,horntail_slice,6_final.v)
 RESET_X_TOP_NETLIST   ?= $(call check_final,horntail,6_final.v)
@@ -103,10 +109,10 @@ endef
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
 
 check-reset-x-rtl: check-tools $(CHECK_CELLS)
-	$(call reset_x_run,rtl,$$(jq -r '.files[]' designs/horntail.json) $(RESET_X_MODELS) tests/reset_x_tb.sv)
+	$(call reset_x_run,rtl,$$(jq -r '.files[]' $(RESET_X_DESIGN)) $(RESET_X_MODELS) $(RESET_X_BENCH))
 
 check-reset-x-netlist: check-tools $(CHECK_CELLS) | $(RESET_X_SLICE_NETLIST) $(RESET_X_TOP_NETLIST)
-	$(call reset_x_run,netlist,rtl/hts_pkg.sv $(RESET_X_MODELS) $(RESET_X_SLICE_NETLIST) $(RESET_X_TOP_NETLIST) tests/reset_x_tb.sv)
+	$(call reset_x_run,netlist,$(RESET_X_PACKAGE) $(RESET_X_MODELS) $(RESET_X_SLICE_NETLIST) $(RESET_X_TOP_NETLIST) $(RESET_X_BENCH))
 
 # ------------------------------------------------------------------------------
 # SLVT share of both levels
@@ -170,6 +176,7 @@ check-clock-tree-top: check-tools check-clock-tree-slice
 SIGNOFF_TOP_RUN   ?= $(BUILD)/signoff/horntail
 SIGNOFF_SLICE_RUN ?= $(BUILD)/signoff/horntail_slice
 FLAT_MODES        ?= func scan_shift mbist
+FLAT_SDC_DIR      ?= constraints
 FLAT_CORNERS      ?= SS TT FF
 
 check-flat-timing: check-tools
@@ -178,7 +185,7 @@ check-flat-timing: check-tools
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
 	        runs=$$((runs + 1)); \
-	        MODE=$$mode CORNER=$$corner SDC=constraints/horntail_$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
+	        MODE=$$mode CORNER=$$corner SDC=$(FLAT_SDC_DIR)/horntail_$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
 	        TOP_RUN=$(SIGNOFF_TOP_RUN) SLICE_RUN=$(SIGNOFF_SLICE_RUN) \
 	            $(CHECK_TIMER) -exit -no_init -threads $(RUN_THREADS) scripts/flat_timing.tcl \
 	            > $(CHECKS_DIR)/flat/$$mode.$$corner.rpt 2>&1; status=$$?; \

@@ -194,8 +194,11 @@ check-floorplan-slice:
 	LEVEL=horntail_slice CONFIG=flow/horntail_slice/config.mk DEF=$(call latest_def,horntail_slice) \
 	    LEFS="$(SLICE_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl
 
+# A functional ECO's final top is judged in place of the placed one
+FLOORPLAN_TOP_DEF ?= $(call latest_def,horntail)
+
 check-floorplan-top:
-	LEVEL=horntail CONFIG=flow/horntail/config.mk DEF=$(call latest_def,horntail) \
+	LEVEL=horntail CONFIG=flow/horntail/config.mk DEF=$(FLOORPLAN_TOP_DEF) \
 	    LEFS="$(TOP_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl
 
 grid-drop: grid-drop-slice grid-drop-top

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_SDC_DIR ?= constraints
 TOP_VIEWS    = $(BUILD)/horntail/views
 TOP_FINAL    = $(TOP_RESULTS)_eco
 TOP_CORNERS ?= slow typ fast
@@ -49,7 +50,7 @@ define handoff_copy
 	cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp $(2)/6_final.sdc  $(HANDOFF_DIR)/$(1)/$(1)_layout.sdc
 	for mode in func scan_shift mbist; do \
-	    ODB=$(2)/6_final.odb SPEF=$(2)/6_final.spef SDC=constraints/$(1)_$$mode.sdc \
+	    ODB=$(2)/6_final.odb SPEF=$(2)/6_final.spef SDC=$(HANDOFF_SDC_DIR)/$(1)_$$mode.sdc \
 	    MACRO_LIBS="$(5)" OUT=$(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
 	        $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/write_mode_sdc.tcl \
 	        > $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc.log 2>&1 \
@@ -72,4 +73,5 @@ handoff-slice: $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/horntail_slice.lef
 handoff-top: abstract-top
 	$(call handoff_copy,horntail,$(TOP_FINAL),$(TOP_VIEWS),$(TOP_CORNERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_slow.lib)
 
-handoff: handoff-slice handoff-top
+# The top is handed off as it stands after the error interrupt ECO
+handoff: handoff-slice handoff-irq

@@ -31,7 +31,7 @@ check_target.flat_timing   = check-flat-timing
 check_target.ir_hier       = check-ir-hier
 check_target.bump_currents = check-bump-currents
 
-.PHONY: signoff signoff-layout signoff-beside-slice signoff-layout-checks signoff-run-checks
+.PHONY: signoff signoff-release signoff-layout signoff-beside-slice signoff-layout-checks signoff-run-checks
 .PHONY: signoff-checks signoff-summary $(addprefix signoff-part-,$(LEVELS)) $(addprefix signoff-run-,$(LEVELS))
 
 # ------------------------------------------------------------------------------
@@ -76,17 +76,24 @@ signoff-beside-slice: signoff-part-horntail_slice signoff-layout-checks
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-# Layouts, the slice's whole run beside the layout checks, the top's whole
-# run, whose levels check reads the slice's report, then the checks that
-# read both runs. A failed layout stops here, because the runs would judge
-# an older one.
-signoff:
+# The release: layouts, the slice's whole run beside the layout checks, the
+# top's whole run, whose levels check reads the slice's report, then the
+# checks that read both runs. A failed layout stops here, because the runs
+# would judge an older one.
+signoff-release:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	+@$(call part,layout,signoff-layout)
 	+@if $(layout_built); then $(MAKE) --no-print-directory -j 2 signoff-beside-slice; fi
 	+@if $(layout_built); then $(call part,horntail,signoff-run-horntail); fi
 	+@if $(layout_built); then $(MAKE) --no-print-directory signoff-run-checks; fi
 	+@$(MAKE) --no-print-directory signoff-summary
+
+# The release, then the top after the error interrupt ECO, each with its own
+# summary; both must sign off
+signoff:
+	+@$(MAKE) --no-print-directory signoff-release; release=$$?; \
+	$(MAKE) --no-print-directory signoff-irq; eco=$$?; \
+	[ $$release -eq 0 ] && [ $$eco -eq 0 ]
 
 # The project checks alone, on the layouts in the build and the last whole
 # runs, whose verdicts are read from their reports

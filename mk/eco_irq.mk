@@ -19,7 +19,7 @@ ECO_IRQ_TREES   = rtl tb tests model constraints
 # patch or a released source changes in content.
 eco-irq-sources:
 	@mkdir -p $(ECO_IRQ_DIR)
-	@{ cat $(ECO_IRQ_PATCHES); git ls-files -s $(ECO_IRQ_TREES); } | sha1sum > $(ECO_IRQ_DIR)/sources.new
+	@{ cat $(ECO_IRQ_PATCHES); find $(ECO_IRQ_TREES) -type f | sort | xargs cat; } | sha1sum > $(ECO_IRQ_DIR)/sources.new
 	@if cmp -s $(ECO_IRQ_DIR)/sources.new $(ECO_IRQ_DIR)/sources.sha && [ -d $(ECO_IRQ_SRC) ]; then \
 	    rm $(ECO_IRQ_DIR)/sources.new; \
 	else \

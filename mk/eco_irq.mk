@@ -103,7 +103,8 @@ eco-irq-top:
 # ------------------------------------------------------------------------------
 
 # The ECO's whole run and its project checks, in folders of their own. The
-# slice's whole run of the release stands, since the slice is not touched.
+# slice's whole run of the release stands, since the slice is not touched,
+# and the summary reads its verdict from its report.
 ECO_IRQ_RUN       = $(BUILD)/signoff/horntail_irq
 ECO_IRQ_CHECKS    = $(BUILD)/checks_irq
 ECO_IRQ_SO_LOGS   = $(BUILD)/signoff/logs_irq
@@ -133,7 +134,8 @@ signoff-irq-parts:
 	    $(call part,horntail,signoff-irq-run); \
 	    $(MAKE) --no-print-directory signoff-layout-checks signoff-run-checks; fi
 	+@$(MAKE) --no-print-directory signoff-summary \
-	    SUMMARY_ARGS="--level horntail_slice=$(BUILD)/signoff/horntail_slice --level horntail=$(ECO_IRQ_RUN) --checks $(LAYOUT_CHECKS) $(RUN_CHECKS)"
+	    SUMMARY_ARGS="--earlier-runs --level horntail_slice=$(BUILD)/signoff/horntail_slice \
+	                  --level horntail=$(ECO_IRQ_RUN) --checks $(LAYOUT_CHECKS) $(RUN_CHECKS)"
 
 # ------------------------------------------------------------------------------
 # Hand-off of the top after the ECO

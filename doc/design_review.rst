@@ -422,10 +422,13 @@ below. Release 1.0.1 fixes each at its cause, and the runs named cover it
 |      | next commit.                             |           | the documents, the run and the       |                        |
 |      |                                          |           | changes.                             |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| M6   | CI takes 33 minutes against the aim of   | moderate  | The slice's routed checks start when | clean-clone CI run     |
-|      | 30, and make signoff at its default of 6 |           | the layout ends, on 6 cores. The     |                        |
-|      | jobs takes 153 minutes where the README  |           | top's whole run takes 8 jobs by      |                        |
-|      | gives r8's 86 at 8 jobs.                 |           | default, as in the record.           |                        |
+| M6   | CI takes 33 minutes against the aim of   | moderate  | The slice's routed checks start when | r9 (79 min); clean-    |
+|      | 30, and make signoff at its default of 6 |           | the layout ends, on 6 cores. The     | clone CI at 984d3aa:   |
+|      | jobs takes 153 minutes where the README  |           | top's whole run takes 8 jobs by      | 38 min with the ECO,   |
+|      | gives r8's 86 at 8 jobs.                 |           | default, as in the record. Open: CI  | open                   |
+|      |                                          |           | with the ECO of release 1.1 takes 38 |                        |
+|      |                                          |           | minutes, the slice's routed checks   |                        |
+|      |                                          |           | 27 of them.                          |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 
 Review of the error interrupt ECO
@@ -478,7 +481,7 @@ The rise and fall bounds of the interface were recomputed and hold.
 |      |                                          |           | removed and resized and on nets      |                        |
 |      |                                          |           | routed again.                        |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| E8   | make signoff and make handoff leave the  | moderate  | make signoff runs the release, then  | r10; CI run            |
+| E8   | make signoff and make handoff leave the  | moderate  | make signoff runs the release, then  | r10; CI at 984d3aa     |
 |      | ECO out.                                 |           | the ECO with its own summary; make   |                        |
 |      |                                          |           | handoff writes the top after the     |                        |
 |      |                                          |           | ECO; CI judges that top.             |                        |

@@ -21,9 +21,13 @@ Hand-off views
 Views
 -----
 
-``make handoff`` writes the views below to ``build/handoff/LEVEL/`` from the
-routed layouts of run r8 (commit ``58c07c8``). Each view
-is listed with its corner and the check that it passed in that run.
+``make handoff`` writes the views below to ``build/handoff/LEVEL/``. From
+release 1.1 the top's views are those of the top after the error interrupt
+ECO (``horntail`` with the ``irq`` port, its pin on M4 and its 1,250 ps
+budget in the mode SDCs), and the slice's are the release's. The checks
+below were run on the routed layouts of run r8 (commit ``58c07c8``), written
+and checked after the run with ``make handoff`` and ``make check-views``.
+Each view is listed with its corner and the check that it passed.
 
 +--------------------------------+----------------+---------------------+------------------------------------------------+
 | View                           | Level          | Corner              | Check passed                                   |
@@ -306,7 +310,8 @@ Figure                        Value
 ============================  ===============================================
 Virus power, estimate         about 320 mW at TT
 Virus power, r6               295.3 mW (estimate, see section 6.3)
-Virus power, final            295.4 mW in run r8 (estimate)
+Virus power, r8 and r9        295.4 and 295.5 mW (estimate)
+Virus power, r10 (1.1)        295.5 mW (estimate)
 Static drop, partition        at most 0.5% at the virus power
 Static drop, top              at most 1.9% at the virus power
 Clock buffers and inverters   at most 1.6% at the virus power, both levels
@@ -446,18 +451,23 @@ invalidated their coherent lines before the next lookup.
 Sign-off status
 ===============
 
-Run r8 ran the whole sign-off on both levels. Its verdicts and
-the project's own checks are recorded in ``runs/signoff_r8.rst``, and any target
-that is still missed is listed there with its best figure and cause.
+Runs r9 (release 1.0.1) and r10 (the top after the ECO of release 1.1) ran
+the whole sign-off. Their verdicts and the project's own checks are recorded
+in ``runs/signoff_r9.rst`` and ``runs/eco_irq_r10.rst``, and the README lists
+what stays open. The Liberty and SDC checks of the views ran after run r8 on
+its layouts.
+
+The table gives each item with the run that judged it.
 
 ==================================  =================================================
-Item                                r8
+Item                                Result
 ==================================  =================================================
-Slice, whole sign-off               SIGNOFF PASS, 27 passed
-Top, whole sign-off                 SIGNOFF PASS, 28 passed
-Project checks of ``make signoff``  pass, 7 of 7
-Clock-cell drop, both levels added  pass, worst 1.47% against 1.6%
-Liberty views against the layout    PASS at SS, TT and FF
-Hand-off SDC read alone             PASS, all eight files
-Current through the bumps           PASS, 422.0 mA on each rail (0.5% allowed)
+Slice, whole sign-off               SIGNOFF PASS, 27 passed (r9)
+Top, whole sign-off, release 1.0.1  SIGNOFF PASS, 28 passed (r9)
+Top after the ECO, whole sign-off   SIGNOFF PASS, 29 passed (r10)
+Project checks of ``make signoff``  pass, 8 of 8 (r9, and r10 on the top after the ECO)
+Clock-cell drop, both levels added  pass, worst 1.47% against 1.6% (r10)
+Current through the bumps           PASS, 422.1 mA on each rail (r10)
+Liberty views against the layout    PASS at SS, TT and FF (r8 layouts)
+Hand-off SDC read alone             PASS, all eight files (r8 layouts)
 ==================================  =================================================

@@ -147,7 +147,7 @@ The test ports are listed below. In functional operation ``test_mode``,
 +--------------+------+-------+--------------------------------------------------------------+
 | mbist_mode   | in   | 1     | Static, core_clk domain, requests MBIST                      |
 +--------------+------+-------+--------------------------------------------------------------+
-| mbist_done   | out  | 1     | Registered, high from the end of the march until mbist_mode  |
+| mbist_done   | out  | 1     | Registered, high from the end of the flush until mbist_mode  |
 |              |      |       | falls                                                        |
 +--------------+------+-------+--------------------------------------------------------------+
 | mbist_fail   | out  | 1     | Registered, sticky until mbist_mode falls                    |
@@ -585,8 +585,12 @@ An AHB reset alone does not touch lookups, counters or the arrays.
 MBIST
 =====
 
-MBIST is entered and left with ``mbist_mode`` as below. When no lookup is
-outstanding and credits are available, ``mbist_done`` rises within 2,048 core
+MBIST is entered and left with ``mbist_mode`` as below. Entered with no
+lookup outstanding, a run takes exactly 1,554 core cycles, from the first
+``core_clk`` edge that samples ``mbist_mode`` high to the edge that raises
+``mbist_done``: 2 of entry, 8 of hold, 1,536 of march and 8 of flush.
+Outstanding lookups, deferred writes and back-invalidations lengthen only
+the drain, and with credits available ``mbist_done`` rises within 2,048 core
 cycles of ``mbist_mode``.
 
 +----------------------+----------------------------------------------------------------------+
@@ -602,6 +606,8 @@ cycles of ``mbist_mode``.
 +----------------------+----------------------------------------------------------------------+
 | March                | up(w0), up(r0,w1), down(r1,w0), up(r0) on all 34 macros at once,     |
 |                      | 1,536 cycles                                                         |
++----------------------+----------------------------------------------------------------------+
+| Flush                | The last reads' compare reaches both error registers, for 8 cycles   |
 +----------------------+----------------------------------------------------------------------+
 | Result               | mbist_done rises, and mbist_fail is high if any read mismatched      |
 +----------------------+----------------------------------------------------------------------+

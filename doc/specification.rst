@@ -133,9 +133,10 @@ The top holds the units listed below.
 |                  | one filled slot per port and cycle, lowest index     |                        |
 |                  | first                                                |                        |
 +------------------+------------------------------------------------------+------------------------+
-| Register block   | AHB-Lite slave, configuration master copies, request | 10 registers           |
-|                  | and acknowledge crossing with held data, counters in |                        |
-|                  | the core domain                                      |                        |
+| Register block   | AHB-Lite slave, configuration master copies, request | 10 registers, 11 from  |
+|                  | and acknowledge crossing with held data, counters in | release 1.1            |
+|                  | the core domain; from release 1.1 the error          |                        |
+|                  | interrupt (interface, section 5.4)                   |                        |
 +------------------+------------------------------------------------------+------------------------+
 | MBIST controller | March of all 34 macros at the core clock through the | 1                      |
 |                  | collars                                              |                        |
@@ -606,6 +607,8 @@ along the edge from the die's south-west corner.
 +--------+----------------------------------------------+----------------------------+-------+
 | West   | core_clk, ahb_clk and ahb_*                  | y = 188.0 to 196.7, in the | 88    |
 |        |                                              | west channel               |       |
++--------+----------------------------------------------+----------------------------+-------+
+| West   | irq, from release 1.1, below core_clk        | y = 187.932                | 1     |
 +--------+----------------------------------------------+----------------------------+-------+
 | West   | scan_in and scan_out of chains 4 to 7 and 12 | y = 196.9 to 199.7         | 16    |
 |        | to 15, which run through the north           |                            |       |

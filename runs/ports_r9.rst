@@ -93,15 +93,15 @@ margins that stand for the gap above, on the port paths only.
 3. Runs
 =======
 
-======  ====================================================  =========  =========  =========  =========
-Run     Change on r8's routed top                             Top setup  Top hold   Flat       Flat hold
-                                                              (ps)       (ps)       setup (ps) (ps)
-======  ====================================================  =========  =========  =========  =========
-r8      release 1.0                                           +13.6      +11.4      +0.7       +9.8
-r9a     outputs sized to 50 ps, port hold target 20 ps        +10.8      +11.3      +10.3      +9.7
-r9b     outputs to 60 ps, cells swapped for port hold         +8.7       +14.8      +15.8      +10.8
-r9c     as r9b, with no setup taken at the drivers            +14.1      +11.7      +15.2      +10.8
-======  ====================================================  =========  =========  =========  =========
+======  ====================================================  ==========  ==========  ==========  ==========
+Run     Change on r8's routed top                             Top setup   Top hold    Flat setup  Flat hold
+                                                              (ps)        (ps)        (ps)        (ps)
+======  ====================================================  ==========  ==========  ==========  ==========
+r8      release 1.0                                           +13.6       +11.4       +0.7        +9.8
+r9a     outputs sized to 50 ps, port hold target 20 ps        +10.8       +11.3       +10.3       +9.7
+r9b     outputs to 60 ps, cells swapped for port hold         +8.7        +14.8       +15.8       +10.8
+r9c     as r9b, with no setup taken at the drivers            +14.1       +11.7       +15.2       +10.8
+======  ====================================================  ==========  ==========  ==========  ==========
 
 In r9a, a hold target of 20 ps on every path took 1,044 buffers, against 72,
 and was dropped before routing for the port-only target. Output sizing

@@ -12,7 +12,9 @@ the working tree with the change that their record names, and the commit
 given is the first that holds their scripts (r7d is that commit with the
 tree builder's own tree at the top); "(flow)" marks the flow's own timing
 where the sign-off's was not run. The trials r9a and r9b ran ECO stages
-that were never committed, and r9c is the stage of ``fac3170``.
+that were never committed, and r9c is the stage of ``fac3170``. The ECO
+trials e1 to e4 ran versions of ``flow/scripts/eco_irq.tcl`` that were never
+committed, and e5 is that of ``56392a7``.
 
 .. list-table::
    :header-rows: 1
@@ -398,3 +400,70 @@ that were never committed, and r9c is the stage of ``fac3170``.
      - 0
      - 49,918 cells
      - ``signoff_r9.rst``
+
+   * - e1
+     - top (ECO)
+     - \-
+     - ECO on r9c, logic, frozen, timing checks; frozen and parasitics FAIL
+     - +13.8
+     - 0
+     - +11.8
+     - none
+     - 0
+     - 269 cells added, 1,120 moved
+     - ``eco_irq_r10.rst``
+   * - e2
+     - top (ECO)
+     - \-
+     - as e1; frozen, electrical and parasitics FAIL
+     - +13.8
+     - 0
+     - +11.6
+     - none
+     - 0
+     - 249 added, 0 moved
+     - ``eco_irq_r10.rst``
+   * - e3
+     - top (ECO)
+     - \-
+     - as e1; electrical and parasitics FAIL
+     - +13.9
+     - 0
+     - +11.6
+     - none
+     - 0
+     - 192 added, 0 moved
+     - ``eco_irq_r10.rst``
+   * - e4
+     - top (ECO)
+     - \-
+     - as e1; parasitics FAIL
+     - +14.0
+     - 0
+     - +11.6
+     - none
+     - 0
+     - 330 added, 0 moved
+     - ``eco_irq_r10.rst``
+   * - e5
+     - top (ECO)
+     - ``56392a7``
+     - as e1; every check PASS
+     - +14.0
+     - 0
+     - +11.6
+     - none
+     - 0
+     - 330 added, 0 moved
+     - ``eco_irq_r10.rst``
+   * - r10
+     - top (ECO)
+     - ``56392a7``
+     - ECO, GDS, whole sign-off PASS (``make signoff-irq``)
+     - +14.0
+     - 0
+     - +11.6
+     - none
+     - 0
+     - 50,248 cells
+     - ``eco_irq_r10.rst``

@@ -9,63 +9,91 @@ logic, a crossbar to the eight set banks, an AHB-Lite register block, the
 MBIST controller and a wake predictor. The design is implemented in ASAP7 at
 1.05 GHz with 34 SRAM macros.
 
-![Top level routed, run r9](runs/pictures/horntail_r9_6_final.png)
+![Top level routed after the ECO, run r10](runs/pictures/horntail_r10_6_final.png)
 
 ## Status
 
-The current release is 1.0.1. `make signoff` in a clean clone of the commit
-of its layout inputs (run r9, `runs/signoff_r9.rst`) rebuilt both levels to
-GDS and ended with **SIGNOFF PASS** on the slice and on the top, in the
-modes `func`, `scan_shift` and `mbist` at SS, TT and FF, with the power
-virus as the drop workload and the bumps as sources, and with every project
-check passing. `signoff/pending` is empty. The RTL is frozen (see below).
+The current release is 1.1, which adds an error interrupt (`irq`, with
+IRQ_ENABLE at 0x028; `doc/interface.rst`, section 5.4) to the routed top of
+release 1.0.1 as a functional ECO. Its RTL, bench and constraint changes
+are patches in `eco/irq/`, applied to a copy of the released sources, and
+the layout change is a script on the released routed top
+(`flow/scripts/eco_irq.tcl`); `rtl/`, `tb/` and the release's layout scripts
+are unchanged, so make still rebuilds release 1.0.1. The slice is the
+release's.
 
-The releases are listed below. The layout inputs are the RTL, constraints,
-layout scripts and sign-off configuration that the run rebuilt from; the
-documents commit carries the run's figures.
+`make signoff` at the commit of release 1.1's layout inputs was run as its
+two halves on one clean build: the release (run r9, `runs/signoff_r9.rst`)
+and the ECO (run r10, `runs/eco_irq_r10.rst`). Both ended with
+**SIGNOFF PASS**, the slice and the top before and after the ECO, in the
+modes `func`, `scan_shift` and `mbist` at SS, TT and FF, with the power
+virus as the drop workload and the bumps as sources, and every project
+check passed on the top after the ECO. `signoff/pending` is empty.
+
+The releases are listed below. The layout inputs are the RTL, patches,
+constraints, layout scripts and sign-off configuration that the runs
+rebuilt from; the documents commit carries the runs' figures.
 
 | Release | Layout inputs | Documents | Sign-off run | Changes from the previous release |
 |---------|---------------|-----------|--------------|-----------------------------------|
 | 1.0     | `58c07c8`     | `d1c3a44` | r8, 86 min (top at 8 cores) | First release at the 62% outline, with the designed grid and clock trunk |
-| 1.0.1   | `fac3170`     | the commit that adds this row | r9, 79 min (defaults: 6 and 8 cores) | Port paths held to flat timing's margins in the top's ECO stage; bump current check fixed and run by `make signoff`; scan shift constraints hold the reset pins without a budget; CI lanes; documents brought up to date |
+| 1.0.1   | `fac3170`     | `8ecc078` | r9, 79 min (defaults: 6 and 8 cores) | Port paths held to flat timing's margins in the top's ECO stage; bump current check fixed and run by `make signoff`; scan shift constraints hold the reset pins without a budget; CI lanes; documents brought up to date |
+| 1.1     | `56392a7`     | the commit that adds this row | r9 and r10, 79 and 64 min | Error interrupt `irq` and IRQ_ENABLE as a functional ECO on the routed top: 330 cells added, no release cell moved, removed or resized; the hand-off's top is the top after the ECO |
 
-The figures below come from run r9. Targets are the specification's; the
-drop limits of the levels are their shares of the 3% and 2% targets at the
-virus power. The sign-off figures are also in `runs/signoff.csv`.
+The figures below come from run r10 for the top after the ECO and from run
+r9 for the slice. Targets are the specification's; the drop limits of the
+levels are their shares of the 3% and 2% targets at the virus power. The
+release's sign-off figures are also in `runs/signoff.csv`.
 
 | Target                                     | Limit             | Measured                               | Source         |
 |--------------------------------------------|-------------------|----------------------------------------|----------------|
-| Uncontended lookup latency, groups awake   | at most 9         | 9 cycles                               | r9, bench      |
-| Uncontended lookup latency with a wake     | at most 13        | 13 cycles                              | r9, bench      |
-| Bank accesses per cycle in the virus       | at least 8.0      | 8.00                                   | r9, bench      |
+| Uncontended lookup latency, groups awake   | at most 9         | 9 cycles                               | r10, bench     |
+| Uncontended lookup latency with a wake     | at most 13        | 13 cycles                              | r10, bench     |
+| Bank accesses per cycle in the virus       | at least 8.0      | 8.00                                   | r10, bench     |
 | Slice die area                             | at most 29,400 um2 | 29,197 um2 (193.104 x 151.2 um, 62.5%) | r9, sign-off   |
-| Top die area                               | at most 161,500 um2 | 160,616 um2 (456.192 x 352.08 um)    | r9, sign-off   |
-| Setup slack, every mode and corner         | at least 0        | slice +29.5 ps, top +14.1 ps           | r9, sign-off   |
-| Hold slack, every mode and corner          | at least 0        | slice +10.8 ps, top +11.7 ps           | r9, sign-off   |
-| Flat timing across both levels             | at least 0        | setup +15.2 ps, hold +10.8 ps          | r9, own check  |
+| Top die area                               | at most 161,500 um2 | 160,616 um2 (456.192 x 352.08 um)    | r10, sign-off  |
+| Setup slack, every mode and corner         | at least 0        | slice +29.5 ps, top +14.0 ps           | r9, r10, sign-off |
+| Hold slack, every mode and corner          | at least 0        | slice +10.8 ps, top +11.6 ps           | r9, r10, sign-off |
+| Flat timing across both levels             | at least 0        | setup +16.4 ps, hold +10.8 ps          | r10, own check |
 | Virus drop, partition's own                | at most 0.5%      | 0.13% (VSS), 0.10% (VDD)               | r9, sign-off   |
-| Virus drop, top                            | at most 1.9%      | 1.34% (VSS), 1.33% (VDD)               | r9, sign-off   |
-| Partition drop, both levels, 1.25 x virus  | at most 3%        | 1.83%                                  | r9, own check  |
-| Clock-cell drop, both levels, 1.25 x virus | at most 2%        | 1.83%                                  | r9, own check  |
-| Current through each bump                  | \-                | 1.33 to 40.35 mA, rails within 0.01%   | r9, own check  |
-| SLVT share of all placed cells             | at most 28%       | 3.1%                                   | r9, own check  |
-| Lines and branches covered                 | at least 90%      | slice 100%, 100%; top 99.0%, 98.6%     | r9, sign-off   |
-| Mutants caught                             | 85% and 70%       | slice 100%, 100%; top 97%, 95%         | r9, sign-off   |
+| Virus drop, top                            | at most 1.9%      | 1.34% (VSS), 1.33% (VDD)               | r10, sign-off  |
+| Partition drop, both levels, 1.25 x virus  | at most 3%        | 1.83%                                  | r10, own check |
+| Clock-cell drop, both levels, 1.25 x virus | at most 2%        | 1.83%                                  | r10, own check |
+| Current through each bump                  | \-                | 1.34 to 40.35 mA, rails within 0.01%   | r10, own check |
+| SLVT share of all placed cells             | at most 28%       | 3.1%                                   | r10, own check |
+| Lines and branches covered                 | at least 90%      | slice 100%, 100%; top 99.0%, 98.7%     | r9, r10, sign-off |
+| Mutants caught                             | 85% and 70%       | slice 100%, 100%; top 97%, 95%         | r9, r10, sign-off |
+| Release cells moved, removed, resized      | none              | none (330 cells added, 602 nets routed again) | r10, sign-off |
 | Bump straps within the deck's width        | at most 2 um      | 2 um, no deck marker                   | r9, own check  |
-| Virus power at TT                          | \-                | slice 67.1 mW, top 295.5 mW            | r9, sign-off   |
-| Cells, first synthesis                     | estimate 66,000 and 35,000 | slice 41,019, top 40,996      | r9, synthesis  |
+| Virus power at TT                          | \-                | slice 67.1 mW, top 295.5 mW            | r9, r10, sign-off |
+| Cells, first synthesis                     | estimate 66,000 and 35,000 | slice 41,019, top 41,125      | r9, r10, synthesis |
 
 Open items:
 
-- The top's setup slack is 1.0 ps below that of the same outline before the
-  grid and clock trunk changes (+14.1 ps against +15.1 ps), while its hold
-  slack is 5.0 ps above it. Both sit on the port inputs, whose window moves
+- The top's setup slack is 1.1 ps below that of the same outline before the
+  grid and clock trunk changes (+14.0 ps against +15.1 ps), while its hold
+  slack is 4.9 ps above it. Both sit on the port inputs, whose window moves
   by a few picoseconds from layout to layout (`runs/closure_r7.rst`).
 - Two of the top's drawn mutants survive the bench: 5 (victim choice among
   ways with equal sharers) and 107 (the group of deferred entry 6). Each has
   a kept proof that no port-level test can catch it (`make proof-victim`,
   `make proof-deferred`), and the reasons are in `doc/design_review.rst`.
   Neither CI nor `make signoff` runs the proofs; both passed at `fac3170`.
+- The sign-off's mutant draw follows each expression's text and drew none
+  in the new interrupt logic; the bench's interrupt monitor was seen to fail
+  on seven faults of a scratch copy of the patched RTL, which are not kept.
+- The ECO leaves the 83 release cells of the 40 replaced cones in place,
+  driving nothing, since it removes no release cell.
+- `runs/signoff.csv` holds no figures of the ECO's run, whose recorded file
+  was lost in the clone (`runs/eco_irq_r10.rst`).
+- CI took 38 minutes (2,277 s, PASS) in a clean clone with an empty HOME at
+  commit `984d3aa`, against the aim of 30. Release 1.0's CI took 33
+  minutes. The slice's routed checks now start when the layout ends, on
+  6 cores, but took 27 minutes there (23 on 4 cores before), most of it
+  the constraint audits, which run two modes at a time. The ECO added 3
+  minutes to the layout lane, 2 to the top's function checks on the
+  patched bench and 4 to the top's routed checks, whose lane took 32
+  minutes. CI before the ECO (release 1.0.1 alone) was not timed.
 
 Noted from the sign-off's reports, which pass:
 
@@ -92,7 +120,8 @@ Noted from the sign-off's reports, which pass:
 The RTL is frozen at commit `8a3f68b`. No file under `rtl/` has changed
 since `156cacd`, and none of the runs, reviews or tests since then has called
 for a change. A later RTL change needs a reason from a report, a review or a
-failing test.
+failing test. Release 1.1 changes the RTL only through `eco/irq/rtl.patch`,
+which make applies to a copy, so `rtl/` stays as released.
 
 ## Use
 
@@ -106,13 +135,13 @@ step starts, and the command fails once the steps still running have ended.
 
 | Step            | Starts after    | Cores | Content                                                      |
 |-----------------|-----------------|-------|--------------------------------------------------------------|
-| layout          | start           | 8     | The layout flow through GDS and the hand-off views (`make handoff`): the slice with its abstract and a timing view per corner, then the top with its ECO stage and its own views |
+| layout          | start           | 8     | The layout flow through GDS and the hand-off views (`make handoff`): the slice with its abstract and a timing view per corner, the top with its ECO stage, then the error interrupt ECO on the routed top and the top's views after it |
 | function slice  | start           | 2     | The sign-off command's lock, design, bench, coverage and mutants checks on the slice |
-| function top    | start           | 5     | The same checks on the top                                   |
-| routed top      | layout, function top | 7 | The sign-off command's macros, grid, routing, parasitics, sdc, constrained, exceptions and slack checks on the top's routed layout (`make routed-horntail`) |
+| function top    | start           | 5     | The same checks on the top with the patched RTL and bench (`make bench-horntail_irq`) |
+| routed top      | layout, function top | 7 | The sign-off command's macros, grid, routing, parasitics, sdc, constrained, exceptions and slack checks on the top after the ECO (`make routed-horntail_irq`) |
 | routed slice    | layout          | 6     | The same checks on the slice (`make routed-horntail_slice`) |
 | early           | layout, function slice | 2 | The early sign-off on each level's placed DEF, one level after the other |
-| equivalence     | early           | 2     | Each level's routed netlist against its RTL, with scan shift held off and the slice boxed at the top (`make equiv-layout`) |
+| equivalence     | early           | 2     | The slice's routed netlist against its RTL and the top's after the ECO against the patched RTL, with scan shift held off and the slice boxed at the top (`make equiv-layout-irq`) |
 | floorplan       | equivalence     | 1     | The floorplan and scan targets (`make check-floorplan`)      |
 
 The top's routed checks read the slice's views from the flow, not the
@@ -128,12 +157,17 @@ The whole sign-off of both levels is
 It rebuilds both levels to GDS with the top's ECO stage (`make route`), runs
 `signoff run` whole on the slice with the project checks that read only the
 layouts beside it, then whole on the top, whose `levels` check reads the
-slice's report, and last the checks that read both runs. Every part runs
-even when another has failed, with its log in `build/signoff/logs/`. The
-command prints one line for each level with its verdict and one for each
-project check with its main figure, writes them to
-`build/signoff/summary.txt`, and fails unless both levels end in SIGNOFF
-PASS and every project check passes. SIGNOFF OPEN is not signed off. A
+slice's report, and last the checks that read both runs (`make
+signoff-release`). It then applies the error interrupt ECO to the routed top
+and runs the top's whole sign-off after it (`signoff/horntail_irq.toml`)
+and every project check on that top, with a summary of its own in
+`build/signoff/summary_irq.txt` (`make signoff-irq`). Every part runs
+even when another has failed, with its log in `build/signoff/logs/` (the
+ECO's in `build/signoff/logs_irq/`). The command prints one line for each
+level with its verdict and one for each project check with its main
+figure, writes them to `build/signoff/summary.txt`, and fails unless both
+levels end in SIGNOFF PASS and every project check passes, for the release
+and for the top after the ECO. SIGNOFF OPEN is not signed off. A
 failed layout stops the command before the runs, which would otherwise judge
 an older layout.
 
@@ -141,7 +175,8 @@ The runs compare their main figures with `runs/signoff.csv`. After a change
 that moves them, `make signoff SIGNOFF_RECORD=1` runs with `--record`, which
 writes the file instead, and the file is committed. The slice's whole run
 uses 6 cores and the top's 8 (`SIGNOFF_JOBS_horntail_slice`,
-`SIGNOFF_JOBS_horntail`); run r9 took 79 minutes so.
+`SIGNOFF_JOBS_horntail`), and the ECO's top run 8 (`SIGNOFF_JOBS_irq`).
+The release's half took 79 minutes so (r9) and the ECO's 64 (r10).
 
 The project checks, for what the sign-off command does not measure, are
 listed below. `make signoff-checks` runs them alone on the layout of `RUN`
@@ -161,8 +196,10 @@ that ends in SIGNOFF OPEN.
 | Current through each bump  | `check-bump-currents` | The top's drop results and its bump feed points |
 
 Other targets: `make synth`, `make place` (both levels to placement),
-`make route` (both levels to GDS), `make handoff` (GDS, LEF, Liberty per
-corner, netlist, SPEF and SDC of each level in `build/handoff/`), `make sim`
+`make route` (both levels to GDS), `make eco-irq` (the error interrupt ECO
+on the routed top), `make handoff` (GDS, LEF, Liberty per corner, netlist,
+SPEF and SDC of the slice and of the top after the ECO in
+`build/handoff/`), `make sim` and `make sim-irq`
 (the bench in the simulator), `make equiv` (the synthesized netlists),
 `make routed` (both levels' routed checks side by side), `make checks`
 (the scan, reset, SLVT and clock tree checks), `make ir-maps`,
@@ -190,8 +227,10 @@ tools named with their versions in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC by level and mode (`func`, `scan_shift`, `mbist`)       |
 | `flow/`        | Floorplan, grid, pins, scan, clock tree, ECO and view scripts by level |
 | `mk/`          | Make fragments: layout, hand-off, project checks, models    |
-| `scripts/`     | Project checks (scan shift, drop, flat timing, clock tree, SLVT), maps, netlist writer |
+| `scripts/`     | Project checks (scan shift, drop, flat timing, clock tree, SLVT, bump currents), maps, netlist writer, the ECO's cone comparison |
 | `tests/`       | Four-state reset bench and the bad inputs of the project checks |
+| `eco/`         | Patches of the error interrupt ECO to the released RTL, bench and constraints |
+| `designs/`     | Design descriptions of each level for the sign-off, the ECO's top among them |
 | `signoff/`     | Sign-off configurations, the specification's limits, pending items |
 | `doc/`         | Specification, interface, review table, integration notes   |
 | `runs/`        | Table of runs and a record of each                          |

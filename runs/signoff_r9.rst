@@ -83,8 +83,8 @@ GDS:
 Not covered
 -----------
 
-The lock check had no ``../shared/lock`` in the clone (N/A); ``signoff
-lock`` in the working repository passes. The sign-off's DRC judged 332 of
+The lock check found no locked copy beside the clone to compare with
+(N/A); ``signoff lock`` in the working repository passes. The sign-off's DRC judged 332 of
 the top's 1,656 windows and left 817,676 stock markers unjudged, as in r8.
 The proofs are not part of ``make signoff``; ``make proofs`` and ``make
 proof-faults`` passed at ``fac3170`` outside the run.

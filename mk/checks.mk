@@ -16,8 +16,10 @@ CHECK_STAGE ?= 6_final
 # TOP_FINAL_DIR names another final top (a functional ECO's)
 TOP_FINAL_DIR ?=
 check_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/$(CHECK_RUN)
-check_final   = $(if $(and $(TOP_FINAL_DIR),$(filter horntail,$(1))),$(TOP_FINAL_DIR)/$(2), \
-                  $(firstword $(wildcard $(call check_results,$(1))_eco/$(2)) $(call check_results,$(1))/$(2)))
+# stripped, because a path that starts with a space ends an assignment
+# such as ODB=PATH in a recipe
+check_final   = $(strip $(if $(and $(TOP_FINAL_DIR),$(filter horntail,$(1))),$(TOP_FINAL_DIR)/$(2), \
+                  $(firstword $(wildcard $(call check_results,$(1))_eco/$(2)) $(call check_results,$(1))/$(2))))
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-rtl
 .PHONY: check-reset-x-netlist check-vt check-clock-tree check-clock-tree-slice check-clock-tree-top

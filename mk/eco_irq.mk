@@ -165,3 +165,50 @@ routed-horntail_irq: eco-irq-sources
 equiv-layout-irq: eco-irq
 	+$(MAKE) --no-print-directory equiv-layout LAYOUT_ODB_horntail=$(ECO_IRQ_RESULTS)/6_final.odb \
 	    EQUIV_DESIGN_horntail=horntail_irq EQUIV_HINTS_horntail=$(BUILD)/eco_irq/synth/stages
+
+# ------------------------------------------------------------------------------
+# Faults in the new logic
+# ------------------------------------------------------------------------------
+
+# The sign-off's mutant draw places none in the interrupt logic, so seven
+# faults of it are kept here. Each patch is planted in a copy of the patched
+# sources and must end the interrupt test with the bench's own verdict,
+# BENCH FAIL; the clean copy must pass the same test first. A fault that
+# does not build, or a run that stops without a verdict, is a miss.
+IRQ_FAULT_DIR     = $(ECO_IRQ_DIR)/faults
+IRQ_FAULT_PATCHES ?= $(sort $(wildcard tests/faults/irq/*.patch))
+IRQ_FAULT_TEST    ?= +test=irq
+
+irq_fault_copy = rm -rf $(IRQ_FAULT_DIR)/$(1) && mkdir -p $(IRQ_FAULT_DIR)/$(1) && \
+    cp -r $(ECO_IRQ_SRC) $(IRQ_FAULT_DIR)/$(1)/src && \
+    sed "s|build/eco_irq/src/|$(IRQ_FAULT_DIR)/$(1)/src/|" designs/horntail_irq.json > $(IRQ_FAULT_DIR)/$(1)/design.json
+irq_fault_sim = $(MAKE) --no-print-directory sim SIM_DESIGN=$(IRQ_FAULT_DIR)/$(1)/design.json \
+    SIM_DIR=$(IRQ_FAULT_DIR)/$(1)/sim SIM_RUNS=$(IRQ_FAULT_TEST) > $(IRQ_FAULT_DIR)/$(1)/sim.log 2>&1
+irq_fault_verdict = $$(tail -n 1 $(IRQ_FAULT_DIR)/$(1)/sim/$(subst +,,$(IRQ_FAULT_TEST)).log 2>/dev/null)
+
+.PHONY: check-irq-faults
+check-irq-faults: eco-irq-sources
+	@$(if $(IRQ_FAULT_PATCHES),true,echo "irq faults: FAIL, no fault in tests/faults/irq"; exit 1)
+	@$(call irq_fault_copy,clean); \
+	if $(call irq_fault_sim,clean) && [ "$(call irq_fault_verdict,clean)" = "BENCH PASS" ]; then \
+	    echo "pass  clean copy: BENCH PASS"; \
+	else echo "irq faults: FAIL, the clean copy does not pass ($(IRQ_FAULT_DIR)/clean)"; exit 1; fi
+	@status=0; caught=0; \
+	for patch in $(IRQ_FAULT_PATCHES); do \
+	    name=$$(basename $$patch .patch); \
+	    $(call irq_fault_copy,$$name); \
+	    if ! patch -p1 -s -d $(IRQ_FAULT_DIR)/$$name/src < $$patch > $(IRQ_FAULT_DIR)/$$name/patch.log 2>&1; then \
+	        echo "MISS  $$name: the patch does not apply"; status=1; continue; fi; \
+	    $(call irq_fault_sim,$$name); \
+	    verdict=$(call irq_fault_verdict,$$name); \
+	    first=$$(grep -m 1 '^ERROR' $(IRQ_FAULT_DIR)/$$name/sim/*.log); \
+	    if [ "$$verdict" = "BENCH FAIL" ] && [ -n "$$first" ]; then \
+	        echo "pass  $$name: $$first"; caught=$$((caught + 1)); \
+	    elif [ "$$verdict" = "BENCH PASS" ]; then \
+	        echo "MISS  $$name: the interrupt test passed"; status=1; \
+	    else \
+	        echo "MISS  $$name: no verdict of the bench ($(IRQ_FAULT_DIR)/$$name)"; status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "irq faults: PASS, $$caught of $(words $(IRQ_FAULT_PATCHES)) faults fail the interrupt test"; \
+	else echo "irq faults: FAIL, $$caught of $(words $(IRQ_FAULT_PATCHES)) faults fail the interrupt test"; exit 1; fi

@@ -52,6 +52,7 @@ EARLY_JOBS                 ?= 2
 ROUTED_JOBS_horntail_slice ?= 6
 ROUTED_JOBS_horntail       ?= 7
 TEST_EQUIV_THREADS         ?= 2
+TEST_CHECK_THREADS         ?= 2
 
 # Step name and command, with the wall time printed after it
 timed = @start=$$(date +%s); $(2) || { echo "step $(1): FAIL after $$(( $$(date +%s) - start )) s"; exit 1; }; \
@@ -68,7 +69,8 @@ TEST_STEPS = test-function-slice test-function-top test-layout test-routed-top t
 # CI runs three lanes on at most 15 cores:
 #
 #   layout (8)                -> routed slice (6)
-#   function, slice (2)       -> early, equivalence, floorplan (2)
+#   function, slice (2)       -> early, equivalence, layout checks of
+#                                both tops, interrupt faults (2)
 #   function, top (5)         -> routed top (7)
 #
 # The layout includes the error interrupt ECO on the routed top, and the
@@ -97,10 +99,17 @@ test-routed-top: test-layout test-function-top
 test-routed-slice: test-layout
 	$(call timed,routed slice,$(serial) routed-horntail_slice)
 
+# The project checks that read only the layouts run on the release's top
+# and on the top after the ECO, each with its own check folder, as in make
+# signoff. The interrupt faults need only the patched sources.
+LAYOUT_CHECK_TARGETS = $(foreach check,$(LAYOUT_CHECKS),$(check_target.$(check)))
+
 test-layout-checks: test-layout test-function-slice
 	$(call timed,early,$(serial) early)
 	$(call timed,equivalence,$(serial) equiv-layout-irq RUN_THREADS=$(TEST_EQUIV_THREADS))
-	$(call timed,floorplan,$(serial) check-floorplan)
+	$(call timed,layout checks release,$(serial) -k $(LAYOUT_CHECK_TARGETS) RUN_THREADS=$(TEST_CHECK_THREADS))
+	$(call timed,layout checks ECO,$(serial) -k $(LAYOUT_CHECK_TARGETS) $(ECO_IRQ_CHECK_ARGS) RUN_THREADS=$(TEST_CHECK_THREADS))
+	$(call timed,irq faults,$(serial) check-irq-faults RUN_THREADS=$(TEST_CHECK_THREADS))
 
 # Each run has a folder of its own, because a run empties its folder and the
 # default one holds the level's whole sign-off

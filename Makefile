@@ -60,24 +60,28 @@ timed = @start=$$(date +%s); $(2) || { echo "step $(1): FAIL after $$(( $$(date 
 by_level = $(MAKE) --no-print-directory -j $(LEVEL_JOBS) --output-sync=target
 serial   = $(MAKE) --no-print-directory -j 1
 
-TEST_STEPS = test-function-slice test-function-top test-layout test-routed-top test-routed-slice test-layout-checks
+TEST_STEPS = test-function-slice test-function-top test-layout-slice test-layout test-routed-top test-routed-slice \
+             test-layout-checks
 
 .PHONY: test $(TEST_STEPS)
 .PHONY: bench $(addprefix bench-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) equiv layout
 .PHONY: routed $(addprefix routed-,$(LEVELS))
 
-# CI runs three lanes on at most 15 cores:
+# CI runs three lanes:
 #
-#   layout (8)                -> routed slice (6)
-#   function, slice (2)       -> early, equivalence, layout checks of
-#                                both tops, interrupt faults (2)
-#   function, top (5)         -> routed top (7)
+#   slice layout (8)    -> top layout (8), routed slice (6)
+#   function, slice (2) -> early, equivalence, layout checks of both tops,
+#                          interrupt faults (2)
+#   function, top (5)   -> routed top (7)
 #
+# The lanes ask for 15 cores, except while the top's layout and the slice's
+# routed checks overlap with the function checks, for a few minutes.
 # The layout includes the error interrupt ECO on the routed top, and the
 # top's function, routed and equivalence checks judge the top after it, with
 # the patched RTL and bench.
 # The slice's routed checks are the longest step, because its constraint
-# audits run two modes at a time, so they start as soon as the layout ends.
+# audits run two modes at a time, so they start as soon as the slice's
+# layout and views are written, beside the top's layout.
 # The function checks need no layout. Each step's output is printed when it
 # ends. After a failure no new step starts, and make fails once the running
 # ones have ended.
@@ -90,13 +94,17 @@ test-function-slice:
 test-function-top:
 	$(call timed,function top,$(serial) bench-horntail_irq BENCH_CHECKS=$(TEST_CHECKS))
 
-test-layout:
-	$(call timed,layout,$(serial) layout)
+test-layout-slice:
+	$(call timed,slice layout,$(serial) abstract-slice)
+
+# The slice's views are not written again while its routed checks read it
+test-layout: test-layout-slice
+	$(call timed,layout,$(serial) $(FLOW_LAST) -o abstract-slice)
 
 test-routed-top: test-layout test-function-top
 	$(call timed,routed top,$(serial) routed-horntail_irq)
 
-test-routed-slice: test-layout
+test-routed-slice: test-layout-slice
 	$(call timed,routed slice,$(serial) routed-horntail_slice)
 
 # The project checks that read only the layouts run on the release's top

@@ -1182,3 +1182,204 @@ are marked as estimates.
 
 The bench figures depend on the RTL alone, which is frozen, so the layout
 does not change them.
+
+1150 MHz speed grade
+====================
+
+The 1150 MHz grade is a second implementation of release 1.1, the RTL of
+``rtl/`` with the patches of ``eco/irq``, synthesized and laid out afresh at
+both levels for a core clock of 869 ps at SS, 0.63 V, 100 C. Its function,
+outline, floorplan, bumps and pins are release 1.1's. The 1.05 GHz grade
+stays released and is built from its own files, which the grade does not
+change. The grade's files are listed below.
+
+==============================  ================================================  =========================================
+Item                            Partition                                         Top
+==============================  ================================================  =========================================
+Limits                          ``signoff/horntail_slice_1150.limits.toml``       ``signoff/horntail_1150.limits.toml``
+Sign-off configuration          ``signoff/horntail_slice_1150.toml``              ``signoff/horntail_1150.toml``
+Design description              ``designs/horntail_slice_1150.json``              ``designs/horntail_1150.json``
+Constraints                     ``constraints/horntail_slice_1150_MODE.sdc``      ``constraints/horntail_1150_MODE.sdc``
+Layout variant                  ``g1150``                                         ``g1150_eco`` (after its ECO stage)
+==============================  ================================================  =========================================
+
+Clocks
+------
+
+The grade's clocks are listed below. The core period is 1/1.15 GHz = 869.57
+ps rounded down to a whole picosecond, so the grade runs at 1.1507 GHz. The
+uncertainties are margins for jitter and tree variation in picoseconds, not
+shares of the period, so they keep their released values. The fabric clock
+and the shift clocks do not change.
+
+========  ===========  ======  =================  ================
+Clock     Modes        Period  Setup uncertainty  Hold uncertainty
+========  ===========  ======  =================  ================
+core_clk  func, mbist  869 ps  29 ps              8 ps
+core_clk  scan_shift   10 ns   29 ps              8 ps
+ahb_clk   func, mbist  2.5 ns  75 ps              8 ps
+ahb_clk   scan_shift   10 ns   75 ps              8 ps
+========  ===========  ======  =================  ================
+
+Constraints
+-----------
+
+The grade's constraints are generated from the released ones by
+``scripts/grade_sdc.py`` with the core period as the only parameter
+(``make grade-1150-sdc``). The top's are generated from release 1.1's, the
+copy with ``eco/irq/constraints.patch`` applied. The generator keeps every
+line and character of the source except the numbers derived from the core
+period, adds a first line that names the source and the period, and stops
+without writing a file at any number that it cannot classify. ``make check-grade-sdc`` checks that the committed files equal a
+fresh run and that each differs from its source in numbers only.
+
+A derived number is rounded to a whole picosecond in the strict direction. A
+larger maximum input or output delay leaves less time inside, so budgets are
+rounded up. A smaller ``set_max_delay`` is the tighter bound, so bounds are
+rounded down. The numbers derived from the core period are listed below.
+
++--------------------------------------+------------+-------------+-------------+-----------------------+
+| Constraint                           | Share      | 1.05 GHz    | 1150 MHz    | Rounding              |
+|                                      |            | (ps)        | (ps)        |                       |
++======================================+============+=============+=============+=======================+
+| core_clk period, func and mbist      | 100%       | 952         | 869         | exact                 |
++--------------------------------------+------------+-------------+-------------+-----------------------+
+| Top, lookup_* and result_* ports     | 65%        | 619         | 565         | 564.85 rounded up     |
++--------------------------------------+------------+-------------+-------------+-----------------------+
+| Top, invalidate_* ports              | 50%        | 476         | 435         | 434.5 rounded up      |
++--------------------------------------+------------+-------------+-------------+-----------------------+
+| Top, test and MBIST core_clk ports   | 50%        | 476         | 435         | 434.5 rounded up      |
++--------------------------------------+------------+-------------+-------------+-----------------------+
+| Partition, test_mode, scan_en,       | 50%        | 476         | 435         | 434.5 rounded up      |
+| scan_in and scan_out                 |            |             |             |                       |
++--------------------------------------+------------+-------------+-------------+-----------------------+
+| Top, bound on both reset pins and    | 100%       | 952         | 869         | exact                 |
+| on every crossing, in every mode     |            |             |             |                       |
++--------------------------------------+------------+-------------+-------------+-----------------------+
+
+Note that the crossing bound of ``scan_shift`` is one functional core period
+too, so it changes although the shift clocks do not. The numbers below are
+not shares of the core period and keep their released values. The
+partition's budgets are the time that the top side spends outside the
+partition (clock to output, wire and the arrival offset between the levels),
+which does not depend on the period.
+
++--------------------------------------+-----------+--------------------------------------------+
+| Constraint                           | Value     | Basis                                      |
++======================================+===========+============================================+
+| Partition, inputs from top registers | 250 ps    | Top side's own delay                       |
++--------------------------------------+-----------+--------------------------------------------+
+| Partition, inputs from the spine's   | 330 ps    | Top side's own delay                       |
+| north half                           |           |                                            |
++--------------------------------------+-----------+--------------------------------------------+
+| Partition, outputs to top registers  | 380 ps    | Top side's own delay                       |
++--------------------------------------+-----------+--------------------------------------------+
+| Top, ahb_* ports                     | 1,130 ps  | 45% of the fabric period                   |
++--------------------------------------+-----------+--------------------------------------------+
+| Top, irq and scan chain 19           | 1,250 ps  | Half the fabric period                     |
++--------------------------------------+-----------+--------------------------------------------+
+| Every port in scan_shift             | 5,000 ps  | Half the shift period                      |
++--------------------------------------+-----------+--------------------------------------------+
+| Hold budgets                         | 0 ps      | Released value                             |
++--------------------------------------+-----------+--------------------------------------------+
+| Uncertainties, derates, driver and   | released  | Independent of the period                  |
+| load                                 |           |                                            |
++--------------------------------------+-----------+--------------------------------------------+
+
+The time left for logic between a pin and its register follows from these
+numbers as shown below. The partition's own budgets take a larger share of
+the shorter period, so the entry stage and the result path inside the
+partition lose the whole 83 ps.
+
+=====================================  ===========  ===================  ================  ================
+Path                                   Period (ps)  Budget outside (ps)  Uncertainty (ps)  Left inside (ps)
+=====================================  ===========  ===================  ================  ================
+lookup_*, result_* at the top          869          565 (65%)            29                275
+invalidate_* at the top                869          435 (50%)            29                405
+ahb_* at the top                       2,500        1,130 (45%)          75                1,295
+Lane input to the entry stage          869          250                  29                590
+Merge register to the result pin       869          380                  29                460
+=====================================  ===========  ===================  ================  ================
+
+Floorplan, layers and pins
+--------------------------
+
+The grade keeps the floorplan of section 8 unchanged. The partition is
+193.104 um by 151.2 um and the die 456.192 um by 352.08 um, with the same
+bump pattern. The partitions are routed on M1 to M6 and the top on M1 to
+M7, and M8 and M9 carry only the supply grid. Every pin of both levels stays
+where release 1.1 places it. ``make check-grade-pins`` compares the
+partition's LEF pins (name, layer and rectangle) and the top's DEF pins
+(name, layer, placement and rectangle) with release 1.1's.
+
+Power and drop
+--------------
+
+The active macro power of the drop analysis scales with the clock frequency
+from the 1.05 GHz estimates of section 12 and is rounded up, as listed below.
+
+==============  ==========  ======================  ===========
+Macro           1.05 GHz    1150 MHz                Instances
+==============  ==========  ======================  ===========
+256x128         3.2 mW      3.2 x 1150 / 1050 =     32
+                            3.505, so 3.51 mW
+256x64          1.8 mW      1.8 x 1150 / 1050 =     2
+                            1.971, so 1.98 mW
+==============  ==========  ======================  ===========
+
+The drop limits and their shares between the levels are those of section
+10.2.
+
+Targets
+-------
+
+The grade is held to the released targets, which are listed below. The RTL
+is release 1.1's, so the cycle counts and the bank throughput do not change,
+and the latency limits are shorter in time at the grade.
+
+=============================================  ==============================================
+Target                                         Limit
+=============================================  ==============================================
+SLVT cells                                     At most 28% of the cells
+Static IR drop at 1.25 times the virus power   At most 3% per rail (0.5% partition, 1.9% top
+                                               at the virus power)
+Clock buffers and inverters                    At most 2% at 1.25 times the virus power
+Uncontended lookup, groups awake               At most 9 cycles (7.83 ns, 8.57 ns at 1.05 GHz)
+Uncontended lookup with a wake                 At most 13 cycles (11.30 ns, 12.38 ns at
+                                               1.05 GHz)
+Bank accesses per cycle in the virus           At least 8.0
+=============================================  ==============================================
+
+Wake and light-sleep exit
+-------------------------
+
+The wake is a fixed four core cycles (WAKE_CYCLES), which is 4 x 0.869 =
+3.476 ns, about 3.48 ns, at the grade against 4 x 0.952 = 3.808 ns, about
+3.81 ns, at 1.05 GHz. A wake decided at edge n runs as listed below.
+
+=========  ==================================================================
+Edge       Event
+=========  ==================================================================
+n          The wake counter is loaded, and the macro's clock gate is enabled
+n+1        The registered sleep request falls, and the gated macro clock
+           runs again
+n+3        The group is accessible (``group_awake`` rises)
+n+4        The issue stage loads chip enable and the address
+n+5        The macro samples the first access
+=========  ==================================================================
+
+The macro therefore has four core cycles from the edge that releases its
+light-sleep request to the edge that samples its first access. Its
+light-sleep exit time at SS, counted from that edge and so including the
+request register's clock to output, must fit in these cycles less the setup
+uncertainty. The limits are shown below, rounded down.
+
+=========  =======================  ============================
+Grade      Arithmetic               Light-sleep exit time at SS
+=========  =======================  ============================
+1.05 GHz   4 x 952 - 29 = 3,779 ps  At most 3.77 ns
+1150 MHz   4 x 869 - 29 = 3,447 ps  At most 3.44 ns
+=========  =======================  ============================
+
+The abstract macros have no light-sleep pin (section 12), so the request is
+not connected, and the limit applies to an SRAM that has one.

@@ -89,6 +89,37 @@ $(BUILD)/eco_irq/synth/synth.v: $(BUILD)/eco_irq/synth/inputs.sha
 	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 	@cat $(@D)/vt_share.rpt
 
+# The 1150 MHz grade, from its own design descriptions and constraints; its
+# top reads the grade's slice views and the patched copy of the sources
+GRADE_SLICE_LIB ?= $(wildcard $(BUILD)/horntail_slice/views_1150/horntail_slice_slow.lib)
+
+GRADE_SLICE_SYNTH_INPUTS = tools/synth.tcl constraints/horntail_slice_1150_func.sdc \
+                           $(call design_files,horntail_slice_1150)
+GRADE_TOP_SYNTH_INPUTS   = tools/synth.tcl constraints/horntail_1150_func.sdc \
+                           $(call design_files,horntail_1150) $(GRADE_SLICE_LIB)
+
+$(BUILD)/horntail_slice/synth_1150/inputs.sha: FORCE
+	$(call content_stamp,$(GRADE_SLICE_SYNTH_INPUTS))
+
+$(BUILD)/horntail/synth_1150/inputs.sha: FORCE eco-irq-sources
+	$(call content_stamp,$(GRADE_TOP_SYNTH_INPUTS))
+
+$(BUILD)/horntail_slice/synth_1150/synth.v: $(BUILD)/horntail_slice/synth_1150/inputs.sha
+	jq -r '.files[]' designs/horntail_slice_1150.json > $(@D)/files.f
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) tools/synth.tcl horntail_slice $(@D) \
+	    constraints/horntail_slice_1150_func.sdc $(@D)/files.f > $(@D)/synth.log 2>&1 \
+	    || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+	@cat $(@D)/vt_share.rpt
+
+$(BUILD)/horntail/synth_1150/synth.v: $(BUILD)/horntail/synth_1150/inputs.sha
+	jq -r '.files[]' designs/horntail_1150.json > $(@D)/files.f
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) tools/synth.tcl horntail $(@D) \
+	    constraints/horntail_1150_func.sdc $(@D)/files.f $(GRADE_SLICE_LIB) > $(@D)/synth.log 2>&1 \
+	    || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+	@cat $(@D)/vt_share.rpt
+
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------

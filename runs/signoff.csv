@@ -17,6 +17,24 @@ horntail,setup_slack_ns,0.01406
 horntail,synth_cells,40996
 horntail,timed_endpoints,49046
 horntail,wire_length_um,438239
+horntail_irq,bench_bank_accesses_per_cycle,8
+horntail_irq,bench_lookup_latency_cycles,9
+horntail_irq,bench_virus_window_end_ns,4670.5
+horntail_irq,bench_virus_window_start_ns,862.5
+horntail_irq,bench_wake_latency_cycles,13
+horntail_irq,cell_area_um2,7105.83
+horntail_irq,core_area_um2,158875
+horntail_irq,die_area_um2,160616
+horntail_irq,excepted_endpoints,1272
+horntail_irq,exceptions,27
+horntail_irq,hold_slack_ns,0.011625
+horntail_irq,max_delays_ns,0.952
+horntail_irq,period_ns,0.952
+horntail_irq,power_mw,295.473
+horntail_irq,setup_slack_ns,0.013995
+horntail_irq,synth_cells,41125
+horntail_irq,timed_endpoints,49163
+horntail_irq,wire_length_um,443817
 horntail_slice,bench_bank_accesses_per_cycle,8
 horntail_slice,bench_lookup_latency_cycles,9
 horntail_slice,bench_virus_window_end_ns,4670.5

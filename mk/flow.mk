@@ -35,7 +35,7 @@ stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) SLICE_GDS=$(SLICE_RESULTS)/6_final.gds \
     -o $(call flow_results,$(1))/1_2_yosys.v \
     -o $(call flow_results,$(1))/1_2_yosys.sdc \
-    $(call old_hooks,$(1))
+    $(call old_hooks,$(1)) $(FLOW_ARGS_$(1))
 
 # The stock flow also remakes a stage whose hook scripts are newer than its
 # results, as in any fresh checkout. Their content is stamped below, so make
@@ -45,7 +45,9 @@ old_hooks = $(foreach hook,$(notdir $(wildcard flow/$(1)/*.tcl)),-o $(CURDIR)/fl
 
 # A stage is redone when the content of its inputs changes: a new netlist or
 # SDC restarts the flow, and new settings or hooks restart it at the
-# floorplan. Report and view scripts change no layout and are left out.
+# floorplan. Report and view scripts change no layout and are left out. A
+# variant may add settings (FLOW_ARGS_level) and the files they name
+# (FLOW_STAMP_level).
 LAYOUT_HOOKS = dont_use.tcl pin_groups.tcl scan_swap.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl
 
 define flow_inputs
@@ -54,7 +56,7 @@ define flow_inputs
 	    { cp $(2) $(call flow_results,$(1))/1_2_yosys.v; rm -f $(call flow_results,$(1))/1_synth.odb; }
 	@cmp -s $(3) $(call flow_results,$(1))/1_2_yosys.sdc || \
 	    { cp $(3) $(call flow_results,$(1))/1_2_yosys.sdc; rm -f $(call flow_results,$(1))/1_synth.odb; }
-	@cat flow/$(1)/* $(addprefix flow/scripts/,$(LAYOUT_HOOKS)) | sha1sum > $(call flow_results,$(1))/settings.new
+	@cat flow/$(1)/* $(addprefix flow/scripts/,$(LAYOUT_HOOKS)) $(FLOW_STAMP_$(1)) | sha1sum > $(call flow_results,$(1))/settings.new
 	@cmp -s $(call flow_results,$(1))/settings.new $(call flow_results,$(1))/settings.sha || \
 	    { mv $(call flow_results,$(1))/settings.new $(call flow_results,$(1))/settings.sha; \
 	      rm -f $(call flow_results,$(1))/2_1_floorplan.odb; }

@@ -9,10 +9,29 @@
 GRADE_RUN         = g1150
 GRADE_SLICE_VIEWS = $(BUILD)/horntail_slice/views_1150
 
-GRADE_1150_ARGS = RUN=$(GRADE_RUN) \
+GRADE_1150_ARGS = GRADE=1150 RUN=$(GRADE_RUN) \
     SLICE_SDC=constraints/horntail_slice_1150_func.sdc TOP_SDC=constraints/horntail_1150_func.sdc \
     SLICE_NETLIST=$(BUILD)/horntail_slice/synth_1150/synth.v TOP_NETLIST=$(BUILD)/horntail/synth_1150/synth.v \
     SLICE_VIEWS=$(GRADE_SLICE_VIEWS)
+
+# Every pin of both levels is placed where release 1.1 has it, at the
+# floorplan and again after the pin placer's run before global placement,
+# since that run moves fixed pins within their groups
+GRADE_PINS_horntail_slice = $(CURDIR)/flow/grade_1150/horntail_slice_pins.tcl
+GRADE_PINS_horntail       = $(CURDIR)/flow/grade_1150/horntail_pins.tcl
+
+grade_flow_args = $(if $(filter 1150,$(GRADE)),IO_CONSTRAINTS=$(GRADE_PINS_$(1)) PRE_GLOBAL_PLACE_TCL=$(GRADE_PINS_$(1)))
+FLOW_ARGS_horntail_slice = $(call grade_flow_args,horntail_slice)
+FLOW_ARGS_horntail       = $(call grade_flow_args,horntail)
+FLOW_STAMP_horntail_slice = $(if $(filter 1150,$(GRADE)),$(GRADE_PINS_horntail_slice))
+FLOW_STAMP_horntail       = $(if $(filter 1150,$(GRADE)),$(GRADE_PINS_horntail))
+
+# The pin files are generated from release 1.1's routed views and
+# committed, so the grade builds without the release's layout
+.PHONY: grade-1150-pins
+grade-1150-pins:
+	python3 scripts/release_pins.py $(BUILD)/horntail_slice/views/horntail_slice.lef $(GRADE_PINS_horntail_slice)
+	python3 scripts/release_pins.py $(BUILD)/horntail/flow/results/asap7/horntail/irq/6_final.def $(GRADE_PINS_horntail)
 
 .PHONY: synth-1150 place-1150 layout-1150 timing-1150
 

@@ -467,3 +467,36 @@ committed, and e5 is that of ``56392a7``.
      - 0
      - 50,248 cells
      - ``eco_irq_r10.rst``
+   * - r11
+     - slice
+     - ``7ec1a44``
+     - GDS, whole sign-off PASS (one ``make signoff``)
+     - +29.5
+     - 0
+     - +10.8
+     - none
+     - 0
+     - as r9
+     - ``signoff_r11.rst``
+   * - r11
+     - top
+     - ``7ec1a44``
+     - GDS, whole sign-off PASS (one ``make signoff``)
+     - +14.1
+     - 0
+     - +11.7
+     - none
+     - 0
+     - as r9
+     - ``signoff_r11.rst``
+   * - r11
+     - top (ECO)
+     - ``7ec1a44``
+     - ECO, GDS, whole sign-off PASS (one ``make signoff``)
+     - +14.0
+     - 0
+     - +11.6
+     - none
+     - 0
+     - 50,248 cells
+     - ``signoff_r11.rst``

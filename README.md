@@ -9,26 +9,34 @@ logic, a crossbar to the eight set banks, an AHB-Lite register block, the
 MBIST controller and a wake predictor. The design is implemented in ASAP7 at
 1.05 GHz with 34 SRAM macros.
 
-![Top level routed after the ECO, run r10](runs/pictures/horntail_r10_6_final.png)
+![Top level routed after the ECO, run r11](runs/pictures/horntail_r11_6_final.png)
 
 ## Status
 
-The current release is 1.1, which adds an error interrupt (`irq`, with
-IRQ_ENABLE at 0x028; `doc/interface.rst`, section 5.4) to the routed top of
-release 1.0.1 as a functional ECO. Its RTL, bench and constraint changes
-are patches in `eco/irq/`, applied to a copy of the released sources, and
-the layout change is a script on the released routed top
-(`flow/scripts/eco_irq.tcl`); `rtl/`, `tb/` and the release's layout scripts
-are unchanged, so make still rebuilds release 1.0.1. The slice is the
-release's.
+The current release is 1.1.1. Release 1.1 added an error interrupt (`irq`,
+with IRQ_ENABLE at 0x028; `doc/interface.rst`, section 5.4) to the routed
+top of release 1.0.1 as a functional ECO. Its RTL, bench and constraint
+changes are patches in `eco/irq/`, applied to a copy of the released
+sources, and the layout change is a script on the released routed top
+(`flow/scripts/eco_irq.tcl`); `rtl/`, `tb/` and the release's layout
+scripts are unchanged, so make still rebuilds release 1.0.1. The slice is
+the release's. Release 1.1.1 changes no layout. It mends the make rule that
+stopped the release top's clock tree check in `make signoff`, runs the
+layout checks of both tops in CI and keeps seven faults of the interrupt
+logic (`make check-irq-faults`).
 
-`make signoff` at the commit of release 1.1's layout inputs was run as its
-two halves on one clean build: the release (run r9, `runs/signoff_r9.rst`)
-and the ECO (run r10, `runs/eco_irq_r10.rst`). Both ended with
-**SIGNOFF PASS**, the slice and the top before and after the ECO, in the
-modes `func`, `scan_shift` and `mbist` at SS, TT and FF, with the power
-virus as the drop workload and the bumps as sources, and every project
-check passed on the top after the ECO. `signoff/pending` is empty.
+Release 1.1 was not signed off by its own command. Its two halves ran as two
+commands on one build, the release half (r9) at `fac3170`, before the ECO
+changed `mk/checks.mk`, and the ECO half (r10) at `56392a7`. At `56392a7`
+the release half's clock tree check on the top could not run, and r10's
+recorded figures were lost, so the record check of the top after the ECO
+had no rows to compare with. Release 1.1.1 was signed off by one `make
+signoff SIGNOFF_RECORD=1` in a clean clone with an empty HOME at the default
+cores (run r11, `runs/signoff_r11.rst`). It ended with **SIGNOFF PASS** for
+the slice, the top and the top after the ECO, in the modes `func`,
+`scan_shift` and `mbist` at SS, TT and FF, with the power virus as the drop
+workload and the bumps as sources, and every project check passed on both
+tops. `signoff/pending` is empty.
 
 The releases are listed below. The layout inputs are the RTL, patches,
 constraints, layout scripts and sign-off configuration that the runs
@@ -38,35 +46,36 @@ rebuilt from; the documents commit carries the runs' figures.
 |---------|---------------|-----------|--------------|-----------------------------------|
 | 1.0     | `58c07c8`     | `d1c3a44` | r8, 86 min (top at 8 cores) | First release at the 62% outline, with the designed grid and clock trunk |
 | 1.0.1   | `fac3170`     | `8ecc078` | r9, 79 min (defaults: 6 and 8 cores) | Port paths held to flat timing's margins in the top's ECO stage; bump current check fixed and run by `make signoff`; scan shift constraints hold the reset pins without a budget; CI lanes; documents brought up to date |
-| 1.1     | `56392a7`     | the commit that adds this row | r9 and r10, 79 and 64 min | Error interrupt `irq` and IRQ_ENABLE as a functional ECO on the routed top: 330 cells added, no release cell moved, removed or resized; the hand-off's top is the top after the ECO |
+| 1.1     | `56392a7`     | `e8f69ea` | r9 and r10, 79 and 64 min, two commands (the release half at `fac3170`) | Error interrupt `irq` and IRQ_ENABLE as a functional ECO on the routed top: 330 cells added, no release cell moved, removed or resized; the hand-off's top is the top after the ECO |
+| 1.1.1   | `7ec1a44`     | the commit that adds this row | r11, 111 min, one command | The release top's clock tree check runs in `make signoff` again; CI runs the layout checks of both tops; seven interrupt faults kept; `runs/signoff.csv` holds the ECO's rows. No layout change |
 
-The figures below come from run r10 for the top after the ECO and from run
-r9 for the slice. Targets are the specification's; the drop limits of the
-levels are their shares of the 3% and 2% targets at the virus power. The
-release's sign-off figures are also in `runs/signoff.csv`.
+The figures below come from run r11, the top's from its run after the
+ECO. Targets are the specification's; the drop limits of the levels are
+their shares of the 3% and 2% targets at the virus power. The sign-off
+figures of all three runs are also in `runs/signoff.csv`.
 
 | Target                                     | Limit             | Measured                               | Source         |
 |--------------------------------------------|-------------------|----------------------------------------|----------------|
-| Uncontended lookup latency, groups awake   | at most 9         | 9 cycles                               | r10, bench     |
-| Uncontended lookup latency with a wake     | at most 13        | 13 cycles                              | r10, bench     |
-| Bank accesses per cycle in the virus       | at least 8.0      | 8.00                                   | r10, bench     |
-| Slice die area                             | at most 29,400 um2 | 29,197 um2 (193.104 x 151.2 um, 62.5%) | r9, sign-off   |
-| Top die area                               | at most 161,500 um2 | 160,616 um2 (456.192 x 352.08 um)    | r10, sign-off  |
-| Setup slack, every mode and corner         | at least 0        | slice +29.5 ps, top +14.0 ps           | r9, r10, sign-off |
-| Hold slack, every mode and corner          | at least 0        | slice +10.8 ps, top +11.6 ps           | r9, r10, sign-off |
-| Flat timing across both levels             | at least 0        | setup +16.4 ps, hold +10.8 ps          | r10, own check |
-| Virus drop, partition's own                | at most 0.5%      | 0.13% (VSS), 0.10% (VDD)               | r9, sign-off   |
-| Virus drop, top                            | at most 1.9%      | 1.34% (VSS), 1.33% (VDD)               | r10, sign-off  |
-| Partition drop, both levels, 1.25 x virus  | at most 3%        | 1.83%                                  | r10, own check |
-| Clock-cell drop, both levels, 1.25 x virus | at most 2%        | 1.83%                                  | r10, own check |
-| Current through each bump                  | \-                | 1.34 to 40.35 mA, rails within 0.01%   | r10, own check |
-| SLVT share of all placed cells             | at most 28%       | 3.1%                                   | r10, own check |
-| Lines and branches covered                 | at least 90%      | slice 100%, 100%; top 99.0%, 98.7%     | r9, r10, sign-off |
-| Mutants caught                             | 85% and 70%       | slice 100%, 100%; top 97%, 95%         | r9, r10, sign-off |
-| Release cells moved, removed, resized      | none              | none (330 cells added, 602 nets routed again) | r10, sign-off |
+| Uncontended lookup latency, groups awake   | at most 9         | 9 cycles                               | r11, bench     |
+| Uncontended lookup latency with a wake     | at most 13        | 13 cycles                              | r11, bench     |
+| Bank accesses per cycle in the virus       | at least 8.0      | 8.00                                   | r11, bench     |
+| Slice die area                             | at most 29,400 um2 | 29,197 um2 (193.104 x 151.2 um, 62.5%) | r11, sign-off   |
+| Top die area                               | at most 161,500 um2 | 160,616 um2 (456.192 x 352.08 um)    | r11, sign-off  |
+| Setup slack, every mode and corner         | at least 0        | slice +29.5 ps, top +14.0 ps           | r11, sign-off |
+| Hold slack, every mode and corner          | at least 0        | slice +10.8 ps, top +11.6 ps           | r11, sign-off |
+| Flat timing across both levels             | at least 0        | setup +16.4 ps, hold +10.8 ps          | r11, own check |
+| Virus drop, partition's own                | at most 0.5%      | 0.13% (VSS), 0.10% (VDD)               | r11, sign-off   |
+| Virus drop, top                            | at most 1.9%      | 1.34% (VSS), 1.33% (VDD)               | r11, sign-off  |
+| Partition drop, both levels, 1.25 x virus  | at most 3%        | 1.83%                                  | r11, own check |
+| Clock-cell drop, both levels, 1.25 x virus | at most 2%        | 1.83%                                  | r11, own check |
+| Current through each bump                  | \-                | 1.34 to 40.35 mA, rails within 0.01%   | r11, own check |
+| SLVT share of all placed cells             | at most 28%       | 3.1%                                   | r11, own check |
+| Lines and branches covered                 | at least 90%      | slice 100%, 100%; top 99.0%, 98.7%     | r11, sign-off |
+| Mutants caught                             | 85% and 70%       | slice 100%, 100%; top 97%, 95%         | r11, sign-off |
+| Release cells moved, removed, resized      | none              | none (330 cells added, 602 nets routed again) | r11, sign-off |
 | Bump straps within the deck's width        | at most 2 um      | 2 um, no deck marker                   | r9, own check  |
-| Virus power at TT                          | \-                | slice 67.1 mW, top 295.5 mW            | r9, r10, sign-off |
-| Cells, first synthesis                     | estimate 66,000 and 35,000 | slice 41,019, top 41,125      | r9, r10, synthesis |
+| Virus power at TT                          | \-                | slice 67.1 mW, top 295.5 mW            | r11, sign-off |
+| Cells, first synthesis                     | estimate 66,000 and 35,000 | slice 41,019, top 41,125      | r11, synthesis |
 
 Open items:
 
@@ -80,20 +89,22 @@ Open items:
   `make proof-deferred`), and the reasons are in `doc/design_review.rst`.
   Neither CI nor `make signoff` runs the proofs; both passed at `fac3170`.
 - The sign-off's mutant draw follows each expression's text and drew none
-  in the new interrupt logic; the bench's interrupt monitor was seen to fail
-  on seven faults of a scratch copy of the patched RTL, which are not kept.
+  in the new interrupt logic. Seven faults of that logic are kept in
+  `tests/faults/irq/` instead, and `make check-irq-faults` sees each of them
+  fail the interrupt test (two ERRORS bits swapped, a synchronizer stage
+  less or more, the PARITY enable ignored, the synchronizers on the AHB
+  reset, IRQ_ENABLE without reset, the reset mask of `irq` left out). It
+  runs in CI, not in `make signoff`.
 - The ECO leaves the 83 release cells of the 40 replaced cones in place,
   driving nothing, since it removes no release cell.
-- `runs/signoff.csv` holds no figures of the ECO's run, whose recorded file
-  was lost in the clone (`runs/eco_irq_r10.rst`).
-- CI took 38 minutes (2,277 s, PASS) in a clean clone with an empty HOME at
-  commit `984d3aa`, against the aim of 30. Release 1.0's CI took 33
-  minutes. The slice's routed checks now start when the layout ends, on
-  6 cores, but took 27 minutes there (23 on 4 cores before), most of it
-  the constraint audits, which run two modes at a time. The ECO added 3
-  minutes to the layout lane, 2 to the top's function checks on the
-  patched bench and 4 to the top's routed checks, whose lane took 32
-  minutes. CI before the ECO (release 1.0.1 alone) was not timed.
+- CI took 27 minutes (1,621 s, PASS) in a clean clone with an empty HOME
+  at commit `e4983c9`, with trial runs of the 1150 MHz grade on up to 7
+  threads beside it for most of that time. The layout checks of both tops
+  took 28 and 38 s and the interrupt faults 9 s. The slice's routed checks,
+  which now start when the slice's layout ends (141 s), took 23 minutes and
+  remain the longest lane, most of it the constraint audits, which run two
+  modes at a time. The last CI of release 1.1 on the CI machine took 31
+  minutes (1,842 s).
 
 Noted from the sign-off's reports, which pass:
 
@@ -129,20 +140,24 @@ The test command, which CI runs, is
 
     make test
 
-It runs the steps below in three lanes on at most 15 cores. Each step
+It runs the steps below in three lanes. They ask for 15 cores, and for a
+few minutes 21 while the top's layout and the slice's routed checks run
+beside the function checks. Each step
 prints its output and its wall time when it ends. After a failure no new
 step starts, and the command fails once the steps still running have ended.
 
 | Step            | Starts after    | Cores | Content                                                      |
 |-----------------|-----------------|-------|--------------------------------------------------------------|
-| layout          | start           | 8     | The layout flow through GDS and the hand-off views (`make handoff`): the slice with its abstract and a timing view per corner, the top with its ECO stage, then the error interrupt ECO on the routed top and the top's views after it |
+| slice layout    | start           | 8     | The slice through GDS, its abstract and a timing view per corner (`make abstract-slice`) |
+| layout          | slice layout    | 8     | The top through GDS with its ECO stage, the error interrupt ECO on the routed top and the hand-off views (`make handoff`), without writing the slice's views again |
 | function slice  | start           | 2     | The sign-off command's lock, design, bench, coverage and mutants checks on the slice |
 | function top    | start           | 5     | The same checks on the top with the patched RTL and bench (`make bench-horntail_irq`) |
 | routed top      | layout, function top | 7 | The sign-off command's macros, grid, routing, parasitics, sdc, constrained, exceptions and slack checks on the top after the ECO (`make routed-horntail_irq`) |
-| routed slice    | layout          | 6     | The same checks on the slice (`make routed-horntail_slice`) |
+| routed slice    | slice layout    | 6     | The same checks on the slice (`make routed-horntail_slice`) |
 | early           | layout, function slice | 2 | The early sign-off on each level's placed DEF, one level after the other |
 | equivalence     | early           | 2     | The slice's routed netlist against its RTL and the top's after the ECO against the patched RTL, with scan shift held off and the slice boxed at the top (`make equiv-layout-irq`) |
-| floorplan       | equivalence     | 1     | The floorplan and scan targets (`make check-floorplan`)      |
+| layout checks   | equivalence     | 2     | Scan shift, reset X, SLVT share, clock trees and floorplan, once on the release's top and once on the top after the ECO, as in `make signoff` |
+| irq faults      | layout checks   | 2     | The seven interrupt faults, each planted in the patched copy, must fail the interrupt test (`make check-irq-faults`) |
 
 The top's routed checks read the slice's views from the flow, not the
 slice's routed checks, so the two levels are checked side by side. An
@@ -176,7 +191,8 @@ that moves them, `make signoff SIGNOFF_RECORD=1` runs with `--record`, which
 writes the file instead, and the file is committed. The slice's whole run
 uses 6 cores and the top's 8 (`SIGNOFF_JOBS_horntail_slice`,
 `SIGNOFF_JOBS_horntail`), and the ECO's top run 8 (`SIGNOFF_JOBS_irq`).
-The release's half took 79 minutes so (r9) and the ECO's 64 (r10).
+One `make signoff` took 111 minutes so in a clean clone (r11), with
+other jobs on up to 7 threads beside it.
 
 The project checks, for what the sign-off command does not measure, are
 listed below. `make signoff-checks` runs them alone on the layout of `RUN`

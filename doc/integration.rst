@@ -448,26 +448,46 @@ duration is given in the Horntail-SF Snoop Filter Specification, section 7.
 After MBIST every entry is invalid, so the agents must have written back and
 invalidated their coherent lines before the next lookup.
 
+Wake and light-sleep exit
+=========================
+
+A way group that wakes from light sleep gets a fixed four core cycles from
+the edge that releases its sleep request to the edge that samples its first
+access (Horntail-SF Snoop Filter Specification, section 14). The time that
+this leaves the SRAM depends on the grade, as listed below. An SRAM whose
+light-sleep exit time at SS is longer than the limit of a grade must not be
+used in that grade. The abstract macros of this kit have no light-sleep pin.
+
+========  ===========  ===================  =================================
+Grade     Core period  Wake, four cycles    Light-sleep exit time needed at SS
+========  ===========  ===================  =================================
+1.05 GHz  952 ps       3.81 ns              at most 3.77 ns
+1150 MHz  869 ps       3.48 ns              at most 3.44 ns
+========  ===========  ===================  =================================
+
+The pins of both grades are the same, so either grade drops into the same
+SoC floorplan. The 1150 MHz grade is not yet signed off (README).
+
 Sign-off status
 ===============
 
-Runs r9 (release 1.0.1) and r10 (the top after the ECO of release 1.1) ran
-the whole sign-off. Their verdicts and the project's own checks are recorded
-in ``runs/signoff_r9.rst`` and ``runs/eco_irq_r10.rst``, and the README lists
-what stays open. The Liberty and SDC checks of the views ran after run r8 on
-its layouts.
+Run r11 (release 1.1.1) ran the whole sign-off of the slice, of the release's
+top and of the top after the ECO, as one ``make signoff``. Its verdicts and
+the project's own checks are recorded in ``runs/signoff_r11.rst``, and the
+README lists what stays open. The Liberty and SDC checks of the views ran
+after run r8 on its layouts, which r11's equal but for the top's ECO.
 
 The table gives each item with the run that judged it.
 
 ==================================  =================================================
 Item                                Result
 ==================================  =================================================
-Slice, whole sign-off               SIGNOFF PASS, 27 passed (r9)
-Top, whole sign-off, release 1.0.1  SIGNOFF PASS, 28 passed (r9)
-Top after the ECO, whole sign-off   SIGNOFF PASS, 29 passed (r10)
-Project checks of ``make signoff``  pass, 8 of 8 (r9, and r10 on the top after the ECO)
-Clock-cell drop, both levels added  pass, worst 1.47% against 1.6% (r10)
-Current through the bumps           PASS, 422.1 mA on each rail (r10)
+Slice, whole sign-off               SIGNOFF PASS, 28 passed (r11)
+Top, whole sign-off, release        SIGNOFF PASS, 29 passed (r11)
+Top after the ECO, whole sign-off   SIGNOFF PASS, 30 passed (r11)
+Project checks of ``make signoff``  pass, 8 of 8 on each top (r11)
+Clock-cell drop, both levels added  pass, worst 1.47% against 1.6% (r11)
+Current through the bumps           PASS, 422.1 mA on each rail (r11)
 Liberty views against the layout    PASS at SS, TT and FF (r8 layouts)
 Hand-off SDC read alone             PASS, all eight files (r8 layouts)
 ==================================  =================================================

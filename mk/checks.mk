@@ -179,6 +179,7 @@ SIGNOFF_TOP_RUN   ?= $(BUILD)/signoff/horntail
 SIGNOFF_SLICE_RUN ?= $(BUILD)/signoff/horntail_slice
 FLAT_MODES        ?= func scan_shift mbist
 FLAT_SDC_DIR      ?= constraints
+FLAT_SDC_PREFIX   ?= horntail_
 FLAT_CORNERS      ?= SS TT FF
 
 check-flat-timing: check-tools
@@ -187,7 +188,7 @@ check-flat-timing: check-tools
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
 	        runs=$$((runs + 1)); \
-	        MODE=$$mode CORNER=$$corner SDC=$(FLAT_SDC_DIR)/horntail_$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
+	        MODE=$$mode CORNER=$$corner SDC=$(FLAT_SDC_DIR)/$(FLAT_SDC_PREFIX)$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
 	        TOP_RUN=$(SIGNOFF_TOP_RUN) SLICE_RUN=$(SIGNOFF_SLICE_RUN) \
 	            $(CHECK_TIMER) -exit -no_init -threads $(RUN_THREADS) scripts/flat_timing.tcl \
 	            > $(CHECKS_DIR)/flat/$$mode.$$corner.rpt 2>&1; status=$$?; \

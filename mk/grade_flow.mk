@@ -51,3 +51,48 @@ layout-1150:
 # Placed and routed timing of the grade's levels
 timing-1150:
 	+$(MAKE) --no-print-directory timing-slice timing-top $(GRADE_1150_ARGS)
+
+# ------------------------------------------------------------------------------
+# Sign-off of the grade
+# ------------------------------------------------------------------------------
+
+# Both levels' whole runs and every project check on the grade's layouts,
+# in folders of their own. The top's run reads the slice's report from the
+# slice's run, so the slice runs first.
+GRADE_SIGNOFF_SLICE = $(BUILD)/signoff/horntail_slice_1150
+GRADE_SIGNOFF_TOP   = $(BUILD)/signoff/horntail_1150
+GRADE_CHECKS        = $(BUILD)/checks_1150
+GRADE_SO_LOGS       = $(BUILD)/signoff/logs_1150
+GRADE_SUMMARY       = $(BUILD)/signoff/summary_1150.txt
+SIGNOFF_JOBS_1150_slice ?= 6
+SIGNOFF_JOBS_1150_top   ?= 8
+
+GRADE_1150_CHECK_ARGS = $(GRADE_1150_ARGS) CHECK_RUN=$(GRADE_RUN) CHECKS_DIR=$(GRADE_CHECKS) \
+    SIGNOFF_TOP_RUN=$(GRADE_SIGNOFF_TOP) SIGNOFF_SLICE_RUN=$(GRADE_SIGNOFF_SLICE) \
+    SIGNOFF_LOGS=$(GRADE_SO_LOGS) SIGNOFF_SUMMARY=$(GRADE_SUMMARY) \
+    RESET_X_DESIGN=designs/horntail_1150.json RESET_X_BENCH=$(ECO_IRQ_SRC)/tests/reset_x_tb.sv \
+    RESET_X_PACKAGE=$(ECO_IRQ_SRC)/rtl/hts_pkg.sv FLAT_SDC_PREFIX=horntail_1150_ \
+    BUMP_CONFIG=signoff/horntail_1150.toml
+
+.PHONY: signoff-1150 signoff-1150-parts signoff-1150-run-slice signoff-1150-run-top
+
+signoff-1150-run-slice:
+	signoff run signoff/horntail_slice_1150.toml -j $(SIGNOFF_JOBS_1150_slice) --out $(GRADE_SIGNOFF_SLICE) $(if $(SIGNOFF_RECORD),--record)
+
+signoff-1150-run-top:
+	signoff run signoff/horntail_1150.toml -j $(SIGNOFF_JOBS_1150_top) --out $(GRADE_SIGNOFF_TOP) $(if $(SIGNOFF_RECORD),--record)
+
+signoff-1150:
+	@rm -rf $(GRADE_SO_LOGS) && mkdir -p $(GRADE_SO_LOGS)
+	+@$(MAKE) --no-print-directory signoff-1150-parts $(GRADE_1150_CHECK_ARGS)
+
+signoff-1150-parts:
+	+@$(call part,layout,layout-1150)
+	+@if [ "$$(cat $(SIGNOFF_LOGS)/layout.status)" = 0 ]; then \
+	    $(call part,horntail_slice,signoff-1150-run-slice); \
+	    $(MAKE) --no-print-directory signoff-layout-checks; \
+	    $(call part,horntail,signoff-1150-run-top); \
+	    $(MAKE) --no-print-directory signoff-run-checks; fi
+	+@$(MAKE) --no-print-directory signoff-summary \
+	    SUMMARY_ARGS="--level horntail_slice=$(GRADE_SIGNOFF_SLICE) --level horntail=$(GRADE_SIGNOFF_TOP) \
+	                  --checks $(LAYOUT_CHECKS) $(RUN_CHECKS)"

@@ -495,3 +495,76 @@ The rise and fall bounds of the interface were recomputed and hold.
 | E10  | "Every other port behaves as in release  | minor     | Qualified: 0x028 answers OKAY and    | interface, section 5.4 |
 |      | 1.0" is false at offset 0x028.           |           | reads 0 from release 1.1.            |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
+
+Review of the 1150 MHz grade
+============================
+
+The design review's findings on the 1150 MHz grade are rows G1 to G5. The
+plan of the grade and its first placed result (trial g1) were then reviewed
+by a reviewer with no part in them, before any detailed route, who worked
+flat timing on release 1.1's routed netlists with the grade's constraints.
+Those findings are rows R1 to R11. Runs and trials are those of
+``runs/grade_1150.rst``. A row marked open is not closed by a run yet.
+
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| ID   | Failing case                             | Severity  | Fix                                  | Covered by             |
++======+==========================================+===========+======================================+========================+
+| G1   | Derived budgets can round the kind way,  | serious   | Only shares are derived, rounded up  | check-grade-sdc;       |
+|      | and scaling the slice's budgets hands it |           | (budgets) or down (bounds) to whole  | sdc and constrained in |
+|      | time that the top cannot give back.      |           | ps; the slice's budgets stay as      | the grade's whole runs |
+|      |                                          |           | released (specification, section 14).| (open)                 |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| G2   | Port classes judged by the flow's timer  | serious   | Judged by the sign-off's slack check | starting point, g2     |
+|      | read up to 25 ps kind.                   |           | and by flat timing on the routed top |                        |
+|      |                                          |           | after its ECO stage.                 |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| G3   | A top drop run without a passing slice   | serious   | Each slice at 73.4 mW in every top   | starting point (323 mW |
+|      | run takes the slices at zero power.      |           | drop run; runs at 30 and 55 mW were  | die power)             |
+|      |                                          |           | discarded.                           |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| G4   | The port inputs' window shrinks by 29    | serious   | Setup and hold side by side for each | starting point, g2;    |
+|      | ps while setup and hold sit on the same  |           | port endpoint; padding trimmed to a  | open (g2: -12.2 ps     |
+|      | port inputs.                             |           | flat hold target, then a later clock | setup, +0.1 ps flat    |
+|      |                                          |           | at the port registers.               | hold)                  |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| G5   | The four-cycle wake is 8.7% shorter in   | serious   | The wake in ns and the light-sleep   | integration notes;     |
+|      | time.                                    |           | exit time that each grade needs at   | specification, section |
+|      |                                          |           | SS (3.77 and 3.44 ns).               | 14                     |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| R1   | The pin placer moved 29 slice pins and   | serious   | Pins placed from release 1.1's views | g2: 238 and 938 pins   |
+|      | 53 top pins, irq among them.             |           | at the floorplan and before global   | equal                  |
+|      |                                          |           | placement.                           |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| R2   | g1's top was synthesized and placed      | serious   | The top is built only against the    | g2                     |
+|      | against views of the placed slice.       |           | routed slice's views.                |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| R3   | Ideal clocks at placement cannot judge   | serious   | Ports judged after the tree, by the  | g2                     |
+|      | the port classes.                        |           | sign-off and flat timing.            |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| R4   | The port inputs' setup is spent on hold  | serious   | A port hold target from flat timing  | open                   |
+|      | padding (median 112.7 ps at SS) from the |           | for the flow's repair and the ECO    |                        |
+|      | flow's repair, not only the ECO stage.   |           | stage; trim padding before skewing.  |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| R5   | The lane budget fallback rests on a      | serious   | Dropped; lanes fixed on the top side | g2: crossbar and lanes |
+|      | misread class and cannot recover 55 ps.  |           | if needed.                           | +8.8 ps flat           |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| R6   | The drop plan acts only on the slice's   | serious   | The top's share at the slice pins is | open (starting point:  |
+|      | 0.14%, while the top's share is 1.46%.   |           | the target; a grid change waits for  | 1.604% against 1.6%)   |
+|      |                                          |           | a passing slice run.                 |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| R7   | The flow's tree reads the placement      | minor     | Judged after the tree and at global  | g2                     |
+|      | before its last repair.                  |           | route.                               |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| R8   | Compare logic beside the macro pins      | serious   | Channel density and drop judged      | open                   |
+|      | crowds the channel that holds the worst  |           | together.                            |                        |
+|      | VSS clock cell.                          |           |                                      |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| R9   | Some starting-point rows came from the   | serious   | Tables taken again from the top      | starting point         |
+|      | top before the ECO.                      |           | after the ECO.                       |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| R10  | The routing gate has no numbers.         | minor     | Global route overflow against the    | g2                     |
+|      |                                          |           | release's, and timing after the tree.|                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+
+| R11  | The grade's checks depend on each other  | serious   | Slice first, then the top's          | g2                     |
+|      | and the plan gave no order.              |           | synthesis, then its ports.           |                        |
++------+------------------------------------------+-----------+--------------------------------------+------------------------+

@@ -1,0 +1,357 @@
+==============================================================
+g1150: the 1150 MHz grade, starting point, plan and trials
+==============================================================
+
+The 1150 MHz grade implements release 1.1 afresh at both levels for a core
+period of 869 ps (specification, section 14). This record gives the
+starting point, the plan written before the first layout, and each trial.
+
+1. Starting point
+=================
+
+The starting point is release 1.1 as run r11 built it at ``7ec1a44``: the
+slice of variant ``base`` and the top after the error interrupt ECO
+(``irq``), timed with the grade's constraints (``constraints/*_1150_*.sdc``)
+at 0.869 ns. Nothing was laid out again for it.
+
+1.1 Sign-off's slack check
+--------------------------
+
+``signoff run signoff/horntail_slice_1150.toml --only slack`` on the
+release's slice (``-D layout=`` its ``base`` variant):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.053455 ns (at least 0), lane_line[2] to g_bank[0].u_bank.u_queue.needed[26]$_SDFFE_PP0P_/D; 1556 of 16696 endpoints miss, by 26.06 ns in all
+   fail setup/mbist/SS: -0.053455 ns (at least 0), lane_line[2] to g_bank[0].u_bank.u_queue.needed[26]$_SDFFE_PP0P_/D; 1299 of 14582 endpoints miss, by 20.94 ns in all
+   figures: period_ns=0.869 setup_slack_ns=-0.053455 hold_slack_ns=0.010779
+
+The same check on the top after the ECO (``signoff/horntail_1150.toml``
+with ``-D layout=`` its ``irq`` variant and the release's slice views)
+times the slices by their released views:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.033132 ns (at least 0), u_crossbar.g_lane[3].u_arbiter.lane_line[18]$_SDFFE_PP0P_/QN to g_slice[3].u_slice/lane_line[18]; 502 of 16016 endpoints miss, by 3.864 ns in all
+   fail min_period/func/SS: -0.058668 ns (at least 0), g_slice[0].u_slice/core_clk; 4 of 4 endpoints miss, by 0.2347 ns in all
+   pass hold/func/FF 0.011625 ns (at least 0), lookup_valid[1] to g_port[1].u_ingress.slot_busy[10]$_SDFF_PP0_/D
+   figures: period_ns=0.869 setup_slack_ns=-0.033132 hold_slack_ns=0.011625
+
+The minimum period of the slice's view (927.7 ps) is the released slice's
+own worst path, and the crossbar paths end on the slice's lane pins, whose
+setup arc in the view holds the slice's entry stage.
+
+1.2 Path classes
+----------------
+
+``make timing-classes`` (``scripts/path_classes.tcl``) reads the netlists
+and parasitics of r11's whole runs. Each endpoint falls into the class of
+its worst path, and the classes add up to the timer's own count and TNS.
+The slice alone, func mode, at 0.869 ns, slack in ps:
+
+================  ======  =======  =======  =======  =======
+Class             Setup   Failing  TNS      Hold SS  Hold FF
+================  ======  =======  =======  =======  =======
+Entry stage       -55.3   527      -10,182  +30.3    +13.6
+Issue stage       -43.3   890      -15,143  +82.8    +10.8
+Macro to compare  -28.3   4        -41      +151.8   \-
+MBIST collar      -45.4   25       -266     +56.3    +10.9
+Reset             -21.4   7        -56      +61.5    +40.5
+Result to pin     -6.9    1        -7       +108.9   +44.2
+Scan chain        +191.5  0        0        +38.3    +13.8
+Other             -53.3   134      -2,204   +72.1    +24.9
+All               -55.3   1,588    -27,899  +30.3    +10.8
+================  ======  =======  =======  =======  =======
+
+The entry stage fails from the lane inputs, whose budget of 250 ps is the
+top side's own delay and does not shrink with the period, so the stage
+loses the whole 83 ps. 802 of the issue stage's 890 failing endpoints are
+the merge write-back (``row`` to ``macro_wdata``). The macro's own clock to
+output (218 ps at SS) starts the macro to compare paths.
+
+The flat top (both levels linked, the top after the ECO), func mode:
+
+======================  ======  =======  =======  =======  =======
+Class                   Setup   Failing  TNS      Hold SS  Hold FF
+======================  ======  =======  =======  =======  =======
+Port inputs             -12.6   299      -1,189   +24.7    +10.9
+Port outputs            +19.8   0        0        +94.9    +23.7
+Back-invalidation       +25.6   0        0        +63.3    +18.6
+Crossbar and lanes      -31.6   406      -3,931   +90.8    +38.2
+Result merge            +25.3   0        0        +79.6    +33.2
+MBIST collar            +7.1    0        0        +56.3    +18.0
+Reset                   +15.7   0        0        +41.2    +17.6
+Slice entry stage       +42.0   0        0        \-       \-
+Slice result to pin     +135.1  0        0        +110.8   +48.2
+Slice macro to compare  -17.4   4        -70      +162.7   \-
+Slice issue stage       -43.3   3,752    -62,073  +82.8    +10.8
+Slice, other            -53.3   1,005    -13,389  +72.1    +24.9
+Other                   -29.4   8        -124     +39.5    +17.3
+All                     -53.3   5,474    -80,776  +24.7    +10.8
+======================  ======  =======  =======  =======  =======
+
+Inside the top, the slice's entry stage keeps +42 ps, because the lanes
+reach the slice's pins well inside the 250 ps that the slice's own
+constraints allow. Nothing fails at FF, setup or hold. The worst port
+endpoints, setup at SS and hold at FF in ps:
+
+===================  ============================================  ======  =====
+Port                 Register at SS                                Setup   Hold
+===================  ============================================  ======  =====
+``lookup_tag[10]``   ``g_port[1].u_ingress.input_tag[2]``          -12.6   +20.4
+``lookup_addr[59]``  ``g_port[1].u_ingress.input_entry[20]``       -10.5   +23.6
+``lookup_valid[6]``  ``g_port[6].u_ingress.input_entry[0]``        -7.7    \-
+``lookup_valid[1]``  ``g_port[1].u_ingress.slot_busy[10]`` (hold)  +113.4  +10.9
+``lookup_ready[6]``  reset synchronizer                            +15.7   +29.7
+``result_presence``  ``u_result_merge``                            +19.8   +66.4
+===================  ============================================  ======  =====
+
+276 port input bits fail setup at SS, all of them ``lookup_*`` (179 of
+``lookup_addr``, 53 of ``lookup_tag``, 21 of ``lookup_opcode``, 15 of
+``lookup_agent`` and 8 of ``lookup_valid``). The worst port input hold at
+FF, +10.9 ps, is on another register of the same ingress than the worst
+setup, and the register that misses setup worst keeps +20.4 ps of hold.
+
+1.3 Drop at the grade's power
+-----------------------------
+
+The slice's own drop at the grade's power comes from ``signoff run
+signoff/horntail_slice_1150.toml --only ir`` on the release's slice, with
+the virus at 869 ps: 73.4 mW, and 0.115% (VDD) and 0.140% (VSS), the worst
+at the slice's first-level clock buffer ``clkbuf_1_0__f_core_clk``.
+
+A top run with ``--only ir`` takes each slice's power from the slice's
+passing whole run. Two trial configurations that pointed at runs which the
+sign-off did not take left the slices at 6.3 mW or at zero (die power 55
+and 30 mW) and were discarded. The third (``build/trials``, generated from
+``signoff/horntail_1150.toml`` with no slice report and ``macro_mw = {
+horntail_slice = 73.4 }``) gives a die power of 323 mW:
+
+.. code-block:: text
+
+   drop/VDD 1.4524 % (at most 1.9), 10.2 mV at g_slice[3].u_slice (358.56, 275.498)
+   drop/VSS 1.4636 % (at most 1.9), 10.2 mV at g_slice[3].u_slice (358.542, 275.114)
+
+``make check-ir-hier`` on that run and the slice's:
+
+.. code-block:: text
+
+   MISS  VSS  clock cell        1.464    0.140   1.604      1.6  g_slice[3].u_slice/clkbuf_1_0__f_core_clk
+   hierarchical IR: FAIL, 1 misses over 4 slices and 1736 clock cells on both rails, at 0.7 V; worst slice 1.60% against 2.4%, worst clock cell 1.60% against 1.6%
+
+At 1.25 times the virus that is 2.005% against 2%. The slices' drop (1.60%
+against 2.4%) passes. The top's share at the slice's pins, 1.46%, is most of
+the clock cell's figure.
+
+2. Plan
+=======
+
+The plan was written before the first layout of the grade. Each change is
+judged at placement or global route, and detailed routing starts only once
+placement shows no overflow and timing nearly met.
+
+2.1 Synthesis and Vt
+--------------------
+
+Both levels are synthesized at 869 ps from the grade's constraints, so
+that synthesis spends SLVT and restructures the logic where the period
+needs it, as it did at 952 ps with 3.1% SLVT. The flow's repair may use
+SLVT as before. The share is reported per level at synthesis and after
+routing, and for both levels together by the project's check, against the
+limit of 28%. The first trial changes nothing else, so that it shows what
+the released flow gives at the grade.
+
+2.2 The slice
+-------------
+
+- Entry stage (lane inputs to the request queue): synthesis at the grade
+  and Vt swap first. If it still misses, the lane input budget is measured
+  on the grade's top, where the lanes arrive well inside 250 ps, and the
+  slice's constraint takes the measured delay with margin. The
+  specification then says so.
+- Issue stage and merge write-back: synthesis, sizing and SLVT.
+- Macro to compare: the compare logic is placed beside the macros' pins
+  on their left edges, and the path is sized and swapped to SLVT. The
+  macro's 218 ps clock to output cannot change.
+- MBIST collar and reset: sizing. The MBIST enable and the reset are
+  inputs of the slice with the top side's budgets and are judged in the
+  flat top as well.
+
+2.3 The top
+-----------
+
+- Crossbar and lanes: synthesis, sizing and SLVT.
+- Port inputs. Their window at the grade is 275 ps inside the die (869 less
+  565 and 29 of uncertainty), 29 ps less than released, and hold at FF
+  leaves them +10.9 ps. Three changes together: the port registers stay
+  in the south strip next to their pins, so that the data path is the
+  input buffer and one wire; the port registers' clock is taken later than
+  the reference register's by a few picoseconds, which the sign-off allows
+  up to 30 ps from the mean, and each skewed register is listed with its
+  hold in every mode; and the ECO stage's port input hold target of 20 ps,
+  which adds delay on the setup side, is reviewed against the hold that the
+  flat check needs (4 to 6 ps worse inside a block than alone).
+- Port outputs and back-invalidation keep margin at the grade and are
+  watched only.
+
+2.4 Drop
+--------
+
+At 1.05 GHz, r11's clock cells drop 1.47% at the virus power with both
+levels added, against 1.6% (2% at 1.25 times the virus). At the grade
+power scales by about 1.095, which gives about 1.61% before any SLVT is
+added. The worst clock cell is the slice's root buffer at its VSS hot
+spot. Fixes in order: spread the slice's root and first-level clock buffers
+away from the hot spot, then add straps or vias over it in a grid of the
+grade's own, since the 1.05 GHz grade's grid stays as released. No fix may
+give back timing.
+
+2.5 RTL
+-------
+
+No RTL change is planned. One comes only with a report that shows a path
+the layout cannot close, as a patch of the grade's own beside
+``eco/irq``, with every latency target kept and the function checks run
+on it.
+
+2.6 Changes after the review
+----------------------------
+
+The review of this plan and of trial g1 (section 4) changed it as follows.
+
+- Pins are placed from release 1.1's views at both levels, and
+  ``make check-grade-pins`` is read before any route (R1).
+- The slice is closed first, the top is synthesized against the routed
+  slice's views, and its ports are judged after its tree (R2, R11).
+- Port classes are judged only by the sign-off's slack check and by flat
+  timing on the routed top after its ECO stage (R3, G2).
+- The port input window is regained first by trimming hold padding on port
+  input paths to a hold target taken from flat timing at FF, in the flow's
+  repair and in the ECO stage, and only then by a later clock at the port
+  registers, each listed with its hold in every mode (R4, G4).
+- The fallback of measuring the slice's lane budget is dropped. The lanes
+  are fixed on the top side if they miss (R5).
+- A top drop counts only with each slice at its grade power (G3, R6).
+  The clock-cell sum misses by 0.005 points at the starting point, and
+  almost all of it is the top's share at the slice pins, so the fix must
+  lower the top's drop there; a change of the top's grid is a change of
+  the specification's section 8 and is decided only with a passing whole
+  run of the slice (R6).
+- The gate for detailed routing is global route with its overflow read
+  against the release's, and the tree's timing from ``4_1_cts`` (R7, R10).
+
+3. Trials
+=========
+
+Each trial is listed with its change, its reason and its figures. Timing
+is at SS in ps. The flow's figures are its own timer's, and the sign-off's
+come from ``signoff run --only slack``.
+
+3.1 g1: the released flow at the grade
+--------------------------------------
+
+Both levels were synthesized at 869 ps and placed by the released flow,
+with nothing else changed. Synthesis met 869 ps on the slice with 4 ps to
+spare by its estimate, at 7.9% SLVT, and missed it by 86 ps on the top
+(from the reset synchronizer to ``lookup_ready[3]``), at 2.9% SLVT. Placed
+with ideal clocks, the slice read +41.7 setup and 9.6% SLVT, and the top
++27.4 and 5.4%. A route of the slice was started and stopped in clock tree
+synthesis, before any detailed route, for the review below.
+
+The review of the plan and of g1 (section 4) found that the pin placer had
+moved 29 of the slice's pins by 0.288 um and 53 of the top's (channel 2 by
+10.5 um, and ``irq`` to the south edge), that the top had been synthesized
+and placed against views of the placed slice, and that ideal clocks cannot
+judge the port classes. g1's top was discarded.
+
+3.2 g2: release pins, slice routed first
+----------------------------------------
+
+Change: every pin of both levels is placed at release 1.1's coordinates
+(``flow/grade_1150``, from ``scripts/release_pins.py``) at the floorplan
+and again before global placement. The slice was routed first, and the top
+was synthesized and laid out against the routed slice's views.
+
+==========================  ===========================  ===========================
+Figure                      Slice                        Top, after its ECO stage
+==========================  ===========================  ===========================
+After the tree (flow)       +2.9, hold +15.1             \-
+Global route (flow)         +12.4, overflow 274          \-
+Routed (flow)               +17.2, hold +1.3             -9.1, hold +2.5
+Sign-off setup              +25.6, none failing          -12.2, 45 failing, TNS -126
+Sign-off hold               +1.3, ``mbist_addr`` at FF   +3.7
+Routing violations          0                            0
+SLVT share                  6.2%                         11.0% (7.2% in all)
+Pins against release 1.1    238 equal                    938 equal
+==========================  ===========================  ===========================
+
+The released slice read +12.8 and an overflow of 259 at global route.
+
+The slice's global route overflowed on 274 gcell edges, most on M3 at the
+macro channels, as the released slice did with 259 before it routed clean,
+so detailed routing was started on that precedent rather than at zero
+overflow. It routed with no violation.
+
+The top's sign-off fails only on port inputs:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.012218 ns (at least 0), lookup_valid[1] to g_port[1].u_ingress.input_entry[3]$_DFFE_PP_/D; 45 of 16016 endpoints miss, by 0.126 ns in all
+   figures: period_ns=0.869 setup_slack_ns=-0.012218 hold_slack_ns=0.0037
+
+Flat timing of both levels by path class (``make timing-classes`` on the
+two ``--only slack`` runs), func mode:
+
+======================  =====  =======  ====  =======  =======
+Class                   Setup  Failing  TNS   Hold SS  Hold FF
+======================  =====  =======  ====  =======  =======
+Port inputs             -12.2  18       -97   +5.3     +0.1
+Scan chain              -9.0   4        -24   +23.2    +14.1
+Crossbar and lanes      +8.8   0        0     +86.4    +37.6
+Reset                   +2.6   0        0     +51.9    +20.8
+Back-invalidation       +23.3  0        0     +54.6    +18.7
+Slice issue stage       +25.6  0        0     +63.6    +16.9
+Slice, other            +26.1  0        0     +58.6    +25.7
+Port outputs            +35.3  0        0     +61.1    +19.0
+Slice macro to compare  +59.9  0        0     +178.0   \-
+Result merge            +62.8  0        0     +87.0    +35.0
+MBIST collar            +64.3  0        0     +51.0    +15.3
+All                     -12.2  22       -121  +5.3     +0.1
+======================  =====  =======  ====  =======  =======
+
+Against the starting point the slice's classes all close, and the top's
+failures fall from 5,474 endpoints to 22. What stays is the port input
+window (G4): setup misses by 12.2 ps while flat hold at FF is +0.1 ps on
+the port inputs, and four scan-in paths of the slices miss by up to 9 ps in
+func mode. The top's clock tree skew rose from 29.3 to 41.5 ps. The layout
+checks pass on g2 (scan 20 of 20 chains, reset X on 9 outputs, SLVT 7.2%,
+clock trees, floorplan).
+
+.. image:: pictures/horntail_slice_g2_6_final.png
+
+.. image:: pictures/horntail_g2_6_final.png
+
+TRIALS_NEXT
+
+4. Review of the plan and of g1
+===============================
+
+A reviewer with no part in the plan read sections 1 and 2 and the placed
+result of g1 before any detailed route, and worked flat timing on r11's
+routed netlists with the grade's constraints. Eleven findings came back.
+They are rows R1 to R11 of ``doc/design_review.rst`` with their state. The
+main numbers behind them come from the reviewer's own flat runs on r11's
+netlists and parasitics, whose scripts are not kept in the project:
+
+- The port input paths that miss setup carry one to five hold buffers each
+  (median three), 25.6 to 145.5 ps of delay at SS (median 112.7), while
+  flat hold at FF on the same endpoints is 13.5 to 29.2 ps. One BUFx4 costs
+  41 ps at SS and 17 ps at FF, so trimming padding gains about 2.4 ps of
+  setup per ps of hold, where a later clock gains 0.95 ps per 0.65 ps.
+- Inside the top the lanes use 226 ps of the slice's 250 ps lane budget
+  (244 ps without common-path credit), so the budget cannot be measured
+  lower with margin.
+- The slice's worst clock cell, ``clkbuf_1_0__f_core_clk``, sits in the
+  channel between a mirrored macro pair, where the macros' pins face each
+  other.
+

@@ -510,17 +510,17 @@ Those findings are rows R1 to R11. Runs and trials are those of
 | ID   | Failing case                             | Severity  | Fix                                  | Covered by             |
 +======+==========================================+===========+======================================+========================+
 | G1   | Derived budgets can round the kind way,  | serious   | Only shares are derived, rounded up  | check-grade-sdc;       |
-|      | and scaling the slice's budgets hands it |           | (budgets) or down (bounds) to whole  | sdc and constrained in |
-|      | time that the top cannot give back.      |           | ps; the slice's budgets stay as      | the grade's whole runs |
-|      |                                          |           | released (specification, section 14).| (open)                 |
+|      | and scaling the slice's budgets hands it |           | (budgets) or down (bounds) to whole  | sdc and constrained    |
+|      | time that the top cannot give back.      |           | ps; the slice's budgets stay as      | pass in g2's whole     |
+|      |                                          |           | released (specification, section 14).| runs                   |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | G2   | Port classes judged by the flow's timer  | serious   | Judged by the sign-off's slack check | starting point, g2     |
 |      | read up to 25 ps kind.                   |           | and by flat timing on the routed top |                        |
 |      |                                          |           | after its ECO stage.                 |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| G3   | A top drop run without a passing slice   | serious   | Each slice at 73.4 mW in every top   | starting point (323 mW |
-|      | run takes the slices at zero power.      |           | drop run; runs at 30 and 55 mW were  | die power)             |
-|      |                                          |           | discarded.                           |                        |
+| G3   | A top drop run without a passing slice   | serious   | Each slice at its grade power in     | starting point (323    |
+|      | run takes the slices at zero power.      |           | every top drop run; runs at 30 and   | mW), g2 whole run (324 |
+|      |                                          |           | 55 mW were discarded.                | mW)                    |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | G4   | The port inputs' window shrinks by 29    | serious   | Setup and hold side by side for each | starting point, g2;    |
 |      | ps while setup and hold sit on the same  |           | port endpoint; padding trimmed to a  | open (g2: -12.2 ps     |
@@ -548,9 +548,9 @@ Those findings are rows R1 to R11. Runs and trials are those of
 | R5   | The lane budget fallback rests on a      | serious   | Dropped; lanes fixed on the top side | g2: crossbar and lanes |
 |      | misread class and cannot recover 55 ps.  |           | if needed.                           | +8.8 ps flat           |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| R6   | The drop plan acts only on the slice's   | serious   | The top's share at the slice pins is | open (starting point:  |
-|      | 0.14%, while the top's share is 1.46%.   |           | the target; a grid change waits for  | 1.604% against 1.6%)   |
-|      |                                          |           | a passing slice run.                 |                        |
+| R6   | The drop plan acts only on the slice's   | serious   | The top's share at the slice pins is | open (g2: 1.61%        |
+|      | 0.14%, while the top's share is 1.46%.   |           | the target; a grid change waits for  | against 1.6%, with the |
+|      |                                          |           | a passing slice run.                 | slice's whole run)     |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | R7   | The flow's tree reads the placement      | minor     | Judged after the tree and at global  | g2                     |
 |      | before its last repair.                  |           | route.                               |                        |

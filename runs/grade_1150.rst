@@ -217,7 +217,7 @@ on it.
 2.6 Changes after the review
 ----------------------------
 
-The review of this plan and of trial g1 (section 4) changed it as follows.
+The review of this plan and of trial g1 (section 5) changed it as follows.
 
 - Pins are placed from release 1.1's views at both levels, and
   ``make check-grade-pins`` is read before any route (R1).
@@ -258,7 +258,7 @@ with ideal clocks, the slice read +41.7 setup and 9.6% SLVT, and the top
 +27.4 and 5.4%. A route of the slice was started and stopped in clock tree
 synthesis, before any detailed route, for the review below.
 
-The review of the plan and of g1 (section 4) found that the pin placer had
+The review of the plan and of g1 (section 5) found that the pin placer had
 moved 29 of the slice's pins by 0.288 um and 53 of the top's (channel 2 by
 10.5 um, and ``irq`` to the south edge), that the top had been synthesized
 and placed against views of the placed slice, and that ideal clocks cannot
@@ -331,9 +331,85 @@ clock trees, floorplan).
 
 .. image:: pictures/horntail_g2_6_final.png
 
-TRIALS_NEXT
+3.3 g2: whole runs of both levels
+----------------------------------
 
-4. Review of the plan and of g1
+``signoff run`` whole on g2's slice and then on its top, both with
+``--record``, and the project's checks on the grade
+(``GRADE_1150_CHECK_ARGS``), in the working tree at ``27bae05``. The
+slice's first whole run (1,444 s) failed only the record check, since
+``runs/signoff.csv`` held no rows of the grade, and was run again with
+``--record`` (1,116 s) before the top's (2,856 s).
+
+.. code-block:: text
+
+   SIGNOFF PASS horntail_slice_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS -0.012218 ns (at least 0), lookup_valid[1] to g_port[1].u_ingress.input_entry[3]$_DFFE_PP_/D; 45 of 16016 endpoints miss, by 0.126 ns in all
+   SIGNOFF FAIL horntail_1150 (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's checks on g2:
+
+.. code-block:: text
+
+   scan shift       pass           slice 4 of 4 chains shift 7792 flops with the traced length and parity; top 20 of 20 chains shift 38853 flops with the traced length and parity
+   reset X          pass           RTL 9 control outputs known for 400 core cycles after reset; netlist 9 control outputs known for 400 core cycles after reset
+   SLVT share       pass           7.2% of 235150 placed cells (4 partitions and the top) against 28%
+   clock tree       pass           slice every register clocked, skew core_clk 23.0 ps (354 tree cells, SPEF); top every register clocked, skew core_clk 41.5 ps, ahb_clk 14.7 ps (447 tree cells, SPEF)
+   floorplan        pass           slice 0 misses of 18 targets; top 0 misses of 18 targets
+   flat timing      FAIL           2 of 9 mode and corner runs, worst setup -12.2 ps (func SS), hold 0.1 ps (func FF)
+   hierarchical IR  FAIL           1 misses over 4 slices and 1881 clock cells on both rails, at 0.7 V; worst slice 1.61% against 2.4%, worst clock cell 1.61% against 1.6%
+   bump currents    pass           VDD 32 bumps 462.9 mA (0.00% from the rail's 462.9 mA), 1.48 to 38.57 mA, most at (85, 276); VSS 31 bumps 462.9 mA (0.00% from the rail's 462.9 mA), 2.67 to 44.24 mA, most at (85, 126)
+
+The grade against release 1.1, the worst over every mode at SS, TT and FF:
+
+==================================  ====================  ====================
+Figure                              Release 1.1 (r11)     Grade, g2
+==================================  ====================  ====================
+Slice verdict                       PASS, 28 checks       PASS, 28 checks
+Slice setup, hold                   +29.5 ps, +10.8 ps    +25.6 ps, +1.3 ps
+Top verdict                         PASS, 30 checks       FAIL, slack only
+Top setup, hold                     +14.0 ps, +11.6 ps    -12.2 ps, +3.7 ps
+Flat timing, setup and hold         +16.4 ps, +10.8 ps    -12.2 ps, +0.1 ps
+Slice virus power (TT)              67.1 mW               73.6 mW
+Top virus power (TT), slices in     295.5 mW              324.0 mW
+Top drop, VDD and VSS               1.33%, 1.34%          1.46%, 1.47%
+Slice drop, VSS                     0.13%                 0.14%
+Worst clock cell, both levels       1.47% (1.6%)          1.61% (1.6%)
+SLVT share, slice, top, all         1.9%, 7.5%, 3.1%      6.2%, 11.0%, 7.2%
+Top clock skew, latency (sign-off)  22.6 ps, 459 ps       35.9 ps, 449 ps
+Lines and branches, top             99.0%, 98.7%          99.0%, 98.7%
+Mutants caught, top                 29/30, 19/20          29/30, 18/20
+Bump current per rail               422.1 mA              462.9 mA
+Cells, slice and top placed         46,401 and 50,248     46,615 and 48,690
+==================================  ====================  ====================
+
+The items that stay open are listed in ``signoff/pending`` for the grade's
+top: the two setup items of the sign-off, flat timing and the clock-cell
+drop of both levels.
+
+4. Next
+=======
+
+Two changes are planned for the next trial, both from g2's reports.
+
+- Port inputs. The 18 port endpoints that fail flat setup split into two
+  groups. ``lookup_addr`` endpoints that miss by up to 12.2 ps keep 20 to
+  26 ps of flat hold at FF, so one hold buffer fewer on each (about 41 ps at
+  SS and 17 ps at FF for a BUFx4) closes them. ``lookup_valid`` fans out to
+  several ingress registers, and the one that misses setup is not the one
+  with the least hold (+1.4 to +4.9 ps), so the buffers must come off the
+  branch of the failing register only. A stage after the ECO stage, for the
+  grade alone, will remove or shrink hold buffers on failing port input
+  paths while the flat hold of every endpoint behind each buffer stays at
+  5 ps or more, and will size the four scan-in paths of the slices.
+- Drop. The clock-cell sum misses by 0.007 points, and 1.47 of its 1.61
+  points are the top's drop at the pins of ``g_slice[3]``. The slice's worst
+  clock cell is now ``clkbuf_0__08822_``, a gate's root buffer, and no
+  longer the first-level buffer of the reviewer's finding. The fix must
+  lower the top's drop at the north-east slice's pins.
+
+
+5. Review of the plan and of g1
 ===============================
 
 A reviewer with no part in the plan read sections 1 and 2 and the placed

@@ -14,7 +14,9 @@ tree builder's own tree at the top); "(flow)" marks the flow's own timing
 where the sign-off's was not run. The trials r9a and r9b ran ECO stages
 that were never committed, and r9c is the stage of ``fac3170``. The ECO
 trials e1 to e4 ran versions of ``flow/scripts/eco_irq.tcl`` that were never
-committed, and e5 is that of ``56392a7``.
+committed, and e5 is that of ``56392a7``. The 1150 MHz grade's trials g1
+and g2 were built in the working tree; g2's commit is the first that holds
+its scripts.
 
 .. list-table::
    :header-rows: 1
@@ -500,3 +502,47 @@ committed, and e5 is that of ``56392a7``.
      - 0
      - 50,248 cells
      - ``signoff_r11.rst``
+   * - g1
+     - slice (1150)
+     - \-
+     - placement, ideal clocks
+     - +41.7
+     - 0
+     - +20.1
+     - \-
+     - \-
+     - 45,183 cells, 62%
+     - ``grade_1150.rst``
+   * - g1
+     - top (1150)
+     - \-
+     - placement against placed slice views; discarded
+     - +27.4
+     - 0
+     - +29.1
+     - \-
+     - \-
+     - 44,692 cells
+     - ``grade_1150.rst``
+   * - g2
+     - slice (1150)
+     - ``88aa5cb``
+     - GDS, whole sign-off PASS
+     - +25.6
+     - 0
+     - +1.3
+     - 274 edges at global route
+     - 0
+     - 46,615 cells, 63%
+     - ``grade_1150.rst``
+   * - g2
+     - top (1150)
+     - ``88aa5cb``
+     - GDS with ECO stage, whole sign-off FAIL (slack)
+     - -12.2
+     - -126
+     - +3.7
+     - \-
+     - 0
+     - 48,690 cells
+     - ``grade_1150.rst``

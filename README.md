@@ -36,7 +36,7 @@ cores (run r11, `runs/signoff_r11.rst`). It ended with **SIGNOFF PASS** for
 the slice, the top and the top after the ECO, in the modes `func`,
 `scan_shift` and `mbist` at SS, TT and FF, with the power virus as the drop
 workload and the bumps as sources, and every project check passed on both
-tops. `signoff/pending` is empty.
+tops. `signoff/pending` holds rows of the 1150 MHz grade alone, none of release 1.1.1.
 
 The releases are listed below. The layout inputs are the RTL, patches,
 constraints, layout scripts and sign-off configuration that the runs
@@ -125,6 +125,49 @@ Noted from the sign-off's reports, which pass:
   analysis takes each slice at zero power and says nothing of it.
 - Neither the kit nor the specification states a current limit for a bump
   or for M9, so the bump currents are reported and not judged.
+
+### Release 1.2, the 1150 MHz grade (in progress)
+
+The 1150 MHz grade implements release 1.1's function afresh at both levels
+for a core period of 869 ps at SS, in the same outline and with the same
+pins (specification, section 14). Its constraints are generated from the
+released ones with the core period as the only parameter (`make
+check-grade-sdc`), its pins are placed from release 1.1's views (`make
+check-grade-pins`), and `make layout-1150` and `make signoff-1150` build and
+sign it off as the variant `g1150`. Its starting point, plan, review and
+trials are in `runs/grade_1150.rst`. It is not signed off yet, and `make
+signoff` does not run it. `signoff/pending` lists its open items, which
+concern the grade's top alone.
+
+The two grades' figures are given side by side below. The 1.05 GHz figures
+come from run r11. The 1150 MHz figures come from trial g2's whole runs of
+both levels and the project's checks on it (`runs/grade_1150.rst`, section
+3.3), run in the working tree at `27bae05`.
+
+| Figure                                  | 1.05 GHz (r11)            | 1150 MHz (g2)                     |
+|-----------------------------------------|---------------------------|-----------------------------------|
+| Core period                             | 952 ps                    | 869 ps                            |
+| Slice, whole sign-off                   | PASS, 28 checks           | PASS, 28 checks                   |
+| Slice setup, hold                       | +29.5 ps, +10.8 ps        | +25.6 ps, +1.3 ps                 |
+| Top, whole sign-off                     | PASS, 30 checks           | FAIL on slack, 28 checks pass     |
+| Top setup, hold                         | +14.0 ps, +11.6 ps        | -12.2 ps (45 port inputs), +3.7 ps |
+| Flat timing, setup and hold             | +16.4 ps, +10.8 ps        | -12.2 ps, +0.1 ps                 |
+| Virus power (TT), slice and top         | 67.1 mW, 295.5 mW         | 73.6 mW, 324.0 mW                 |
+| Virus drop, top                         | 1.34%                     | 1.47%                             |
+| Clock-cell drop, both levels, virus     | 1.47% against 1.6%        | 1.61% against 1.6%                |
+| SLVT share, slice, top and all          | 1.9%, 7.5%, 3.1%          | 6.2%, 11.0%, 7.2%                 |
+| Top clock skew, core_clk (own check)    | 29.3 ps                   | 41.5 ps                           |
+| Lookup latency, with a wake, throughput | 9, 13 cycles, 8.00        | 9, 13 cycles, 8.00                |
+| Pins against release 1.1                | \-                        | 238 and 938 equal                 |
+
+Open in the grade, each also in `signoff/pending`: the top's port input
+window (setup misses by 12.2 ps on 45 endpoints while flat hold at FF is
++0.1 ps, review rows G4 and R4), four scan-in paths of the slices that miss
+flat setup by up to 9 ps in func mode, and the clock-cell drop with both
+levels added (1.61% against 1.6%, rows G3 and R6). Also open: the slice's
+hold margin for flat timing (+1.3 ps), the hand-off views (`make
+handoff-1150` is not written), CI for the grade, `make signoff` over both
+grades, and a run of `make signoff-1150` as one command.
 
 ### RTL freeze
 
@@ -224,8 +267,14 @@ width on the top's GDS), `make check-views` (the slice's Liberty against its
 layout at each corner, and every hand-off SDC read without the sign-off's
 helper), `make proofs` (the victim rule and deferred entry 6, which the
 mutants 5 and 107 rest on; `make proof-faults` sees each fail on its bad
-input), `make check-mbist-duration`, and `make model` (the protocol models,
-outside CI; needs Debian's `rumur`).
+input), `make check-mbist-duration`, `make check-irq-faults` (the seven
+interrupt faults), `make timing-classes` (worst slack, failing endpoints and
+TNS per path class, and every port endpoint, on two whole or `--only slack`
+runs), and `make model` (the protocol models, outside CI; needs Debian's
+`rumur`). The 1150 MHz grade has `make grade-1150-sdc` and `make
+check-grade-sdc` (its constraints from the released ones), `make
+grade-1150-pins` and `make check-grade-pins` (its pins from release 1.1's),
+`make layout-1150` and `make signoff-1150`.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with the ASAP7 platform, OpenSTA (`sta`),

@@ -383,6 +383,19 @@ Bump current per rail               422.1 mA              462.9 mA
 Cells, slice and top placed         46,401 and 50,248     46,615 and 48,690
 ==================================  ====================  ====================
 
+The virus drop maps of g2's whole runs (``make ir-maps`` on them) show the
+top's hot spots at the slices' supply pins, the worst at ``g_slice[3]``
+(10.27 mV, 1.47%, at x 340 to 360 um and y 260 to 280 um), and the slice's
+among the macros near its north edge (0.98 mV on VSS):
+
+.. image:: pictures/horntail_g2_virus_ir_VSS.png
+
+.. image:: pictures/horntail_g2_virus_ir_VDD.png
+
+.. image:: pictures/horntail_slice_g2_virus_ir_VSS.png
+
+.. image:: pictures/horntail_slice_g2_virus_ir_VDD.png
+
 The items that stay open are listed in ``signoff/pending`` for the grade's
 top: the two setup items of the sign-off, flat timing and the clock-cell
 drop of both levels.

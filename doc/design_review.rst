@@ -423,12 +423,12 @@ below. Release 1.0.1 fixes each at its cause, and the runs named cover it
 |      |                                          |           | changes.                             |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | M6   | CI takes 33 minutes against the aim of   | moderate  | The slice's routed checks start when | r9 (79 min); clean-    |
-|      | 30, and make signoff at its default of 6 |           | the slice's layout ends, on 6 cores. | clone CI at e4983c9:   |
-|      | jobs takes 153 minutes where the README  |           | The top's whole run takes 8 jobs by  | 27 min with the ECO    |
+|      | 30, and make signoff at its default of 6 |           | the slice's layout ends, on 6 cores. | clone CI at b33f2a2:   |
+|      | jobs takes 153 minutes where the README  |           | The top's whole run takes 8 jobs by  | 25 min with the ECO    |
 |      | gives r8's 86 at 8 jobs.                 |           | default, as in the record. CI with   | and the layout checks  |
 |      |                                          |           | the ECO of release 1.1 took 38       | of both tops           |
-|      |                                          |           | minutes at 984d3aa and 27 at         |                        |
-|      |                                          |           | e4983c9.                             |                        |
+|      |                                          |           | minutes at 984d3aa and 25 at         |                        |
+|      |                                          |           | b33f2a2.                             |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 
 Review of the error interrupt ECO

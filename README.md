@@ -97,14 +97,15 @@ Open items:
   runs in CI, not in `make signoff`.
 - The ECO leaves the 83 release cells of the 40 replaced cones in place,
   driving nothing, since it removes no release cell.
-- CI took 27 minutes (1,621 s, PASS) in a clean clone with an empty HOME
-  at commit `e4983c9`, with trial runs of the 1150 MHz grade on up to 7
-  threads beside it for most of that time. The layout checks of both tops
-  took 28 and 38 s and the interrupt faults 9 s. The slice's routed checks,
-  which now start when the slice's layout ends (141 s), took 23 minutes and
+- CI took 25 minutes (1,506 s, PASS) in a clean clone with an empty HOME
+  at commit `b33f2a2`, with the machine otherwise idle but for a one-minute
+  map drawing. An earlier clean-clone run at `e4983c9` took 27 minutes
+  beside trial jobs of the 1150 MHz grade. The layout checks of both tops
+  took 36 and 34 s and the interrupt faults 8 s. The slice's routed checks,
+  which now start when the slice's layout ends (141 s), took 20 minutes and
   remain the longest lane, most of it the constraint audits, which run two
-  modes at a time. The last CI of release 1.1 on the CI machine took 31
-  minutes (1,842 s).
+  modes at a time. CI does not run the 1150 MHz grade yet. The last CI of
+  release 1.1 on the CI machine took 31 minutes (1,842 s).
 
 Noted from the sign-off's reports, which pass:
 

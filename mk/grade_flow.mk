@@ -96,3 +96,23 @@ signoff-1150-parts:
 	+@$(MAKE) --no-print-directory signoff-summary \
 	    SUMMARY_ARGS="--level horntail_slice=$(GRADE_SIGNOFF_SLICE) --level horntail=$(GRADE_SIGNOFF_TOP) \
 	                  --checks $(LAYOUT_CHECKS) $(RUN_CHECKS)"
+
+# ------------------------------------------------------------------------------
+# Hand-off of the grade
+# ------------------------------------------------------------------------------
+
+# The grade's views go to a folder of their own. The hand-off writes each
+# mode's SDC from LEVEL_MODE.sdc, so the grade's constraints are copied in
+# under the released names first.
+GRADE_HANDOFF_SDC = $(BUILD)/grade_1150/handoff_sdc
+
+.PHONY: handoff-1150
+handoff-1150:
+	@mkdir -p $(GRADE_HANDOFF_SDC)
+	for level in horntail_slice horntail; do \
+	    for mode in func scan_shift mbist; do \
+	        cp constraints/$${level}_1150_$$mode.sdc $(GRADE_HANDOFF_SDC)/$${level}_$$mode.sdc; \
+	    done; \
+	done
+	+$(MAKE) --no-print-directory handoff-slice handoff-top $(GRADE_1150_ARGS) \
+	    HANDOFF_DIR=$(BUILD)/handoff_1150 HANDOFF_SDC_DIR=$(GRADE_HANDOFF_SDC) TOP_VIEWS=$(BUILD)/horntail/views_1150

@@ -396,6 +396,14 @@ among the macros near its north edge (0.98 mV on VSS):
 
 .. image:: pictures/horntail_slice_g2_virus_ir_VDD.png
 
+``make handoff-1150`` wrote g2's views, and ``make check-views`` with
+``VIEWS_HANDOFF=build/handoff_1150`` passed on them:
+
+.. code-block:: text
+
+   liberty views: PASS, 3 corners
+   handoff sdc: PASS, 8 files read without sourcing any file
+
 The items that stay open are listed in ``signoff/pending`` for the grade's
 top: the two setup items of the sign-off, flat timing and the clock-cell
 drop of both levels.

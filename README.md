@@ -166,9 +166,11 @@ window (setup misses by 12.2 ps on 45 endpoints while flat hold at FF is
 +0.1 ps, review rows G4 and R4), four scan-in paths of the slices that miss
 flat setup by up to 9 ps in func mode, and the clock-cell drop with both
 levels added (1.61% against 1.6%, rows G3 and R6). Also open: the slice's
-hold margin for flat timing (+1.3 ps), the hand-off views (`make
-handoff-1150` is not written), CI for the grade, `make signoff` over both
-grades, and a run of `make signoff-1150` as one command.
+hold margin for flat timing (+1.3 ps), CI for the grade, `make signoff`
+over both grades, and a run of `make signoff-1150` as one command. `make
+handoff-1150` writes the grade's views to `build/handoff_1150`, and `make
+check-views` passed on g2's (Liberty at three corners, eight SDC files),
+but they are views of a grade that is not signed off.
 
 ### RTL freeze
 
@@ -275,7 +277,7 @@ runs), and `make model` (the protocol models, outside CI; needs Debian's
 `rumur`). The 1150 MHz grade has `make grade-1150-sdc` and `make
 check-grade-sdc` (its constraints from the released ones), `make
 grade-1150-pins` and `make check-grade-pins` (its pins from release 1.1's),
-`make layout-1150` and `make signoff-1150`.
+`make layout-1150`, `make signoff-1150` and `make handoff-1150`.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with the ASAP7 platform, OpenSTA (`sta`),

@@ -46,8 +46,8 @@ old_hooks = $(foreach hook,$(notdir $(wildcard flow/$(1)/*.tcl)),-o $(CURDIR)/fl
 # A stage is redone when the content of its inputs changes: a new netlist or
 # SDC restarts the flow, and new settings or hooks restart it at the
 # floorplan. Report and view scripts change no layout and are left out. A
-# variant may add settings (FLOW_ARGS_level) and the files they name
-# (FLOW_STAMP_level).
+# variant may add settings (FLOW_ARGS_level), which are stamped too, and the
+# files they name (FLOW_STAMP_level).
 LAYOUT_HOOKS = dont_use.tcl pin_groups.tcl scan_swap.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl
 
 define flow_inputs
@@ -56,7 +56,8 @@ define flow_inputs
 	    { cp $(2) $(call flow_results,$(1))/1_2_yosys.v; rm -f $(call flow_results,$(1))/1_synth.odb; }
 	@cmp -s $(3) $(call flow_results,$(1))/1_2_yosys.sdc || \
 	    { cp $(3) $(call flow_results,$(1))/1_2_yosys.sdc; rm -f $(call flow_results,$(1))/1_synth.odb; }
-	@cat flow/$(1)/* $(addprefix flow/scripts/,$(LAYOUT_HOOKS)) $(FLOW_STAMP_$(1)) | sha1sum > $(call flow_results,$(1))/settings.new
+	@{ cat flow/$(1)/* $(addprefix flow/scripts/,$(LAYOUT_HOOKS)) $(FLOW_STAMP_$(1)); \
+	   $(if $(strip $(FLOW_ARGS_$(1))),echo '$(strip $(FLOW_ARGS_$(1)))';) } | sha1sum > $(call flow_results,$(1))/settings.new
 	@cmp -s $(call flow_results,$(1))/settings.new $(call flow_results,$(1))/settings.sha || \
 	    { mv $(call flow_results,$(1))/settings.new $(call flow_results,$(1))/settings.sha; \
 	      rm -f $(call flow_results,$(1))/2_1_floorplan.odb; }
@@ -278,19 +279,21 @@ timing-top:
 # takes its constraints from the base run and is merged with that run's
 # slices. `make eco` writes RUN_eco from RUN, again only when the routed top
 # or the ECO script has changed in content.
-ECO_BASE    ?= base
-ECO_RESULTS  = $(call flow_work,horntail)/results/asap7/horntail/$(ECO_BASE)
-ECO_LOGS     = $(call flow_work,horntail)/logs/asap7/horntail/$(RUN)
+ECO_BASE       ?= base
+ECO_SLICE_BASE ?= $(ECO_BASE)
+ECO_SCRIPT     ?= flow/scripts/eco_top.tcl
+ECO_RESULTS     = $(call flow_work,horntail)/results/asap7/horntail/$(ECO_BASE)
+ECO_LOGS        = $(call flow_work,horntail)/logs/asap7/horntail/$(RUN)
 
 .PHONY: eco-top
-eco-top: SLICE_RESULTS = $(call flow_work,horntail_slice)/results/asap7/horntail_slice/$(ECO_BASE)
+eco-top: SLICE_RESULTS = $(call flow_work,horntail_slice)/results/asap7/horntail_slice/$(ECO_SLICE_BASE)
 eco-top: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(TOP_RESULTS) $(call flow_reports,horntail) $(ECO_LOGS)
 	ODB=$(ECO_RESULTS)/6_final.odb SDC=$(ECO_RESULTS)/6_final.sdc SPEF=$(ECO_RESULTS)/6_final.spef \
 	    RESULTS=$(TOP_RESULTS) DRC_REPORT=$(call flow_reports,horntail)/6_eco_drc.rpt FLOW_HOME=$(FLOW_HOME) \
 	    SLOW_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_slow.lib" \
 	    FAST_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_fast.lib" \
-	    $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco_top.tcl \
+	    $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(ECO_SCRIPT) \
 	    > $(ECO_LOGS)/6_eco.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_eco.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.sdc
 	$(call stock_flow,horntail) do-gds

@@ -5,7 +5,8 @@
 
 # The grade runs the release's flow targets as the variant g1150, with its
 # own netlists, constraints and slice views; the top after its ECO stage is
-# g1150_eco. The 1.05 GHz grade's results are not touched.
+# g1150_eco, and after its port input trim g1150_trim, which is the grade's
+# final top. The 1.05 GHz grade's results are not touched.
 GRADE_RUN         = g1150
 GRADE_SLICE_VIEWS = $(BUILD)/horntail_slice/views_1150
 
@@ -20,10 +21,14 @@ GRADE_1150_ARGS = GRADE=1150 RUN=$(GRADE_RUN) \
 GRADE_PINS_horntail_slice = $(CURDIR)/flow/grade_1150/horntail_slice_pins.tcl
 GRADE_PINS_horntail       = $(CURDIR)/flow/grade_1150/horntail_pins.tcl
 
+# The slice's large clock buffers are moved onto its VSS via stacks after
+# the tree, which lowers their own drop by a third (runs/grade_1150.rst)
+GRADE_SLICE_CTS = $(CURDIR)/flow/grade_1150/horntail_slice_cts_post.tcl
+
 grade_flow_args = $(if $(filter 1150,$(GRADE)),IO_CONSTRAINTS=$(GRADE_PINS_$(1)) PRE_GLOBAL_PLACE_TCL=$(GRADE_PINS_$(1)))
-FLOW_ARGS_horntail_slice = $(call grade_flow_args,horntail_slice)
+FLOW_ARGS_horntail_slice = $(call grade_flow_args,horntail_slice) $(if $(filter 1150,$(GRADE)),POST_CTS_TCL=$(GRADE_SLICE_CTS))
 FLOW_ARGS_horntail       = $(call grade_flow_args,horntail)
-FLOW_STAMP_horntail_slice = $(if $(filter 1150,$(GRADE)),$(GRADE_PINS_horntail_slice))
+FLOW_STAMP_horntail_slice = $(if $(filter 1150,$(GRADE)),$(GRADE_PINS_horntail_slice) $(GRADE_SLICE_CTS))
 FLOW_STAMP_horntail       = $(if $(filter 1150,$(GRADE)),$(GRADE_PINS_horntail))
 
 # The pin files are generated from release 1.1's routed views and
@@ -47,6 +52,39 @@ place-1150:
 layout-1150:
 	+$(MAKE) --no-print-directory abstract-slice $(GRADE_1150_ARGS)
 	+$(MAKE) --no-print-directory route -o abstract-slice $(GRADE_1150_ARGS)
+	+$(MAKE) --no-print-directory trim-1150
+
+# ------------------------------------------------------------------------------
+# Port input trim of the grade
+# ------------------------------------------------------------------------------
+
+# The grade's port inputs keep 29 ps less window than the release's, so a
+# stage after the top's ECO stage swaps cells on the port input paths that
+# miss setup and takes hold buffers off them, down to a hold floor
+# (flow/scripts/port_trim.tcl). Each pass times its swaps on the old wires,
+# and routing then took up to 8 ps back from some paths, so the pass is run
+# three times, each on the last one's routed result. The stage is redone
+# when the ECO's top or the script changes in content.
+GRADE_TOP_ECO   = $(BUILD)/horntail/flow/results/asap7/horntail/$(GRADE_RUN)_eco
+GRADE_TOP_FINAL = $(BUILD)/horntail/flow/results/asap7/horntail/$(GRADE_RUN)_trim
+TRIM_STAMP_INPUTS = $(GRADE_TOP_ECO)/6_final.odb flow/scripts/port_trim.tcl
+
+.PHONY: trim-1150
+trim-1150:
+	@mkdir -p $(GRADE_TOP_FINAL)
+	@sha1sum $(TRIM_STAMP_INPUTS) | awk '{ print $$1 }' > $(GRADE_TOP_FINAL)/trim_inputs.new
+	@if cmp -s $(GRADE_TOP_FINAL)/trim_inputs.new $(GRADE_TOP_FINAL)/trim_inputs.sha \
+	    && [ -f $(GRADE_TOP_FINAL)/6_final.gds ]; then \
+	    echo "trim: $(GRADE_RUN)_trim is up to date"; rm $(GRADE_TOP_FINAL)/trim_inputs.new; \
+	else \
+	    $(MAKE) --no-print-directory eco-top $(GRADE_1150_ARGS) RUN=$(GRADE_RUN)_trim1 \
+	        ECO_BASE=$(GRADE_RUN)_eco ECO_SLICE_BASE=$(GRADE_RUN) ECO_SCRIPT=flow/scripts/port_trim.tcl && \
+	    $(MAKE) --no-print-directory eco-top $(GRADE_1150_ARGS) RUN=$(GRADE_RUN)_trim2 \
+	        ECO_BASE=$(GRADE_RUN)_trim1 ECO_SLICE_BASE=$(GRADE_RUN) ECO_SCRIPT=flow/scripts/port_trim.tcl && \
+	    $(MAKE) --no-print-directory eco-top $(GRADE_1150_ARGS) RUN=$(GRADE_RUN)_trim \
+	        ECO_BASE=$(GRADE_RUN)_trim2 ECO_SLICE_BASE=$(GRADE_RUN) ECO_SCRIPT=flow/scripts/port_trim.tcl && \
+	    mv $(GRADE_TOP_FINAL)/trim_inputs.new $(GRADE_TOP_FINAL)/trim_inputs.sha; \
+	fi
 
 # Placed and routed timing of the grade's levels
 timing-1150:
@@ -67,7 +105,7 @@ GRADE_SUMMARY       = $(BUILD)/signoff/summary_1150.txt
 SIGNOFF_JOBS_1150_slice ?= 6
 SIGNOFF_JOBS_1150_top   ?= 8
 
-GRADE_1150_CHECK_ARGS = $(GRADE_1150_ARGS) CHECK_RUN=$(GRADE_RUN) CHECKS_DIR=$(GRADE_CHECKS) \
+GRADE_1150_CHECK_ARGS = $(GRADE_1150_ARGS) CHECK_RUN=$(GRADE_RUN) CHECKS_DIR=$(GRADE_CHECKS) TOP_FINAL_DIR=$(GRADE_TOP_FINAL) \
     SIGNOFF_TOP_RUN=$(GRADE_SIGNOFF_TOP) SIGNOFF_SLICE_RUN=$(GRADE_SIGNOFF_SLICE) \
     SIGNOFF_LOGS=$(GRADE_SO_LOGS) SIGNOFF_SUMMARY=$(GRADE_SUMMARY) \
     RESET_X_DESIGN=designs/horntail_1150.json RESET_X_BENCH=$(ECO_IRQ_SRC)/tests/reset_x_tb.sv \
@@ -115,4 +153,44 @@ handoff-1150:
 	    done; \
 	done
 	+$(MAKE) --no-print-directory handoff-slice handoff-top $(GRADE_1150_ARGS) \
-	    HANDOFF_DIR=$(BUILD)/handoff_1150 HANDOFF_SDC_DIR=$(GRADE_HANDOFF_SDC) TOP_VIEWS=$(BUILD)/horntail/views_1150
+	    HANDOFF_DIR=$(BUILD)/handoff_1150 HANDOFF_SDC_DIR=$(GRADE_HANDOFF_SDC) TOP_VIEWS=$(BUILD)/horntail/views_1150 \
+	    TOP_FINAL=$(GRADE_TOP_FINAL)
+
+# ------------------------------------------------------------------------------
+# Checks of the grade on every landing
+# ------------------------------------------------------------------------------
+
+# The locked bench on the grade's RTL and clock, the routed checks of both
+# levels and the equivalence of their layout netlists. Each run has a folder
+# of its own beside the release's.
+GRADE_LEVELS = horntail_slice_1150 horntail_1150
+ROUTED_JOBS_horntail_slice_1150 ?= $(ROUTED_JOBS_horntail_slice)
+ROUTED_JOBS_horntail_1150       ?= $(ROUTED_JOBS_horntail)
+BENCH_JOBS_horntail_slice_1150  ?= $(BENCH_JOBS_horntail_slice)
+BENCH_JOBS_horntail_1150        ?= $(BENCH_JOBS_horntail)
+
+.PHONY: $(addprefix bench-,$(GRADE_LEVELS)) $(addprefix routed-,$(GRADE_LEVELS)) equiv-layout-1150
+
+bench-horntail_slice_1150:
+	signoff run signoff/horntail_slice_1150.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_horntail_slice_1150 \
+	    -j $(BENCH_JOBS_horntail_slice_1150)
+
+bench-horntail_1150: eco-irq-sources
+	signoff run signoff/horntail_1150.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_horntail_1150 \
+	    -j $(BENCH_JOBS_horntail_1150)
+
+routed-horntail_slice_1150:
+	signoff run signoff/horntail_slice_1150.toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff/routed_horntail_slice_1150 \
+	    -j $(ROUTED_JOBS_horntail_slice_1150)
+
+routed-horntail_1150: eco-irq-sources
+	signoff run signoff/horntail_1150.toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff/routed_horntail_1150 \
+	    -j $(ROUTED_JOBS_horntail_1150)
+
+# The slice's routed netlist against the RTL, and the final top's against
+# the patched RTL, with the grade's own synthesis stages as hints
+equiv-layout-1150:
+	+$(MAKE) --no-print-directory equiv-layout $(GRADE_1150_ARGS) LAYOUT_ODB_horntail=$(GRADE_TOP_FINAL)/6_final.odb \
+	    EQUIV_DESIGN_horntail_slice=horntail_slice_1150 EQUIV_DESIGN_horntail=horntail_1150 \
+	    EQUIV_HINTS_horntail_slice=$(BUILD)/horntail_slice/synth_1150/stages \
+	    EQUIV_HINTS_horntail=$(BUILD)/horntail/synth_1150/stages

@@ -1,0 +1,509 @@
+# ============================================================================
+# port_trim.tcl
+# Port input setup repair on the routed top
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results  $::env(RESULTS)
+
+# ---- Corners -----------------------------------------------------------
+define_corners slow fast
+foreach { corner tag } { slow SS fast FF } {
+  foreach vt { LVT RVT SLVT } {
+    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2201*.lib* \
+                       $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $file
+    }
+  }
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $::env(ODB)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+
+source $platform/setRC.tcl
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+
+proc report_summary { label } {
+  puts "---- timing $label"
+  report_worst_slack -max -digits 2
+  report_tns -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -min -digits 2
+}
+
+report_summary before
+
+# ---- Targets -----------------------------------------------------------
+# At the grade the port inputs keep 275 ps of window, and the repair's hold
+# buffers sit on paths that miss setup by up to 12 ps in the sign-off. Each
+# port input path under its setup target at the slow corner has its cells
+# swapped and its hold buffers taken out, while the hold slack through every
+# changed cell stays at TRIM_HOLD_FLOOR_PS or more, or where it was. This
+# session's mean clock arrival, which the port budgets count from, falls
+# about 10 ps earlier than the sign-off's at the slow corner. In g1150_trim's
+# first run the sign-off read port input setup 5 ps worse than this timer
+# and paths into a slice's scan inputs 16 ps worse, while flat timing read
+# port input hold up to 2.4 ps worse, so the targets carry those margins.
+set setup_target [expr { [info exists ::env(TRIM_SETUP_TARGET_PS)] ? $::env(TRIM_SETUP_TARGET_PS) : 10.0 }]
+set slice_target [expr { [info exists ::env(TRIM_SLICE_TARGET_PS)] ? $::env(TRIM_SLICE_TARGET_PS) : 25.0 }]
+set hold_floor   [expr { [info exists ::env(TRIM_HOLD_FLOOR_PS)] ? $::env(TRIM_HOLD_FLOOR_PS) : 7.5 }]
+puts "targets: setup $setup_target ps, into a slice $slice_target ps, hold floor $hold_floor ps"
+
+# The timer's worst slacks are in seconds
+proc design_slacks { } {
+  return [list [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }]]
+}
+
+proc endpoint_setup { pin } {
+  return [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+}
+
+proc target_of { endpoint } {
+  set cell [get_cells -of_objects $endpoint]
+  if { [get_name [get_lib_cells -of_objects $cell]] eq "horntail_slice" } {
+    return $::slice_target
+  }
+  return $::setup_target
+}
+
+proc failing_paths { } {
+  set limit [expr { max($::setup_target, $::slice_target) }]
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -corner slow -from [all_inputs] -slack_max $limit \
+                  -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    if { [get_property $endpoint is_port] } {
+      continue
+    }
+    if { [get_property $path slack] < [target_of $endpoint] } {
+      lappend paths [get_full_name $endpoint]
+    }
+  }
+  return $paths
+}
+
+# Paths are asked for again after every change, since an edit of the
+# netlist leaves the timer's path objects stale
+proc input_path { endpoint } {
+  return [lindex [find_timing_paths -path_delay max -corner slow -from [all_inputs] -to [get_pins $endpoint]] 0]
+}
+
+# Combinational cells along a path, each by its output pin
+proc path_outputs { path } {
+  set outputs {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+      continue
+    }
+    if { ![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_sequential] } {
+      lappend outputs $pin
+    }
+  }
+  return $outputs
+}
+
+# Setup slack at the drivers of a cell's inputs, which a larger input
+# capacitance takes from every path through them
+proc upstream_slacks { cell } {
+  set slacks {}
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+      lappend slacks [get_property $driver slack_max]
+    }
+  }
+  return $slacks
+}
+
+proc upstream_kept { before after } {
+  foreach old $before new $after {
+    if { $old ne "" && $new ne "" && $new < min($old, 40.0) - 0.1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Other sizes and threshold voltages of a cell's own function. A cell of
+# more than TRIM_AREA_GROWTH times the area is left out: in a trial a BUFx24
+# in place of a BUFx4 was moved far enough in legalization to lose 8 ps
+# after routing.
+set area_growth [expr { [info exists ::env(TRIM_AREA_GROWTH)] ? $::env(TRIM_AREA_GROWTH) : 2.5 }]
+proc like_masters { master } {
+  if { ![regexp {^(.+)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> kind drive vt] } {
+    return {}
+  }
+  set limit [expr { $::area_growth * [get_property [lindex [get_lib_cells */$master] 0] area] }]
+  set found {}
+  foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_*] {
+    set name [get_name $lib_cell]
+    if { $name ne $master && [regexp {^.+x[0-9]+f?_ASAP7_75t_(L|R|SL)$} $name]
+         && [get_property $lib_cell area] <= $limit } {
+      lappend found $name
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set changed {}
+set start [design_slacks]
+
+# A cell on a trunk that fans out to many port registers is held back by
+# the register with the least hold, which is often not the one that misses
+# setup. Before a swap is tried, each other register whose hold through the
+# cell is under the floor plus TRIM_PAD_MARGIN_PS, and which has at least
+# 40 ps of setup, gets a buffer in front of its input pin. The pads are
+# taken out again when no swap of the cell is kept.
+set pad_margin [expr { [info exists ::env(TRIM_PAD_MARGIN_PS)] ? $::env(TRIM_PAD_MARGIN_PS) : 8.0 }]
+set pad_count 0
+proc pad_hold_branches { out endpoint } {
+  set pads {}
+  set limit [expr { $::hold_floor + $::pad_margin }]
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -corner fast -through $out -slack_max $limit \
+                  -group_path_count 12 -endpoint_path_count 1 -sort_by_slack] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $pins {
+    set pin [get_pins $name]
+    if { $name eq [get_full_name $endpoint] || [get_property $pin is_port] } {
+      continue
+    }
+    if { [get_property $pin slack_max] < 40.0 } {
+      continue
+    }
+    incr ::pad_count
+    set inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+                -buffer_name trim_pad_$::pad_count -net_name trim_pad_net_$::pad_count]
+    lappend pads [get_full_name $inst]
+  }
+  return $pads
+}
+
+# ---- Cell swaps --------------------------------------------------------
+# A swap is kept where it gains setup at the endpoint, keeps the hold slack
+# through the cell at the floor or where it was, takes no setup from the
+# paths through its drivers, and makes neither worst slack of the design
+# worse.
+set swapped 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  set paths [failing_paths]
+  puts "swap round $round: [llength $paths] endpoints under target"
+  if { [llength $paths] == 0 } {
+    break
+  }
+  set round_swaps 0
+  foreach endpoint_name $paths {
+    set endpoint [get_pins $endpoint_name]
+    set target [target_of $endpoint]
+    foreach out_name [lmap pin [path_outputs [input_path $endpoint_name]] { get_full_name $pin }] {
+      set out [get_pins $out_name]
+      set endpoint [get_pins $endpoint_name]
+      set slack [endpoint_setup $endpoint]
+      if { $slack >= $target } {
+        break
+      }
+      set cell [get_cells -of_objects $out]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set best $master
+      set best_slack $slack
+      set pads [pad_hold_branches $out $endpoint]
+      set out [get_pins $out_name]
+      set endpoint [get_pins $endpoint_name]
+      set hold_before [get_property $out slack_min]
+      set upstream [upstream_slacks $cell]
+      lassign [design_slacks] setup_before hold_design
+      foreach candidate [like_masters $master] {
+        replace_cell $cell $candidate
+        set trial [endpoint_setup $endpoint]
+        if { $trial <= $best_slack + 0.3 } {
+          continue
+        }
+        lassign [design_slacks] setup hold
+        if { [get_property $out slack_min] < min($hold_before, $hold_floor) - 0.1
+             || $setup < min($setup_before, $trial) - 0.1 || $hold < min($hold_design, $hold_floor) - 0.1
+             || ![upstream_kept $upstream [upstream_slacks $cell]] } {
+          continue
+        }
+        set best $candidate
+        set best_slack $trial
+      }
+      replace_cell $cell $best
+      if { $best eq $master && [llength $pads] > 0 } {
+        remove_buffers $pads
+      } else {
+        foreach pad $pads {
+          lappend changed $pad
+          puts "hold pad $pad for [get_full_name $cell]"
+        }
+      }
+      if { $best ne $master } {
+        incr swapped
+        incr round_swaps
+        lappend changed [get_full_name $cell]
+        puts [format "swap %s: %s %s to %s, setup %.1f to %.1f ps, hold through it %.1f ps" \
+                [get_full_name $endpoint] [get_full_name $cell] $master $best $slack $best_slack \
+                [get_property $out slack_min]]
+      }
+    }
+  }
+  if { $round_swaps == 0 } {
+    break
+  }
+}
+puts "cells swapped: $swapped"
+
+# ---- Hold buffer removal -----------------------------------------------
+# Paths still under target lose hold buffers, those that repair named
+# hold* or eco_hold_*, one at a time. A removal that misses any condition
+# of the swaps above is undone by a buffer of the same cell at the same
+# loads.
+set removed {}
+set reroute_pins {}
+proc hold_buffers { path } {
+  set cells {}
+  foreach out [path_outputs $path] {
+    set cell [get_cells -of_objects $out]
+    if { [regexp {^(eco_)?hold[0-9_]} [get_full_name $cell]]
+         && [get_property [get_lib_cells -of_objects $cell] is_buffer] } {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+# A hold buffer after a mux often serves only the hold of the mux's other
+# inputs. Once it is taken out, each hold path through its place that falls
+# under the floor gets a buffer on its own side branch, at the last input
+# pin that the setup path does not share, up to four such pads.
+proc pad_side_branches { driver endpoint limit } {
+  set setup_path [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0]
+  set shared {}
+  foreach point [get_property $setup_path points] {
+    lappend shared [get_full_name [get_property $point pin]]
+  }
+  set pads {}
+  for { set step 0 } { $step < 4 } { incr step } {
+    set paths [find_timing_paths -path_delay min -corner fast -through $driver -slack_max $limit \
+                 -group_path_count 4 -endpoint_path_count 1 -sort_by_slack]
+    if { [llength $paths] == 0 } {
+      break
+    }
+    set side ""
+    foreach point [get_property [lindex $paths 0] points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] ne "input" } {
+        continue
+      }
+      if { [lsearch -exact $shared [get_full_name $pin]] < 0 } {
+        set side $pin
+      }
+    }
+    if { $side eq "" } {
+      break
+    }
+    incr ::pad_count
+    set inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $side] \
+                -buffer_name trim_pad_$::pad_count -net_name trim_pad_net_$::pad_count]
+    lappend pads [get_full_name $inst]
+  }
+  return $pads
+}
+
+for { set round 1 } { $round <= 3 } { incr round } {
+  set paths [failing_paths]
+  puts "removal round $round: [llength $paths] endpoints under target"
+  if { [llength $paths] == 0 } {
+    break
+  }
+  set round_removals 0
+  foreach endpoint_name $paths {
+    set endpoint [get_pins $endpoint_name]
+    set target [target_of $endpoint]
+    foreach cell_name [lmap cell [hold_buffers [input_path $endpoint_name]] { get_full_name $cell }] {
+      set cell [get_cells -quiet $cell_name]
+      if { $cell eq "" } {
+        continue
+      }
+      set endpoint [get_pins $endpoint_name]
+      set slack [endpoint_setup $endpoint]
+      if { $slack >= $target } {
+        break
+      }
+      set name   [get_full_name $cell]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set input  [get_pins -of_objects $cell -filter "direction==input"]
+      set output [get_pins -of_objects $cell -filter "direction==output"]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+      if { [llength $driver] != 1 } {
+        continue
+      }
+      set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+      set hold_before [get_property $output slack_min]
+      lassign [design_slacks] setup_before hold_design
+      remove_buffers [list $name]
+      if { [$block findInst $name] ne "NULL" } {
+        error "buffer $name was not removed"
+      }
+      set hold_needed [expr { min($hold_before, $hold_floor) - 0.1 }]
+      set pads [pad_side_branches $driver $endpoint $hold_needed]
+      set trial [endpoint_setup $endpoint]
+      lassign [design_slacks] setup hold
+      set hold_after [get_property $driver slack_min]
+      if { $trial > $slack + 0.3 && $hold_after >= min($hold_before, $hold_floor) - 0.1
+           && $setup >= min($setup_before, $trial) - 0.1 && $hold >= min($hold_design, $hold_floor) - 0.1 } {
+        incr round_removals
+        lappend removed $name
+        lappend reroute_pins [get_full_name $driver]
+        puts [format "remove %s: %s %s, setup %.1f to %.1f ps, hold at its driver %.1f ps" \
+                [get_full_name $endpoint] $name $master $slack $trial $hold_after]
+        foreach pad $pads {
+          lappend changed $pad
+          puts "  side pad $pad"
+        }
+        continue
+      }
+      if { [llength $pads] > 0 } {
+        remove_buffers $pads
+      }
+      set inst [insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $name \
+                  -net_name ${name}_net]
+      lappend changed [get_full_name $inst]
+      puts [format "kept %s: setup %.1f ps, hold at its driver %.1f ps" $name $trial $hold_after]
+    }
+  }
+  if { $round_removals == 0 } {
+    break
+  }
+}
+puts "hold buffers removed: [llength $removed]"
+
+foreach endpoint [failing_paths] {
+  puts [format "under target %s: %.1f ps" $endpoint [endpoint_setup [get_pins $endpoint]]]
+}
+report_summary "after trimming, before routing"
+
+# ---- Placement ---------------------------------------------------------
+# Only the fill next to a changed cell is taken out, so the rest of the
+# fill pattern stays as it was.
+set changed [lmap name [lsort -unique $changed] {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  set inst
+}]
+
+set spacers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" && [lsearch -exact $spacers [$master getName]] < 0 } {
+    lappend spacers [$master getName]
+  }
+}
+
+set margin_x [ord::microns_to_dbu 3.0]
+set margin_y [ord::microns_to_dbu 0.54]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $margin_x }]
+  set y0 [expr { [$box yMin] - $margin_y }]
+  set x1 [expr { [$box xMax] + $margin_x }]
+  set y1 [expr { [$box yMax] + $margin_y }]
+  foreach filler [$block getInsts] {
+    if { [[$filler getMaster] getType] ne "CORE_SPACER" } {
+      continue
+    }
+    set fbox [$filler getBBox]
+    if { [$fbox xMax] > $x0 && [$fbox xMin] < $x1 && [$fbox yMax] > $y0 && [$fbox yMin] < $y1 } {
+      odb::dbInst_destroy $filler
+    }
+  }
+}
+
+global_route -start_incremental
+
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0 } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach inst $changed {
+  puts "placed [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
+}
+
+# ---- Routing -----------------------------------------------------------
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0 } {
+      lappend touched $net
+    }
+  }
+}
+foreach pin $reroute_pins {
+  set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+  if { $net ne "NULL" && [lsearch -exact $touched $net] < 0 } {
+    lappend touched $net
+  }
+}
+foreach net $touched {
+  puts "rerouting [$net getName]"
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+
+global_route -end_incremental
+detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter 64 -verbose 1
+
+# ---- Fill and supply ---------------------------------------------------
+filler_placement $spacers
+check_placement
+global_connect
+
+# ---- Results -----------------------------------------------------------
+write_db $results/6_final.odb
+write_def $results/6_final.def
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master getType] in { CORE_SPACER CORE_WELLTAP } } {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $results/6_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef -corner slow $results/6_final.spef
+read_spef -corner fast $results/6_final.spef
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_summary after
+foreach endpoint [failing_paths] {
+  puts [format "under target after routing %s: %.1f ps" $endpoint [endpoint_setup [get_pins $endpoint]]]
+}
+check_antennas

@@ -61,21 +61,26 @@ by_level = $(MAKE) --no-print-directory -j $(LEVEL_JOBS) --output-sync=target
 serial   = $(MAKE) --no-print-directory -j 1
 
 TEST_STEPS = test-function-slice test-function-top test-layout-slice test-layout test-routed-top test-routed-slice \
-             test-layout-checks
+             test-layout-checks test-grade-layout test-grade-function test-grade-routed
 
 .PHONY: test $(TEST_STEPS)
 .PHONY: bench $(addprefix bench-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) equiv layout
 .PHONY: routed $(addprefix routed-,$(LEVELS))
 
-# CI runs three lanes:
+# CI runs four lanes:
 #
 #   slice layout (8)    -> top layout (8), routed slice (6)
 #   function, slice (2) -> early, equivalence, layout checks of both tops,
 #                          interrupt faults (2)
 #   function, top (5)   -> routed top (7)
+#   after the top's layout: the 1150 MHz grade's layout (8); after the
+#   top's function checks: its function checks (2, 5); then its routed
+#   checks of both levels (6, 7) and, after the release's equivalence,
+#   which writes the same netlist folders, its own (2)
 #
 # The lanes ask for 15 cores, except while the top's layout and the slice's
-# routed checks overlap with the function checks, for a few minutes.
+# routed checks overlap with the function checks, for a few minutes, and
+# while the grade's layout overlaps with the release's checks.
 # The layout includes the error interrupt ECO on the routed top, and the
 # top's function, routed and equivalence checks judge the top after it, with
 # the patched RTL and bench.
@@ -86,7 +91,8 @@ TEST_STEPS = test-function-slice test-function-top test-layout-slice test-layout
 # ends. After a failure no new step starts, and make fails once the running
 # ones have ended.
 test:
-	+$(MAKE) --no-print-directory -j 4 --output-sync=line test-routed-top test-routed-slice test-layout-checks
+	+$(MAKE) --no-print-directory -j 5 --output-sync=line test-routed-top test-routed-slice test-layout-checks \
+	    test-grade-routed
 
 test-function-slice:
 	$(call timed,function slice,$(serial) bench-horntail_slice BENCH_CHECKS=$(TEST_CHECKS))
@@ -118,6 +124,19 @@ test-layout-checks: test-layout test-function-slice
 	$(call timed,layout checks release,$(serial) -k $(LAYOUT_CHECK_TARGETS) RUN_THREADS=$(TEST_CHECK_THREADS))
 	$(call timed,layout checks ECO,$(serial) -k $(LAYOUT_CHECK_TARGETS) $(ECO_IRQ_CHECK_ARGS) RUN_THREADS=$(TEST_CHECK_THREADS))
 	$(call timed,irq faults,$(serial) check-irq-faults RUN_THREADS=$(TEST_CHECK_THREADS))
+
+# The grade's layout follows the release's, so that the two do not share
+# the cores, and reuses nothing of it
+test-grade-layout: test-layout
+	$(call timed,grade layout,$(serial) layout-1150)
+
+test-grade-function: test-function-top
+	$(call timed,grade function,$(serial) bench-horntail_slice_1150 bench-horntail_1150)
+
+test-grade-routed: test-grade-layout test-grade-function test-layout-checks
+	$(call timed,grade routed,$(MAKE) --no-print-directory -j 2 --output-sync=target \
+	    routed-horntail_slice_1150 routed-horntail_1150)
+	$(call timed,grade equivalence,$(serial) equiv-layout-1150 RUN_THREADS=$(TEST_EQUIV_THREADS))
 
 # Each run has a folder of its own, because a run empties its folder and the
 # default one holds the level's whole sign-off

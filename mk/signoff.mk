@@ -88,12 +88,24 @@ signoff-release:
 	+@if $(layout_built); then $(MAKE) --no-print-directory signoff-run-checks; fi
 	+@$(MAKE) --no-print-directory signoff-summary
 
-# The release, then the top after the error interrupt ECO, each with its own
-# summary; both must sign off
+# All that the release ships: release 1.1, the top after the error
+# interrupt ECO and the 1150 MHz grade, each with its own summary, which
+# are joined in SIGNOFF_ALL with one verdict. All three must sign off.
+SIGNOFF_ALL = $(BUILD)/signoff/summary_all.txt
+
 signoff:
 	+@$(MAKE) --no-print-directory signoff-release; release=$$?; \
 	$(MAKE) --no-print-directory signoff-irq; eco=$$?; \
-	[ $$release -eq 0 ] && [ $$eco -eq 0 ]
+	$(MAKE) --no-print-directory signoff-1150; grade=$$?; \
+	{ for part in release:$(SIGNOFF_SUMMARY):$$release irq:$(ECO_IRQ_SUMMARY):$$eco 1150:$(GRADE_SUMMARY):$$grade; do \
+	      name=$${part%%:*}; rest=$${part#*:}; file=$${rest%:*}; status=$${rest##*:}; \
+	      echo "== $$name, exit status $$status"; cat $$file 2>/dev/null || echo "no summary in $$file"; echo; \
+	  done; \
+	  if [ $$release -eq 0 ] && [ $$eco -eq 0 ] && [ $$grade -eq 0 ]; then \
+	      echo "make signoff: PASS, release 1.1, its ECO and the 1150 MHz grade signed off"; \
+	  else echo "make signoff: FAIL, exit status $$release (release), $$eco (ECO), $$grade (1150 MHz grade)"; fi; \
+	} > $(SIGNOFF_ALL); cat $(SIGNOFF_ALL); \
+	[ $$release -eq 0 ] && [ $$eco -eq 0 ] && [ $$grade -eq 0 ]
 
 # The project checks alone, on the layouts in the build and the last whole
 # runs, whose verdicts are read from their reports

@@ -35,20 +35,22 @@ and their fixes are listed below, and the plan carries each fix.
 |      | short interval an update write meets a   |           | least 4.                             |                        |
 |      | deselected macro.                        |           |                                      |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| R4   | The same traffic evicts different lines  | serious   | The victim is free among invalid     | random, sleep          |
-|      | depending on whether a group was awake,  |           | ways and among valid ways with the   |                        |
-|      | so the victim cannot be predicted at the |           | fewest presence bits, and the        |                        |
-|      | ports.                                   |           | testbench checks the rule.           |                        |
+| R4   | The port inputs' setup is spent on hold  | serious   | A port hold target from flat timing  | trim stage (g3, g5);   |
+|      | padding (median 112.7 ps at SS) from the |           | for the flow's repair and the ECO    | open (g5: -4.1 ps; a   |
+|      | flow's repair, not only the ECO stage.   |           | stage; trim padding before skewing.  | lower flow margin, g4, |
+|      |                                          |           |                                      | was worse)             |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | R5   | With the address registered at edge 4    | minor     | The macro samples the address at     | latency, placed timing |
 |      | and read data taken at edge 6 as         |           | edge 5 and parity and compare run    | at SS                  |
 |      | written, the lookup took 10 cycles.      |           | from its output into the edge-6      |                        |
 |      |                                          |           | registers.                           |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| R6   | A port that loses a lane in one cycle    | minor     | Acceptance is the lane grant, and    | races                  |
-|      | can be overtaken by another port's       |           | the order between ports is free      |                        |
-|      | request to the same line in the next,    |           | until the earlier result has been    |                        |
-|      | after the arbiter rotates.               |           | seen.                                |                        |
+| R6   | The drop plan acts only on the slice's   | serious   | The top's share at the slice pins is | g5: 1.57% against      |
+|      | 0.14%, while the top's share is 1.46%.   |           | the target; a grid change waits for  | 1.6%, the slice's      |
+|      |                                          |           | a passing slice run. The top's M8 and| share 0.10%            |
+|      |                                          |           | M9 are at their densest, so the      | (make check-ir-hier)   |
+|      |                                          |           | slice's clock buffers were moved onto|                        |
+|      |                                          |           | its VSS via stacks.                  |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | R7   | A core reset alone clears the credit     | serious   | Registered invalidate_active per     | credits, resets,       |
 |      | counter while the receiver keeps its     |           | channel, credits counted only while  | message model          |
@@ -56,9 +58,10 @@ and their fixes are listed below, and the plan carries each fix.
 |      | alone grants its depth again and         |           | channel, counter saturates and flags |                        |
 |      | overruns.                                |           | overflow.                            |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| R8   | After every group has slept, MBIST       | serious   | mbist_mode holds every group awake   | mbist                  |
-|      | marches into gated macros and fails good |           | and stops the predictor, and the     |                        |
-|      | parts.                                   |           | interval timers restart on exit.     |                        |
+| R8   | Compare logic beside the macro pins      | serious   | Channel density and drop judged      | g5: the worst clock    |
+|      | crowds the channel that holds the worst  |           | together.                            | cell is a leaf buffer  |
+|      | VSS clock cell.                          |           |                                      | outside the channels;  |
+|      |                                          |           |                                      | 0 routing violations   |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | R9   | A flipped tag bit frees an entry that    | serious   | The stored address and its 23        | parity, message model  |
 |      | two agents hold, and one keeps a stale   |           | one-bit tag neighbours are           |                        |
@@ -519,13 +522,13 @@ Those findings are rows R1 to R11. Runs and trials are those of
 |      |                                          |           | after its ECO stage.                 |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | G3   | A top drop run without a passing slice   | serious   | Each slice at its grade power in     | starting point (323    |
-|      | run takes the slices at zero power.      |           | every top drop run; runs at 30 and   | mW), g2 whole run (324 |
-|      |                                          |           | 55 mW were discarded.                | mW)                    |
+|      | run takes the slices at zero power.      |           | every top drop run; runs at 30 and   | mW), g2 and g5 whole   |
+|      |                                          |           | 55 mW were discarded.                | runs (324 mW)          |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| G4   | The port inputs' window shrinks by 29    | serious   | Setup and hold side by side for each | starting point, g2;    |
-|      | ps while setup and hold sit on the same  |           | port endpoint; padding trimmed to a  | open (g2: -12.2 ps     |
-|      | port inputs.                             |           | flat hold target, then a later clock | setup, +0.1 ps flat    |
-|      |                                          |           | at the port registers.               | hold)                  |
+| G4   | The port inputs' window shrinks by 29    | serious   | Setup and hold side by side for each | starting point, g2, g5;|
+|      | ps while setup and hold sit on the same  |           | port endpoint; padding trimmed to a  | open (g5: -4.1 ps on 2 |
+|      | port inputs.                             |           | flat hold target, then a later clock | endpoints, +2.4 ps     |
+|      |                                          |           | at the port registers.               | flat hold)             |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | G5   | The four-cycle wake is 8.7% shorter in   | serious   | The wake in ns and the light-sleep   | integration notes;     |
 |      | time.                                    |           | exit time that each grade needs at   | specification, section |

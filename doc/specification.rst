@@ -1200,7 +1200,8 @@ Limits                          ``signoff/horntail_slice_1150.limits.toml``     
 Sign-off configuration          ``signoff/horntail_slice_1150.toml``              ``signoff/horntail_1150.toml``
 Design description              ``designs/horntail_slice_1150.json``              ``designs/horntail_1150.json``
 Constraints                     ``constraints/horntail_slice_1150_MODE.sdc``      ``constraints/horntail_1150_MODE.sdc``
-Layout variant                  ``g1150``                                         ``g1150_eco`` (after its ECO stage)
+Layout variant                  ``g1150``                                         ``g1150_trim`` (after its ECO stage and
+                                                                                  port input trim)
 ==============================  ================================================  =========================================
 
 Clocks
@@ -1328,7 +1329,12 @@ Macro           1.05 GHz    1150 MHz                Instances
 ==============  ==========  ======================  ===========
 
 The drop limits and their shares between the levels are those of section
-10.2.
+10.2. The grid of both levels is the released one. In the grade's slice the
+clock buffers of 10x and up are placed over VSS via stacks after the tree
+(``flow/grade_1150/horntail_slice_cts_post.tcl``), because the top's M8 and
+M9 straps are already at their widest and densest and the clock cells'
+limit with both levels added was missed by 0.007 points without it (trial
+g2, ``runs/grade_1150.rst``).
 
 Targets
 -------

@@ -408,26 +408,244 @@ The items that stay open are listed in ``signoff/pending`` for the grade's
 top: the two setup items of the sign-off, flat timing and the clock-cell
 drop of both levels.
 
-4. Next
-=======
+3.4 Port input trim on g2
+-------------------------
 
-Two changes are planned for the next trial, both from g2's reports.
+Change: a stage after the top's ECO stage, for the grade alone
+(``flow/scripts/port_trim.tcl``, ``make trim-1150``). Each port input path
+under its setup target at SS has its cells swapped, one at a time, for
+another size or threshold voltage of their own function, and its hold
+buffers taken out. A change is kept only where the endpoint gains setup, the
+hold slack through the changed cell stays at the floor or where it was, no
+upstream path loses setup, and neither worst slack of the design gets worse.
+The stage then legalizes the changed cells and routes their nets again, as
+the ECO stage does.
 
-- Port inputs. The 18 port endpoints that fail flat setup split into two
-  groups. ``lookup_addr`` endpoints that miss by up to 12.2 ps keep 20 to
-  26 ps of flat hold at FF, so one hold buffer fewer on each (about 41 ps at
-  SS and 17 ps at FF for a BUFx4) closes them. ``lookup_valid`` fans out to
-  several ingress registers, and the one that misses setup is not the one
-  with the least hold (+1.4 to +4.9 ps), so the buffers must come off the
-  branch of the failing register only. A stage after the ECO stage, for the
-  grade alone, will remove or shrink hold buffers on failing port input
-  paths while the flat hold of every endpoint behind each buffer stays at
-  5 ps or more, and will size the four scan-in paths of the slices.
-- Drop. The clock-cell sum misses by 0.007 points, and 1.47 of its 1.61
-  points are the top's drop at the pins of ``g_slice[3]``. The slice's worst
-  clock cell is now ``clkbuf_0__08822_``, a gate's root buffer, and no
-  longer the first-level buffer of the reviewer's finding. The fix must
-  lower the top's drop at the north-east slice's pins.
+The first version, with a setup target of 6 ps (18 ps into a slice) and a
+hold floor of 11 ps in the stage's own timer, took g2's top from -9.05 to
++2.31 ps there, with 31 swaps, no hold buffer removed and no routing
+violation. The sign-off's slack check (``--only slack``) then read:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.008872 ns (at least 0), scan_in[9] to g_slice[2].u_slice/scan_in[1]; 24 of 16016 endpoints miss, by 0.04705 ns in all
+   figures: period_ns=0.869 setup_slack_ns=-0.008872 hold_slack_ns=0.003276
+
+The lookup inputs now missed by at most 2.6 ps, against -12.2 before. The
+sign-off reads port inputs up to 5 ps worse than the stage's timer, since
+its mean clock arrival, which the budgets count from, falls on a register
+about 10 ps later at SS, and it reads the three scan inputs of
+``g_slice[2]`` 10 to 16 ps worse. Their ports lie on the die's west edge and
+their pins 262 um away, and a repeater chain of four BUFx12f cells carries
+them in 125 ps. The targets were raised to 10 and 25 ps and the floor
+lowered to 7.5 ps, which flat timing's port hold (up to 2.4 ps worse than the
+stage's timer) leaves at about 5 ps.
+
+Two ideas failed and were taken out. Rebuilding the scan input chains with
+evenly spaced repeaters and wide wires left the new repeaters to the
+legalizer, which moved those of ``g_slice[3]`` far off the line, and the
+worst path fell to -138 ps after routing. Wide wires alone gained 0.6 ps.
+Swaps to cells of many times the area (a BUFx24 for a BUFx4) lost up to
+8 ps after routing, because the legalizer moved them, so a swap may now at
+most grow a cell 2.5 times. Each pass times its swaps on the old wires, so
+the stage runs three passes, each on the last one's routed result.
+
+3.5 g3: slice clock buffers on VSS stacks
+-----------------------------------------
+
+Change: a post-tree hook of the grade's slice
+(``flow/grade_1150/horntail_slice_cts_post.tcl``) moves every clock buffer
+of 10x and up along its row, by less than one strap pitch, so that it sits
+just east of a VSS M5 strap.
+
+Reason: the slice's worst clock cells were root buffers of gated clocks at
+the north ends of the macro channels. There the last VSS strap stands 1.1 um
+from the end of the rows, the next one lies over the macro's halo with no
+via stack, and the buffer's own current (32 uA for a BUFx16f) crossed
+0.4 um of 18 nm rails and a stack of 20 ohm to reach M5, for 0.985 mV of
+the slice's 0.98 mV worst drop. Halving the M5 pitch was tried first (trial
+d1) and failed global route with 11,270 tracks of overflow. Widening the
+VSS straps alone (d3) left the grid without VDD straps. Both were
+discarded.
+
+The slice's whole run, on g5's slice, which is g3's built again (section 3.8):
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000729 ns (at least 0), mbist_addr[6] to g_bank[0].u_bank.g_group[2].u_group.u_sram.g_256x128.u_macro/addr_in[6]; 2 of 16696 endpoints miss, by 0.001303 ns in all
+   SIGNOFF FAIL horntail_slice_1150 (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slice's drop fell from 0.141% to 0.104% of the supply, and its worst
+clock cell is now a leaf BUFx24 (``clkbuf_leaf_1_core_clk``). Setup rose to
++34.5 ps. Hold at FF fails by 0.7 ps on two MBIST address inputs of one
+macro, whose clock now comes from the moved ``clkbuf_0__08822_``. The flow
+read that hold as +2.1 ps after routing, against its repair margin of
+15 ps, and g2 had +1.3 ps on the same inputs. SLVT rose from 6.2% to 9.5%
+of the slice's cells.
+
+The top was synthesized and laid out again against g3's slice views. Its
+routed timing came out much worse than g2's: -31.9 ps from the flow and
+-73.7 ps after the ECO stage, because the flow's hold repair had put up to
+100 ps of buffers on the shared part of the port input paths, after the mux
+that joins the lookup inputs. The trim stage therefore pads the side
+branches of a mux before it takes out a buffer after it, and before it
+swaps a cell on a trunk it pads the registers that limit that cell's hold
+while they have 40 ps of setup. Its three passes took the top's own timing
+to -8.1, -4.9 and -4.8 ps (362, 57 and 2 swaps, 12 buffers removed, 27
+pads), with 0 routing violations.
+
+3.6 g4: the flow's hold margin at the top lowered
+-------------------------------------------------
+
+Change: the top's ``HOLD_SLACK_MARGIN`` at 5 ps in place of 15, so that the
+flow's repair pads port inputs less and the ECO stage adds what hold still
+needs at the pin with the most setup room. The ECO stage's top read -54.1
+ps, and the trim stage's passes -8.1 and -8.0 ps, worse than g3. The change
+was discarded.
+
+3.7 g5: the final layout
+------------------------
+
+g5 is g3 built again by ``make layout-1150`` from the committed sources,
+with the trim stage's three passes. The slice and the top's ECO stage came
+out as in g3, and the trim stage ended at -4.84 ps in its own timer. The
+sign-off's slack check on the top, before the whole run:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.00406 ns (at least 0), lookup_valid[4] to g_port[4].u_ingress.input_entry[6]$_DFFE_PP_/D; 2 of 16016 endpoints miss, by 0.00746 ns in all
+   figures: period_ns=0.869 setup_slack_ns=-0.00406 hold_slack_ns=0.007276
+
+The layout checks pass on g5:
+
+.. code-block:: text
+
+   scan shift horntail: PASS, 20 of 20 chains shift 38853 flops with the traced length and parity
+   SLVT share: PASS, 9.6% of 235425 placed cells (4 partitions and the top) against 28%
+   clock tree horntail: PASS, every register clocked, skew core_clk 22.9 ps, ahb_clk 9.8 ps (391 tree cells, SPEF)
+   floorplan horntail: PASS, 0 misses of 18 targets
+   netlist reset X: PASS, 9 control outputs known for 400 core cycles after reset
+
+3.8 g5: whole runs of both levels
+---------------------------------
+
+``signoff run`` whole on g5's slice and then on its top, both with
+``--record`` (``make signoff-1150-run-slice`` and ``signoff-1150-run-top``),
+and the project's checks on the grade (``GRADE_1150_CHECK_ARGS``), from the
+sources that ``e2e70da`` committed. The slice's run took 1,404 s at 6 cores and the
+top's 2,569 s at 8. The top's run read the pending rows of g2, and its
+levels check failed because the slice's report says FAIL.
+
+.. code-block:: text
+
+   SIGNOFF FAIL horntail_slice_1150 (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.00406 ns (at least 0), lookup_valid[4] to g_port[4].u_ingress.input_entry[6]$_DFFE_PP_/D; 2 of 16016 endpoints miss, by 0.00746 ns in all
+   fail horntail_slice: build/signoff/horntail_slice_1150/report.json says FAIL
+   SIGNOFF FAIL horntail_1150 (not signed off): 27 passed; failed: levels; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's checks on g5:
+
+.. code-block:: text
+
+   scan shift       pass           slice 4 of 4 chains shift 7792 flops with the traced length and parity; top 20 of 20 chains shift 38853 flops with the traced length and parity
+   reset X          pass           RTL 9 control outputs known for 400 core cycles after reset; netlist 9 control outputs known for 400 core cycles after reset
+   SLVT share       pass           9.6% of 235425 placed cells (4 partitions and the top) against 28%
+   clock tree       pass           slice every register clocked, skew core_clk 20.6 ps (354 tree cells, SPEF); top every register clocked, skew core_clk 22.9 ps, ahb_clk 9.8 ps (391 tree cells, SPEF)
+   floorplan        pass           slice 0 misses of 18 targets; top 0 misses of 18 targets
+   flat timing      FAIL           2 of 9 mode and corner runs, worst setup -7.4 ps (func SS), hold 2.4 ps (func FF)
+   hierarchical IR  pass           0 misses over 4 slices and 1838 clock cells on both rails, at 0.7 V; worst slice 1.57% against 2.4%, worst clock cell 1.57% against 1.6%
+   bump currents    pass           VDD 32 bumps 463.4 mA (0.00% from the rail's 463.4 mA), 1.48 to 38.58 mA, most at (85, 276); VSS 31 bumps 463.4 mA (0.00% from the rail's 463.4 mA), 2.66 to 44.25 mA, most at (85, 126)
+
+The worst paths of the final run are these. The top's worst setup path
+runs from ``lookup_valid[4]`` through a BUFx24 that the trim stage swapped
+in for a hold buffer, the port buffer, an AND2x6 with 18 loads, the
+rebuffered select (51 loads) and the ingress register's OA222x2 (59 ps at
+SS), 181 ps in all. Its budget counts from
+``u_result_merge.stored_presence[791]``, clocked at 493 ps at SS, while the
+port register's clock arrives at 420 ps, so OCV on the uncommon part of the
+two clock paths costs the port inputs about 70 ps of their 275 ps window.
+The OA222 stays at RVT because a faster one would take the hold of the
+other inputs of the same mux below the floor. The second path runs from
+``scan_in[8]`` to ``g_slice[2]``'s ``scan_in[0]`` (-3.4 ps), 262 um across
+the die. The slice's two hold misses are the MBIST address inputs of section
+3.5, and flat timing misses setup on two port outputs, ``lookup_ready[6]``
+(-7.4 ps) and ``lookup_ready[0]`` (-5.7 ps), which the sign-off's top run
+passes with its own mean clock arrival.
+
+.. code-block:: text
+
+   flat:     lookup_ready[6] (output)              708.04  715.46   -7.41 (VIOLATED)
+   flat:     lookup_ready[0] (output)              708.04  713.74   -5.70 (VIOLATED)
+   sign-off: slack max setup -0.004060 g_port[4].u_ingress.input_entry[6]$_DFFE_PP_/D lookup_valid[4]
+   sign-off: slack max setup -0.003400 g_slice[2].u_slice/scan_in[0] scan_in[8]
+   sign-off: slack min hold -0.000729 g_bank[0].u_bank.g_group[2].u_group.u_sram.g_256x128.u_macro/addr_in[6] mbist_addr[6]
+
+.. image:: pictures/horntail_slice_g5_6_final.png
+
+.. image:: pictures/horntail_g5_6_final.png
+
+The virus drop maps of g5's whole runs (``make ir-maps``) show the top's
+hot spot where g2's was, at ``g_slice[3]``'s pins (10.27 mV, 1.47%), and
+the slice's now at the leaf buffer ``clkbuf_leaf_1_core_clk`` (0.73 mV on
+VSS) instead of the channel ends:
+
+.. image:: pictures/horntail_g5_virus_ir_VSS.png
+
+.. image:: pictures/horntail_slice_g5_virus_ir_VSS.png
+
+``make handoff-1150`` then wrote g5's views, and ``make check-views`` with
+``VIEWS_HANDOFF=build/handoff_1150`` passed on them:
+
+.. code-block:: text
+
+   liberty views: PASS, 3 corners
+   handoff sdc: PASS, 8 files read without sourcing any file
+
+The grade against release 1.1, the worst over every mode at SS, TT and FF:
+
+==================================  ====================  ====================  ====================
+Figure                              Release 1.1 (r11)     Grade, g2             Grade, g5 (final)
+==================================  ====================  ====================  ====================
+Slice verdict                       PASS, 28 checks       PASS, 28 checks       FAIL, hold only
+Slice setup, hold                   +29.5 ps, +10.8 ps    +25.6 ps, +1.3 ps     +34.5 ps, -0.7 ps
+Top verdict                         PASS, 30 checks       FAIL, slack only      FAIL, slack, levels
+Top setup, hold                     +14.0 ps, +11.6 ps    -12.2 ps, +3.7 ps     -4.1 ps, +7.3 ps
+Top failing endpoints               0                     45                    2
+Flat timing, setup and hold         +16.4 ps, +10.8 ps    -12.2 ps, +0.1 ps     -7.4 ps, +2.4 ps
+Slice virus power (TT)              67.1 mW               73.6 mW               73.6 mW
+Top virus power (TT), slices in     295.5 mW              324.0 mW              324.4 mW
+Top drop, VDD and VSS               1.33%, 1.34%          1.46%, 1.47%          1.46%, 1.47%
+Slice drop, VSS                     0.13%                 0.14%                 0.10%
+Worst clock cell, both levels       1.47% (1.6%)          1.61% (1.6%)          1.57% (1.6%)
+SLVT share, slice, top, all         1.9%, 7.5%, 3.1%      6.2%, 11.0%, 7.2%     9.5%, 10.1%, 9.6%
+Top clock skew (own check)          29.3 ps               41.5 ps               22.9 ps
+Mutants caught, top                 29/30, 19/20          29/30, 18/20          29/30, 18/20
+Bump current per rail               422.1 mA              462.9 mA              463.4 mA
+Cells, slice and top placed         46,401 and 50,248     46,615 and 48,690     46,604 and 49,009
+==================================  ====================  ====================  ====================
+
+4. Open items
+=============
+
+Three well-founded attempts have now been made on the port input window:
+release pins and the slice routed first (g2, -12.2 ps on 45 endpoints), the
+trim stage on g2 (-8.9 ps on 24) and the trim stage with side-branch pads
+on g3 and g5 (-4.1 ps on 2). A fourth, a lower hold margin in the flow (g4),
+was worse. The window stays open in ``signoff/pending`` with its best
+figure, g5's, and what limits it: the OCV between the budget's reference
+register and the south strip's port registers, and muxes whose inputs need
+hold while another input needs setup. The next step would move the hold of
+such muxes onto their side inputs before the flow's repair runs, and give
+the port registers a later clock with each one's hold listed.
+
+The slice's hold miss (0.7 ps on two MBIST address inputs) came with the
+clock buffers moved onto VSS stacks. A hold repair of the slice after its
+route, with the sign-off's margin, would close it, but any change of the
+slice writes new views, and the top is then synthesized and laid out again.
+
+Flat timing misses on two ``lookup_ready`` outputs by up to 7.4 ps. The
+ECO stage sizes port output paths to 60 ps in its own timer, and that
+margin does not cover flat timing at the grade.
 
 
 5. Review of the plan and of g1

@@ -13,7 +13,8 @@ MBIST controller and a wake predictor. The design is implemented in ASAP7 at
 
 ## Status
 
-The current release is 1.1.1. Release 1.1 added an error interrupt (`irq`,
+The current signed-off release is 1.1.1. Release 1.2, the 1150 MHz grade,
+is built and checked but not signed off (below). Release 1.1 added an error interrupt (`irq`,
 with IRQ_ENABLE at 0x028; `doc/interface.rst`, section 5.4) to the routed
 top of release 1.0.1 as a functional ECO. Its RTL, bench and constraint
 changes are patches in `eco/irq/`, applied to a copy of the released
@@ -47,7 +48,8 @@ rebuilt from; the documents commit carries the runs' figures.
 | 1.0     | `58c07c8`     | `d1c3a44` | r8, 86 min (top at 8 cores) | First release at the 62% outline, with the designed grid and clock trunk |
 | 1.0.1   | `fac3170`     | `8ecc078` | r9, 79 min (defaults: 6 and 8 cores) | Port paths held to flat timing's margins in the top's ECO stage; bump current check fixed and run by `make signoff`; scan shift constraints hold the reset pins without a budget; CI lanes; documents brought up to date |
 | 1.1     | `56392a7`     | `e8f69ea` | r9 and r10, 79 and 64 min, two commands (the release half at `fac3170`) | Error interrupt `irq` and IRQ_ENABLE as a functional ECO on the routed top: 330 cells added, no release cell moved, removed or resized; the hand-off's top is the top after the ECO |
-| 1.1.1   | `7ec1a44`     | the commit that adds this row | r11, 111 min, one command | The release top's clock tree check runs in `make signoff` again; CI runs the layout checks of both tops; seven interrupt faults kept; `runs/signoff.csv` holds the ECO's rows. No layout change |
+| 1.1.1   | `7ec1a44`     | `14c06f7` | r11, 111 min, one command | The release top's clock tree check runs in `make signoff` again; CI runs the layout checks of both tops; seven interrupt faults kept; `runs/signoff.csv` holds the ECO's rows. No layout change |
+| 1.2 (not signed off) | `e2e70da` | the commit that adds this row | g5's whole runs by hand, 23 and 43 min; FAIL (see below) | The 1150 MHz grade of both levels beside the 1.05 GHz grade, which is unchanged; CI and `make signoff` run it |
 
 The figures below come from run r11, the top's from its run after the
 ECO. Targets are the specification's; the drop limits of the levels are
@@ -127,50 +129,67 @@ Noted from the sign-off's reports, which pass:
 - Neither the kit nor the specification states a current limit for a bump
   or for M9, so the bump currents are reported and not judged.
 
-### Release 1.2, the 1150 MHz grade (in progress)
+### Release 1.2, the 1150 MHz grade (not signed off)
 
 The 1150 MHz grade implements release 1.1's function afresh at both levels
 for a core period of 869 ps at SS, in the same outline and with the same
 pins (specification, section 14). Its constraints are generated from the
 released ones with the core period as the only parameter (`make
 check-grade-sdc`), its pins are placed from release 1.1's views (`make
-check-grade-pins`), and `make layout-1150` and `make signoff-1150` build and
-sign it off as the variant `g1150`. Its starting point, plan, review and
-trials are in `runs/grade_1150.rst`. It is not signed off yet, and `make
-signoff` does not run it. `signoff/pending` lists its open items, which
-concern the grade's top alone.
+check-grade-pins`), and `make layout-1150` builds it as the variant
+`g1150`. After the top's ECO stage a stage of the grade's own trims the
+port input paths (`make trim-1150`, three passes), and its result
+`g1150_trim` is the grade's final top. `make signoff-1150` signs off the
+grade alone, and `make signoff` now runs it after release 1.1 and its ECO.
+Its starting point, plan, review and trials g1 to g5 are in
+`runs/grade_1150.rst`.
+
+The grade is not signed off. Its best layout, trial g5, misses in three
+places, each listed in `signoff/pending` with its figure:
+
+- The top's setup misses by 4.1 ps on two port inputs (`lookup_valid[4]`
+  into port 4's ingress, and `scan_in[8]` into `g_slice[2]`), down from 45
+  endpoints and 12.2 ps in g2. The window is limited by OCV between the
+  budget's reference register and the port registers (about 70 ps of 275 ps
+  at SS) and by muxes whose other inputs need hold. Three attempts are
+  recorded in `runs/grade_1150.rst`, section 4.
+- The slice's hold misses by 0.7 ps at FF on two MBIST address inputs of
+  one macro, since the post-tree hook that lowers the clock buffers' drop
+  moved that macro's clock root buffer. The slice's top-level `levels`
+  check fails with it.
+- Flat timing misses setup by 7.4 ps on two port outputs (`lookup_ready[6]`
+  and `[0]`).
+
+Every other check passes on g5: the drop of both levels added (1.57%
+against 1.6%, 1.96% against 2% at 1.25 times the virus), scan, reset X,
+SLVT share, clock trees, floorplan and bump currents. `make signoff-1150`
+was not run as one command, and `make signoff` over both grades was not
+run. g5's whole runs were started by hand, one after the other, on the
+sources of `e2e70da`. `make handoff-1150` writes the grade's views to
+`build/handoff_1150`, and `make check-views` passed on g5's (Liberty at
+three corners, eight SDC files), but they are views of a grade that is not
+signed off.
 
 The two grades' figures are given side by side below. The 1.05 GHz figures
-come from run r11. The 1150 MHz figures come from trial g2's whole runs of
-both levels and the project's checks on it (`runs/grade_1150.rst`, section
-3.3), run in the working tree at `27bae05`.
+come from run r11, the 1150 MHz figures from trial g5's whole runs of both
+levels and the project's checks on it (`runs/grade_1150.rst`, section 3.8).
 
-| Figure                                  | 1.05 GHz (r11)            | 1150 MHz (g2)                     |
-|-----------------------------------------|---------------------------|-----------------------------------|
-| Core period                             | 952 ps                    | 869 ps                            |
-| Slice, whole sign-off                   | PASS, 28 checks           | PASS, 28 checks                   |
-| Slice setup, hold                       | +29.5 ps, +10.8 ps        | +25.6 ps, +1.3 ps                 |
-| Top, whole sign-off                     | PASS, 30 checks           | FAIL on slack, 28 checks pass     |
-| Top setup, hold                         | +14.0 ps, +11.6 ps        | -12.2 ps (45 port inputs), +3.7 ps |
-| Flat timing, setup and hold             | +16.4 ps, +10.8 ps        | -12.2 ps, +0.1 ps                 |
-| Virus power (TT), slice and top         | 67.1 mW, 295.5 mW         | 73.6 mW, 324.0 mW                 |
-| Virus drop, top                         | 1.34%                     | 1.47%                             |
-| Clock-cell drop, both levels, virus     | 1.47% against 1.6%        | 1.61% against 1.6%                |
-| SLVT share, slice, top and all          | 1.9%, 7.5%, 3.1%          | 6.2%, 11.0%, 7.2%                 |
-| Top clock skew, core_clk (own check)    | 29.3 ps                   | 41.5 ps                           |
-| Lookup latency, with a wake, throughput | 9, 13 cycles, 8.00        | 9, 13 cycles, 8.00                |
-| Pins against release 1.1                | \-                        | 238 and 938 equal                 |
-
-Open in the grade, each also in `signoff/pending`: the top's port input
-window (setup misses by 12.2 ps on 45 endpoints while flat hold at FF is
-+0.1 ps, review rows G4 and R4), four scan-in paths of the slices that miss
-flat setup by up to 9 ps in func mode, and the clock-cell drop with both
-levels added (1.61% against 1.6%, rows G3 and R6). Also open: the slice's
-hold margin for flat timing (+1.3 ps), CI for the grade, `make signoff`
-over both grades, and a run of `make signoff-1150` as one command. `make
-handoff-1150` writes the grade's views to `build/handoff_1150`, and `make
-check-views` passed on g2's (Liberty at three corners, eight SDC files),
-but they are views of a grade that is not signed off.
+| Figure                                  | 1.05 GHz (r11)            | 1150 MHz (g5)                       |
+|-----------------------------------------|---------------------------|-------------------------------------|
+| Core period                             | 952 ps                    | 869 ps                              |
+| Slice, whole sign-off                   | PASS, 28 checks           | FAIL on hold, 27 checks pass        |
+| Slice setup, hold                       | +29.5 ps, +10.8 ps        | +34.5 ps, -0.7 ps (2 endpoints)     |
+| Top, whole sign-off                     | PASS, 30 checks           | FAIL on levels, slack open, 27 pass |
+| Top setup, hold                         | +14.0 ps, +11.6 ps        | -4.1 ps (2 endpoints), +7.3 ps      |
+| Flat timing, setup and hold             | +16.4 ps, +10.8 ps        | -7.4 ps, +2.4 ps                    |
+| Virus power (TT), slice and top         | 67.1 mW, 295.5 mW         | 73.6 mW, 324.4 mW                   |
+| Virus drop, top                         | 1.34%                     | 1.47%                               |
+| Clock-cell drop, both levels, virus     | 1.47% against 1.6%        | 1.57% against 1.6%                  |
+| SLVT share, slice, top and all          | 1.9%, 7.5%, 3.1%          | 9.5%, 10.1%, 9.6%                   |
+| Top clock skew, core_clk (own check)    | 29.3 ps                   | 22.9 ps                             |
+| Lookup latency, with a wake, throughput | 9, 13 cycles, 8.00        | 9, 13 cycles, 8.00                  |
+| Bump current per rail                   | 422.1 mA                  | 463.4 mA                            |
+| Pins against release 1.1                | \-                        | 238 and 938 equal                   |
 
 ### RTL freeze
 
@@ -186,9 +205,10 @@ The test command, which CI runs, is
 
     make test
 
-It runs the steps below in three lanes. They ask for 15 cores, and for a
-few minutes 21 while the top's layout and the slice's routed checks run
-beside the function checks. Each step
+It runs the steps below in four lanes. They ask for 15 cores, and more for
+some minutes while the top's layout and the slice's routed checks run
+beside the function checks, and while the 1150 MHz grade's layout runs
+beside the release's checks. Each step
 prints its output and its wall time when it ends. After a failure no new
 step starts, and the command fails once the steps still running have ended.
 
@@ -204,6 +224,10 @@ step starts, and the command fails once the steps still running have ended.
 | equivalence     | early           | 2     | The slice's routed netlist against its RTL and the top's after the ECO against the patched RTL, with scan shift held off and the slice boxed at the top (`make equiv-layout-irq`) |
 | layout checks   | equivalence     | 2     | Scan shift, reset X, SLVT share, clock trees and floorplan, once on the release's top and once on the top after the ECO, as in `make signoff` |
 | irq faults      | layout checks   | 2     | The seven interrupt faults, each planted in the patched copy, must fail the interrupt test (`make check-irq-faults`) |
+| grade layout    | layout          | 8     | The 1150 MHz grade's synthesis and layout of both levels, with the top's ECO stage and port input trim (`make layout-1150`) |
+| grade function  | function top    | 2, 5  | The sign-off command's lock, design and bench checks on both levels of the grade, the locked bench at 0.869 ns (`make bench-horntail_slice_1150 bench-horntail_1150`) |
+| grade routed    | grade layout, grade function, irq faults | 6, 7 | The routed checks on both levels of the grade, side by side (`make routed-horntail_slice_1150 routed-horntail_1150`) |
+| grade equivalence | grade routed  | 2     | The grade's routed slice and final top against its RTL (`make equiv-layout-1150`) |
 
 The top's routed checks read the slice's views from the flow, not the
 slice's routed checks, so the two levels are checked side by side. An
@@ -224,13 +248,16 @@ and runs the top's whole sign-off after it (`signoff/horntail_irq.toml`)
 and every project check on that top, with a summary of its own in
 `build/signoff/summary_irq.txt` (`make signoff-irq`). Every part runs
 even when another has failed, with its log in `build/signoff/logs/` (the
-ECO's in `build/signoff/logs_irq/`). The command prints one line for each
-level with its verdict and one for each project check with its main
-figure, writes them to `build/signoff/summary.txt`, and fails unless both
-levels end in SIGNOFF PASS and every project check passes, for the release
-and for the top after the ECO. SIGNOFF OPEN is not signed off. A
-failed layout stops the command before the runs, which would otherwise judge
-an older layout.
+ECO's in `build/signoff/logs_irq/`). Last it builds and signs off the
+1150 MHz grade in the same way (`make signoff-1150`, logs in
+`build/signoff/logs_1150/`, summary in `build/signoff/summary_1150.txt`).
+Each summary has one line for each level with its verdict and one for
+each project check with its main figure. The command joins the three in
+`build/signoff/summary_all.txt` with one verdict line, prints it, and fails
+unless every level of the release, of the top after the ECO and of the
+grade ends in SIGNOFF PASS and every project check passes. SIGNOFF OPEN is
+not signed off. A failed layout stops its part before the runs, which would
+otherwise judge an older layout.
 
 The runs compare their main figures with `runs/signoff.csv`. After a change
 that moves them, `make signoff SIGNOFF_RECORD=1` runs with `--record`, which
@@ -238,7 +265,10 @@ writes the file instead, and the file is committed. The slice's whole run
 uses 6 cores and the top's 8 (`SIGNOFF_JOBS_horntail_slice`,
 `SIGNOFF_JOBS_horntail`), and the ECO's top run 8 (`SIGNOFF_JOBS_irq`).
 One `make signoff` took 111 minutes so in a clean clone (r11), with
-other jobs on up to 7 threads beside it.
+other jobs on up to 7 threads beside it, before it ran the grade. The
+grade's whole runs of g5 took 23 and 43 minutes, and its layout 13 to 20,
+so `make signoff` over both grades is expected to take about three hours.
+It has not been run so.
 
 The project checks, for what the sign-off command does not measure, are
 listed below. `make signoff-checks` runs them alone on the layout of `RUN`

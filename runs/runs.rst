@@ -15,8 +15,9 @@ where the sign-off's was not run. The trials r9a and r9b ran ECO stages
 that were never committed, and r9c is the stage of ``fac3170``. The ECO
 trials e1 to e4 ran versions of ``flow/scripts/eco_irq.tcl`` that were never
 committed, and e5 is that of ``56392a7``. The 1150 MHz grade's trials g1
-and g2 were built in the working tree; g2's commit is the first that holds
-its scripts.
+to g4 were built in the working tree; g2's commit is the first that holds
+its scripts, and g5's is that of its final scripts, in which g3's and g4's
+trim stage is the same but for its number of passes.
 
 .. list-table::
    :header-rows: 1
@@ -545,4 +546,48 @@ its scripts.
      - \-
      - 0
      - 48,690 cells
+     - ``grade_1150.rst``
+   * - g3
+     - top (1150)
+     - ``e2e70da``
+     - GDS with ECO stage and two trim passes
+     - -4.9 (flow)
+     - \-
+     - +4.0 (flow)
+     - \-
+     - 0
+     - \-
+     - ``grade_1150.rst``
+   * - g4
+     - top (1150)
+     - \-
+     - GDS with ECO stage and two trim passes, flow hold margin 5 ps
+     - -8.0 (flow)
+     - \-
+     - +2.9 (flow)
+     - \-
+     - 0
+     - \-
+     - ``grade_1150.rst``
+   * - g5
+     - slice (1150)
+     - ``e2e70da``
+     - GDS, whole sign-off FAIL (hold)
+     - +34.5
+     - 0
+     - -0.7
+     - 269 edges at global route
+     - 0
+     - 46,604 cells, 62%
+     - ``grade_1150.rst``
+   * - g5
+     - top (1150)
+     - ``e2e70da``
+     - GDS with ECO stage and three trim passes, whole sign-off FAIL (levels, slack open)
+     - -4.1
+     - -7.5
+     - +7.3
+     - \-
+     - 0
+     - 49,009 cells
      - ``grade_1150.rst``

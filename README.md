@@ -99,14 +99,19 @@ Open items:
   runs in CI, not in `make signoff`.
 - The ECO leaves the 83 release cells of the 40 replaced cones in place,
   driving nothing, since it removes no release cell.
-- CI took 25 minutes (1,506 s, PASS) in a clean clone with an empty HOME
-  at commit `b33f2a2`, with the machine otherwise idle but for a one-minute
-  map drawing. An earlier clean-clone run at `e4983c9` took 27 minutes
+- CI took 48 minutes (2,865 s, PASS) in a clean clone with an empty HOME
+  at commit `9366b8b`, the first with the 1150 MHz grade's lane, on an
+  otherwise idle machine. The grade's layout took 1,065 s, its function
+  checks 175 s, its routed checks of both levels 1,168 s and its
+  equivalence 50 s, and its routed layouts were the same as g5's. Before
+  the grade's lane, CI took 25 minutes (1,506 s, PASS) at commit
+  `b33f2a2`, with the machine otherwise idle but for a one-minute map
+  drawing. An earlier clean-clone run at `e4983c9` took 27 minutes
   beside trial jobs of the 1150 MHz grade. The layout checks of both tops
   took 36 and 34 s and the interrupt faults 8 s. The slice's routed checks,
   which now start when the slice's layout ends (141 s), took 20 minutes and
   remain the longest lane, most of it the constraint audits, which run two
-  modes at a time. CI does not run the 1150 MHz grade yet. The last CI of
+  modes at a time. The last CI of
   release 1.1 on the CI machine took 31 minutes (1,842 s).
 
 Noted from the sign-off's reports, which pass:

@@ -593,6 +593,18 @@ VSS) instead of the channel ends:
 
 .. image:: pictures/horntail_slice_g5_virus_ir_VSS.png
 
+``make signoff-1150`` then ran as one command on the same layouts, in the
+working tree of ``403a48c``, in 4,007 s. With g5's rows in
+``signoff/pending`` both levels end in SIGNOFF OPEN, and the record checks
+pass against the figures that the runs above wrote:
+
+.. code-block:: text
+
+   horntail_slice   SIGNOFF OPEN   28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+   horntail         SIGNOFF OPEN   28 passed; open: slack, levels; not applicable: frozen, antenna, rebuilt, faults
+   flat timing      FAIL           2 of 9 mode and corner runs, worst setup -7.4 ps (func SS), hold 2.4 ps (func FF)
+   signoff: FAIL, 3 of 11 items failed: horntail_slice, horntail, flat timing
+
 ``make handoff-1150`` then wrote g5's views, and ``make check-views`` with
 ``VIEWS_HANDOFF=build/handoff_1150`` passed on them:
 

@@ -49,7 +49,7 @@ rebuilt from; the documents commit carries the runs' figures.
 | 1.0.1   | `fac3170`     | `8ecc078` | r9, 79 min (defaults: 6 and 8 cores) | Port paths held to flat timing's margins in the top's ECO stage; bump current check fixed and run by `make signoff`; scan shift constraints hold the reset pins without a budget; CI lanes; documents brought up to date |
 | 1.1     | `56392a7`     | `e8f69ea` | r9 and r10, 79 and 64 min, two commands (the release half at `fac3170`) | Error interrupt `irq` and IRQ_ENABLE as a functional ECO on the routed top: 330 cells added, no release cell moved, removed or resized; the hand-off's top is the top after the ECO |
 | 1.1.1   | `7ec1a44`     | `14c06f7` | r11, 111 min, one command | The release top's clock tree check runs in `make signoff` again; CI runs the layout checks of both tops; seven interrupt faults kept; `runs/signoff.csv` holds the ECO's rows. No layout change |
-| 1.2 (not signed off) | `e2e70da` | the commit that adds this row | g5's whole runs by hand, 23 and 43 min; FAIL (see below) | The 1150 MHz grade of both levels beside the 1.05 GHz grade, which is unchanged; CI and `make signoff` run it |
+| 1.2 (not signed off) | `e2e70da` | the commit that adds this row | g5, `make signoff-1150`, 67 min; SIGNOFF OPEN at both levels (see below) | The 1150 MHz grade of both levels beside the 1.05 GHz grade, which is unchanged; CI and `make signoff` run it |
 
 The figures below come from run r11, the top's from its run after the
 ECO. Targets are the specification's; the drop limits of the levels are
@@ -160,31 +160,34 @@ places, each listed in `signoff/pending` with its figure:
   recorded in `runs/grade_1150.rst`, section 4.
 - The slice's hold misses by 0.7 ps at FF on two MBIST address inputs of
   one macro, since the post-tree hook that lowers the clock buffers' drop
-  moved that macro's clock root buffer. The slice's top-level `levels`
-  check fails with it.
+  moved that macro's clock root buffer. The top's `levels` check is open
+  with it.
 - Flat timing misses setup by 7.4 ps on two port outputs (`lookup_ready[6]`
   and `[0]`).
 
 Every other check passes on g5: the drop of both levels added (1.57%
 against 1.6%, 1.96% against 2% at 1.25 times the virus), scan, reset X,
 SLVT share, clock trees, floorplan and bump currents. `make signoff-1150`
-was not run as one command, and `make signoff` over both grades was not
-run. g5's whole runs were started by hand, one after the other, on the
-sources of `e2e70da`. `make handoff-1150` writes the grade's views to
+then ran as one command on the working tree of `403a48c`, on the layouts
+already built, in 67 minutes (4,007 s). Both levels ended in SIGNOFF OPEN
+with 28 checks passed, every failure being a `signoff/pending` row, and its
+record checks found g5's figures unchanged. SIGNOFF OPEN is not signed off.
+`make signoff` over both grades was not run. `make handoff-1150` writes the grade's views to
 `build/handoff_1150`, and `make check-views` passed on g5's (Liberty at
 three corners, eight SDC files), but they are views of a grade that is not
 signed off.
 
 The two grades' figures are given side by side below. The 1.05 GHz figures
 come from run r11, the 1150 MHz figures from trial g5's whole runs of both
-levels and the project's checks on it (`runs/grade_1150.rst`, section 3.8).
+levels and the project's checks on it, the verdicts from `make
+signoff-1150` (`runs/grade_1150.rst`, section 3.8).
 
 | Figure                                  | 1.05 GHz (r11)            | 1150 MHz (g5)                       |
 |-----------------------------------------|---------------------------|-------------------------------------|
 | Core period                             | 952 ps                    | 869 ps                              |
-| Slice, whole sign-off                   | PASS, 28 checks           | FAIL on hold, 27 checks pass        |
+| Slice, whole sign-off                   | PASS, 28 checks           | OPEN on hold, 28 checks pass        |
 | Slice setup, hold                       | +29.5 ps, +10.8 ps        | +34.5 ps, -0.7 ps (2 endpoints)     |
-| Top, whole sign-off                     | PASS, 30 checks           | FAIL on levels, slack open, 27 pass |
+| Top, whole sign-off                     | PASS, 30 checks           | OPEN on slack and levels, 28 pass   |
 | Top setup, hold                         | +14.0 ps, +11.6 ps        | -4.1 ps (2 endpoints), +7.3 ps      |
 | Flat timing, setup and hold             | +16.4 ps, +10.8 ps        | -7.4 ps, +2.4 ps                    |
 | Virus power (TT), slice and top         | 67.1 mW, 295.5 mW         | 73.6 mW, 324.4 mW                   |

@@ -1200,8 +1200,8 @@ Limits                          ``signoff/horntail_slice_1150.limits.toml``     
 Sign-off configuration          ``signoff/horntail_slice_1150.toml``              ``signoff/horntail_1150.toml``
 Design description              ``designs/horntail_slice_1150.json``              ``designs/horntail_1150.json``
 Constraints                     ``constraints/horntail_slice_1150_MODE.sdc``      ``constraints/horntail_1150_MODE.sdc``
-Layout variant                  ``g1150``                                         ``g1150_trim`` (after its ECO stage and
-                                                                                  port input trim)
+Layout variant                  ``g1150_eco`` (after its hold repair, from        ``g1150_trim`` (after its ECO stage and
+                                ``g1150``)                                        port input trim)
 ==============================  ================================================  =========================================
 
 Clocks
@@ -1335,6 +1335,39 @@ clock buffers of 10x and up are placed over VSS via stacks after the tree
 M9 straps are already at their widest and densest and the clock cells'
 limit with both levels added was missed by 0.007 points without it (trial
 g2, ``runs/grade_1150.rst``).
+
+Stages after routing
+--------------------
+
+Both levels of the grade end in stages of their own after the stock flow's
+route (``mk/grade_flow.mk``, ``runs/grade_1150.rst``):
+
+- The slice's hold repair (``flow/scripts/eco_slice.tcl``) reads the
+  partition's constraints afresh on the routed slice and buffers every path
+  under 10 ps of hold at FF, because the sign-off picks the port budgets'
+  reference register at each corner alone and reads the MBIST address
+  inputs up to 2.8 ps worse than the flow. It writes the variant
+  ``g1150_eco`` and its views (``views_1150_eco``), which the top's trim,
+  sign-off, checks and hand-off read. The top's synthesis and flow up to
+  its ECO stage read the views of the slice as the flow routed it
+  (``views_1150``); the two sets differ in the repaired inputs' arcs and by
+  up to 0.001 ps in table indices.
+- The top's port input trim (``flow/scripts/port_trim.tcl``) swaps cells on
+  port input paths, pads hold onto side branches and takes out hold
+  buffers, in three passes.
+- The same stage clocks one register from the net ahead of its leaf buffer
+  (useful skew), listed below. Its hold is checked in every mode and corner
+  by the sign-off's slack check, and the stage pads each hold path from it
+  that falls under its floor.
+
+=========================================================  ===================================================
+Register clocked early                                     Reason
+=========================================================  ===================================================
+``u_core_reset.u_reset_sync.u_sync.second_stage$_DFF_P_``  launches ``lookup_ready``, whose budgets flat
+                                                           timing counts from a slice register clocked about
+                                                           70 ps earlier at SS; one leaf buffer (about 54 ps
+                                                           at SS) earlier
+=========================================================  ===================================================
 
 Targets
 -------

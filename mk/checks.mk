@@ -12,9 +12,12 @@ KIT_NLDM     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_RUN   ?= $(RUN)
 CHECK_STAGE ?= 6_final
 
-# The top's ECO stage stands for its final layout where it exists, and
-# TOP_FINAL_DIR names another final top (a functional ECO's)
+# The ECO stage of a level (RUN_eco) stands for its final layout where it
+# exists, and TOP_FINAL_DIR names another final top (a functional ECO's).
+# FINAL_SLICE_VIEWS names the views of the final slice where the top's flow
+# read others.
 TOP_FINAL_DIR ?=
+FINAL_SLICE_VIEWS ?= $(SLICE_VIEWS)
 check_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/$(CHECK_RUN)
 # stripped, because a path that starts with a space ends an assignment
 # such as ODB=PATH in a recipe
@@ -36,7 +39,7 @@ check-tools:
 # Placed netlists and cell models
 # ------------------------------------------------------------------------------
 
-SLICE_CHECK_DEF = $(call check_results,horntail_slice)/$(CHECK_STAGE).def
+SLICE_CHECK_DEF = $(call check_final,horntail_slice,$(CHECK_STAGE).def)
 TOP_CHECK_DEF   = $(call check_final,horntail,$(CHECK_STAGE).def)
 CHECK_CELLS     = $(CHECKS_DIR)/cells.v
 
@@ -145,7 +148,7 @@ clock_tree = ODB=$(2) DEF=$(3) LEFS="$(4)" SDC=$(5) LIBS="$(CLOCK_LIBS) $(6)" BL
     sed -n '/^clock tree cells/,$$p' $(CHECKS_DIR)/$(1)/clock_tree.rpt; \
     grep -q '^clock tree .*: PASS' $(CHECKS_DIR)/$(1)/clock_tree.rpt && [ $$status -eq 0 ]
 
-CLOCK_SLICE_ODB ?= $(call check_results,horntail_slice)/$(CLOCK_STAGE).odb
+CLOCK_SLICE_ODB ?= $(call check_final,horntail_slice,$(CLOCK_STAGE).odb)
 CLOCK_TOP_ODB   ?= $(call check_final,horntail,$(CLOCK_STAGE).odb)
 CLOCK_TOP_DEF   ?=
 
@@ -169,7 +172,7 @@ SLICE_INSERTION_PS = $$(awk '$$1 == "core_clk" && $$2 ~ /^[0-9]+$$/ && $$4 ~ /^[
 check-clock-tree-top: export SINK_GROUPS = core_clk ports g_port* channels g_channel* spine *
 check-clock-tree-top: check-tools check-clock-tree-slice
 	@mkdir -p $(CHECKS_DIR)/horntail
-	$(call clock_tree,horntail,$(if $(CLOCK_TOP_DEF),,$(CLOCK_TOP_ODB)),$(CLOCK_TOP_DEF),$(TOP_LEFS),$(call check_results,horntail)/3_place.sdc,$(KIT_NLDM)/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_slow.lib,horntail_slice $(SLICE_INSERTION_PS))
+	$(call clock_tree,horntail,$(if $(CLOCK_TOP_DEF),,$(CLOCK_TOP_ODB)),$(CLOCK_TOP_DEF),$(TOP_LEFS),$(call check_results,horntail)/3_place.sdc,$(KIT_NLDM)/fakeram_256x64.lib $(FINAL_SLICE_VIEWS)/horntail_slice_slow.lib,horntail_slice $(SLICE_INSERTION_PS))
 
 # ------------------------------------------------------------------------------
 # Flat timing across the hierarchy

@@ -60,7 +60,7 @@ check-grade-sdc: eco-irq-sources
 # ------------------------------------------------------------------------------
 
 GRADE_PINS_SLICE_RELEASE ?= $(BUILD)/horntail_slice/views/horntail_slice.lef
-GRADE_PINS_SLICE         ?= $(BUILD)/horntail_slice/views_1150/horntail_slice.lef
+GRADE_PINS_SLICE         ?= $(BUILD)/horntail_slice/views_1150_eco/horntail_slice.lef
 GRADE_PINS_TOP_RELEASE   ?= $(BUILD)/horntail/flow/results/asap7/horntail/irq/6_final.def
 GRADE_PINS_TOP           ?= $(BUILD)/horntail/flow/results/asap7/horntail/g1150_trim/6_final.def
 

@@ -52,7 +52,60 @@ place-1150:
 layout-1150:
 	+$(MAKE) --no-print-directory abstract-slice $(GRADE_1150_ARGS)
 	+$(MAKE) --no-print-directory route -o abstract-slice $(GRADE_1150_ARGS)
+	+$(MAKE) --no-print-directory eco-slice-1150
 	+$(MAKE) --no-print-directory trim-1150
+
+# ------------------------------------------------------------------------------
+# Hold repair of the grade's routed slice
+# ------------------------------------------------------------------------------
+
+# The sign-off picks the port budgets' reference register at each corner
+# alone and read two MBIST address inputs of the slice 2.8 ps worse at FF
+# than the flow did (g5: -0.7 ps). A stage after the slice's route repairs
+# hold on the routed slice against its constraints read afresh
+# (flow/scripts/eco_slice.tcl) and writes the variant g1150_eco, whose
+# views (views_1150_eco) the top's port input trim, its sign-off, checks
+# and hand-off read. The top's synthesis and flow up to its ECO stage read
+# the views of the slice as the flow routed it (views_1150): both sets
+# differ only in the arcs of the repaired inputs, and a view with a new
+# date would make the top's synthesis and every stage after it run again.
+# The stage is redone when the routed slice, the script or the slice's
+# constraints change in content.
+GRADE_SLICE_BASE        = $(BUILD)/horntail_slice/flow/results/asap7/horntail_slice/$(GRADE_RUN)
+GRADE_SLICE_FINAL       = $(GRADE_SLICE_BASE)_eco
+GRADE_SLICE_FINAL_VIEWS = $(BUILD)/horntail_slice/views_1150_eco
+SLICE_ECO_STAMP_INPUTS  = $(GRADE_SLICE_BASE)/6_final.odb flow/scripts/eco_slice.tcl \
+                          constraints/horntail_slice_1150_func.sdc flow/scripts/abstract.tcl
+
+.PHONY: eco-slice-1150 eco-slice-1150-run
+eco-slice-1150:
+	@mkdir -p $(GRADE_SLICE_FINAL)
+	@sha1sum $(SLICE_ECO_STAMP_INPUTS) | awk '{ print $$1 }' > $(GRADE_SLICE_FINAL)/eco_inputs.new
+	@if cmp -s $(GRADE_SLICE_FINAL)/eco_inputs.new $(GRADE_SLICE_FINAL)/eco_inputs.sha \
+	    && [ -f $(GRADE_SLICE_FINAL)/6_final.gds ] && [ -f $(GRADE_SLICE_FINAL_VIEWS)/horntail_slice_fast.lib ]; then \
+	    echo "eco: the slice's $(GRADE_RUN)_eco is up to date"; rm $(GRADE_SLICE_FINAL)/eco_inputs.new; \
+	else \
+	    $(MAKE) --no-print-directory eco-slice-1150-run $(GRADE_1150_ARGS) RUN=$(GRADE_RUN)_eco && \
+	    mv $(GRADE_SLICE_FINAL)/eco_inputs.new $(GRADE_SLICE_FINAL)/eco_inputs.sha; \
+	fi
+
+# Run with RUN set to the slice's ECO variant
+SLICE_ECO_LOGS = $(call flow_work,horntail_slice)/logs/asap7/horntail_slice/$(RUN)
+eco-slice-1150-run:
+	@mkdir -p $(SLICE_RESULTS) $(call flow_reports,horntail_slice) $(SLICE_ECO_LOGS)
+	ODB=$(GRADE_SLICE_BASE)/6_final.odb SPEF=$(GRADE_SLICE_BASE)/6_final.spef SDC=$(SLICE_SDC) \
+	    RESULTS=$(SLICE_RESULTS) DRC_REPORT=$(call flow_reports,horntail_slice)/6_eco_drc.rpt FLOW_HOME=$(FLOW_HOME) \
+	    SLOW_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib" \
+	    FAST_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib" \
+	    $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco_slice.tcl \
+	    > $(SLICE_ECO_LOGS)/6_eco.log 2>&1 || { tail -n 20 $(SLICE_ECO_LOGS)/6_eco.log; exit 1; }
+	cp $(GRADE_SLICE_BASE)/6_final.sdc $(SLICE_RESULTS)/6_final.sdc
+	$(call stock_flow,horntail_slice) do-gds
+	$(call flow_picture,horntail_slice,6_final,$(SLICE_LEFS))
+	@grep -E '^(hold|before|after|no path|worst|tns)' $(SLICE_ECO_LOGS)/6_eco.log
+	@grep 'Number of violations' $(SLICE_ECO_LOGS)/6_eco.log | tail -n 1
+	+$(MAKE) --no-print-directory abstract-slice -o gds-slice $(GRADE_1150_ARGS) RUN=$(RUN) \
+	    SLICE_VIEWS=$(GRADE_SLICE_FINAL_VIEWS)
 
 # ------------------------------------------------------------------------------
 # Port input trim of the grade
@@ -63,11 +116,16 @@ layout-1150:
 # miss setup and takes hold buffers off them, down to a hold floor
 # (flow/scripts/port_trim.tcl). Each pass times its swaps on the old wires,
 # and routing then took up to 8 ps back from some paths, so the pass is run
-# three times, each on the last one's routed result. The stage is redone
-# when the ECO's top or the script changes in content.
+# three times, each on the last one's routed result. The passes read the
+# slice's final views and merge its final GDS. The stage is redone when the
+# ECO's top, the script or the slice's final layout or views change in
+# content.
 GRADE_TOP_ECO   = $(BUILD)/horntail/flow/results/asap7/horntail/$(GRADE_RUN)_eco
 GRADE_TOP_FINAL = $(BUILD)/horntail/flow/results/asap7/horntail/$(GRADE_RUN)_trim
-TRIM_STAMP_INPUTS = $(GRADE_TOP_ECO)/6_final.odb flow/scripts/port_trim.tcl
+TRIM_STAMP_INPUTS = $(GRADE_TOP_ECO)/6_final.odb flow/scripts/port_trim.tcl $(GRADE_SLICE_FINAL)/6_final.gds \
+                    $(addprefix $(GRADE_SLICE_FINAL_VIEWS)/horntail_slice,.lef _slow.lib _typ.lib _fast.lib)
+TRIM_ARGS = $(GRADE_1150_ARGS) SLICE_VIEWS=$(GRADE_SLICE_FINAL_VIEWS) ECO_SLICE_BASE=$(GRADE_RUN)_eco \
+            ECO_SCRIPT=flow/scripts/port_trim.tcl
 
 .PHONY: trim-1150
 trim-1150:
@@ -77,12 +135,9 @@ trim-1150:
 	    && [ -f $(GRADE_TOP_FINAL)/6_final.gds ]; then \
 	    echo "trim: $(GRADE_RUN)_trim is up to date"; rm $(GRADE_TOP_FINAL)/trim_inputs.new; \
 	else \
-	    $(MAKE) --no-print-directory eco-top $(GRADE_1150_ARGS) RUN=$(GRADE_RUN)_trim1 \
-	        ECO_BASE=$(GRADE_RUN)_eco ECO_SLICE_BASE=$(GRADE_RUN) ECO_SCRIPT=flow/scripts/port_trim.tcl && \
-	    $(MAKE) --no-print-directory eco-top $(GRADE_1150_ARGS) RUN=$(GRADE_RUN)_trim2 \
-	        ECO_BASE=$(GRADE_RUN)_trim1 ECO_SLICE_BASE=$(GRADE_RUN) ECO_SCRIPT=flow/scripts/port_trim.tcl && \
-	    $(MAKE) --no-print-directory eco-top $(GRADE_1150_ARGS) RUN=$(GRADE_RUN)_trim \
-	        ECO_BASE=$(GRADE_RUN)_trim2 ECO_SLICE_BASE=$(GRADE_RUN) ECO_SCRIPT=flow/scripts/port_trim.tcl && \
+	    $(MAKE) --no-print-directory eco-top $(TRIM_ARGS) RUN=$(GRADE_RUN)_trim1 ECO_BASE=$(GRADE_RUN)_eco && \
+	    $(MAKE) --no-print-directory eco-top $(TRIM_ARGS) RUN=$(GRADE_RUN)_trim2 ECO_BASE=$(GRADE_RUN)_trim1 && \
+	    $(MAKE) --no-print-directory eco-top $(TRIM_ARGS) RUN=$(GRADE_RUN)_trim ECO_BASE=$(GRADE_RUN)_trim2 && \
 	    mv $(GRADE_TOP_FINAL)/trim_inputs.new $(GRADE_TOP_FINAL)/trim_inputs.sha; \
 	fi
 
@@ -106,6 +161,7 @@ SIGNOFF_JOBS_1150_slice ?= 6
 SIGNOFF_JOBS_1150_top   ?= 8
 
 GRADE_1150_CHECK_ARGS = $(GRADE_1150_ARGS) CHECK_RUN=$(GRADE_RUN) CHECKS_DIR=$(GRADE_CHECKS) TOP_FINAL_DIR=$(GRADE_TOP_FINAL) \
+    FINAL_SLICE_VIEWS=$(GRADE_SLICE_FINAL_VIEWS) \
     SIGNOFF_TOP_RUN=$(GRADE_SIGNOFF_TOP) SIGNOFF_SLICE_RUN=$(GRADE_SIGNOFF_SLICE) \
     SIGNOFF_LOGS=$(GRADE_SO_LOGS) SIGNOFF_SUMMARY=$(GRADE_SUMMARY) \
     RESET_X_DESIGN=designs/horntail_1150.json RESET_X_BENCH=$(ECO_IRQ_SRC)/tests/reset_x_tb.sv \
@@ -139,9 +195,12 @@ signoff-1150-parts:
 # Hand-off of the grade
 # ------------------------------------------------------------------------------
 
-# The grade's views go to a folder of their own. The hand-off writes each
-# mode's SDC from LEVEL_MODE.sdc, so the grade's constraints are copied in
-# under the released names first.
+# The grade's views go to a folder of their own, from the final layouts of
+# both levels (the slice's ECO stage and the top's trim), which the layout
+# target has made: the top's flow is not consulted again here, because it
+# reads the slice's views from before the slice's ECO stage. The hand-off
+# writes each mode's SDC from LEVEL_MODE.sdc, so the grade's constraints
+# are copied in under the released names first.
 GRADE_HANDOFF_SDC = $(BUILD)/grade_1150/handoff_sdc
 
 .PHONY: handoff-1150
@@ -152,9 +211,9 @@ handoff-1150:
 	        cp constraints/$${level}_1150_$$mode.sdc $(GRADE_HANDOFF_SDC)/$${level}_$$mode.sdc; \
 	    done; \
 	done
-	+$(MAKE) --no-print-directory handoff-slice handoff-top $(GRADE_1150_ARGS) \
+	+$(MAKE) --no-print-directory handoff-slice handoff-top -o eco $(GRADE_1150_ARGS) \
 	    HANDOFF_DIR=$(BUILD)/handoff_1150 HANDOFF_SDC_DIR=$(GRADE_HANDOFF_SDC) TOP_VIEWS=$(BUILD)/horntail/views_1150 \
-	    TOP_FINAL=$(GRADE_TOP_FINAL)
+	    TOP_FINAL=$(GRADE_TOP_FINAL) SLICE_RESULTS=$(GRADE_SLICE_FINAL) SLICE_VIEWS=$(GRADE_SLICE_FINAL_VIEWS)
 
 # ------------------------------------------------------------------------------
 # Checks of the grade on every landing

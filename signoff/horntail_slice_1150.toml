@@ -6,10 +6,11 @@
 include = "signoff/horntail_slice_1150.limits.toml"
 design  = "designs/horntail_slice_1150.json"
 
-# The partition is laid out afresh in the flow variant g1150
+# The partition is laid out afresh in the flow variant g1150, and its final
+# layout is g1150_eco, after its hold repair stage
 [vars]
 build  = "build"
-layout = "$build/horntail_slice/flow/results/asap7/horntail_slice/g1150"
+layout = "$build/horntail_slice/flow/results/asap7/horntail_slice/g1150_eco"
 
 [files]
 synth = "$build/horntail_slice/synth_1150/synth.v"

@@ -157,6 +157,13 @@ proc like_masters { master } {
 set changed {}
 set start [design_slacks]
 
+# Every cell's master and place at the start, so that a cell changed by a
+# step that does not list it is found before placement
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
 # A cell on a trunk that fans out to many port registers is held back by
 # the register with the least hold, which is often not the one that misses
 # setup. Before a swap is tried, each other register whose hold through the
@@ -165,6 +172,8 @@ set start [design_slacks]
 # taken out again when no swap of the cell is kept.
 set pad_margin [expr { [info exists ::env(TRIM_PAD_MARGIN_PS)] ? $::env(TRIM_PAD_MARGIN_PS) : 8.0 }]
 set pad_count 0
+# A pad after a swap needs the room of a BUFx2 at SS, about 30 ps
+set swap_pad_room [expr { [info exists ::env(TRIM_SWAP_PAD_ROOM_PS)] ? $::env(TRIM_SWAP_PAD_ROOM_PS) : 30.0 }]
 proc pad_hold_branches { out endpoint } {
   set pads {}
   set limit [expr { $::hold_floor + $::pad_margin }]
@@ -187,6 +196,199 @@ proc pad_hold_branches { out endpoint } {
     lappend pads [get_full_name $inst]
   }
   return $pads
+}
+
+# The endpoint's own hold can be held back by another input of a cell on
+# its path, such as a mux whose other data input comes from another port
+# through hold buffers (g5: lookup_agent[14] into the OA222 before
+# g_port[4]'s input_entry[6] with 4.0 ps of hold, while the setup path from
+# lookup_valid[4] through the same cell had 27.6 ps). Before a swap is
+# tried, each hold path into the endpoint through the cell that is under
+# the floor plus the margin gets a buffer at its last input pin off the
+# setup path, up to four, where that pin keeps at least 40 ps of setup. The
+# pads are taken out again with the others when no swap is kept.
+proc pad_own_side { out endpoint { room 40.0 } } {
+  set limit [expr { $::hold_floor + $::pad_margin }]
+  set endpoint_name [get_full_name $endpoint]
+  set out_name [get_full_name $out]
+  set pads {}
+  for { set step 0 } { $step < 4 } { incr step } {
+    set endpoint [get_pins $endpoint_name]
+    set shared {}
+    foreach point [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] points] {
+      lappend shared [get_full_name [get_property $point pin]]
+    }
+    set path [lindex [find_timing_paths -path_delay min -corner fast -through [get_pins $out_name] -to $endpoint \
+                        -slack_max $limit] 0]
+    if { $path eq "" } {
+      break
+    }
+    set side ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] ne "input" } {
+        continue
+      }
+      if { [lsearch -exact $shared [get_full_name $pin]] < 0 } {
+        set side $pin
+      }
+    }
+    if { $side eq "" } {
+      break
+    }
+    # The other inputs of the same cell on the same net take the pad too
+    set cell [get_cells -of_objects $side]
+    set net  [get_nets -of_objects $side]
+    set loads {}
+    set worst_room 1e9
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      if { [get_full_name [get_cells -of_objects $pin]] eq [get_full_name $cell] } {
+        lappend loads $pin
+        set worst_room [expr { min($worst_room, [get_property $pin slack_max]) }]
+      }
+    }
+    if { $worst_room < $room } {
+      break
+    }
+    incr ::pad_count
+    set inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
+                -buffer_name trim_pad_$::pad_count -net_name trim_pad_net_$::pad_count]
+    lappend pads [get_full_name $inst]
+  }
+  return $pads
+}
+
+# Where the side branch has too little setup for a pad (g5's lookup_agent
+# [14] branch kept 15.8 ps, and a BUFx2 takes about 30 ps at SS), the
+# buffers on it that the setup path does not share are swapped instead, one
+# at a time, for the size or threshold voltage of their own function that
+# gains the most hold at the endpoint while that branch keeps its setup
+# target: each picosecond of hold at FF costs about two of setup at SS
+# there. The swaps are undone when no swap on the setup path is kept.
+proc slow_own_side { out endpoint } {
+  set limit [expr { $::hold_floor + $::pad_margin }]
+  set endpoint_name [get_full_name $endpoint]
+  set out_name [get_full_name $out]
+  set slowed {}
+  for { set step 0 } { $step < 4 } { incr step } {
+    set endpoint [get_pins $endpoint_name]
+    set shared {}
+    foreach point [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] points] {
+      lappend shared [get_full_name [get_property $point pin]]
+    }
+    set path [lindex [find_timing_paths -path_delay min -corner fast -through [get_pins $out_name] -to $endpoint \
+                        -slack_max $limit] 0]
+    if { $path eq "" } {
+      break
+    }
+    set hold_start [get_property $path slack]
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] ne "output"
+           || [lsearch -exact $shared [get_full_name $pin]] >= 0 } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if { [get_property [get_lib_cells -of_objects $cell] is_buffer] } {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    set best_cell ""
+    set best_hold $hold_start
+    foreach name $cells {
+      set cell [get_cells $name]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set upstream [upstream_slacks $cell]
+      foreach candidate [like_masters $master] {
+        replace_cell $cell $candidate
+        set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $endpoint_name]] 0] slack]
+        set room [get_property [get_pins -of_objects $cell -filter "direction==output"] slack_max]
+        if { $hold > $best_hold + 0.3 && $room >= $::setup_target && [upstream_kept $upstream [upstream_slacks $cell]] } {
+          set best_cell $name
+          set best_master $candidate
+          set best_from $master
+          set best_hold $hold
+        }
+      }
+      replace_cell $cell $master
+    }
+    if { $best_cell eq "" } {
+      break
+    }
+    replace_cell [get_cells $best_cell] $best_master
+    lappend slowed [list $best_cell $best_from $best_master]
+    if { $best_hold >= $limit } {
+      break
+    }
+  }
+  return $slowed
+}
+
+# The swaps of one cell on a setup path: the best master, its setup at
+# the endpoint, and whether a swap that gained setup was refused only for
+# the hold through the cell
+proc try_swaps { cell out_name endpoint_name slack } {
+  set out [get_pins $out_name]
+  set endpoint [get_pins $endpoint_name]
+  set master [get_name [get_lib_cells -of_objects $cell]]
+  set best $master
+  set best_slack $slack
+  set blocked 0
+  set best_pads {}
+  set cell_name [get_full_name $cell]
+  set hold_before [get_property $out slack_min]
+  set upstream [upstream_slacks $cell]
+  lassign [design_slacks] setup_before hold_design
+  foreach candidate [like_masters $master] {
+    replace_cell $cell $candidate
+    set trial [endpoint_setup $endpoint]
+    if { $trial <= $best_slack + 0.3 } {
+      continue
+    }
+    lassign [design_slacks] setup hold
+    if { $setup < min($setup_before, $trial) - 0.1 || ![upstream_kept $upstream [upstream_slacks $cell]] } {
+      continue
+    }
+    if { [get_property $out slack_min] < min($hold_before, $::hold_floor) - 0.1
+         || $hold < min($hold_design, $::hold_floor) - 0.1 } {
+      set blocked 1
+      if { [llength $best_pads] > 0 } {
+        continue
+      }
+      # With the faster cell in place, the side branch may have gained the
+      # setup room for a pad that gives its hold back (section 3.9 of
+      # runs/grade_1150.rst)
+      set cell_name [get_full_name $cell]
+      set pads [pad_own_side [get_pins $out_name] [get_pins $endpoint_name] $::swap_pad_room]
+      set cell [get_cells $cell_name]
+      set out [get_pins $out_name]
+      set endpoint [get_pins $endpoint_name]
+      set trial [endpoint_setup $endpoint]
+      lassign [design_slacks] setup hold
+      if { [llength $pads] > 0 && $trial > $best_slack + 0.3 && $setup >= min($setup_before, $trial) - 0.1
+           && [get_property $out slack_min] >= min($hold_before, $::hold_floor) - 0.1
+           && $hold >= min($hold_design, $::hold_floor) - 0.1 } {
+        set best $candidate
+        set best_slack $trial
+        set best_pads $pads
+        # Later candidates are tried against this one's pads
+        continue
+      }
+      if { [llength $pads] > 0 } {
+        remove_buffers $pads
+      }
+      set cell [get_cells $cell_name]
+      set out [get_pins $out_name]
+      set endpoint [get_pins $endpoint_name]
+      continue
+    }
+    # A candidate timed with earlier pads in place keeps them
+    set best $candidate
+    set best_slack $trial
+  }
+  replace_cell $cell $best
+  return [list $best $best_slack $blocked $best_pads]
 }
 
 # ---- Cell swaps --------------------------------------------------------
@@ -219,31 +421,36 @@ for { set round 1 } { $round <= 3 } { incr round } {
       set pads [pad_hold_branches $out $endpoint]
       set out [get_pins $out_name]
       set endpoint [get_pins $endpoint_name]
-      set hold_before [get_property $out slack_min]
-      set upstream [upstream_slacks $cell]
-      lassign [design_slacks] setup_before hold_design
-      foreach candidate [like_masters $master] {
-        replace_cell $cell $candidate
-        set trial [endpoint_setup $endpoint]
-        if { $trial <= $best_slack + 0.3 } {
-          continue
+      set pads [concat $pads [pad_own_side $out $endpoint]]
+      set slowed {}
+      lassign [try_swaps $cell $out_name $endpoint_name $slack] best best_slack blocked swap_pads
+      if { $best eq $master && $blocked } {
+        set slowed [slow_own_side [get_pins $out_name] [get_pins $endpoint_name]]
+        if { [llength $slowed] > 0 } {
+          lassign [try_swaps $cell $out_name $endpoint_name $slack] best best_slack blocked swap_pads
         }
-        lassign [design_slacks] setup hold
-        if { [get_property $out slack_min] < min($hold_before, $hold_floor) - 0.1
-             || $setup < min($setup_before, $trial) - 0.1 || $hold < min($hold_design, $hold_floor) - 0.1
-             || ![upstream_kept $upstream [upstream_slacks $cell]] } {
-          continue
-        }
-        set best $candidate
-        set best_slack $trial
       }
+      set pads [concat $pads $swap_pads]
+      set out [get_pins $out_name]
+      set endpoint [get_pins $endpoint_name]
       replace_cell $cell $best
-      if { $best eq $master && [llength $pads] > 0 } {
-        remove_buffers $pads
+      if { $best eq $master } {
+        if { [llength $pads] > 0 } {
+          remove_buffers $pads
+        }
+        foreach change [lreverse $slowed] {
+          lassign $change name from to
+          replace_cell [get_cells $name] $from
+        }
       } else {
         foreach pad $pads {
           lappend changed $pad
           puts "hold pad $pad for [get_full_name $cell]"
+        }
+        foreach change $slowed {
+          lassign $change name from to
+          lappend changed $name
+          puts "side swap $name $from to $to for [get_full_name $cell]"
         }
       }
       if { $best ne $master } {
@@ -387,6 +594,102 @@ for { set round 1 } { $round <= 3 } { incr round } {
 }
 puts "hold buffers removed: [llength $removed]"
 
+# ---- Early clock for listed launch registers ---------------------------
+# lookup_ready leaves the core reset synchronizer's second stage, whose
+# leaf buffer is among the tree's latest (488 ps at SS in g5, against 424
+# ps at the port registers that this session's budgets count from). Flat
+# timing counts the output budgets from a slice register, clocked earlier
+# still and with less of the tree in common, and read lookup_ready[6] and
+# [0] 36 ps worse than this timer: -7.4 and -5.7 ps. Each register named in
+# TRIM_EARLY_REGISTERS is clocked from the net ahead of its leaf buffer,
+# one buffer earlier (useful skew). Each hold path from it that falls under
+# the floor plus the margin at FF gets a buffer at its endpoint, up to
+# eight, where that pin keeps at least 40 ps of setup. The move is kept
+# where it gains output slack, takes no setup from the design and leaves
+# the register's hold at the floor or where it was; otherwise it is undone.
+# The sign-off times the register's hold in every mode.
+set early_registers [expr { [info exists ::env(TRIM_EARLY_REGISTERS)] ? $::env(TRIM_EARLY_REGISTERS)
+                            : [list {u_core_reset.u_reset_sync.u_sync.second_stage$_DFF_P_}] }]
+
+proc output_setup { } {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -corner slow -to [all_outputs] -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
+  return $worst
+}
+
+proc register_hold { name } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+    set slack [get_property $pin slack_min]
+    if { $slack ne "" && $slack ne "INF" } {
+      set worst [expr { min($worst, $slack) }]
+    }
+  }
+  return $worst
+}
+
+foreach name $early_registers {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "early clock: no register $name"
+  }
+  set clk_iterm [$inst findITerm CLK]
+  set leaf [$clk_iterm getNet]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  if { ![string match clkbuf_leaf_* [$leaf_driver getName]] } {
+    puts "early clock $name: already on [$leaf getName]"
+    continue
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set arrival_before [expr { [get_property [get_pins $name/CLK] arrival_max_rise] }]
+  set output_before [output_setup]
+  set hold_before [register_hold $name]
+  lassign [design_slacks] setup_before hold_design
+  $clk_iterm disconnect
+  $clk_iterm connect $parent
+  set arrival_after [expr { [get_property [get_pins $name/CLK] arrival_max_rise] }]
+  set limit [expr { $hold_floor + $pad_margin }]
+  set pads {}
+  for { set step 0 } { $step < 8 } { incr step } {
+    set path [lindex [find_timing_paths -path_delay min -corner fast -from [get_pins $name/CLK] -slack_max $limit] 0]
+    if { $path eq "" } {
+      break
+    }
+    set pin [get_property $path endpoint]
+    if { [get_property $pin is_port] || [get_property $pin slack_max] < 40.0 } {
+      break
+    }
+    incr pad_count
+    set pad [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+               -buffer_name trim_pad_$pad_count -net_name trim_pad_net_$pad_count]
+    lappend pads [get_full_name $pad]
+  }
+  set output_after [output_setup]
+  set hold_after [register_hold $name]
+  lassign [design_slacks] setup hold
+  puts [format "early clock %s: %s to %s, arrival %.1f to %.1f ps, output setup %.1f to %.1f ps, hold from it %.1f to %.1f ps, %d pads" \
+          $name [$leaf getName] [$parent getName] $arrival_before $arrival_after $output_before $output_after \
+          $hold_before $hold_after [llength $pads]]
+  if { $output_after > $output_before + 1.0 && $hold_after >= min($hold_before, $hold_floor) - 0.1
+       && $setup >= $setup_before - 0.1 && $hold >= min($hold_design, $hold_floor) - 0.1 } {
+    foreach pad $pads {
+      lappend changed $pad
+      puts "  early clock pad $pad"
+    }
+    lappend reroute_pins $name/CLK [get_full_name [get_pins -of_objects [get_cells [$leaf_driver getName]] -filter "direction==output"]]
+    continue
+  }
+  if { [llength $pads] > 0 } {
+    remove_buffers $pads
+  }
+  $clk_iterm disconnect
+  $clk_iterm connect $leaf
+  puts "early clock $name: undone"
+}
+
 foreach endpoint [failing_paths] {
   puts [format "under target %s: %.1f ps" $endpoint [endpoint_setup [get_pins $endpoint]]]
 }
@@ -394,7 +697,23 @@ report_summary "after trimming, before routing"
 
 # ---- Placement ---------------------------------------------------------
 # Only the fill next to a changed cell is taken out, so the rest of the
-# fill pattern stays as it was.
+# fill pattern stays as it was. A cell whose master or place differs from
+# the start and that no step listed is counted as changed too. Fill that
+# the edits pushed aside is taken out and placed again with the rest: in
+# one run three fill cells of pass 3 had moved 0.27 um onto a port buffer.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start_cells $name]
+       && [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]
+       && [lsearch -exact $changed $name] < 0 } {
+    puts "changed without a listing: $name [dict get $start_cells $name] to [[$inst getMaster] getName] [$inst getLocation]"
+    if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+      odb::dbInst_destroy $inst
+    } else {
+      lappend changed $name
+    }
+  }
+}
 set changed [lmap name [lsort -unique $changed] {
   set inst [$block findInst $name]
   if { $inst eq "NULL" } {

@@ -35,22 +35,20 @@ and their fixes are listed below, and the plan carries each fix.
 |      | short interval an update write meets a   |           | least 4.                             |                        |
 |      | deselected macro.                        |           |                                      |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| R4   | The port inputs' setup is spent on hold  | serious   | A port hold target from flat timing  | trim stage (g3, g5);   |
-|      | padding (median 112.7 ps at SS) from the |           | for the flow's repair and the ECO    | open (g5: -4.1 ps; a   |
-|      | flow's repair, not only the ECO stage.   |           | stage; trim padding before skewing.  | lower flow margin, g4, |
-|      |                                          |           |                                      | was worse)             |
+| R4   | The same traffic evicts different lines  | serious   | The victim is free among invalid     | random, sleep          |
+|      | depending on whether a group was awake,  |           | ways and among valid ways with the   |                        |
+|      | so the victim cannot be predicted at the |           | fewest presence bits, and the        |                        |
+|      | ports.                                   |           | testbench checks the rule.           |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | R5   | With the address registered at edge 4    | minor     | The macro samples the address at     | latency, placed timing |
 |      | and read data taken at edge 6 as         |           | edge 5 and parity and compare run    | at SS                  |
 |      | written, the lookup took 10 cycles.      |           | from its output into the edge-6      |                        |
 |      |                                          |           | registers.                           |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| R6   | The drop plan acts only on the slice's   | serious   | The top's share at the slice pins is | g5: 1.57% against      |
-|      | 0.14%, while the top's share is 1.46%.   |           | the target; a grid change waits for  | 1.6%, the slice's      |
-|      |                                          |           | a passing slice run. The top's M8 and| share 0.10%            |
-|      |                                          |           | M9 are at their densest, so the      | (make check-ir-hier)   |
-|      |                                          |           | slice's clock buffers were moved onto|                        |
-|      |                                          |           | its VSS via stacks.                  |                        |
+| R6   | A port that loses a lane in one cycle    | minor     | Acceptance is the lane grant, and    | races                  |
+|      | can be overtaken by another port's       |           | the order between ports is free      |                        |
+|      | request to the same line in the next,    |           | until the earlier result has been    |                        |
+|      | after the arbiter rotates.               |           | seen.                                |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | R7   | A core reset alone clears the credit     | serious   | Registered invalidate_active per     | credits, resets,       |
 |      | counter while the receiver keeps its     |           | channel, credits counted only while  | message model          |
@@ -58,10 +56,9 @@ and their fixes are listed below, and the plan carries each fix.
 |      | alone grants its depth again and         |           | channel, counter saturates and flags |                        |
 |      | overruns.                                |           | overflow.                            |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| R8   | Compare logic beside the macro pins      | serious   | Channel density and drop judged      | g5: the worst clock    |
-|      | crowds the channel that holds the worst  |           | together.                            | cell is a leaf buffer  |
-|      | VSS clock cell.                          |           |                                      | outside the channels;  |
-|      |                                          |           |                                      | 0 routing violations   |
+| R8   | After every group has slept, MBIST       | serious   | mbist_mode holds every group awake   | mbist                  |
+|      | marches into gated macros and fails good |           | and stops the predictor, and the     |                        |
+|      | parts.                                   |           | interval timers restart on exit.     |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | R9   | A flipped tag bit frees an entry that    | serious   | The stored address and its 23        | parity, message model  |
 |      | two agents hold, and one keeps a stale   |           | one-bit tag neighbours are           |                        |
@@ -551,16 +548,20 @@ Those findings are rows R1 to R11. Runs and trials are those of
 | R5   | The lane budget fallback rests on a      | serious   | Dropped; lanes fixed on the top side | g2: crossbar and lanes |
 |      | misread class and cannot recover 55 ps.  |           | if needed.                           | +8.8 ps flat           |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| R6   | The drop plan acts only on the slice's   | serious   | The top's share at the slice pins is | open (g2: 1.61%        |
-|      | 0.14%, while the top's share is 1.46%.   |           | the target; a grid change waits for  | against 1.6%, with the |
-|      |                                          |           | a passing slice run.                 | slice's whole run)     |
+| R6   | The drop plan acts only on the slice's   | serious   | The top's share at the slice pins is | g5: 1.57% against      |
+|      | 0.14%, while the top's share is 1.46%.   |           | the target; a grid change waits for  | 1.6%, the slice's      |
+|      |                                          |           | a passing slice run. The top's M8 and| share 0.10%            |
+|      |                                          |           | M9 are at their densest, so the      | (make check-ir-hier)   |
+|      |                                          |           | slice's clock buffers were moved onto|                        |
+|      |                                          |           | its VSS via stacks.                  |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | R7   | The flow's tree reads the placement      | minor     | Judged after the tree and at global  | g2                     |
 |      | before its last repair.                  |           | route.                               |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| R8   | Compare logic beside the macro pins      | serious   | Channel density and drop judged      | open                   |
-|      | crowds the channel that holds the worst  |           | together.                            |                        |
-|      | VSS clock cell.                          |           |                                      |                        |
+| R8   | Compare logic beside the macro pins      | serious   | Channel density and drop judged      | g5: the worst clock    |
+|      | crowds the channel that holds the worst  |           | together.                            | cell is a leaf buffer  |
+|      | VSS clock cell.                          |           |                                      | outside the channels;  |
+|      |                                          |           |                                      | 0 routing violations   |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | R9   | Some starting-point rows came from the   | serious   | Tables taken again from the top      | starting point         |
 |      | top before the ECO.                      |           | after the ECO.                       |                        |

@@ -1355,9 +1355,11 @@ route (``mk/grade_flow.mk``, ``runs/grade_1150.rst``):
 - The top's port input trim (``flow/scripts/port_trim.tcl``) swaps cells on
   port input paths, pads hold onto side branches and takes out hold
   buffers, in three passes.
-- The same stage clocks one register from the net ahead of its leaf buffer
-  (useful skew), listed below. Its hold is checked in every mode and corner
-  by the sign-off's slack check, and the stage pads each hold path from it
+- The same stage clocks one register through a buffer of its own from the
+  net ahead of its leaf buffer (useful skew), listed below, at most 30 ps
+  earlier at SS, since the sign-off bounds the skew of port registers at 5%
+  of the period (43.45 ps). Its hold is checked in every mode and corner by
+  the sign-off's slack check, and the stage pads each hold path from it
   that falls under its floor.
 
 =========================================================  ===================================================
@@ -1365,8 +1367,7 @@ Register clocked early                                     Reason
 =========================================================  ===================================================
 ``u_core_reset.u_reset_sync.u_sync.second_stage$_DFF_P_``  launches ``lookup_ready``, whose budgets flat
                                                            timing counts from a slice register clocked about
-                                                           70 ps earlier at SS; one leaf buffer (about 54 ps
-                                                           at SS) earlier
+                                                           70 ps earlier at SS
 =========================================================  ===================================================
 
 Targets

@@ -601,8 +601,12 @@ puts "hold buffers removed: [llength $removed]"
 # timing counts the output budgets from a slice register, clocked earlier
 # still and with less of the tree in common, and read lookup_ready[6] and
 # [0] 36 ps worse than this timer: -7.4 and -5.7 ps. Each register named in
-# TRIM_EARLY_REGISTERS is clocked from the net ahead of its leaf buffer,
-# one buffer earlier (useful skew). Each hold path from it that falls under
+# TRIM_EARLY_REGISTERS is clocked through a buffer of its own from the net
+# ahead of its leaf buffer (useful skew). The sign-off bounds the skew of
+# port registers at 5% of the period (43.45 ps), and g6's first run, with
+# the register on that net directly (53.5 ps earlier at SS), failed it by
+# 5.3 ps; so the buffer is the fastest of those tried whose arrival is at
+# most TRIM_EARLY_SHIFT_PS (30 ps) earlier than before. Each hold path from it that falls under
 # the floor plus the margin at FF gets a buffer at its endpoint, up to
 # eight, where that pin keeps at least 40 ps of setup. The move is kept
 # where it gains output slack, takes no setup from the design and leaves
@@ -610,6 +614,10 @@ puts "hold buffers removed: [llength $removed]"
 # The sign-off times the register's hold in every mode.
 set early_registers [expr { [info exists ::env(TRIM_EARLY_REGISTERS)] ? $::env(TRIM_EARLY_REGISTERS)
                             : [list {u_core_reset.u_reset_sync.u_sync.second_stage$_DFF_P_}] }]
+
+set early_shift [expr { [info exists ::env(TRIM_EARLY_SHIFT_PS)] ? $::env(TRIM_EARLY_SHIFT_PS) : 30.0 }]
+set early_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+                   BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 
 proc output_setup { } {
   set worst 1e9
@@ -640,7 +648,7 @@ foreach name $early_registers {
   set leaf [$clk_iterm getNet]
   set leaf_driver [[$leaf getFirstOutput] getInst]
   if { ![string match clkbuf_leaf_* [$leaf_driver getName]] } {
-    puts "early clock $name: already on [$leaf getName]"
+    puts "early clock $name: already on [$leaf getName], driven by [$leaf_driver getName]"
     continue
   }
   set parent [[$leaf_driver findITerm A] getNet]
@@ -650,6 +658,28 @@ foreach name $early_registers {
   lassign [design_slacks] setup_before hold_design
   $clk_iterm disconnect
   $clk_iterm connect $parent
+  set clock_buffer [insert_buffer -buffer_cell [lindex $early_buffers 0] -load_pins [list [get_pins $name/CLK]] \
+                      -buffer_name trim_early_clock -net_name trim_early_clock_net]
+  set clock_buffer_name [get_full_name $clock_buffer]
+  set best_master ""
+  set best_arrival 1e9
+  foreach master $early_buffers {
+    replace_cell [get_cells $clock_buffer_name] $master
+    set arrival [expr { [get_property [get_pins $name/CLK] arrival_max_rise] }]
+    puts [format "  early clock buffer %s: arrival %.1f ps" $master $arrival]
+    if { $arrival >= $arrival_before - $early_shift && $arrival < $best_arrival } {
+      set best_master $master
+      set best_arrival $arrival
+    }
+  }
+  if { $best_master eq "" } {
+    remove_buffers [list $clock_buffer_name]
+    $clk_iterm disconnect
+    $clk_iterm connect $leaf
+    puts "early clock $name: no buffer keeps the shift within $early_shift ps, undone"
+    continue
+  }
+  replace_cell [get_cells $clock_buffer_name] $best_master
   set arrival_after [expr { [get_property [get_pins $name/CLK] arrival_max_rise] }]
   set limit [expr { $hold_floor + $pad_margin }]
   set pads {}
@@ -679,12 +709,15 @@ foreach name $early_registers {
       lappend changed $pad
       puts "  early clock pad $pad"
     }
+    lappend changed $clock_buffer_name
+    puts "  early clock buffer $clock_buffer_name $best_master"
     lappend reroute_pins $name/CLK [get_full_name [get_pins -of_objects [get_cells [$leaf_driver getName]] -filter "direction==output"]]
     continue
   }
   if { [llength $pads] > 0 } {
     remove_buffers $pads
   }
+  remove_buffers [list $clock_buffer_name]
   $clk_iterm disconnect
   $clk_iterm connect $leaf
   puts "early clock $name: undone"

@@ -191,14 +191,19 @@ signoff-1150-parts:
 	    SUMMARY_ARGS="--level horntail_slice=$(GRADE_SIGNOFF_SLICE) --level horntail=$(GRADE_SIGNOFF_TOP) \
 	                  --checks $(LAYOUT_CHECKS) $(RUN_CHECKS)"
 
-# The top's run again and the checks that read it, beside the slice's run
-# and the layout checks of the last make signoff-1150, whose logs stay
-.PHONY: signoff-1150-top signoff-1150-top-parts
+# The top's run again with every project check, beside the slice's run of
+# the last make signoff-1150, whose log stays
+.PHONY: signoff-1150-top signoff-1150-top-parts signoff-1150-layout-checks
+signoff-1150-layout-checks:
+	@mkdir -p $(GRADE_SO_LOGS)
+	+@$(MAKE) --no-print-directory signoff-layout-checks $(GRADE_1150_CHECK_ARGS)
+
 signoff-1150-top:
 	@mkdir -p $(GRADE_SO_LOGS)
 	+@$(MAKE) --no-print-directory signoff-1150-top-parts $(GRADE_1150_CHECK_ARGS)
 
 signoff-1150-top-parts:
+	+@$(MAKE) --no-print-directory signoff-layout-checks
 	+@$(call part,horntail,signoff-1150-run-top)
 	+@$(MAKE) --no-print-directory signoff-run-checks
 	+@$(MAKE) --no-print-directory signoff-summary \

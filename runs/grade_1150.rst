@@ -360,6 +360,144 @@ The project's checks on g2:
    hierarchical IR  FAIL           1 misses over 4 slices and 1881 clock cells on both rails, at 0.7 V; worst slice 1.61% against 2.4%, worst clock cell 1.61% against 1.6%
    bump currents    pass           VDD 32 bumps 462.9 mA (0.00% from the rail's 462.9 mA), 1.48 to 38.57 mA, most at (85, 276); VSS 31 bumps 462.9 mA (0.00% from the rail's 462.9 mA), 2.67 to 44.24 mA, most at (85, 126)
 
+3.9 g6: the slice's hold repair, side branches and an early reset clock
+-----------------------------------------------------------------------
+
+g6 keeps g5's slice and top layouts up to the top's ECO stage, which
+``make layout-1150`` rebuilt byte for byte, and changes the stages after
+routing at both levels (specification, section 14, "Stages after
+routing"). Each change comes from a path that g5's whole runs showed.
+
+- **The slice's hold repair** (``make eco-slice-1150``,
+  ``flow/scripts/eco_slice.tcl``). g5's slice missed hold by 0.7 ps at FF on
+  two MBIST address inputs, which the flow had read at +2.1 ps: the flow's
+  session picks the port budgets' reference register with both corners
+  loaded, and the sign-off at each corner alone. The stage reads the
+  partition's constraints afresh on the routed slice and buffers every path
+  under 10 ps at FF in front of the input pin with the most setup room. It
+  put five BUFx2 on MBIST address inputs (the stage's hold +2.1 to +10.5 ps;
+  setup room 143 to 221 ps at the chosen pins) and routed them with no
+  violation, in 46 s. The slice's views from it (``views_1150_eco``) differ
+  from g5's in those inputs' arcs and by 0.001 in some table indices; the
+  top's synthesis and flow keep g5's views, so that the top is not laid out
+  again, and the trim stage, the sign-off, the checks and the hand-off read
+  the new ones.
+- **Side branches in the trim stage.** g5's worst top path
+  (``lookup_valid[4]`` into port 4's ``input_entry[6]``) ended in an
+  OA222x2 at RVT. A faster OA222 gained 20 ps of setup but took the
+  endpoint's hold from 4.0 to 2.0 ps, because the mux's other inputs come
+  from ``lookup_agent[14]`` through two hold buffers, whose branch had only
+  15.8 ps of setup, too little for a pad. The stage now pads such side
+  inputs before a swap where they have room, swaps their own buffers for a
+  slower size or threshold where they have not, and tries a swap refused
+  for hold again with a pad on the side branch once the faster cell has
+  given that branch the room (OA222x2 to SLVT, then a BUFx2 on its A2 and
+  C1 inputs). In pass 1 this made 49 side swaps and 34 pads.
+- **An early clock for the reset synchronizer.** Flat timing missed on
+  ``lookup_ready[6]`` and ``[0]``, which leave the core reset
+  synchronizer's second stage. Its leaf buffer is among the tree's latest
+  (488 ps at SS against 424 ps at the port registers in the stage's
+  timer), and flat timing counts the output budgets from a slice register
+  clocked earlier still. The stage first clocked that register from the net
+  ahead of its leaf buffer directly (488.0 to 434.5 ps at SS): the worst
+  output went from +29.1 to +57.8 ps in the stage's timer, and flat setup
+  passed (+4.1 ps), but the sign-off's clocks check failed on the port
+  registers' skew, 48.8 ps against its bound of 5% of the period (43.45 ps),
+  since this register drives ports. The stage now gives the register a
+  clock buffer of its own on that net, the fastest of nine tried whose
+  arrival stays within 30 ps of the old one (BUFx3 at LVT, 459.8 ps), pads
+  the hold paths from it that fall under the floor, and keeps the move only
+  where the outputs gain and no setup is lost. The register is listed in
+  the specification; the sign-off's slack check times its hold in every
+  mode and corner.
+- **Fill pushed aside.** In the third pass three fill cells had moved 0.27
+  um onto a port buffer, and legalization stopped on the overlap. The stage
+  now takes out fill that the edits moved and places it again with the rest.
+
+The trim stage's passes ended at -0.30, -0.08 and -0.07 ps in their own
+timer (g5: -4.84 ps), with 355, 32 and 4 swaps. The sign-off's slack check
+on the top (``--only slack``) then read one endpoint under zero:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.003387 ns (at least 0), scan_in[8] to g_slice[2].u_slice/scan_in[0]; 1 of 16016 endpoints miss, by 0.003387 ns in all
+   figures: period_ns=0.869 setup_slack_ns=-0.003387 hold_slack_ns=0.007662
+
+A first trim run with the side pads alone left ``input_entry[6]`` at -4.4
+ps in the same check, beside ``scan_in[8]`` (-3.5 ps) and two port 2
+endpoints (-0.8 and -0.2 ps), and swapping the side branch's buffers alone
+left ``input_entry[6]`` at -5.0 ps in the stage's timer. The retry of a
+refused swap with a pad closed it (OA222x2 to SLVT: -0.1 to +8.4 ps in the
+stage's timer, then +20.1 ps with its hold buffer at LVT).
+
+3.10 g6: whole runs of both levels
+----------------------------------
+
+``make signoff-1150 SIGNOFF_RECORD=1`` ran on g6's layouts with the early
+clock straight on the net ahead of the leaf. The slice's run took 23
+minutes at 6 cores and ended in SIGNOFF PASS. The top's run was stopped by
+the kernel for lack of memory after 884 s, while a CI dry run ran beside
+it, and its checks up to then showed the port skew miss of section 3.9.
+The layout checks and the top's whole run were then made again alone on
+the final layout, with the clock buffer (``make signoff-1150-layout-checks``
+and ``make signoff-1150-top SIGNOFF_RECORD=1``, 47 minutes, the top's run
+at 8 cores). Both runs wrote ``runs/signoff.csv``, so their record checks
+compared nothing.
+
+.. code-block:: text
+
+   SIGNOFF PASS horntail_slice_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.003297 ns (at least 0), scan_in[8] to g_slice[2].u_slice/scan_in[0]; 1 of 16016 endpoints miss, by 0.003297 ns in all
+   PASS  clocks       24 of 24 items passed, 1086 s
+   horntail         SIGNOFF OPEN   28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's checks on g6:
+
+.. code-block:: text
+
+   scan shift       pass           slice 4 of 4 chains shift 7792 flops with the traced length and parity; top 20 of 20 chains shift 38853 flops with the traced length and parity
+   reset X          pass           RTL 9 control outputs known for 400 core cycles after reset; netlist 9 control outputs known for 400 core cycles after reset
+   SLVT share       pass           9.6% of 235483 placed cells (4 partitions and the top) against 28%
+   clock tree       pass           slice every register clocked, skew core_clk 20.6 ps (354 tree cells, SPEF); top every register clocked, skew core_clk 44.2 ps, ahb_clk 9.8 ps (391 tree cells, SPEF)
+   floorplan        pass           slice 0 misses of 18 targets; top 0 misses of 18 targets
+   flat timing      FAIL           3 of 9 mode and corner runs, worst setup 4.1 ps (func SS), hold -0.2 ps (func SS)
+   hierarchical IR  pass           0 misses over 4 slices and 1839 clock cells on both rails, at 0.7 V; worst slice 1.57% against 2.4%, worst clock cell 1.57% against 1.6%
+   bump currents    pass           VDD 32 bumps 463.5 mA (0.00% from the rail's 463.5 mA), 1.48 to 38.58 mA, most at (85, 276); VSS 31 bumps 463.5 mA (0.00% from the rail's 463.5 mA), 2.66 to 44.25 mA, most at (85, 126)
+
+The top's own clock skew check reads 44.2 ps, against 22.9 ps in g5, from
+the register clocked early; it has no limit of its own, and the sign-off's
+port skew is 25.2 ps against 43.45 ps.
+
+The worst paths of the final run: the top's setup miss is ``scan_in[8]``
+into ``g_slice[2]``'s ``scan_in[0]`` (-3.3 ps; section 4). Flat setup is
++4.1 ps, on a slice's scan input, and the ``lookup_ready`` outputs are no
+longer among the worst. Flat hold misses at SS by 0.2 ps on one port
+input: ``lookup_valid[1]`` through its port buffer, a hold buffer, the
+NAND2x2 that the trim stage's last pass swapped from RVT to SLVT for
+``slot_busy[1]`` (hold through it 7.9 ps at FF in the stage's timer), the
+rebuffered select and an OA222x2 into ``input_entry[41]``. Flat timing
+counts the budget from a slice register clocked at 416 ps at SS, while the
+port register's clock arrives at 491 ps, so the path has 75 ps less hold
+at SS than at the stage's reference.
+
+.. code-block:: text
+
+   sign-off: fail setup/func/SS: -0.003297 ns (at least 0), scan_in[8] to g_slice[2].u_slice/scan_in[0]
+   flat:     g_port[1].u_ingress.input_entry[41]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL)  507.76  507.53   -0.23 (VIOLATED)
+   flat:     g_slice[2].u_slice/g_bank[0].u_bank.u_occupancy.occupied[107]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R) 1236.02 1231.92    4.10 (MET)
+
+.. image:: pictures/horntail_slice_g6_6_final.png
+
+.. image:: pictures/horntail_g6_6_final.png
+
+The virus drop maps of g6's runs (``make ir-maps``) are those of g5 within
+0.01 points: the top's hot spot at ``g_slice[3]``'s pins (10.27 mV on VSS,
+1.47%) and the slice's at ``clkbuf_leaf_1_core_clk`` (0.73 mV).
+
+.. image:: pictures/horntail_g6_virus_ir_VSS.png
+
+.. image:: pictures/horntail_slice_g6_virus_ir_VSS.png
+
 The grade against release 1.1, the worst over every mode at SS, TT and FF:
 
 ==================================  ====================  ====================
@@ -615,49 +753,58 @@ pass against the figures that the runs above wrote:
 
 The grade against release 1.1, the worst over every mode at SS, TT and FF:
 
-==================================  ====================  ====================  ====================
-Figure                              Release 1.1 (r11)     Grade, g2             Grade, g5 (final)
-==================================  ====================  ====================  ====================
-Slice verdict                       PASS, 28 checks       PASS, 28 checks       FAIL, hold only
-Slice setup, hold                   +29.5 ps, +10.8 ps    +25.6 ps, +1.3 ps     +34.5 ps, -0.7 ps
-Top verdict                         PASS, 30 checks       FAIL, slack only      FAIL, slack, levels
-Top setup, hold                     +14.0 ps, +11.6 ps    -12.2 ps, +3.7 ps     -4.1 ps, +7.3 ps
-Top failing endpoints               0                     45                    2
-Flat timing, setup and hold         +16.4 ps, +10.8 ps    -12.2 ps, +0.1 ps     -7.4 ps, +2.4 ps
-Slice virus power (TT)              67.1 mW               73.6 mW               73.6 mW
-Top virus power (TT), slices in     295.5 mW              324.0 mW              324.4 mW
-Top drop, VDD and VSS               1.33%, 1.34%          1.46%, 1.47%          1.46%, 1.47%
-Slice drop, VSS                     0.13%                 0.14%                 0.10%
-Worst clock cell, both levels       1.47% (1.6%)          1.61% (1.6%)          1.57% (1.6%)
-SLVT share, slice, top, all         1.9%, 7.5%, 3.1%      6.2%, 11.0%, 7.2%     9.5%, 10.1%, 9.6%
-Top clock skew (own check)          29.3 ps               41.5 ps               22.9 ps
-Mutants caught, top                 29/30, 19/20          29/30, 18/20          29/30, 18/20
-Bump current per rail               422.1 mA              462.9 mA              463.4 mA
-Cells, slice and top placed         46,401 and 50,248     46,615 and 48,690     46,604 and 49,009
-==================================  ====================  ====================  ====================
+==================================  ====================  ====================  ====================  ====================
+Figure                              Release 1.1 (r11)     Grade, g2             Grade, g5             Grade, g6 (final)
+==================================  ====================  ====================  ====================  ====================
+Slice verdict                       PASS, 28 checks       PASS, 28 checks       FAIL, hold only       PASS, 28 checks
+Slice setup, hold                   +29.5 ps, +10.8 ps    +25.6 ps, +1.3 ps     +34.5 ps, -0.7 ps     +34.5 ps, +8.9 ps
+Top verdict                         PASS, 30 checks       FAIL, slack only      FAIL, slack, levels   OPEN, slack only
+Top setup, hold                     +14.0 ps, +11.6 ps    -12.2 ps, +3.7 ps     -4.1 ps, +7.3 ps      -3.3 ps, +7.7 ps
+Top failing endpoints               0                     45                    2                     1
+Flat timing, setup and hold         +16.4 ps, +10.8 ps    -12.2 ps, +0.1 ps     -7.4 ps, +2.4 ps      +4.1 ps, -0.2 ps
+Slice virus power (TT)              67.1 mW               73.6 mW               73.6 mW               73.6 mW
+Top virus power (TT), slices in     295.5 mW              324.0 mW              324.4 mW              324.4 mW
+Top drop, VDD and VSS               1.33%, 1.34%          1.46%, 1.47%          1.46%, 1.47%          1.46%, 1.47%
+Slice drop, VSS                     0.13%                 0.14%                 0.10%                 0.10%
+Worst clock cell, both levels       1.47% (1.6%)          1.61% (1.6%)          1.57% (1.6%)          1.57% (1.6%)
+SLVT share, slice, top, all         1.9%, 7.5%, 3.1%      6.2%, 11.0%, 7.2%     9.5%, 10.1%, 9.6%     9.5%, 10.1%, 9.6%
+Top clock skew (own check)          29.3 ps               41.5 ps               22.9 ps               44.2 ps
+Mutants caught, top                 29/30, 19/20          29/30, 18/20          29/30, 18/20          29/30, 18/20
+Bump current per rail               422.1 mA              462.9 mA              463.4 mA              463.5 mA
+Cells, slice and top placed         46,401 and 50,248     46,615 and 48,690     46,604 and 49,009     46,609 and 49,047
+==================================  ====================  ====================  ====================  ====================
 
 4. Open items
 =============
 
-Three well-founded attempts have now been made on the port input window:
+Four well-founded attempts have now been made on the port input window:
 release pins and the slice routed first (g2, -12.2 ps on 45 endpoints), the
-trim stage on g2 (-8.9 ps on 24) and the trim stage with side-branch pads
-on g3 and g5 (-4.1 ps on 2). A fourth, a lower hold margin in the flow (g4),
-was worse. The window stays open in ``signoff/pending`` with its best
-figure, g5's, and what limits it: the OCV between the budget's reference
-register and the south strip's port registers, and muxes whose inputs need
-hold while another input needs setup. The next step would move the hold of
-such muxes onto their side inputs before the flow's repair runs, and give
-the port registers a later clock with each one's hold listed.
+trim stage on g2 (-8.9 ps on 24), the trim stage with side-branch pads on
+g3 and g5 (-4.1 ps on 2) and the trim stage that also slows or pads the
+side branches of a mux around a swap (g6, -3.3 ps on 1). A lower hold
+margin in the flow (g4) was worse. The window stays open in
+``signoff/pending`` with g6's figure. Its last endpoint is ``scan_in[8]``
+into ``g_slice[2]``'s ``scan_in[0]``: three SLVT BUFx12f repeaters over
+262 um, already at the largest size that the trim stage allows, into a
+slice input whose own path the slice pads for hold against a minimum
+budget of zero, so the pin's setup arc is late. The trim stage's timer
+reads it at -0.07 ps and the sign-off 3.3 ps worse, from their different
+reference registers. The next step would be a minimum input budget for the
+slice's scan inputs measured on the top's layout, which the specification
+allows for the slice's own budgets, and a slice laid out again with it.
 
-The slice's hold miss (0.7 ps on two MBIST address inputs) came with the
-clock buffers moved onto VSS stacks. A hold repair of the slice after its
-route, with the sign-off's margin, would close it, but any change of the
-slice writes new views, and the top is then synthesized and laid out again.
+Flat timing misses hold by 0.2 ps at SS on one port input (section 3.10).
+Its setup, which missed by 7.4 ps on two ``lookup_ready`` outputs in g5,
+passes (+4.1 ps) with the reset synchronizer's early clock. Two attempts
+were made on the outputs (the ECO stage's sizing to 60 ps, and the early
+clock, whose first form broke the sign-off's port skew bound), and one on
+this hold miss, which came with the trim's last pass. The trim stage holds
+port input hold at FF in its own timer, against the top's own reference;
+flat timing at SS reads those paths up to 8 ps worse. The next step would
+hold port input swaps to a floor at SS that carries that offset.
 
-Flat timing misses on two ``lookup_ready`` outputs by up to 7.4 ps. The
-ECO stage sizes port output paths to 60 ps in its own timer, and that
-margin does not cover flat timing at the grade.
+The slice's hold miss of g5 is closed by its hold repair stage (g6: +8.9
+ps at FF, SIGNOFF PASS), and the top's ``levels`` check passes with it.
 
 
 5. Review of the plan and of g1

@@ -17,7 +17,9 @@ trials e1 to e4 ran versions of ``flow/scripts/eco_irq.tcl`` that were never
 committed, and e5 is that of ``56392a7``. The 1150 MHz grade's trials g1
 to g4 were built in the working tree; g2's commit is the first that holds
 its scripts, and g5's is that of its final scripts, in which g3's and g4's
-trim stage is the same but for its number of passes.
+trim stage is the same but for its number of passes. g6's slice is that of
+``1899298``, and its top that of ``f7b787f``, whose trim stage gives the
+early clock a buffer of its own.
 
 .. list-table::
    :header-rows: 1
@@ -590,4 +592,26 @@ trim stage is the same but for its number of passes.
      - \-
      - 0
      - 49,009 cells
+     - ``grade_1150.rst``
+   * - g6
+     - slice (1150)
+     - ``1899298``
+     - GDS with hold repair stage, whole sign-off PASS
+     - +34.5
+     - 0
+     - +8.9
+     - 269 edges at global route
+     - 0
+     - 46,609 cells, 62%
+     - ``grade_1150.rst``
+   * - g6
+     - top (1150)
+     - ``f7b787f``
+     - GDS with ECO stage and three trim passes, whole sign-off OPEN (slack)
+     - -3.3
+     - -3.3
+     - +7.7
+     - \-
+     - 0
+     - 49,047 cells
      - ``grade_1150.rst``

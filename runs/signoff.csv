@@ -22,19 +22,19 @@ horntail_1150,bench_lookup_latency_cycles,9
 horntail_1150,bench_virus_window_end_ns,4264.2
 horntail_1150,bench_virus_window_start_ns,788.2
 horntail_1150,bench_wake_latency_cycles,13
-horntail_1150,cell_area_um2,7047.2
+horntail_1150,cell_area_um2,7053.64
 horntail_1150,core_area_um2,158875
 horntail_1150,die_area_um2,160616
 horntail_1150,excepted_endpoints,1272
 horntail_1150,exceptions,27
-horntail_1150,hold_slack_ns,0.007276
+horntail_1150,hold_slack_ns,0.00767
 horntail_1150,max_delays_ns,0.869
 horntail_1150,period_ns,0.869
-horntail_1150,power_mw,324.41
-horntail_1150,setup_slack_ns,-0.00406
+horntail_1150,power_mw,324.423
+horntail_1150,setup_slack_ns,-0.003297
 horntail_1150,synth_cells,41082
 horntail_1150,timed_endpoints,49163
-horntail_1150,wire_length_um,438564
+horntail_1150,wire_length_um,438643
 horntail_irq,bench_bank_accesses_per_cycle,8
 horntail_irq,bench_lookup_latency_cycles,9
 horntail_irq,bench_virus_window_end_ns,4670.5
@@ -75,15 +75,15 @@ horntail_slice_1150,bench_lookup_latency_cycles,9
 horntail_slice_1150,bench_virus_window_end_ns,4264.2
 horntail_slice_1150,bench_virus_window_start_ns,788.2
 horntail_slice_1150,bench_wake_latency_cycles,13
-horntail_slice_1150,cell_area_um2,6649.3
+horntail_slice_1150,cell_area_um2,6649.66
 horntail_slice_1150,core_area_um2,28826.6
 horntail_slice_1150,die_area_um2,29197.3
 horntail_slice_1150,excepted_endpoints,0
 horntail_slice_1150,exceptions,7
-horntail_slice_1150,hold_slack_ns,-0.000729
+horntail_slice_1150,hold_slack_ns,0.008928
 horntail_slice_1150,period_ns,0.869
 horntail_slice_1150,power_mw,73.5828
 horntail_slice_1150,setup_slack_ns,0.034503
 horntail_slice_1150,synth_cells,41532
 horntail_slice_1150,timed_endpoints,48304
-horntail_slice_1150,wire_length_um,382103
+horntail_slice_1150,wire_length_um,382106

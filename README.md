@@ -49,7 +49,7 @@ rebuilt from; the documents commit carries the runs' figures.
 | 1.0.1   | `fac3170`     | `8ecc078` | r9, 79 min (defaults: 6 and 8 cores) | Port paths held to flat timing's margins in the top's ECO stage; bump current check fixed and run by `make signoff`; scan shift constraints hold the reset pins without a budget; CI lanes; documents brought up to date |
 | 1.1     | `56392a7`     | `e8f69ea` | r9 and r10, 79 and 64 min, two commands (the release half at `fac3170`) | Error interrupt `irq` and IRQ_ENABLE as a functional ECO on the routed top: 330 cells added, no release cell moved, removed or resized; the hand-off's top is the top after the ECO |
 | 1.1.1   | `7ec1a44`     | `14c06f7` | r11, 111 min, one command | The release top's clock tree check runs in `make signoff` again; CI runs the layout checks of both tops; seven interrupt faults kept; `runs/signoff.csv` holds the ECO's rows. No layout change |
-| 1.2 (not signed off) | `e2e70da` | the commit that adds this row | g5, `make signoff-1150`, 67 min; SIGNOFF OPEN at both levels (see below) | The 1150 MHz grade of both levels beside the 1.05 GHz grade, which is unchanged; CI and `make signoff` run it |
+| 1.2 (not signed off) | `e2e70da`, g6: `1899298` and `f7b787f` | the commit that adds g6's figures | g6: slice 23 min, SIGNOFF PASS; top 47 min, SIGNOFF OPEN (see below) | The 1150 MHz grade of both levels beside the 1.05 GHz grade, which is unchanged; CI and `make signoff` run it |
 
 The figures below come from run r11, the top's from its run after the
 ECO. Targets are the specification's; the drop limits of the levels are
@@ -99,9 +99,16 @@ Open items:
   runs in CI, not in `make signoff`.
 - The ECO leaves the 83 release cells of the 40 replaced cones in place,
   driving nothing, since it removes no release cell.
-- CI took 48 minutes (2,865 s, PASS) in a clean clone with an empty HOME
-  at commit `9366b8b`, the first with the 1150 MHz grade's lane, on an
-  otherwise idle machine. The grade's layout took 1,065 s, its function
+- CI took 57 minutes (3,397 s, PASS) in a clean clone with an empty HOME
+  at commit `26eb87f`, with the grade's slice hold repair stage, beside a
+  whole sign-off run of the grade's top on 8 threads (which the kernel
+  stopped for lack of memory). Its grade layout took 1,383 s, its grade
+  function checks 207 s, its grade routed checks 1,226 s and its grade
+  equivalence 49 s, and it rebuilt the grade's final slice and top DEFs
+  byte for byte. The trim stage's early clock buffer (`f7b787f`) came
+  after it and has not been through a clean-clone run. Before, CI took 48
+  minutes (2,865 s, PASS) at commit `9366b8b`, the first with the 1150 MHz
+  grade's lane, on an otherwise idle machine. The grade's layout took 1,065 s, its function
   checks 175 s, its routed checks of both levels 1,168 s and its
   equivalence 50 s, and its routed layouts were the same as g5's. Before
   the grade's lane, CI took 25 minutes (1,506 s, PASS) at commit
@@ -146,57 +153,65 @@ check-grade-pins`), and `make layout-1150` builds it as the variant
 port input paths (`make trim-1150`, three passes), and its result
 `g1150_trim` is the grade's final top. `make signoff-1150` signs off the
 grade alone, and `make signoff` now runs it after release 1.1 and its ECO.
-Its starting point, plan, review and trials g1 to g5 are in
+Its starting point, plan, review and trials g1 to g6 are in
 `runs/grade_1150.rst`.
 
-The grade is not signed off. Its best layout, trial g5, misses in three
+The grade is not signed off. Its best layout, trial g6, misses in two
 places, each listed in `signoff/pending` with its figure:
 
-- The top's setup misses by 4.1 ps on two port inputs (`lookup_valid[4]`
-  into port 4's ingress, and `scan_in[8]` into `g_slice[2]`), down from 45
-  endpoints and 12.2 ps in g2. The window is limited by OCV between the
-  budget's reference register and the port registers (about 70 ps of 275 ps
-  at SS) and by muxes whose other inputs need hold. Three attempts are
+- The top's setup misses by 3.3 ps on one port input, `scan_in[8]` into
+  `g_slice[2]`'s `scan_in[0]`, down from 2 endpoints by 4.1 ps in g5 and
+  45 by 12.2 ps in g2. Three repeaters at their largest size cross 262 um
+  into a slice input that the slice pads for hold, and the sign-off reads
+  the path 3.3 ps worse than the trim stage's timer. Four attempts are
   recorded in `runs/grade_1150.rst`, section 4.
-- The slice's hold misses by 0.7 ps at FF on two MBIST address inputs of
-  one macro, since the post-tree hook that lowers the clock buffers' drop
-  moved that macro's clock root buffer. The top's `levels` check is open
-  with it.
-- Flat timing misses setup by 7.4 ps on two port outputs (`lookup_ready[6]`
-  and `[0]`).
+- Flat timing misses hold by 0.2 ps at SS on one port input
+  (`lookup_valid[1]` into port 1's `input_entry[41]`), after a swap in the
+  trim stage's last pass that its own timer, which counts the budget from
+  the top's reference register at FF, held at 7.9 ps. Flat setup, which
+  missed by 7.4 ps on two `lookup_ready` outputs in g5, passes (+4.1 ps).
 
-Every other check passes on g5: the drop of both levels added (1.57%
-against 1.6%, 1.96% against 2% at 1.25 times the virus), scan, reset X,
-SLVT share, clock trees, floorplan and bump currents. `make signoff-1150`
-then ran as one command on the working tree of `403a48c`, on the layouts
-already built, in 67 minutes (4,007 s). Both levels ended in SIGNOFF OPEN
-with 28 checks passed, every failure being a `signoff/pending` row, and its
-record checks found g5's figures unchanged. SIGNOFF OPEN is not signed off.
+g6 adds a hold repair stage after the slice's route (`make
+eco-slice-1150`), which closed g5's slice hold miss (SIGNOFF PASS, hold
++8.9 ps), and clocks the core reset synchronizer's second stage 28 ps
+earlier through a buffer of its own, which closed flat setup on the
+`lookup_ready` outputs (specification, section 14, "Stages after
+routing"). Every other check passes on g6: the drop of both levels added (1.57% against 1.6%), scan, reset X, SLVT
+share, clock trees, floorplan and bump currents. The slice's whole run
+(`make signoff-1150 SIGNOFF_RECORD=1`, 23 minutes) ended in SIGNOFF PASS.
+The top's first whole run in that command was stopped by the kernel for
+lack of memory while a CI dry run ran beside it, and the first g6 top
+failed the sign-off's port skew bound besides; the top's whole run was
+then made again alone on the final layout (`make signoff-1150-top
+SIGNOFF_RECORD=1`, 47 minutes) and ended in SIGNOFF OPEN, every
+failure a `signoff/pending` row. These runs wrote `runs/signoff.csv`, so
+their record checks compared nothing; a `make signoff-1150` that compares
+with the file has not been run on g6. SIGNOFF OPEN is not signed off.
 `make signoff` over both grades was not run. `make handoff-1150` writes the grade's views to
-`build/handoff_1150`, and `make check-views` passed on g5's (Liberty at
-three corners, eight SDC files), but they are views of a grade that is not
+`build/handoff_1150`; they were checked on g5 (Liberty at three corners,
+eight SDC files), not yet on g6, and they are views of a grade that is not
 signed off.
 
 The two grades' figures are given side by side below. The 1.05 GHz figures
-come from run r11, the 1150 MHz figures from trial g5's whole runs of both
-levels and the project's checks on it, the verdicts from `make
-signoff-1150` (`runs/grade_1150.rst`, section 3.8).
+come from run r11, the 1150 MHz figures from trial g6's whole runs of both
+levels and the project's checks on it (`runs/grade_1150.rst`, section
+3.10).
 
-| Figure                                  | 1.05 GHz (r11)            | 1150 MHz (g5)                       |
+| Figure                                  | 1.05 GHz (r11)            | 1150 MHz (g6)                       |
 |-----------------------------------------|---------------------------|-------------------------------------|
 | Core period                             | 952 ps                    | 869 ps                              |
-| Slice, whole sign-off                   | PASS, 28 checks           | OPEN on hold, 28 checks pass        |
-| Slice setup, hold                       | +29.5 ps, +10.8 ps        | +34.5 ps, -0.7 ps (2 endpoints)     |
-| Top, whole sign-off                     | PASS, 30 checks           | OPEN on slack and levels, 28 pass   |
-| Top setup, hold                         | +14.0 ps, +11.6 ps        | -4.1 ps (2 endpoints), +7.3 ps      |
-| Flat timing, setup and hold             | +16.4 ps, +10.8 ps        | -7.4 ps, +2.4 ps                    |
+| Slice, whole sign-off                   | PASS, 28 checks           | PASS, 28 checks                     |
+| Slice setup, hold                       | +29.5 ps, +10.8 ps        | +34.5 ps, +8.9 ps                   |
+| Top, whole sign-off                     | PASS, 30 checks           | OPEN on slack, 28 pass              |
+| Top setup, hold                         | +14.0 ps, +11.6 ps        | -3.3 ps (1 endpoint), +7.7 ps       |
+| Flat timing, setup and hold             | +16.4 ps, +10.8 ps        | +4.1 ps, -0.2 ps (1 endpoint, SS)   |
 | Virus power (TT), slice and top         | 67.1 mW, 295.5 mW         | 73.6 mW, 324.4 mW                   |
 | Virus drop, top                         | 1.34%                     | 1.47%                               |
 | Clock-cell drop, both levels, virus     | 1.47% against 1.6%        | 1.57% against 1.6%                  |
 | SLVT share, slice, top and all          | 1.9%, 7.5%, 3.1%          | 9.5%, 10.1%, 9.6%                   |
-| Top clock skew, core_clk (own check)    | 29.3 ps                   | 22.9 ps                             |
+| Top clock skew, core_clk (own check)    | 29.3 ps                   | 44.2 ps (one register clocked early)|
 | Lookup latency, with a wake, throughput | 9, 13 cycles, 8.00        | 9, 13 cycles, 8.00                  |
-| Bump current per rail                   | 422.1 mA                  | 463.4 mA                            |
+| Bump current per rail                   | 422.1 mA                  | 463.5 mA                            |
 | Pins against release 1.1                | \-                        | 238 and 938 equal                   |
 
 ### RTL freeze
@@ -274,9 +289,10 @@ uses 6 cores and the top's 8 (`SIGNOFF_JOBS_horntail_slice`,
 `SIGNOFF_JOBS_horntail`), and the ECO's top run 8 (`SIGNOFF_JOBS_irq`).
 One `make signoff` took 111 minutes so in a clean clone (r11), with
 other jobs on up to 7 threads beside it, before it ran the grade. The
-grade's whole runs of g5 took 23 and 43 minutes, and its layout 13 to 20,
+grade's whole runs of g6 took 23 and 47 minutes, and its layout 13 to 23,
 so `make signoff` over both grades is expected to take about three hours.
-It has not been run so.
+It has not been run so. `make signoff-1150-top` runs the grade's top again
+with every project check, beside the slice's last run.
 
 The project checks, for what the sign-off command does not measure, are
 listed below. `make signoff-checks` runs them alone on the layout of `RUN`

@@ -498,6 +498,15 @@ The virus drop maps of g6's runs (``make ir-maps``) are those of g5 within
 
 .. image:: pictures/horntail_slice_g6_virus_ir_VSS.png
 
+``make handoff-1150`` then wrote g6's views, from the slice's hold repair
+stage and the trimmed top, and ``make check-views`` with
+``VIEWS_HANDOFF=build/handoff_1150`` passed on them (7 minutes for both):
+
+.. code-block:: text
+
+   liberty views: PASS, 3 corners
+   handoff sdc: PASS, 8 files read without sourcing any file
+
 The grade against release 1.1, the worst over every mode at SS, TT and FF:
 
 ==================================  ====================  ====================

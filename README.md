@@ -188,9 +188,10 @@ failure a `signoff/pending` row. These runs wrote `runs/signoff.csv`, so
 their record checks compared nothing; a `make signoff-1150` that compares
 with the file has not been run on g6. SIGNOFF OPEN is not signed off.
 `make signoff` over both grades was not run. `make handoff-1150` writes the grade's views to
-`build/handoff_1150`; they were checked on g5 (Liberty at three corners,
-eight SDC files), not yet on g6, and they are views of a grade that is not
-signed off.
+`build/handoff_1150`, from the slice's hold repair stage and the trimmed
+top, and `make check-views VIEWS_HANDOFF=build/handoff_1150` passed on g6's
+(Liberty at three corners, eight SDC files), but they are views of a grade
+that is not signed off.
 
 The two grades' figures are given side by side below. The 1.05 GHz figures
 come from run r11, the 1150 MHz figures from trial g6's whole runs of both

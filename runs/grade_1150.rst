@@ -437,9 +437,12 @@ stage's timer, then +20.1 ps with its hold buffer at LVT).
 clock straight on the net ahead of the leaf. The slice's run took 23
 minutes at 6 cores and ended in SIGNOFF PASS. The top's run was stopped by
 the kernel for lack of memory after 884 s, while a CI dry run ran beside
-it, and its checks up to then showed the port skew miss of section 3.9.
-The layout checks and the top's whole run were then made again alone on
-the final layout, with the clock buffer (``make signoff-1150-layout-checks``
+it. The top's whole run was started again alone on the same layout
+(``make signoff-1150-top SIGNOFF_RECORD=1``); its clocks check failed on
+the port skew of section 3.9, and the run was stopped before it wrote its
+figures, once the trim stage had been changed. The layout checks and the
+top's whole run were then made again alone on the final layout, with the
+clock buffer (``make signoff-1150-layout-checks``
 and ``make signoff-1150-top SIGNOFF_RECORD=1``, 47 minutes, the top's run
 at 8 cores). Both runs wrote ``runs/signoff.csv``, so their record checks
 compared nothing.

@@ -179,10 +179,10 @@ earlier through a buffer of its own, which closed flat setup on the
 routing"). Every other check passes on g6: the drop of both levels added (1.57% against 1.6%), scan, reset X, SLVT
 share, clock trees, floorplan and bump currents. The slice's whole run
 (`make signoff-1150 SIGNOFF_RECORD=1`, 23 minutes) ended in SIGNOFF PASS.
-The top's first whole run in that command was stopped by the kernel for
-lack of memory while a CI dry run ran beside it, and the first g6 top
-failed the sign-off's port skew bound besides; the top's whole run was
-then made again alone on the final layout (`make signoff-1150-top
+The top's whole run in that command was stopped by the kernel for lack
+of memory while a CI dry run ran beside it; a second run on the same
+layout failed the sign-off's port skew bound and was stopped; the top's
+whole run was then made again alone on the final layout (`make signoff-1150-top
 SIGNOFF_RECORD=1`, 47 minutes) and ended in SIGNOFF OPEN, every
 failure a `signoff/pending` row. These runs wrote `runs/signoff.csv`, so
 their record checks compared nothing; a `make signoff-1150` that compares

@@ -99,14 +99,15 @@ Open items:
   runs in CI, not in `make signoff`.
 - The ECO leaves the 83 release cells of the 40 replaced cones in place,
   driving nothing, since it removes no release cell.
-- CI took 57 minutes (3,397 s, PASS) in a clean clone with an empty HOME
-  at commit `26eb87f`, with the grade's slice hold repair stage, beside a
-  whole sign-off run of the grade's top on 8 threads (which the kernel
-  stopped for lack of memory). Its grade layout took 1,383 s, its grade
-  function checks 207 s, its grade routed checks 1,226 s and its grade
-  equivalence 49 s, and it rebuilt the grade's final slice and top DEFs
-  byte for byte. The trim stage's early clock buffer (`f7b787f`) came
-  after it and has not been through a clean-clone run. Before, CI took 48
+- CI took 52 minutes (3,093 s, PASS) in a clean clone with an empty HOME
+  at commit `5b41bef`, g6's final scripts, with the machine otherwise idle
+  but for the grade's view checks in its first four minutes. Its grade
+  layout, with the slice's hold repair stage and the trim's three passes,
+  took 1,202 s, its grade function checks 161 s, its grade routed checks
+  1,234 s and its grade equivalence 57 s, and it rebuilt g6's final slice
+  and top DEFs byte for byte. An earlier run at `26eb87f`, before the
+  early clock buffer, took 57 minutes (3,397 s, PASS) beside a whole
+  sign-off run of the grade's top. Before, CI took 48
   minutes (2,865 s, PASS) at commit `9366b8b`, the first with the 1150 MHz
   grade's lane, on an otherwise idle machine. The grade's layout took 1,065 s, its function
   checks 175 s, its routed checks of both levels 1,168 s and its

@@ -56,11 +56,35 @@ report_summary before
 set setup_target [expr { [info exists ::env(TRIM_SETUP_TARGET_PS)] ? $::env(TRIM_SETUP_TARGET_PS) : 10.0 }]
 set slice_target [expr { [info exists ::env(TRIM_SLICE_TARGET_PS)] ? $::env(TRIM_SLICE_TARGET_PS) : 25.0 }]
 set hold_floor   [expr { [info exists ::env(TRIM_HOLD_FLOOR_PS)] ? $::env(TRIM_HOLD_FLOOR_PS) : 7.5 }]
-puts "targets: setup $setup_target ps, into a slice $slice_target ps, hold floor $hold_floor ps"
+# Flat timing counts the port budgets from a slice register and read the
+# hold of g_port[1]'s input_entry[41] from lookup_valid[1] 11.4 ps worse
+# at SS than this timer in g6 (7.9 ps from the reference register's clock,
+# 2.7 ps from the capturing register's, 0.8 ps of delay), after a swap that
+# this timer had held at 7.9 ps at FF and 11.2 ps at SS. So the hold
+# through a changed cell at the slow corner also stays at
+# TRIM_SS_HOLD_FLOOR_PS or more, or where it was.
+set ss_hold_floor [expr { [info exists ::env(TRIM_SS_HOLD_FLOOR_PS)] ? $::env(TRIM_SS_HOLD_FLOOR_PS) : 14.0 }]
+puts "targets: setup $setup_target ps, into a slice $slice_target ps, hold floor $hold_floor ps, at SS $ss_hold_floor ps"
 
 # The timer's worst slacks are in seconds
 proc design_slacks { } {
   return [list [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }]]
+}
+
+# The worst hold slack at the slow corner through any of the pins, in ps
+proc slow_hold { pins } {
+  set worst 1e9
+  foreach pin $pins {
+    set path [lindex [find_timing_paths -path_delay min -corner slow -through $pin] 0]
+    if { $path ne "" } {
+      set worst [expr { min($worst, [get_property $path slack]) }]
+    }
+  }
+  return $worst
+}
+
+proc slow_hold_kept { pins before } {
+  return [expr { [slow_hold $pins] >= min($before, $::ss_hold_floor) - 0.1 }]
 }
 
 proc endpoint_setup { pin } {
@@ -182,7 +206,12 @@ proc pad_hold_branches { out endpoint } {
                   -group_path_count 12 -endpoint_path_count 1 -sort_by_slack] {
     lappend pins [get_full_name [get_property $path endpoint]]
   }
-  foreach name $pins {
+  foreach path [find_timing_paths -path_delay min -corner slow -through $out \
+                  -slack_max [expr { $::ss_hold_floor + $::pad_margin }] \
+                  -group_path_count 12 -endpoint_path_count 1 -sort_by_slack] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  foreach name [lsort -unique $pins] {
     set pin [get_pins $name]
     if { $name eq [get_full_name $endpoint] || [get_property $pin is_port] } {
       continue
@@ -338,6 +367,7 @@ proc try_swaps { cell out_name endpoint_name slack } {
   set best_pads {}
   set cell_name [get_full_name $cell]
   set hold_before [get_property $out slack_min]
+  set ss_before [slow_hold [list $out]]
   set upstream [upstream_slacks $cell]
   lassign [design_slacks] setup_before hold_design
   foreach candidate [like_masters $master] {
@@ -351,6 +381,7 @@ proc try_swaps { cell out_name endpoint_name slack } {
       continue
     }
     if { [get_property $out slack_min] < min($hold_before, $::hold_floor) - 0.1
+         || ![slow_hold_kept [list $out] $ss_before]
          || $hold < min($hold_design, $::hold_floor) - 0.1 } {
       set blocked 1
       if { [llength $best_pads] > 0 } {
@@ -368,6 +399,7 @@ proc try_swaps { cell out_name endpoint_name slack } {
       lassign [design_slacks] setup hold
       if { [llength $pads] > 0 && $trial > $best_slack + 0.3 && $setup >= min($setup_before, $trial) - 0.1
            && [get_property $out slack_min] >= min($hold_before, $::hold_floor) - 0.1
+           && [slow_hold_kept [list $out] $ss_before]
            && $hold >= min($hold_design, $::hold_floor) - 0.1 } {
         set best $candidate
         set best_slack $trial
@@ -556,6 +588,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
       }
       set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
       set hold_before [get_property $output slack_min]
+      set ss_before [slow_hold [list $output]]
       lassign [design_slacks] setup_before hold_design
       remove_buffers [list $name]
       if { [$block findInst $name] ne "NULL" } {
@@ -567,6 +600,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
       lassign [design_slacks] setup hold
       set hold_after [get_property $driver slack_min]
       if { $trial > $slack + 0.3 && $hold_after >= min($hold_before, $hold_floor) - 0.1
+           && [slow_hold_kept [list $driver] $ss_before]
            && $setup >= min($setup_before, $trial) - 0.1 && $hold >= min($hold_design, $hold_floor) - 0.1 } {
         incr round_removals
         lappend removed $name
@@ -655,6 +689,8 @@ foreach name $early_registers {
   set arrival_before [expr { [get_property [get_pins $name/CLK] arrival_max_rise] }]
   set output_before [output_setup]
   set hold_before [register_hold $name]
+  set register_outputs [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+  set ss_before [slow_hold $register_outputs]
   lassign [design_slacks] setup_before hold_design
   $clk_iterm disconnect
   $clk_iterm connect $parent
@@ -704,6 +740,7 @@ foreach name $early_registers {
           $name [$leaf getName] [$parent getName] $arrival_before $arrival_after $output_before $output_after \
           $hold_before $hold_after [llength $pads]]
   if { $output_after > $output_before + 1.0 && $hold_after >= min($hold_before, $hold_floor) - 0.1
+       && [slow_hold_kept [get_pins -of_objects [get_cells $name] -filter "direction==output"] $ss_before]
        && $setup >= $setup_before - 0.1 && $hold >= min($hold_design, $hold_floor) - 0.1 } {
     foreach pad $pads {
       lappend changed $pad

@@ -216,10 +216,13 @@ check-flat-timing: check-tools
 
 # The sign-off's virus drop maps of each level and rail, with the level's
 # share of the supply (0.5% and 1.9% of 0.7 V) as the top of the scale and
-# the three worst hot spots framed and named
+# the three worst hot spots framed and named. Each level's outline (slice
+# 193.104 x 151.2 um, die 456.192 x 352.08 um) is the extent of its map;
+# maps drawn before this change took 200.016 and 470.016 um widths and are
+# drawn slightly wide, with the hot spots' coordinates from the data.
 .PHONY: ir-maps
-IR_MAP_horntail_slice = 200.016 151.2 3.5
-IR_MAP_horntail       = 470.016 352.08 13.3
+IR_MAP_horntail_slice = 193.104 151.2 3.5
+IR_MAP_horntail       = 456.192 352.08 13.3
 
 ir-maps:
 	@mkdir -p $(CHECKS_DIR)

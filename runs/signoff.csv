@@ -22,16 +22,16 @@ horntail_1150,bench_lookup_latency_cycles,9
 horntail_1150,bench_virus_window_end_ns,4264.2
 horntail_1150,bench_virus_window_start_ns,788.2
 horntail_1150,bench_wake_latency_cycles,13
-horntail_1150,cell_area_um2,7053.64
+horntail_1150,cell_area_um2,7053.54
 horntail_1150,core_area_um2,158875
 horntail_1150,die_area_um2,160616
 horntail_1150,excepted_endpoints,1272
 horntail_1150,exceptions,27
-horntail_1150,hold_slack_ns,0.00767
+horntail_1150,hold_slack_ns,0.007567
 horntail_1150,max_delays_ns,0.869
 horntail_1150,period_ns,0.869
-horntail_1150,power_mw,324.423
-horntail_1150,setup_slack_ns,-0.003297
+horntail_1150,power_mw,324.421
+horntail_1150,setup_slack_ns,-0.003332
 horntail_1150,synth_cells,41082
 horntail_1150,timed_endpoints,49163
 horntail_1150,wire_length_um,438643

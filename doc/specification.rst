@@ -1354,7 +1354,11 @@ route (``mk/grade_flow.mk``, ``runs/grade_1150.rst``):
   up to 0.001 ps in table indices.
 - The top's port input trim (``flow/scripts/port_trim.tcl``) swaps cells on
   port input paths, pads hold onto side branches and takes out hold
-  buffers, in three passes.
+  buffers, in three passes. Each change keeps the hold through the changed
+  cell at 7.5 ps or more at FF and 14 ps or more at SS in the stage's
+  timer, or where it was. The second floor is there because flat timing
+  counts the port budgets from a slice register and read one port input's
+  hold 11.4 ps worse at SS than the stage's timer (g6).
 - The same stage clocks one register through a buffer of its own from the
   net ahead of its leaf buffer (useful skew), listed below, at most 30 ps
   earlier at SS, since the sign-off bounds the skew of port registers at 5%

@@ -360,156 +360,6 @@ The project's checks on g2:
    hierarchical IR  FAIL           1 misses over 4 slices and 1881 clock cells on both rails, at 0.7 V; worst slice 1.61% against 2.4%, worst clock cell 1.61% against 1.6%
    bump currents    pass           VDD 32 bumps 462.9 mA (0.00% from the rail's 462.9 mA), 1.48 to 38.57 mA, most at (85, 276); VSS 31 bumps 462.9 mA (0.00% from the rail's 462.9 mA), 2.67 to 44.24 mA, most at (85, 126)
 
-3.9 g6: the slice's hold repair, side branches and an early reset clock
------------------------------------------------------------------------
-
-g6 keeps g5's slice and top layouts up to the top's ECO stage, which
-``make layout-1150`` rebuilt byte for byte, and changes the stages after
-routing at both levels (specification, section 14, "Stages after
-routing"). Each change comes from a path that g5's whole runs showed.
-
-- **The slice's hold repair** (``make eco-slice-1150``,
-  ``flow/scripts/eco_slice.tcl``). g5's slice missed hold by 0.7 ps at FF on
-  two MBIST address inputs, which the flow had read at +2.1 ps: the flow's
-  session picks the port budgets' reference register with both corners
-  loaded, and the sign-off at each corner alone. The stage reads the
-  partition's constraints afresh on the routed slice and buffers every path
-  under 10 ps at FF in front of the input pin with the most setup room. It
-  put five BUFx2 on MBIST address inputs (the stage's hold +2.1 to +10.5 ps;
-  setup room 143 to 221 ps at the chosen pins) and routed them with no
-  violation, in 46 s. The slice's views from it (``views_1150_eco``) differ
-  from g5's in those inputs' arcs and by 0.001 in some table indices; the
-  top's synthesis and flow keep g5's views, so that the top is not laid out
-  again, and the trim stage, the sign-off, the checks and the hand-off read
-  the new ones.
-- **Side branches in the trim stage.** g5's worst top path
-  (``lookup_valid[4]`` into port 4's ``input_entry[6]``) ended in an
-  OA222x2 at RVT. A faster OA222 gained 20 ps of setup but took the
-  endpoint's hold from 4.0 to 2.0 ps, because the mux's other inputs come
-  from ``lookup_agent[14]`` through two hold buffers, whose branch had only
-  15.8 ps of setup, too little for a pad. The stage now pads such side
-  inputs before a swap where they have room, swaps their own buffers for a
-  slower size or threshold where they have not, and tries a swap refused
-  for hold again with a pad on the side branch once the faster cell has
-  given that branch the room (OA222x2 to SLVT, then a BUFx2 on its A2 and
-  C1 inputs). In pass 1 this made 49 side swaps and 34 pads.
-- **An early clock for the reset synchronizer.** Flat timing missed on
-  ``lookup_ready[6]`` and ``[0]``, which leave the core reset
-  synchronizer's second stage. Its leaf buffer is among the tree's latest
-  (488 ps at SS against 424 ps at the port registers in the stage's
-  timer), and flat timing counts the output budgets from a slice register
-  clocked earlier still. The stage first clocked that register from the net
-  ahead of its leaf buffer directly (488.0 to 434.5 ps at SS): the worst
-  output went from +29.1 to +57.8 ps in the stage's timer, and flat setup
-  passed (+4.1 ps), but the sign-off's clocks check failed on the port
-  registers' skew, 48.8 ps against its bound of 5% of the period (43.45 ps),
-  since this register drives ports. The stage now gives the register a
-  clock buffer of its own on that net, the fastest of nine tried whose
-  arrival stays within 30 ps of the old one (BUFx3 at LVT, 459.8 ps), pads
-  the hold paths from it that fall under the floor, and keeps the move only
-  where the outputs gain and no setup is lost. The register is listed in
-  the specification; the sign-off's slack check times its hold in every
-  mode and corner.
-- **Fill pushed aside.** In the third pass three fill cells had moved 0.27
-  um onto a port buffer, and legalization stopped on the overlap. The stage
-  now takes out fill that the edits moved and places it again with the rest.
-
-The trim stage's passes ended at -0.30, -0.08 and -0.07 ps in their own
-timer (g5: -4.84 ps), with 355, 32 and 4 swaps. The sign-off's slack check
-on the top (``--only slack``) then read one endpoint under zero:
-
-.. code-block:: text
-
-   fail setup/func/SS: -0.003387 ns (at least 0), scan_in[8] to g_slice[2].u_slice/scan_in[0]; 1 of 16016 endpoints miss, by 0.003387 ns in all
-   figures: period_ns=0.869 setup_slack_ns=-0.003387 hold_slack_ns=0.007662
-
-A first trim run with the side pads alone left ``input_entry[6]`` at -4.4
-ps in the same check, beside ``scan_in[8]`` (-3.5 ps) and two port 2
-endpoints (-0.8 and -0.2 ps), and swapping the side branch's buffers alone
-left ``input_entry[6]`` at -5.0 ps in the stage's timer. The retry of a
-refused swap with a pad closed it (OA222x2 to SLVT: -0.1 to +8.4 ps in the
-stage's timer, then +20.1 ps with its hold buffer at LVT).
-
-3.10 g6: whole runs of both levels
-----------------------------------
-
-``make signoff-1150 SIGNOFF_RECORD=1`` ran on g6's layouts with the early
-clock straight on the net ahead of the leaf. The slice's run took 23
-minutes at 6 cores and ended in SIGNOFF PASS. The top's run was stopped by
-the kernel for lack of memory after 884 s, while a CI dry run ran beside
-it. The top's whole run was started again alone on the same layout
-(``make signoff-1150-top SIGNOFF_RECORD=1``); its clocks check failed on
-the port skew of section 3.9, and the run was stopped before it wrote its
-figures, once the trim stage had been changed. The layout checks and the
-top's whole run were then made again alone on the final layout, with the
-clock buffer (``make signoff-1150-layout-checks``
-and ``make signoff-1150-top SIGNOFF_RECORD=1``, 47 minutes, the top's run
-at 8 cores). Both runs wrote ``runs/signoff.csv``, so their record checks
-compared nothing.
-
-.. code-block:: text
-
-   SIGNOFF PASS horntail_slice_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   fail setup/func/SS: -0.003297 ns (at least 0), scan_in[8] to g_slice[2].u_slice/scan_in[0]; 1 of 16016 endpoints miss, by 0.003297 ns in all
-   PASS  clocks       24 of 24 items passed, 1086 s
-   horntail         SIGNOFF OPEN   28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
-
-The project's checks on g6:
-
-.. code-block:: text
-
-   scan shift       pass           slice 4 of 4 chains shift 7792 flops with the traced length and parity; top 20 of 20 chains shift 38853 flops with the traced length and parity
-   reset X          pass           RTL 9 control outputs known for 400 core cycles after reset; netlist 9 control outputs known for 400 core cycles after reset
-   SLVT share       pass           9.6% of 235483 placed cells (4 partitions and the top) against 28%
-   clock tree       pass           slice every register clocked, skew core_clk 20.6 ps (354 tree cells, SPEF); top every register clocked, skew core_clk 44.2 ps, ahb_clk 9.8 ps (391 tree cells, SPEF)
-   floorplan        pass           slice 0 misses of 18 targets; top 0 misses of 18 targets
-   flat timing      FAIL           3 of 9 mode and corner runs, worst setup 4.1 ps (func SS), hold -0.2 ps (func SS)
-   hierarchical IR  pass           0 misses over 4 slices and 1839 clock cells on both rails, at 0.7 V; worst slice 1.57% against 2.4%, worst clock cell 1.57% against 1.6%
-   bump currents    pass           VDD 32 bumps 463.5 mA (0.00% from the rail's 463.5 mA), 1.48 to 38.58 mA, most at (85, 276); VSS 31 bumps 463.5 mA (0.00% from the rail's 463.5 mA), 2.66 to 44.25 mA, most at (85, 126)
-
-The top's own clock skew check reads 44.2 ps, against 22.9 ps in g5, from
-the register clocked early; it has no limit of its own, and the sign-off's
-port skew is 25.2 ps against 43.45 ps.
-
-The worst paths of the final run: the top's setup miss is ``scan_in[8]``
-into ``g_slice[2]``'s ``scan_in[0]`` (-3.3 ps; section 4). Flat setup is
-+4.1 ps, on a slice's scan input, and the ``lookup_ready`` outputs are no
-longer among the worst. Flat hold misses at SS by 0.2 ps on one port
-input: ``lookup_valid[1]`` through its port buffer, a hold buffer, the
-NAND2x2 that the trim stage's last pass swapped from RVT to SLVT for
-``slot_busy[1]`` (hold through it 7.9 ps at FF in the stage's timer), the
-rebuffered select and an OA222x2 into ``input_entry[41]``. Flat timing
-counts the budget from a slice register clocked at 416 ps at SS, while the
-port register's clock arrives at 491 ps, so the path has 75 ps less hold
-at SS than at the stage's reference.
-
-.. code-block:: text
-
-   sign-off: fail setup/func/SS: -0.003297 ns (at least 0), scan_in[8] to g_slice[2].u_slice/scan_in[0]
-   flat:     g_port[1].u_ingress.input_entry[41]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL)  507.76  507.53   -0.23 (VIOLATED)
-   flat:     g_slice[2].u_slice/g_bank[0].u_bank.u_occupancy.occupied[107]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R) 1236.02 1231.92    4.10 (MET)
-
-.. image:: pictures/horntail_slice_g6_6_final.png
-
-.. image:: pictures/horntail_g6_6_final.png
-
-The virus drop maps of g6's runs (``make ir-maps``) are those of g5 within
-0.01 points: the top's hot spot at ``g_slice[3]``'s pins (10.27 mV on VSS,
-1.47%) and the slice's at ``clkbuf_leaf_1_core_clk`` (0.73 mV).
-
-.. image:: pictures/horntail_g6_virus_ir_VSS.png
-
-.. image:: pictures/horntail_slice_g6_virus_ir_VSS.png
-
-``make handoff-1150`` then wrote g6's views, from the slice's hold repair
-stage and the trimmed top, and ``make check-views`` with
-``VIEWS_HANDOFF=build/handoff_1150`` passed on them (7 minutes for both):
-
-.. code-block:: text
-
-   liberty views: PASS, 3 corners
-   handoff sdc: PASS, 8 files read without sourcing any file
-
 The grade against release 1.1, the worst over every mode at SS, TT and FF:
 
 ==================================  ====================  ====================
@@ -785,6 +635,156 @@ Mutants caught, top                 29/30, 19/20          29/30, 18/20          
 Bump current per rail               422.1 mA              462.9 mA              463.4 mA              463.5 mA
 Cells, slice and top placed         46,401 and 50,248     46,615 and 48,690     46,604 and 49,009     46,609 and 49,047
 ==================================  ====================  ====================  ====================  ====================
+
+3.9 g6: the slice's hold repair, side branches and an early reset clock
+-----------------------------------------------------------------------
+
+g6 keeps g5's slice and top layouts up to the top's ECO stage, which
+``make layout-1150`` rebuilt byte for byte, and changes the stages after
+routing at both levels (specification, section 14, "Stages after
+routing"). Each change comes from a path that g5's whole runs showed.
+
+- **The slice's hold repair** (``make eco-slice-1150``,
+  ``flow/scripts/eco_slice.tcl``). g5's slice missed hold by 0.7 ps at FF on
+  two MBIST address inputs, which the flow had read at +2.1 ps: the flow's
+  session picks the port budgets' reference register with both corners
+  loaded, and the sign-off at each corner alone. The stage reads the
+  partition's constraints afresh on the routed slice and buffers every path
+  under 10 ps at FF in front of the input pin with the most setup room. It
+  put five BUFx2 on MBIST address inputs (the stage's hold +2.1 to +10.5 ps;
+  setup room 143 to 221 ps at the chosen pins) and routed them with no
+  violation, in 46 s. The slice's views from it (``views_1150_eco``) differ
+  from g5's in those inputs' arcs and by 0.001 in some table indices; the
+  top's synthesis and flow keep g5's views, so that the top is not laid out
+  again, and the trim stage, the sign-off, the checks and the hand-off read
+  the new ones.
+- **Side branches in the trim stage.** g5's worst top path
+  (``lookup_valid[4]`` into port 4's ``input_entry[6]``) ended in an
+  OA222x2 at RVT. A faster OA222 gained 20 ps of setup but took the
+  endpoint's hold from 4.0 to 2.0 ps, because the mux's other inputs come
+  from ``lookup_agent[14]`` through two hold buffers, whose branch had only
+  15.8 ps of setup, too little for a pad. The stage now pads such side
+  inputs before a swap where they have room, swaps their own buffers for a
+  slower size or threshold where they have not, and tries a swap refused
+  for hold again with a pad on the side branch once the faster cell has
+  given that branch the room (OA222x2 to SLVT, then a BUFx2 on its A2 and
+  C1 inputs). In pass 1 this made 49 side swaps and 34 pads.
+- **An early clock for the reset synchronizer.** Flat timing missed on
+  ``lookup_ready[6]`` and ``[0]``, which leave the core reset
+  synchronizer's second stage. Its leaf buffer is among the tree's latest
+  (488 ps at SS against 424 ps at the port registers in the stage's
+  timer), and flat timing counts the output budgets from a slice register
+  clocked earlier still. The stage first clocked that register from the net
+  ahead of its leaf buffer directly (488.0 to 434.5 ps at SS): the worst
+  output went from +29.1 to +57.8 ps in the stage's timer, and flat setup
+  passed (+4.1 ps), but the sign-off's clocks check failed on the port
+  registers' skew, 48.8 ps against its bound of 5% of the period (43.45 ps),
+  since this register drives ports. The stage now gives the register a
+  clock buffer of its own on that net, the fastest of nine tried whose
+  arrival stays within 30 ps of the old one (BUFx3 at LVT, 459.8 ps), pads
+  the hold paths from it that fall under the floor, and keeps the move only
+  where the outputs gain and no setup is lost. The register is listed in
+  the specification; the sign-off's slack check times its hold in every
+  mode and corner.
+- **Fill pushed aside.** In the third pass three fill cells had moved 0.27
+  um onto a port buffer, and legalization stopped on the overlap. The stage
+  now takes out fill that the edits moved and places it again with the rest.
+
+The trim stage's passes ended at -0.30, -0.08 and -0.07 ps in their own
+timer (g5: -4.84 ps), with 355, 32 and 4 swaps. The sign-off's slack check
+on the top (``--only slack``) then read one endpoint under zero:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.003387 ns (at least 0), scan_in[8] to g_slice[2].u_slice/scan_in[0]; 1 of 16016 endpoints miss, by 0.003387 ns in all
+   figures: period_ns=0.869 setup_slack_ns=-0.003387 hold_slack_ns=0.007662
+
+A first trim run with the side pads alone left ``input_entry[6]`` at -4.4
+ps in the same check, beside ``scan_in[8]`` (-3.5 ps) and two port 2
+endpoints (-0.8 and -0.2 ps), and swapping the side branch's buffers alone
+left ``input_entry[6]`` at -5.0 ps in the stage's timer. The retry of a
+refused swap with a pad closed it (OA222x2 to SLVT: -0.1 to +8.4 ps in the
+stage's timer, then +20.1 ps with its hold buffer at LVT).
+
+3.10 g6: whole runs of both levels
+----------------------------------
+
+``make signoff-1150 SIGNOFF_RECORD=1`` ran on g6's layouts with the early
+clock straight on the net ahead of the leaf. The slice's run took 23
+minutes at 6 cores and ended in SIGNOFF PASS. The top's run was stopped by
+the kernel for lack of memory after 884 s, while a CI dry run ran beside
+it. The top's whole run was started again alone on the same layout
+(``make signoff-1150-top SIGNOFF_RECORD=1``); its clocks check failed on
+the port skew of section 3.9, and the run was stopped before it wrote its
+figures, once the trim stage had been changed. The layout checks and the
+top's whole run were then made again alone on the final layout, with the
+clock buffer (``make signoff-1150-layout-checks``
+and ``make signoff-1150-top SIGNOFF_RECORD=1``, 47 minutes, the top's run
+at 8 cores). Both runs wrote ``runs/signoff.csv``, so their record checks
+compared nothing.
+
+.. code-block:: text
+
+   SIGNOFF PASS horntail_slice_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.003297 ns (at least 0), scan_in[8] to g_slice[2].u_slice/scan_in[0]; 1 of 16016 endpoints miss, by 0.003297 ns in all
+   PASS  clocks       24 of 24 items passed, 1086 s
+   horntail         SIGNOFF OPEN   28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's checks on g6:
+
+.. code-block:: text
+
+   scan shift       pass           slice 4 of 4 chains shift 7792 flops with the traced length and parity; top 20 of 20 chains shift 38853 flops with the traced length and parity
+   reset X          pass           RTL 9 control outputs known for 400 core cycles after reset; netlist 9 control outputs known for 400 core cycles after reset
+   SLVT share       pass           9.6% of 235483 placed cells (4 partitions and the top) against 28%
+   clock tree       pass           slice every register clocked, skew core_clk 20.6 ps (354 tree cells, SPEF); top every register clocked, skew core_clk 44.2 ps, ahb_clk 9.8 ps (391 tree cells, SPEF)
+   floorplan        pass           slice 0 misses of 18 targets; top 0 misses of 18 targets
+   flat timing      FAIL           3 of 9 mode and corner runs, worst setup 4.1 ps (func SS), hold -0.2 ps (func SS)
+   hierarchical IR  pass           0 misses over 4 slices and 1839 clock cells on both rails, at 0.7 V; worst slice 1.57% against 2.4%, worst clock cell 1.57% against 1.6%
+   bump currents    pass           VDD 32 bumps 463.5 mA (0.00% from the rail's 463.5 mA), 1.48 to 38.58 mA, most at (85, 276); VSS 31 bumps 463.5 mA (0.00% from the rail's 463.5 mA), 2.66 to 44.25 mA, most at (85, 126)
+
+The top's own clock skew check reads 44.2 ps, against 22.9 ps in g5, from
+the register clocked early; it has no limit of its own, and the sign-off's
+port skew is 25.2 ps against 43.45 ps.
+
+The worst paths of the final run: the top's setup miss is ``scan_in[8]``
+into ``g_slice[2]``'s ``scan_in[0]`` (-3.3 ps; section 4). Flat setup is
++4.1 ps, on a slice's scan input, and the ``lookup_ready`` outputs are no
+longer among the worst. Flat hold misses at SS by 0.2 ps on one port
+input: ``lookup_valid[1]`` through its port buffer, a hold buffer, the
+NAND2x2 that the trim stage's last pass swapped from RVT to SLVT for
+``slot_busy[1]`` (hold through it 7.9 ps at FF in the stage's timer), the
+rebuffered select and an OA222x2 into ``input_entry[41]``. Flat timing
+counts the budget from a slice register clocked at 416 ps at SS, while the
+port register's clock arrives at 491 ps, so the path has 75 ps less hold
+at SS than at the stage's reference.
+
+.. code-block:: text
+
+   sign-off: fail setup/func/SS: -0.003297 ns (at least 0), scan_in[8] to g_slice[2].u_slice/scan_in[0]
+   flat:     g_port[1].u_ingress.input_entry[41]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL)  507.76  507.53   -0.23 (VIOLATED)
+   flat:     g_slice[2].u_slice/g_bank[0].u_bank.u_occupancy.occupied[107]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R) 1236.02 1231.92    4.10 (MET)
+
+.. image:: pictures/horntail_slice_g6_6_final.png
+
+.. image:: pictures/horntail_g6_6_final.png
+
+The virus drop maps of g6's runs (``make ir-maps``) are those of g5 within
+0.01 points: the top's hot spot at ``g_slice[3]``'s pins (10.27 mV on VSS,
+1.47%) and the slice's at ``clkbuf_leaf_1_core_clk`` (0.73 mV).
+
+.. image:: pictures/horntail_g6_virus_ir_VSS.png
+
+.. image:: pictures/horntail_slice_g6_virus_ir_VSS.png
+
+``make handoff-1150`` then wrote g6's views, from the slice's hold repair
+stage and the trimmed top, and ``make check-views`` with
+``VIEWS_HANDOFF=build/handoff_1150`` passed on them (7 minutes for both):
+
+.. code-block:: text
+
+   liberty views: PASS, 3 corners
+   handoff sdc: PASS, 8 files read without sourcing any file
 
 4. Open items
 =============

@@ -760,6 +760,120 @@ foreach name $early_registers {
   puts "early clock $name: undone"
 }
 
+# ---- Late clock for a slice -------------------------------------------
+# A slice input that stays under the slice target after the swaps is a scan
+# input crossing the die (g7: scan_in[8] into g_slice[2]'s scan_in[0], three
+# BUFx12f at their largest size over 262 um, -3.3 ps in the sign-off). The
+# slice's clock pin is driven by a tap buffer of its own on the trunk, and a
+# slower master of that buffer clocks the whole slice later: its inputs
+# gain, and more than the shift, since the slice's setup arcs fall with the
+# slower clock edge, while its outputs lose. On g7 the slice's outputs had
+# 76 ps of setup and its inputs 74 ps of hold at FF. So for each slice whose
+# worst input is under the slice target, the tap buffer is swapped for the
+# master of its own function that reaches the target with the least shift,
+# or else gives the most input setup, with the slice's clock arrival at SS
+# at most TRIM_SLICE_LATE_PS later (flat timing counts the port budgets
+# from the register nearest the mean arrival of every register, a fifth of
+# them in each slice, so a shift moves its reference by about a fifth of
+# it), the slice's outputs keeping TRIM_SLICE_OUT_ROOM_PS of setup, the
+# hold into and out of the slice at the floors at FF and SS or where it was,
+# and neither worst slack of the design worse. The slice's clock pins moved
+# are listed in the specification; the sign-off's slack check times every
+# path into and out of the slice in every mode.
+set slice_late [expr { [info exists ::env(TRIM_SLICE_LATE_PS)] ? $::env(TRIM_SLICE_LATE_PS) : 12.0 }]
+set slice_out_room [expr { [info exists ::env(TRIM_SLICE_OUT_ROOM_PS)] ? $::env(TRIM_SLICE_OUT_ROOM_PS) : 40.0 }]
+
+proc worst_slack { kind corner args } {
+  set path [lindex [find_timing_paths -path_delay $kind -corner $corner {*}$args -group_path_count 1 -sort_by_slack] 0]
+  if { $path eq "" } {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+# Input setup, output setup, input hold at FF and SS, output hold at FF and
+# SS of a slice instance
+proc slice_slacks { slice } {
+  set ins  [get_pins -of_objects [get_cells $slice] -filter "direction==input"]
+  set outs [get_pins -of_objects [get_cells $slice] -filter "direction==output"]
+  return [list [worst_slack max slow -to $ins] [worst_slack max slow -through $outs] \
+               [worst_slack min fast -to $ins] [worst_slack min slow -to $ins] \
+               [worst_slack min fast -through $outs] [worst_slack min slow -through $outs]]
+}
+
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "horntail_slice" } {
+    continue
+  }
+  set slice [$inst getName]
+  lassign [slice_slacks $slice] in_setup out_setup in_hold in_hold_ss out_hold out_hold_ss
+  if { $in_setup >= $slice_target } {
+    continue
+  }
+  set clock_pin [get_pins $slice/core_clk]
+  set clock_net [get_nets -of_objects $clock_pin]
+  set tap [get_pins -quiet -of_objects $clock_net -filter "direction==output"]
+  set loads [get_pins -of_objects $clock_net -filter "direction==input"]
+  if { [llength $tap] != 1 || [llength $loads] != 1
+       || ![get_property [get_lib_cells -of_objects [get_cells -of_objects $tap]] is_buffer] } {
+    puts "late clock $slice: its clock pin has no tap buffer of its own"
+    continue
+  }
+  set tap_name [get_full_name [get_cells -of_objects $tap]]
+  set tap_master [get_name [get_lib_cells -of_objects [get_cells $tap_name]]]
+  # A tap already swapped by an earlier pass keeps its master, so that the
+  # shift stays within the bound of the first
+  if { [string match trim_late_clock_* $tap_name] } {
+    puts "late clock $slice: already on $tap_name ($tap_master)"
+    continue
+  }
+  set arrival_before [get_property $clock_pin arrival_max_rise]
+  lassign [design_slacks] setup_before hold_design
+  set best ""
+  set best_key {}
+  foreach candidate [like_masters $tap_master] {
+    replace_cell [get_cells $tap_name] $candidate
+    set arrival [get_property [get_pins $slice/core_clk] arrival_max_rise]
+    lassign [slice_slacks $slice] trial_in trial_out trial_hold trial_hold_ss trial_out_hold trial_out_hold_ss
+    lassign [design_slacks] setup hold
+    puts [format "  late clock %s %s: arrival %.1f ps, inputs %.1f, outputs %.1f ps" $slice $candidate $arrival $trial_in $trial_out]
+    if { $arrival <= $arrival_before || $arrival > $arrival_before + $slice_late
+         || $trial_in <= $in_setup + 0.3 || $trial_out < min($out_setup, $slice_out_room)
+         || $trial_hold < min($in_hold, $hold_floor) - 0.1 || $trial_hold_ss < min($in_hold_ss, $ss_hold_floor) - 0.1
+         || $trial_out_hold < min($out_hold, $hold_floor) - 0.1 || $trial_out_hold_ss < min($out_hold_ss, $ss_hold_floor) - 0.1
+         || $setup < $setup_before - 0.1 || $hold < min($hold_design, $hold_floor) - 0.1 } {
+      continue
+    }
+    # The least shift that reaches the target, or else the most input setup
+    if { $trial_in >= $slice_target } {
+      set key [list 1 [expr { -$arrival }]]
+    } else {
+      set key [list 0 $trial_in]
+    }
+    if { $best eq "" || [lindex $key 0] > [lindex $best_key 0]
+         || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1]) } {
+      set best $candidate
+      set best_key $key
+    }
+  }
+  if { $best eq "" } {
+    replace_cell [get_cells $tap_name] $tap_master
+    puts "late clock $slice: no master of $tap_name keeps the conditions, unchanged"
+    continue
+  }
+  replace_cell [get_cells $tap_name] $best
+  lassign [slice_slacks $slice] in_after out_after
+  set new_name trim_late_clock_[regsub -all {[^A-Za-z0-9]+} [lindex [split $slice .] 0] _]
+  set new_name [string trimright $new_name _]
+  if { ![[$block findInst $tap_name] rename $new_name] } {
+    error "late clock $slice: $tap_name could not be named $new_name"
+  }
+  lappend changed $new_name
+  puts [format "late clock %s: %s %s to %s as %s, arrival %.1f to %.1f ps, inputs %.1f to %.1f ps, outputs %.1f to %.1f ps" \
+          $slice $tap_name $tap_master $best $new_name $arrival_before \
+          [get_property [get_pins $slice/core_clk] arrival_max_rise] $in_setup $in_after $out_setup $out_after]
+}
+
 foreach endpoint [failing_paths] {
   puts [format "under target %s: %.1f ps" $endpoint [endpoint_setup [get_pins $endpoint]]]
 }

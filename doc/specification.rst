@@ -1374,6 +1374,25 @@ Register clocked early                                     Reason
                                                            70 ps earlier at SS
 =========================================================  ===================================================
 
+- The same stage clocks a slice instance later where its inputs stay under
+  the stage's slice target after the swaps: the tap buffer of the slice's
+  own clock pin is swapped for a slower master of its own function, at most
+  12 ps later at SS, with the slice's outputs keeping 40 ps of setup and the
+  hold into and out of the slice at the stage's floors (useful skew). The
+  slice's setup arcs fall with the slower clock edge, so its inputs gain
+  more than the shift. The clock pins moved are listed below; the sign-off's
+  slack check times every path into and out of each slice in every mode and
+  corner, and flat timing times them through the slices' own netlists.
+
+=========================  ===================================  ===============================================
+Slice clock pin            Tap buffer (``trim_late_clock_*``)   Reason
+=========================  ===================================  ===============================================
+``g_slice[2]`` core_clk    BUFx24 RVT to BUFx2 SLVT, 9.4 ps     ``scan_in[8]`` into its ``scan_in[0]``, 262 um
+                           later at SS                          across the die (-3.3 ps in the sign-off, g7)
+``g_slice[3]`` core_clk    BUFx24 RVT to BUFx3 LVT, 0.4 ps      its ``scan_in[0]`` at 9.3 ps in the stage's
+                           later at SS, slower edge             timer, under the 25 ps slice target
+=========================  ===================================  ===============================================
+
 Targets
 -------
 

@@ -19,7 +19,9 @@ to g4 were built in the working tree; g2's commit is the first that holds
 its scripts, and g5's is that of its final scripts, in which g3's and g4's
 trim stage is the same but for its number of passes. g6's slice is that of
 ``1899298``, and its top that of ``f7b787f``, whose trim stage gives the
-early clock a buffer of its own.
+early clock a buffer of its own. g7 keeps g6's slice, and its top is that
+of ``82214d3``, whose trim stage also holds the hold through each change at
+SS.
 
 .. list-table::
    :header-rows: 1
@@ -614,4 +616,15 @@ early clock a buffer of its own.
      - \-
      - 0
      - 49,047 cells
+     - ``grade_1150.rst``
+   * - g7
+     - top (1150)
+     - ``82214d3``
+     - GDS with ECO stage and three trim passes holding hold at SS too, whole sign-off OPEN (slack); flat timing passes
+     - -3.3
+     - -3.3
+     - +7.6
+     - \-
+     - 0
+     - 49,046 cells
      - ``grade_1150.rst``

@@ -22,19 +22,19 @@ horntail_1150,bench_lookup_latency_cycles,9
 horntail_1150,bench_virus_window_end_ns,4264.2
 horntail_1150,bench_virus_window_start_ns,788.2
 horntail_1150,bench_wake_latency_cycles,13
-horntail_1150,cell_area_um2,7053.54
+horntail_1150,cell_area_um2,7053.24
 horntail_1150,core_area_um2,158875
 horntail_1150,die_area_um2,160616
 horntail_1150,excepted_endpoints,1272
 horntail_1150,exceptions,27
-horntail_1150,hold_slack_ns,0.007567
+horntail_1150,hold_slack_ns,0.007869
 horntail_1150,max_delays_ns,0.869
 horntail_1150,period_ns,0.869
-horntail_1150,power_mw,324.421
-horntail_1150,setup_slack_ns,-0.003332
+horntail_1150,power_mw,324.403
+horntail_1150,setup_slack_ns,0.004494
 horntail_1150,synth_cells,41082
 horntail_1150,timed_endpoints,49163
-horntail_1150,wire_length_um,438643
+horntail_1150,wire_length_um,438716
 horntail_irq,bench_bank_accesses_per_cycle,8
 horntail_irq,bench_lookup_latency_cycles,9
 horntail_irq,bench_virus_window_end_ns,4670.5

@@ -522,10 +522,10 @@ Those findings are rows R1 to R11. Runs and trials are those of
 |      | run takes the slices at zero power.      |           | every top drop run; runs at 30 and   | mW), g2 and g5 whole   |
 |      |                                          |           | 55 mW were discarded.                | runs (324 mW)          |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| G4   | The port inputs' window shrinks by 29    | serious   | Setup and hold side by side for each | starting point, g2, g5,|
-|      | ps while setup and hold sit on the same  |           | port endpoint; padding trimmed to a  | g6; open (g6: -3.3 ps  |
-|      | port inputs.                             |           | flat hold target, then a later clock | on 1 endpoint, -0.2 ps |
-|      |                                          |           | at the port registers.               | flat hold at SS)       |
+| G4   | The port inputs' window shrinks by 29    | serious   | Setup and hold side by side for each | starting point, g2 to  |
+|      | ps while setup and hold sit on the same  |           | port endpoint; padding trimmed to a  | g7; closed in r12 (g8: |
+|      | port inputs.                             |           | flat hold target at FF and SS, then  | +4.5 ps, flat +7.1 ps  |
+|      |                                          |           | a later clock at two slices' taps.   | and +5.1 ps)           |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | G5   | The four-cycle wake is 8.7% shorter in   | serious   | The wake in ns and the light-sleep   | integration notes;     |
 |      | time.                                    |           | exit time that each grade needs at   | specification, section |
@@ -541,11 +541,11 @@ Those findings are rows R1 to R11. Runs and trials are those of
 | R3   | Ideal clocks at placement cannot judge   | serious   | Ports judged after the tree, by the  | g2                     |
 |      | the port classes.                        |           | sign-off and flat timing.            |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| R4   | The port inputs' setup is spent on hold  | serious   | A port hold target from flat timing  | trim stage (g3, g5,    |
-|      | padding (median 112.7 ps at SS) from the |           | for the flow's repair and the ECO    | g6); open (g6: -3.3 ps |
-|      | flow's repair, not only the ECO stage.   |           | stage; trim padding before skewing.  | on scan_in[8]; a lower |
-|      |                                          |           |                                      | flow margin, g4, was   |
-|      |                                          |           |                                      | worse)                 |
+| R4   | The port inputs' setup is spent on hold  | serious   | A port hold target from flat timing  | trim stage (g3, g5 to  |
+|      | padding (median 112.7 ps at SS) from the |           | for the flow's repair and the ECO    | g8; a lower flow       |
+|      | flow's repair, not only the ECO stage.   |           | stage; trim padding before skewing.  | margin, g4, was        |
+|      |                                          |           |                                      | worse); closed in r12  |
+|      |                                          |           |                                      | (+4.5 ps)              |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | R5   | The lane budget fallback rests on a      | serious   | Dropped; lanes fixed on the top side | g2: crossbar and lanes |
 |      | misread class and cannot recover 55 ps.  |           | if needed.                           | +8.8 ps flat           |

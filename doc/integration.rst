@@ -471,10 +471,10 @@ The 1150 MHz grade
 The 1150 MHz grade is a second implementation of release 1.1's function, in
 the same outline and with the same pins. ``make check-grade-pins`` compares
 every LEF pin of the slice and every pin of the top with release 1.1's
-views (238 and 938 pins equal on trial g5, whose pins g6 keeps), so either
+views (238 and 938 pins equal on trial g5, whose pins g8 keeps), so either
 grade drops into the same SoC floorplan with the same bump pattern. The
-table lists what differs. The figures come from g6's whole runs
-(``runs/grade_1150.rst``, section 3.10).
+table lists what differs. The figures come from the grade part of run r12
+(trial g8, ``runs/grade_1150.rst``, section 3.13).
 
 ===============================  ======================  ======================
 Item                             1.05 GHz (release 1.1)  1150 MHz (release 1.2)
@@ -486,16 +486,16 @@ Test port budgets (core_clk)     476 ps                  435 ps
 AHB-Lite budgets, ahb_clk        1.13 ns, 2.5 ns         1.13 ns, 2.5 ns
 Wake, four cycles                3.81 ns                 3.48 ns
 Virus power (TT), top            295.5 mW                324.4 mW
-Bump current per rail, virus     422.1 mA                463.5 mA
+Bump current per rail, virus     422.1 mA                463.4 mA
 SLVT share of all cells          3.1%                    9.6%
 Hand-off views                   ``make handoff``        ``make handoff-1150``
-Sign-off                         PASS (run r11)          not signed off
+Sign-off                         PASS (run r11)          PASS (run r12)
 ===============================  ======================  ======================
 
 Both levels of the grade are synthesized and laid out afresh, so their
 netlists, scan chain order and test patterns are the grade's own. The chains
 keep their ports, clocks, lengths and polarity (20 chains of 38,853 flops
-at the top, traced by ``make check-scan`` on g5 and g6). The grade's SDCs differ
+at the top, traced by ``make check-scan`` on g5 to g8). The grade's SDCs differ
 from the release's only in the numbers above (``make check-grade-sdc``),
 and the slice's own port budgets are the release's. The higher SLVT share
 raises leakage. The grade's slice is handed off from its hold repair stage
@@ -503,8 +503,14 @@ raises leakage. The grade's slice is handed off from its hold repair stage
 grade's top the core reset synchronizer's second stage, which drives
 ``lookup_ready``, is clocked about 28 ps ahead of its neighbours at SS
 through a clock buffer of its own (specification, section 14); its hold
-is timed by the sign-off in every mode. The grade is not signed off: its
-open items are listed in ``signoff/pending`` and in the README.
+is timed by the sign-off in every mode. Two slices' clock pins are clocked
+later through their own tap buffers, swapped for slower ones:
+``g_slice[2]``'s 9.4 ps later at SS (a BUFx2 at SLVT) and ``g_slice[3]``'s
+with a slower edge (a BUFx3 at LVT), so that the scan inputs crossing the
+die keep setup (specification, section 14). The slices' views are the same
+for all four instances; the arrival at each slice's clock pin is the top's,
+and the top's Liberty views and SPEF carry it. The grade is signed off by
+the grade part of run r12, and ``signoff/pending`` is empty.
 
 Sign-off status
 ===============
@@ -523,6 +529,8 @@ Item                                Result
 Slice, whole sign-off               SIGNOFF PASS, 28 passed (r11)
 Top, whole sign-off, release        SIGNOFF PASS, 29 passed (r11)
 Top after the ECO, whole sign-off   SIGNOFF PASS, 30 passed (r11)
+1150 MHz grade, slice and top      SIGNOFF PASS, 28 and 29 passed (r12)
+1150 MHz grade, project checks     pass, 8 of 8 (r12)
 Project checks of ``make signoff``  pass, 8 of 8 on each top (r11)
 Clock-cell drop, both levels added  pass, worst 1.47% against 1.6% (r11)
 Current through the bumps           PASS, 422.1 mA on each rail (r11)

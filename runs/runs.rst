@@ -21,7 +21,11 @@ trim stage is the same but for its number of passes. g6's slice is that of
 ``1899298``, and its top that of ``f7b787f``, whose trim stage gives the
 early clock a buffer of its own. g7 keeps g6's slice, and its top is that
 of ``82214d3``, whose trim stage also holds the hold through each change at
-SS.
+SS. g8 keeps g6's slice, and its top is that of ``0f80c15``, whose trim
+stage also clocks a slice later through its own tap buffer; run r12 is
+``make signoff SIGNOFF_RECORD=1`` at that commit, whose grade part signed
+g8 off and whose release part failed for a stale file of the build folder
+(``grade_1150.rst``, section 3.13).
 
 .. list-table::
    :header-rows: 1
@@ -627,4 +631,26 @@ SS.
      - \-
      - 0
      - 49,046 cells
+     - ``grade_1150.rst``
+   * - g8 (r12)
+     - slice (1150)
+     - ``1899298``
+     - GDS with hold repair stage, whole sign-off PASS in r12
+     - +34.5
+     - 0
+     - +8.9
+     - 269 edges at global route
+     - 0
+     - 46,609 cells, 62%
+     - ``grade_1150.rst``
+   * - g8 (r12)
+     - top (1150)
+     - ``0f80c15``
+     - GDS with ECO stage and three trim passes with the slices' clock taps, whole sign-off PASS in r12; every project check passes
+     - +4.5
+     - 0
+     - +7.9
+     - \-
+     - 0
+     - 49,047 cells
      - ``grade_1150.rst``

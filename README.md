@@ -14,7 +14,8 @@ MBIST controller and a wake predictor. The design is implemented in ASAP7 at
 ## Status
 
 The current signed-off release is 1.1.1. Release 1.2, the 1150 MHz grade,
-is built and checked but not signed off (below). Release 1.1 added an error interrupt (`irq`,
+is signed off by the grade part of run r12 (below), while `make signoff`
+over both grades has not yet passed as one command. Release 1.1 added an error interrupt (`irq`,
 with IRQ_ENABLE at 0x028; `doc/interface.rst`, section 5.4) to the routed
 top of release 1.0.1 as a functional ECO. Its RTL, bench and constraint
 changes are patches in `eco/irq/`, applied to a copy of the released
@@ -37,7 +38,7 @@ cores (run r11, `runs/signoff_r11.rst`). It ended with **SIGNOFF PASS** for
 the slice, the top and the top after the ECO, in the modes `func`,
 `scan_shift` and `mbist` at SS, TT and FF, with the power virus as the drop
 workload and the bumps as sources, and every project check passed on both
-tops. `signoff/pending` holds rows of the 1150 MHz grade alone, none of release 1.1.1.
+tops. `signoff/pending` is empty.
 
 The releases are listed below. The layout inputs are the RTL, patches,
 constraints, layout scripts and sign-off configuration that the runs
@@ -49,7 +50,7 @@ rebuilt from; the documents commit carries the runs' figures.
 | 1.0.1   | `fac3170`     | `8ecc078` | r9, 79 min (defaults: 6 and 8 cores) | Port paths held to flat timing's margins in the top's ECO stage; bump current check fixed and run by `make signoff`; scan shift constraints hold the reset pins without a budget; CI lanes; documents brought up to date |
 | 1.1     | `56392a7`     | `e8f69ea` | r9 and r10, 79 and 64 min, two commands (the release half at `fac3170`) | Error interrupt `irq` and IRQ_ENABLE as a functional ECO on the routed top: 330 cells added, no release cell moved, removed or resized; the hand-off's top is the top after the ECO |
 | 1.1.1   | `7ec1a44`     | `14c06f7` | r11, 111 min, one command | The release top's clock tree check runs in `make signoff` again; CI runs the layout checks of both tops; seven interrupt faults kept; `runs/signoff.csv` holds the ECO's rows. No layout change |
-| 1.2 (not signed off) | `e2e70da`, g6: `1899298` and `f7b787f` | the commit that adds g6's figures | g6: slice 23 min, SIGNOFF PASS; top 47 min, SIGNOFF OPEN (see below) | The 1150 MHz grade of both levels beside the 1.05 GHz grade, which is unchanged; CI and `make signoff` run it |
+| 1.2     | `e2e70da`, g8: `1899298` (slice) and `0f80c15` (top) | the commit that adds r12's figures | r12, 149 min, one command: the grade's part (66 min) SIGNOFF PASS on both levels, every check passing; its release part failed on a stale build file (see below) | The 1150 MHz grade of both levels beside the 1.05 GHz grade, which is unchanged; CI and `make signoff` run it |
 
 The figures below come from run r11, the top's from its run after the
 ECO. Targets are the specification's; the drop limits of the levels are
@@ -142,7 +143,7 @@ Noted from the sign-off's reports, which pass:
 - Neither the kit nor the specification states a current limit for a bump
   or for M9, so the bump currents are reported and not judged.
 
-### Release 1.2, the 1150 MHz grade (not signed off)
+### Release 1.2, the 1150 MHz grade
 
 The 1150 MHz grade implements release 1.1's function afresh at both levels
 for a core period of 869 ps at SS, in the same outline and with the same
@@ -150,70 +151,60 @@ pins (specification, section 14). Its constraints are generated from the
 released ones with the core period as the only parameter (`make
 check-grade-sdc`), its pins are placed from release 1.1's views (`make
 check-grade-pins`), and `make layout-1150` builds it as the variant
-`g1150`. After the top's ECO stage a stage of the grade's own trims the
-port input paths (`make trim-1150`, three passes), and its result
-`g1150_trim` is the grade's final top. `make signoff-1150` signs off the
-grade alone, and `make signoff` now runs it after release 1.1 and its ECO.
-Its starting point, plan, review and trials g1 to g6 are in
-`runs/grade_1150.rst`.
+`g1150`. After the slice's route a hold repair stage (`make
+eco-slice-1150`) writes `g1150_eco`; after the top's ECO stage a stage of
+the grade's own trims the port input paths (`make trim-1150`, three
+passes), and its result `g1150_trim` is the grade's final top. The trim
+clocks one register early and two slices' clock pins late through their
+own tap buffers (useful skew, each listed in the specification, section
+14). `make signoff-1150` signs off the grade alone, and `make signoff` runs
+it after release 1.1 and its ECO. Its starting point, plan, review and
+trials g1 to g8 are in `runs/grade_1150.rst`.
 
-The grade is not signed off. Its best layout, trial g6, misses in two
-places, each listed in `signoff/pending` with its figure:
+The grade is signed off. Run r12, `make signoff SIGNOFF_RECORD=1` at
+`0f80c15` (trial g8), ended its grade part with SIGNOFF PASS on the slice
+(28 checks) and on the top (29 checks) in `func`, `scan_shift` and `mbist`
+at SS, TT and FF, with the virus as the drop workload and the bumps as
+sources, and with every project check passing (scan, reset X, SLVT share,
+clock trees, floorplan, flat timing across both levels, drop of both levels
+added, bump currents). The grade's part took 66 minutes: the slice's run
+25 and the top's 39. `signoff/pending` is empty. g8 closed the last two
+misses of g6: flat hold, with a hold floor at SS in the trim (g7), and the
+port input setup on `scan_in[8]` into `g_slice[2]`, with that slice's clock
+tap swapped to a slower buffer, 9.4 ps later at SS (from -3.3 ps to +4.5
+ps). `make handoff-1150` writes the grade's views to `build/handoff_1150`,
+and `make check-views VIEWS_HANDOFF=build/handoff_1150` passed on g8's
+(Liberty at three corners, eight SDC files).
 
-- The top's setup misses by 3.3 ps on one port input, `scan_in[8]` into
-  `g_slice[2]`'s `scan_in[0]`, down from 2 endpoints by 4.1 ps in g5 and
-  45 by 12.2 ps in g2. Three repeaters at their largest size cross 262 um
-  into a slice input that the slice pads for hold, and the sign-off reads
-  the path 3.3 ps worse than the trim stage's timer. Four attempts are
-  recorded in `runs/grade_1150.rst`, section 4.
-- Flat timing misses hold by 0.2 ps at SS on one port input
-  (`lookup_valid[1]` into port 1's `input_entry[41]`), after a swap in the
-  trim stage's last pass that its own timer, which counts the budget from
-  the top's reference register at FF, held at 7.9 ps. Flat setup, which
-  missed by 7.4 ps on two `lookup_ready` outputs in g5, passes (+4.1 ps).
-
-g6 adds a hold repair stage after the slice's route (`make
-eco-slice-1150`), which closed g5's slice hold miss (SIGNOFF PASS, hold
-+8.9 ps), and clocks the core reset synchronizer's second stage 28 ps
-earlier through a buffer of its own, which closed flat setup on the
-`lookup_ready` outputs (specification, section 14, "Stages after
-routing"). Every other check passes on g6: the drop of both levels added (1.57% against 1.6%), scan, reset X, SLVT
-share, clock trees, floorplan and bump currents. The slice's whole run
-(`make signoff-1150 SIGNOFF_RECORD=1`, 23 minutes) ended in SIGNOFF PASS.
-The top's whole run in that command was stopped by the kernel for lack
-of memory while a CI dry run ran beside it; a second run on the same
-layout failed the sign-off's port skew bound and was stopped; the top's
-whole run was then made again alone on the final layout (`make signoff-1150-top
-SIGNOFF_RECORD=1`, 47 minutes) and ended in SIGNOFF OPEN, every
-failure a `signoff/pending` row. These runs wrote `runs/signoff.csv`, so
-their record checks compared nothing; a `make signoff-1150` that compares
-with the file has not been run on g6. SIGNOFF OPEN is not signed off.
-`make signoff` over both grades was not run. `make handoff-1150` writes the grade's views to
-`build/handoff_1150`, from the slice's hold repair stage and the trimmed
-top, and `make check-views VIEWS_HANDOFF=build/handoff_1150` passed on g6's
-(Liberty at three corners, eight SDC files), but they are views of a grade
-that is not signed off.
+What is open: r12 as a whole ended in FAIL, because its release part failed
+DRC and LVS on both levels and its run of the top after the ECO ran out of
+memory, all on release GDS files that the stock flow had merged again
+through KLayout technology files left with LEF paths for another depth of
+the build folder (`runs/grade_1150.rst`, section 3.13). The release's
+layouts did not change, a clean checkout is not affected, and release
+1.1.1's sign-off stands on r11; but `make signoff` over both grades has not
+ended with one pass, and its release part was not run again.
 
 The two grades' figures are given side by side below. The 1.05 GHz figures
-come from run r11, the 1150 MHz figures from trial g6's whole runs of both
-levels and the project's checks on it (`runs/grade_1150.rst`, section
-3.10).
+come from run r11, the 1150 MHz figures from the grade part of run r12 (trial
+g8) and the project's checks in it (`runs/grade_1150.rst`, section 3.13);
+the pins from `make check-grade-pins` on g5, whose pins g8 keeps.
 
-| Figure                                  | 1.05 GHz (r11)            | 1150 MHz (g6)                       |
+| Figure                                  | 1.05 GHz (r11)            | 1150 MHz (r12, g8)                  |
 |-----------------------------------------|---------------------------|-------------------------------------|
 | Core period                             | 952 ps                    | 869 ps                              |
 | Slice, whole sign-off                   | PASS, 28 checks           | PASS, 28 checks                     |
 | Slice setup, hold                       | +29.5 ps, +10.8 ps        | +34.5 ps, +8.9 ps                   |
-| Top, whole sign-off                     | PASS, 30 checks           | OPEN on slack, 28 pass              |
-| Top setup, hold                         | +14.0 ps, +11.6 ps        | -3.3 ps (1 endpoint), +7.7 ps       |
-| Flat timing, setup and hold             | +16.4 ps, +10.8 ps        | +4.1 ps, -0.2 ps (1 endpoint, SS)   |
+| Top, whole sign-off                     | PASS, 30 checks           | PASS, 29 checks (record N/A when recording) |
+| Top setup, hold                         | +14.0 ps, +11.6 ps        | +4.5 ps, +7.9 ps                    |
+| Flat timing, setup and hold             | +16.4 ps, +10.8 ps        | +7.1 ps, +5.1 ps                    |
 | Virus power (TT), slice and top         | 67.1 mW, 295.5 mW         | 73.6 mW, 324.4 mW                   |
 | Virus drop, top                         | 1.34%                     | 1.47%                               |
 | Clock-cell drop, both levels, virus     | 1.47% against 1.6%        | 1.57% against 1.6%                  |
 | SLVT share, slice, top and all          | 1.9%, 7.5%, 3.1%          | 9.5%, 10.1%, 9.6%                   |
-| Top clock skew, core_clk (own check)    | 29.3 ps                   | 44.2 ps (one register clocked early)|
+| Top clock skew, core_clk (own check)    | 29.3 ps                   | 47.1 ps (one register early, two slice taps late) |
 | Lookup latency, with a wake, throughput | 9, 13 cycles, 8.00        | 9, 13 cycles, 8.00                  |
-| Bump current per rail                   | 422.1 mA                  | 463.5 mA                            |
+| Bump current per rail                   | 422.1 mA                  | 463.4 mA                            |
 | Pins against release 1.1                | \-                        | 238 and 938 equal                   |
 
 ### RTL freeze
@@ -291,9 +282,14 @@ uses 6 cores and the top's 8 (`SIGNOFF_JOBS_horntail_slice`,
 `SIGNOFF_JOBS_horntail`), and the ECO's top run 8 (`SIGNOFF_JOBS_irq`).
 One `make signoff` took 111 minutes so in a clean clone (r11), with
 other jobs on up to 7 threads beside it, before it ran the grade. The
-grade's whole runs of g6 took 23 and 47 minutes, and its layout 13 to 23,
-so `make signoff` over both grades is expected to take about three hours.
-It has not been run so. `make signoff-1150-top` runs the grade's top again
+grade's part of `make signoff` took 66 minutes in r12 with its layouts up
+to date, and r12 as a whole took 149 minutes (8,933 s) at the default cores
+in a working tree with earlier builds; its release part failed on stale
+KLayout technology files of that build folder and its run of the top after
+the ECO ran out of memory on the broken GDS (`runs/grade_1150.rst`, section
+3.13), so the time of a passing `make signoff` over both grades is not yet
+measured. In a clean checkout, where the layouts are built too, add about
+26 minutes (r11's release layouts took 6, CI's grade layout 20). `make signoff-1150-top` runs the grade's top again
 with every project check, beside the slice's last run.
 
 The project checks, for what the sign-off command does not measure, are

@@ -100,7 +100,12 @@ Open items:
   runs in CI, not in `make signoff`.
 - The ECO leaves the 83 release cells of the 40 replaced cones in place,
   driving nothing, since it removes no release cell.
-- CI took 52 minutes (3,093 s, PASS) in a clean clone with an empty HOME
+- CI took 43 minutes (2,581 s, PASS) in a clean clone at commit `68f7d12`,
+  g8's final scripts, with the machine otherwise idle. Its grade layout took
+  974 s, its grade routed checks 1,065 s and its grade equivalence 46 s, and
+  it rebuilt g8's final slice and top DEFs byte for byte; the routed top's
+  slack check read +4.5 ps and +7.9 ps, as r12. Before, CI took 52 minutes
+  (3,093 s, PASS) in a clean clone with an empty HOME
   at commit `5b41bef`, g6's final scripts, with the machine otherwise idle
   but for the grade's view checks in its first four minutes. Its grade
   layout, with the slice's hold repair stage and the trim's three passes,

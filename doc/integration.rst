@@ -207,10 +207,12 @@ The clock, reset and test inputs are connected as below.
 | ahb_clk        | Fabric clock, 400 MHz          | Asynchronous to core_clk                     |
 +----------------+--------------------------------+----------------------------------------------+
 | core_rst_n     | Interconnect reset             | Asynchronous, active low, may be asserted    |
-|                |                                | alone                                        |
+|                |                                | alone, and must stay low for at least three  |
+|                |                                | ahb_clk periods (7.5 ns)                     |
 +----------------+--------------------------------+----------------------------------------------+
 | ahb_rst_n      | Fabric reset                   | Asynchronous, active low, may be asserted    |
-|                |                                | alone                                        |
+|                |                                | alone, and must stay low for at least three  |
+|                |                                | ahb_clk periods (7.5 ns)                     |
 +----------------+--------------------------------+----------------------------------------------+
 | test_mode      | Test controller                | Low in functional operation                  |
 +----------------+--------------------------------+----------------------------------------------+
@@ -529,8 +531,8 @@ Item                                Result
 Slice, whole sign-off               SIGNOFF PASS, 28 passed (r11)
 Top, whole sign-off, release        SIGNOFF PASS, 29 passed (r11)
 Top after the ECO, whole sign-off   SIGNOFF PASS, 30 passed (r11)
-1150 MHz grade, slice and top      SIGNOFF PASS, 28 and 29 passed (r12)
-1150 MHz grade, project checks     pass, 8 of 8 (r12)
+1150 MHz grade, slice and top       SIGNOFF PASS, 28 and 29 passed (r12)
+1150 MHz grade, project checks      pass, 8 of 8 (r12)
 Project checks of ``make signoff``  pass, 8 of 8 on each top (r11)
 Clock-cell drop, both levels added  pass, worst 1.47% against 1.6% (r11)
 Current through the bumps           PASS, 422.1 mA on each rail (r11)

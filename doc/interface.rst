@@ -189,8 +189,9 @@ line's tag was found among the ways read.
 +------+--------------+----------------------------------------+----------------------------+
 | 4    | INVALIDATE   | Presence cleared, the entry is freed   | Nothing                    |
 +------+--------------+----------------------------------------+----------------------------+
-| 5 to | reserved     | As QUERY, and ERRORS.RESERVED_OPCODE   | As QUERY                   |
-| 7    |              | is set                                 |                            |
+| 5 to | reserved     | As QUERY, and ERRORS.RESERVED_OPCODE   | As QUERY, and              |
+| 7    |              | is set                                 | ERRORS.RESERVED_OPCODE is  |
+|      |              |                                        | set                        |
 +------+--------------+----------------------------------------+----------------------------+
 
 Results
@@ -214,8 +215,8 @@ which its handshake was sampled to the edge at which its ``result_valid`` is
 sampled high. An uncontended lookup, meaning one offered when no other
 request is in the block, the credits are available and no write is deferred,
 has a latency of exactly 9 when its needed way groups are awake, and of
-exactly 13 when one must be woken and PREDICT_EN is clear. Contention adds
-cycles.
+exactly 13 when a sleeping group that holds a valid entry of its set must be
+woken and PREDICT_EN is clear. Contention adds cycles.
 
 Results of one port can return out of order, and the tag identifies them.
 A port's requests are applied to each line in the order the port offered
@@ -364,7 +365,9 @@ The fields are listed below. Bits not listed read 0 and ignore writes.
 +---------------+--------+--------------------+-------+------------------------------------------------+
 | PARITY_ERRORS | 15:0   | COUNT              | 0     | Lookups that met a parity error, saturating    |
 +---------------+--------+--------------------+-------+------------------------------------------------+
-| EVICTIONS     | 31:0   | COUNT              | 0     | Evictions of valid entries, wrapping           |
+| EVICTIONS     | 31:0   | COUNT              | 0     | Valid entries evicted by an allocation, one    |
+|               |        |                    |       | per victim message, counted when the message   |
+|               |        |                    |       | is queued, wrapping                            |
 +---------------+--------+--------------------+-------+------------------------------------------------+
 | LOOKUPS       | 31:0   | COUNT              | 0     | Accepted lookups, wrapping                     |
 +---------------+--------+--------------------+-------+------------------------------------------------+
@@ -538,7 +541,8 @@ that overflows during MBIST still sets its bit and can raise ``irq``.
 Resets
 ======
 
-Each reset can be asserted alone, in any cycle. Their effects are listed
+Each reset can be asserted alone, in any cycle, and must stay low for at
+least three ahb_clk periods (7.5 ns). Their effects are listed
 below.
 
 +----------------+------------------------------------------------+--------------------------------+

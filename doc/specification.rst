@@ -178,8 +178,9 @@ slice's back-invalidation queue and channel.
 | Deferred-write     | Writes into waking groups, reserved at issue by      | 8 entries            |
 | store              | every lookup that can allocate                       |                      |
 +--------------------+------------------------------------------------------+----------------------+
-| Occupancy bits     | One bit per set and group, set when the group holds  | 1,024 bits           |
-|                    | a valid entry of that set                            |                      |
+| Occupancy bits     | One bit per set and group, set while the group holds | 1,024 bits           |
+|                    | a valid entry of that set, cleared when the last one |                      |
+|                    | is freed                                             |                      |
 +--------------------+------------------------------------------------------+----------------------+
 | Sleep controller   | Interval timer, accessed flags, sleep state,         | 4 groups             |
 |                    | four-cycle wake, clock gate, chip enable and sleep   |                      |
@@ -404,10 +405,12 @@ Sleep
 The sleep controller uses the idle-interval policy of "Proposal and
 Evaluation of a Variable-Level Cache with Reduced Mode-Switching Overhead",
 section 5.1.2.3, applied per way group as in the second policy of "Evaluation
-of Mode-Switching Algorithms in Drowsy Caches", section 2.2.2. An interval
-ends whenever the low N bits of a core cycle counter are all zero, where N is
-SLEEP_CTRL.INTERVAL_EXP (4 to 15). The counter starts when initialization ends
-and restarts when MBIST ends, and a new N takes effect at once.
+of Mode-Switching Algorithms in Drowsy Caches", section 2.2.2. Intervals are
+counted in core cycles, and N is SLEEP_CTRL.INTERVAL_EXP (4 to 15). The
+interval counter starts at zero when initialization or MBIST ends and
+restarts at zero at each interval end. An interval ends in the cycle in which
+its low N bits are all ones, so every interval, the first included, lasts 2^N
+cycles. A new N takes effect at once.
 
 Each group has an accessed flag, which is cleared at every interval end and
 set by an issue that needs the group, by a write decided for it and by a wake

@@ -12,8 +12,9 @@ const
   VERSION_COUNT   : 2;
 
   -- Design switches
-  COMPLETION_HOLD : true;
-  RECEIVER_WAITS  : true;
+  COMPLETION_HOLD   : true;
+  RECEIVER_WAITS    : true;
+  SEND_AFTER_RESULT : true;
 
 type
   Agent   : scalarset(AGENT_COUNT);
@@ -67,11 +68,17 @@ type
     presence : Presence;
   end;
 
+  Result : record
+    valid    : boolean;
+    presence : Presence;
+  end;
+
   Invalidation : record
-    line      : Line;
-    targets   : Presence;
-    sent      : boolean;
-    overtaken : boolean;
+    line          : Line;
+    targets       : Presence;
+    sent          : boolean;
+    overtaken     : boolean;
+    behind_result : boolean;
   end;
 
 var
@@ -98,6 +105,9 @@ var
 
   -- Filter set
   way        : array [Way] of Entry;
+
+  -- Results applied but not yet seen by the home
+  lookup_result : array [Line] of Result;
 
   -- Back-invalidation queue and channel
   queue      : array [Slot] of Invalidation;
@@ -135,6 +145,16 @@ begin
   return exists i : Slot do i < queue_fill & queue[i].line = l endexists;
 end;
 
+function next_unsent() : Slot;
+begin
+  for i : Slot do
+    if i < queue_fill & !queue[i].sent then
+      return i;
+    endif;
+  endfor;
+  error "no message to send";
+end;
+
 function hit_way(l : Line) : boolean;
 begin
   return exists w : Way do way[w].valid & way[w].line = l endexists;
@@ -164,6 +184,12 @@ begin
   return forall v : Way do presence_count(w) <= presence_count(v) endforall;
 end;
 
+function evicting(a : Agent; l : Line) : boolean;
+begin
+  return (home[l].phase = HOME_EVICT | lookup_result[l].valid)
+       & home[l].requester = a & home[l].opcode = EVICT;
+end;
+
 function lookup_allowed(l : Line; opcode : Opcode) : boolean;
 begin
   if COMPLETION_HOLD & line_queued(l) then
@@ -190,6 +216,12 @@ begin
   if has_data then
     reply.version := version;
   endif;
+end;
+
+procedure clear_result(l : Line);
+begin
+  lookup_result[l].valid := false;
+  for a : Agent do lookup_result[l].presence[a] := false; endfor;
 end;
 
 procedure idle_home(l : Line);
@@ -230,6 +262,7 @@ startstate "reset"
 
   for l : Line do
     idle_home(l);
+    clear_result(l);
     memory[l] := 0;
     latest[l] := 0;
   endfor;
@@ -460,7 +493,7 @@ end;
 ruleset l : Line; w : Way do
 
   rule "filter lookup"
-    home[l].phase = HOME_LOOKUP
+    home[l].phase = HOME_LOOKUP & !lookup_result[l].valid
     & lookup_allowed(l, home[l].opcode)
     & victim_allowed(l, home[l].opcode, w)
   ==>
@@ -508,6 +541,7 @@ ruleset l : Line; w : Way do
         queue[queue_fill].targets := way[w].presence;
         queue[queue_fill].sent := false;
         queue[queue_fill].overtaken := false;
+        queue[queue_fill].behind_result := lookup_result[way[w].line].valid;
         queue_fill := queue_fill + 1;
       endif;
       way[w].valid := true;
@@ -515,24 +549,46 @@ ruleset l : Line; w : Way do
       for a : Agent do way[w].presence[a] := (a = requester); endfor;
     endif;
 
-    -- Snoops or evict acknowledge
-    if home[l].opcode = EVICT then
-      home[l].phase := HOME_EVICT;
-      evict_ack[requester][l] := true;
-    else
-      home[l].phase := HOME_SNOOP;
-      for a : Agent do
-        if before[a] & a != requester then
-          home[l].waiting[a] := true;
-          if home[l].opcode = READ_SHARED then
-            snoop[a][l] := SNOOP_SHARE;
-          else
-            snoop[a][l] := SNOOP_INVALIDATE;
-          endif;
-        endif;
-      endfor;
-    endif;
+    -- Result waits in the port slot
+    lookup_result[l].valid := true;
+    lookup_result[l].presence := before;
   end;
+
+end;
+
+-- The result can wait in its port slot for any number of cycles behind the
+-- results of other lanes, and the filter keeps taking lookups meanwhile.
+ruleset l : Line do
+
+  rule "home takes lookup result"
+    lookup_result[l].valid
+  ==>
+    alias requester : home[l].requester do
+      if home[l].opcode = EVICT then
+        home[l].phase := HOME_EVICT;
+        evict_ack[requester][l] := true;
+      else
+        home[l].phase := HOME_SNOOP;
+        for a : Agent do
+          if lookup_result[l].presence[a] & a != requester then
+            home[l].waiting[a] := true;
+            if home[l].opcode = READ_SHARED then
+              snoop[a][l] := SNOOP_SHARE;
+            else
+              snoop[a][l] := SNOOP_INVALIDATE;
+            endif;
+          endif;
+        endfor;
+      endif;
+    endalias;
+
+    for i : Slot do
+      if i < queue_fill & queue[i].line = l then
+        queue[i].behind_result := false;
+      endif;
+    endfor;
+    clear_result(l);
+  endrule;
 
 end;
 
@@ -585,16 +641,15 @@ end;
 -- Back-invalidation channel
 -- ============================================================================
 
+-- A message waits until every result of its line applied before the
+-- eviction has left its port. Sent earlier, it reaches the receiver while the
+-- home still waits for that result, and the receiver does not hold it.
 rule "filter sends back-invalidation"
   credits > 0
   & exists i : Slot do i < queue_fill & !queue[i].sent endexists
+  & (!SEND_AFTER_RESULT | !queue[next_unsent()].behind_result)
 ==>
-  for i : Slot do
-    if i < queue_fill & !queue[i].sent
-       & forall j : Slot do j >= i | queue[j].sent endforall then
-      queue[i].sent := true;
-    endif;
-  endfor;
+  queue[next_unsent()].sent := true;
   credits := credits - 1;
 endrule;
 
@@ -652,18 +707,22 @@ endrule;
 -- Properties
 -- ============================================================================
 
--- A holder may be missing from the presence while the home is still
--- snooping it, or while a back-invalidation to it is outstanding and no
--- lookup of its line has been accepted since that was queued.
+-- A requester counts as a holder from the lookup of its read on. A holder
+-- may be missing from the presence while the home is still snooping it or
+-- has a result that will snoop it, or while a back-invalidation to it is
+-- outstanding and no lookup of its line has been accepted since that was
+-- queued.
 invariant "inclusion"
   forall a : Agent do forall l : Line do
-    (holds(cache[a][l])
-       & !(home[l].phase = HOME_EVICT & home[l].requester = a))
-    | (home[l].phase = HOME_SNOOP & home[l].requester = a)
+    (holds(cache[a][l]) & !evicting(a, l))
+    | ((lookup_result[l].valid | home[l].phase = HOME_SNOOP)
+       & home[l].requester = a & home[l].opcode != EVICT)
     | (grant[a].valid & grant[a].line = l)
     ->
     in_presence(a, l)
     | (home[l].phase = HOME_SNOOP & home[l].waiting[a])
+    | (lookup_result[l].valid & lookup_result[l].presence[a]
+       & home[l].requester != a)
     | exists i : Slot do
         i < queue_fill & queue[i].line = l & queue[i].targets[a]
         & !queue[i].overtaken

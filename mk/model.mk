@@ -11,16 +11,19 @@ MODEL_TIMEOUT := 300
 MODELS        := message_protocol bank_pipeline bank_pipeline_progress
 
 # Fault switches, their model and the error each must produce
-FAULTS := COMPLETION_HOLD RECEIVER_WAITS SAME_SET_ORDER RESERVE_DEFERRED PENDING_WRITE_ACCESSED
+FAULTS := COMPLETION_HOLD RECEIVER_WAITS SEND_AFTER_RESULT SAME_SET_ORDER \
+          RESERVE_DEFERRED PENDING_WRITE_ACCESSED
 
 model.COMPLETION_HOLD         := message_protocol
 model.RECEIVER_WAITS          := message_protocol
+model.SEND_AFTER_RESULT       := message_protocol
 model.SAME_SET_ORDER          := bank_pipeline
 model.RESERVE_DEFERRED        := bank_pipeline
 model.PENDING_WRITE_ACCESSED  := bank_pipeline
 
 expect.COMPLETION_HOLD        := invariant "inclusion" failed
 expect.RECEIVER_WAITS         := invariant "inclusion" failed
+expect.SEND_AFTER_RESULT      := invariant "inclusion" failed
 expect.SAME_SET_ORDER         := result out of acceptance order within a set
 expect.RESERVE_DEFERRED       := deferred-write store overflow
 expect.PENDING_WRITE_ACCESSED := invariant "deferred write keeps its group awake or waking" failed

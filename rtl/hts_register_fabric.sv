@@ -71,10 +71,14 @@ module hts_register_fabric
   logic [3:0]     idle_exp_next;
   logic [31:0]    sleep_ctrl_image;
   logic [31:0]    predict_ctrl_image;
+  logic           reset_held;
+  logic           restore;
+  logic           write_enable;
 
   // Bus
   bus_state_e     bus_state;
   logic           hreadyout_q;
+  logic           hresp_q;
   logic           transfer;
   logic [3:0]     index;
   logic           mapped;
@@ -82,11 +86,10 @@ module hts_register_fabric
   logic           read_only;
   logic           bad_access;
   logic           write_pending;
-  logic [3:0]     write_index;
+  logic [3:0]     phase_index;
+  logic           phase_write;
   logic           commit_sleep;
   logic           commit_predict;
-  logic           core_write;
-  logic [3:0]     core_index;
   logic [31:0]    local_read;
 
   // Channel
@@ -137,8 +140,15 @@ module hts_register_fabric
   // Configuration registers, written at the end of a zero-wait data phase
   // ---------------------------------------------------------------------------
 
-  assign commit_sleep   = write_pending & (write_index == INDEX_SLEEP_CTRL);
-  assign commit_predict = write_pending & (write_index == INDEX_PREDICT_CTRL);
+  // The reset values are loaded at the first edge of the AHB reset, and at
+  // every edge of it while the core domain is in reset too, where a write that
+  // ends is dropped. At the other edges of the reset a write is kept, and it is
+  // forwarded when the reset ends. Nothing marks the first edge after
+  // power-up, so the core reset must overlap the AHB reset there.
+  assign restore        = ~rst_n & (~reset_held | ~core_alive);
+  assign write_enable   = write_pending & (rst_n | core_alive);
+  assign commit_sleep   = write_enable & (phase_index == INDEX_SLEEP_CTRL);
+  assign commit_predict = write_enable & (phase_index == INDEX_PREDICT_CTRL);
 
   always_comb begin
     sleep_enable_next   = sleep_enable;
@@ -147,6 +157,14 @@ module hts_register_fabric
     threshold_next      = threshold;
     window_exp_next     = window_exp;
     idle_exp_next       = idle_exp;
+    if (restore) begin
+      sleep_enable_next   = 1'b1;
+      interval_exp_next   = 4'd10;
+      predict_enable_next = 1'b1;
+      threshold_next      = 2'd1;
+      window_exp_next     = 4'd8;
+      idle_exp_next       = 4'd8;
+    end
     if (commit_sleep) begin
       sleep_enable_next = ahb_hwdata[0];
       interval_exp_next = (ahb_hwdata[11:8] < 4'd4) ? 4'd4 : ahb_hwdata[11:8];
@@ -166,24 +184,17 @@ module hts_register_fabric
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sleep_enable   <= 1'b1;
-      interval_exp   <= 4'd10;
-      predict_enable <= 1'b1;
-      threshold      <= 2'd1;
-      window_exp     <= 4'd8;
-      idle_exp       <= 4'd8;
-    end else begin
-      sleep_enable   <= sleep_enable_next;
-      interval_exp   <= interval_exp_next;
-      predict_enable <= predict_enable_next;
-      threshold      <= threshold_next;
-      window_exp     <= window_exp_next;
-      idle_exp       <= idle_exp_next;
-    end
+    reset_held     <= ~rst_n;
+    sleep_enable   <= sleep_enable_next;
+    interval_exp   <= interval_exp_next;
+    predict_enable <= predict_enable_next;
+    threshold      <= threshold_next;
+    window_exp     <= window_exp_next;
+    idle_exp       <= idle_exp_next;
   end
 
-  // Register images; a read right behind a write sees the written value
+  // Register images; a read right behind a write sees the written value, and a
+  // read in reset the value that the reset will leave
   assign sleep_ctrl_image   = {20'd0, interval_exp_next, 7'd0, sleep_enable_next};
   assign predict_ctrl_image = {12'd0, idle_exp_next, 4'd0, window_exp_next, 2'd0, threshold_next, 3'd0, predict_enable_next};
 
@@ -203,56 +214,61 @@ module hts_register_fabric
   assign access_done  = (bus_state == BUS_CORE) & access_owned & (channel_state == CHANNEL_REQUEST) & acknowledge_sync;
   assign access_abort = (bus_state == BUS_CORE) & ~core_alive & ~access_done;
 
-  // HREADYOUT is also low in every cycle in which the slave is held in reset
-  assign ahb_hreadyout = hreadyout_q & rst_n;
+  // AHB asks a slave in reset to hold HREADYOUT high, so a data phase that
+  // reaches the reset ends at once. An ERROR whose first cycle falls there is
+  // masked to OKAY, since its second cycle cannot follow.
+  assign ahb_hreadyout = hreadyout_q | ~rst_n;
+  assign ahb_hresp     = hresp_q & (hreadyout_q | rst_n);
 
+  // Address phase, taken in reset too. Only write_pending and BUS_CORE make
+  // use of it, so it needs no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bus_state     <= BUS_READY;
+    if (transfer) begin
+      phase_index <= index;
+      phase_write <= ahb_hwrite;
+    end
+  end
+
+  // The reset returns the bus to ready at an edge that takes no transfer
+  always_ff @(posedge clk) begin
+    write_pending <= 1'b0;
+    if (!rst_n || bus_state == BUS_READY) begin
+      bus_state   <= BUS_READY;
       hreadyout_q <= 1'b1;
-      ahb_hresp     <= 1'b0;
-      ahb_hrdata    <= '0;
-      write_pending <= 1'b0;
-      write_index   <= '0;
-      core_write    <= 1'b0;
-      core_index    <= '0;
-    end else begin
-      write_pending <= 1'b0;
-      case (bus_state)
-        BUS_READY: begin
-          hreadyout_q <= 1'b1;
-          ahb_hresp     <= 1'b0;
-          if (transfer) begin
-            if (bad_access) begin
-              bus_state     <= BUS_ERROR;
-              hreadyout_q <= 1'b0;
-              ahb_hresp     <= 1'b1;
-            end else if (is_core) begin
-              bus_state     <= BUS_CORE;
-              hreadyout_q <= 1'b0;
-              core_write    <= ahb_hwrite;
-              core_index    <= index;
-            end else if (ahb_hwrite) begin
-              write_pending <= 1'b1;
-              write_index   <= index;
-            end else begin
-              ahb_hrdata <= local_read;
-            end
-          end
+      hresp_q     <= 1'b0;
+      if (transfer) begin
+        if (bad_access) begin
+          bus_state   <= BUS_ERROR;
+          hreadyout_q <= 1'b0;
+          hresp_q     <= 1'b1;
+          ahb_hrdata  <= '0;
+        end else if (is_core) begin
+          bus_state   <= BUS_CORE;
+          hreadyout_q <= 1'b0;
+          ahb_hrdata  <= '0;
+        end else if (ahb_hwrite) begin
+          write_pending <= 1'b1;
+        end else begin
+          ahb_hrdata <= local_read;
         end
+      end else if (!rst_n) begin
+        ahb_hrdata <= '0;
+      end
+    end else begin
+      case (bus_state)
         BUS_ERROR: begin
-          bus_state     <= BUS_READY;
+          bus_state   <= BUS_READY;
           hreadyout_q <= 1'b1;
-          ahb_hresp     <= 1'b1;
+          hresp_q     <= 1'b1;
         end
         BUS_CORE: begin
           if (access_abort) begin
             bus_state <= BUS_ERROR;
-            ahb_hresp <= 1'b1;
+            hresp_q   <= 1'b1;
           end else if (access_done) begin
-            bus_state     <= BUS_READY;
+            bus_state   <= BUS_READY;
             hreadyout_q <= 1'b1;
-            if (!core_write) begin
+            if (!phase_write) begin
               ahb_hrdata <= read_data;
             end
           end
@@ -326,8 +342,8 @@ module hts_register_fabric
       command_data    <= {idle_exp_next, window_exp_next, threshold_next, predict_enable_next, interval_exp_next, sleep_enable_next};
     end else if (start_access) begin
       command_forward <= 1'b0;
-      command_write   <= core_write;
-      command_index   <= core_index;
+      command_write   <= phase_write;
+      command_index   <= phase_index;
       command_data    <= ahb_hwdata[15:0];
     end
   end

@@ -89,8 +89,8 @@ diff -ruN a/rtl/hts_register_core.sv b/rtl/hts_register_core.sv
    logic [31:0]                register_read;
  
 diff -ruN a/rtl/hts_register_fabric.sv b/rtl/hts_register_fabric.sv
---- a/rtl/hts_register_fabric.sv	2026-12-22 00:42:41.697635672 +0000
-+++ b/rtl/hts_register_fabric.sv	2026-12-22 00:49:10.448376294 +0000
+--- a/rtl/hts_register_fabric.sv	2026-12-23 23:45:33.632619189 +0000
++++ b/rtl/hts_register_fabric.sv	2026-12-23 23:45:33.635049015 +0000
 @@ -34,7 +34,11 @@
    output logic [3:0]  command_index,
    output logic [15:0] command_data,
@@ -112,7 +112,7 @@ diff -ruN a/rtl/hts_register_fabric.sv b/rtl/hts_register_fabric.sv
  
    // Configuration masters
    logic           sleep_enable;
-@@ -102,6 +107,13 @@
+@@ -105,6 +110,13 @@
    logic           access_done;
    logic           access_abort;
  
@@ -126,7 +126,7 @@ diff -ruN a/rtl/hts_register_fabric.sv b/rtl/hts_register_fabric.sv
    hts_sync_bit u_acknowledge_sync (
      .clk      (clk),
      .async_in (acknowledge),
-@@ -122,8 +134,8 @@
+@@ -125,8 +137,8 @@
    // NONSEQ and SEQ are handled alike, so HTRANS[0] is not used
    assign transfer  = ahb_hsel & ahb_htrans[1] & ahb_hready;
    assign index     = ahb_haddr[5:2];
@@ -137,7 +137,7 @@ diff -ruN a/rtl/hts_register_fabric.sv b/rtl/hts_register_fabric.sv
    assign read_only = (index == INDEX_ID) | (index == INDEX_STATUS) | (index == INDEX_SLEEP_STATE);
  
    // Writes to read-only registers, other sizes and unmapped offsets get ERROR,
-@@ -192,11 +204,42 @@
+@@ -203,11 +215,42 @@
        INDEX_ID:           local_read = ID_VALUE;
        INDEX_SLEEP_CTRL:   local_read = sleep_ctrl_image;
        INDEX_PREDICT_CTRL: local_read = predict_ctrl_image;
@@ -158,22 +158,22 @@ diff -ruN a/rtl/hts_register_fabric.sv b/rtl/hts_register_fabric.sv
 +    );
 +  end
 +
-+  assign commit_irq_enable = write_pending & (write_index == INDEX_IRQ_ENABLE);
-+  assign irq_enable_next   = commit_irq_enable ? ahb_hwdata[5:0] : irq_enable;
++  // IRQ_ENABLE is reset and kept in reset as SLEEP_CTRL is
++  assign commit_irq_enable = write_enable & (phase_index == INDEX_IRQ_ENABLE);
++  assign irq_enable_next   = commit_irq_enable ? ahb_hwdata[5:0] : (restore ? 6'd0 : irq_enable);
 +
 +  // The next value lets a write of IRQ_ENABLE reach irq at the edge that ends
 +  // its data phase
 +  always_ff @(posedge clk) begin
++    irq_enable <= irq_enable_next;
 +    if (!rst_n) begin
-+      irq_enable <= '0;
 +      irq_q      <= 1'b0;
 +    end else begin
-+      irq_enable <= irq_enable_next;
 +      irq_q      <= |(errors_sync & irq_enable_next);
 +    end
 +  end
 +
-+  // Like HREADYOUT, low in every cycle in which the slave is held in reset
++  // Low in every cycle in which the slave is held in reset
 +  assign irq = irq_q & rst_n;
 +
 +  // ---------------------------------------------------------------------------

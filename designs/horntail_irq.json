@@ -83,7 +83,10 @@
       "+test=mbist",
       "+test=resets",
       "+test=latency",
-      "+test=virus"
+      "+test=virus",
+      "+test=slots",
+      "+test=slots +seed=2",
+      "+test=slots +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

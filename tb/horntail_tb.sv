@@ -2317,6 +2317,42 @@ module horntail_tb;
   endtask
 
   // ==========================================================================
+  // Result slots
+  // ==========================================================================
+
+  // A filled result slot waits for at most the other fifteen slots of its
+  // port, so with every group awake and no other port on the banks a result
+  // leaves within 9 + 15 cycles of acceptance
+  localparam int RESULT_WAIT_LIMIT = 24;
+
+  // Port 0 alone offers a QUERY in every cycle, to 64 sets of each lane with
+  // four lines a set
+  task automatic test_slots();
+    line_t pool[$];
+    int    sent;
+    watchdog_cycles = 20000;
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0A00);
+    reg_expect(REG_SLEEP_STATE, 32'hFFFF_FFFF);
+    make_pool(pool, 64, 4);
+    scoreboard.latency_limit = RESULT_WAIT_LIMIT;
+    scoreboard.worst_latency = 0;
+
+    sent = 0;
+    repeat (3000) begin
+      @(negedge core_clk);
+      while (port_queue[0].size() < 2) begin
+        int index;
+        index = $urandom_range(pool.size() - 1, 0);
+        void'(send(0, address_of(pool[index]), OP_QUERY, 3'($urandom_range(7, 0))));
+        sent++;
+      end
+    end
+    wait_quiet();
+    $display("slots: %0d lookups from port 0, worst latency %0d cycles, limit %0d", sent, scoreboard.worst_latency,
+             RESULT_WAIT_LIMIT);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2368,6 +2404,7 @@ module horntail_tb;
       "resets":    test_resets();
       "latency":   test_latency();
       "virus":     test_virus();
+      "slots":     test_slots();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

@@ -82,6 +82,10 @@ package hts_scoreboard_pkg;
     int                 ambiguous_lines;
     int                 unordered_batches;
 
+    // Bound on the cycles from acceptance to result, 0 when off
+    int                 latency_limit;
+    int                 worst_latency;
+
     // Bank activity rebuilt from results
     bit                 track_accesses;
     int                 read_offset;
@@ -108,6 +112,8 @@ package hts_scoreboard_pkg;
       evictions         = 0;
       ambiguous_lines   = 0;
       unordered_batches = 0;
+      latency_limit     = 0;
+      worst_latency     = 0;
       track_accesses    = 1'b0;
       read_offset       = 4;
       write_offset      = 1;
@@ -221,6 +227,11 @@ package hts_scoreboard_pkg;
       results++;
       if (!hit && presence != 8'h00)
         fail($sformatf("port %0d tag %02h: miss with presence %02h", port, tag, presence));
+      if (at_edge - requests[id].accept_edge > worst_latency) worst_latency = int'(at_edge - requests[id].accept_edge);
+      if (latency_limit > 0 && at_edge - requests[id].accept_edge > latency_limit)
+        fail($sformatf("port %0d tag %02h: result of %010h %0d cycles after acceptance at %0d, limit %0d", port, tag,
+                       address_of(requests[id].line), at_edge - requests[id].accept_edge, requests[id].accept_edge,
+                       latency_limit));
       if (track_accesses) begin
         int lane;
         lane = lane_of(requests[id].line);

@@ -363,7 +363,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect_error(1'b0, 12'h100, 3'b010);
      reg_expect_error(1'b1, 12'hFFC, 3'b010);
      reg_expect_error(1'b0, 12'h006, 3'b010);
-@@ -2317,13 +2576,304 @@
+@@ -2353,13 +2612,304 @@
    endtask
  
    // ==========================================================================
@@ -669,7 +669,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      gap_percent         = 0;
      design_ready        = 1'b0;
      next_fresh_tag      = 23'h1000;
-@@ -2355,24 +2905,41 @@
+@@ -2391,25 +2941,42 @@
        for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 0;
      end
  
@@ -688,6 +688,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 -      "resets":    test_resets();
 -      "latency":   test_latency();
 -      "virus":     test_virus();
+-      "slots":     test_slots();
 -      default:     fail($sformatf("unknown test %s", test_name));
 -    endcase
 +    foreach (tests[index]) begin
@@ -703,6 +704,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +        "resets":    test_resets();
 +        "latency":   test_latency();
 +        "virus":     test_virus();
++        "slots":     test_slots();
 +        "irq":       test_irq();
 +        default:     fail($sformatf("unknown test %s", tests[index]));
 +      endcase

@@ -86,7 +86,9 @@
       "+test=virus",
       "+test=slots",
       "+test=slots +seed=2",
-      "+test=slots +seed=3"
+      "+test=slots +seed=3",
+      "+test=message_order",
+      "+test=inclusion"
     ]
   },
   "spec": "doc/specification.rst",

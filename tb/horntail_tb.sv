@@ -118,11 +118,13 @@ module horntail_tb;
   );
 
   hts_invalidate_receiver #(.CHANNELS(CHANNELS)) receiver (
-    .clk               (core_clk),
-    .invalidate_valid  (invalidate_valid),
-    .invalidate_active (invalidate_active),
-    .invalidate_credit (invalidate_credit),
-    .invalidate_done   (invalidate_done)
+    .clk                (core_clk),
+    .invalidate_valid   (invalidate_valid),
+    .invalidate_addr    (invalidate_addr),
+    .invalidate_targets (invalidate_targets),
+    .invalidate_active  (invalidate_active),
+    .invalidate_credit  (invalidate_credit),
+    .invalidate_done    (invalidate_done)
   );
 
   // ==========================================================================
@@ -153,6 +155,10 @@ module horntail_tb;
   bit                reset_acted;
   logic [22:0]       next_fresh_tag;
 
+  // Home nodes and agents, followed only by the tests that enable them
+  hts_home_model     home;
+  bit                home_enabled;
+
   // ==========================================================================
   // Per-cycle driving and monitoring
   // ==========================================================================
@@ -176,9 +182,15 @@ module horntail_tb;
 
     // Results
     for (int port = 0; port < PORTS; port++) begin
-      if (result_valid[port] === 1'b1)
+      if (result_valid[port] === 1'b1) begin
+        int id;
+        id = scoreboard.owner_of(port, result_tag[8*port +: 8]);
         scoreboard.result(port, result_tag[8*port +: 8], result_hit[port], result_presence[8*port +: 8], sample_edge);
+        if (home_enabled && id >= 0 && home.result(scoreboard.requests[id], sample_edge))
+          transaction_count(scoreboard.requests[id].line, 1);
+      end
     end
+    if (home_enabled) home_cycle(sample_edge);
 
     // Back-invalidations
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -207,6 +219,7 @@ module horntail_tb;
           if (sample_edge >= no_handshake_from && sample_edge <= no_handshake_to)
             scoreboard.fail($sformatf("port %0d: lookup accepted %s", port, no_handshake_reason));
           scoreboard.accept(offered_id[port], offered_tag[port], sample_edge);
+          if (home_enabled) home.accepted(scoreboard.requests[offered_id[port]]);
           offering[port] = 1'b0;
         end
       end
@@ -229,6 +242,44 @@ module horntail_tb;
     end
     scoreboard.fail($sformatf("port %0d: no free tag", port));
     return 8'h00;
+  endfunction
+
+  // ==========================================================================
+  // Home nodes
+  // ==========================================================================
+
+  // Transactions past their lookup, which the receiver's rule 6 counts
+  function automatic void transaction_count(line_t line, int change);
+    logic [39:0] address;
+    address = address_of(line);
+    if (!receiver.transactions.exists(address)) receiver.transactions[address] = 0;
+    receiver.transactions[address] += change;
+    if (receiver.transactions[address] == 0) receiver.transactions.delete(address);
+  endfunction
+
+  // Grants due by this edge go out before the snoops that completed
+  function automatic void home_cycle(longint at_edge);
+    line_t granted[$];
+    home.grant_due(at_edge, granted);
+    foreach (granted[index]) transaction_count(granted[index], -1);
+    while (receiver.completions.size() != 0) begin
+      home.snooped(line_of(receiver.completions[0].address), receiver.completions[0].targets,
+                   receiver.completions[0].done_edge);
+      void'(receiver.completions.pop_front());
+    end
+  endfunction
+
+  function automatic void start_home_nodes(int delay_min, int delay_max);
+    home.grant_delay_min           = delay_min;
+    home.grant_delay_max           = delay_max;
+    home_enabled                   = 1'b1;
+    receiver.hold_for_transactions = 1'b1;
+    receiver.log_completions       = 1'b1;
+  endfunction
+
+  // A line is left alone until its last grant has gone out
+  function automatic bit home_busy(line_t line);
+    return scoreboard.line_busy(line) || home.busy(line);
   endfunction
 
   // ==========================================================================
@@ -2353,6 +2404,325 @@ module horntail_tb;
   endtask
 
   // ==========================================================================
+  // Back-invalidations against results
+  // ==========================================================================
+
+  // Grant delay of the arranged case
+  localparam int GRANT_CYCLES = 4;
+
+  // Grants out, snoops completed
+  task automatic settle_home_nodes();
+    int waited;
+    wait_quiet();
+    waited = 0;
+    while (home.grants.size() != 0 || !receiver_idle()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%0d grants and %0d snoops still open after %0d cycles", home.grants.size(),
+                       receiver.outstanding(0) + receiver.outstanding(1) + receiver.outstanding(2)
+                       + receiver.outstanding(3), waited));
+        break;
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // Every line an agent holds has the agent's presence bit
+  task automatic check_inclusion(string what);
+    line_t lines[$];
+    int    ids[$];
+    int    untracked;
+    settle_home_nodes();
+    home.held_lines(lines);
+    foreach (lines[index]) begin
+      int port;
+      port = index % PORTS;
+      while (port_queue[port].size() > 4) @(negedge core_clk);
+      ids.push_back(send(port, address_of(lines[index]), OP_QUERY, 3'(index % AGENTS)));
+    end
+    wait_quiet();
+
+    untracked = 0;
+    foreach (lines[index]) begin
+      logic [7:0] holders;
+      request_t   request;
+      holders = home.held(lines[index]);
+      request = scoreboard.requests[ids[index]];
+      if ((request.presence & holders) != holders) begin
+        untracked++;
+        fail($sformatf("%s: agents %02h hold line %010h (lane %0d set %0d), but a QUERY at %0d answers hit %0d presence %02h",
+                       what, holders, address_of(lines[index]), lane_of(lines[index]), set_of(lines[index]),
+                       request.result_edge, request.hit, request.presence));
+      end
+    end
+    $display("%s: %0d lines held by agents, %0d not tracked, %0d grants, %0d snoops held for a grant", what,
+             lines.size(), untracked, home.granted, receiver.snoops_held);
+  endtask
+
+  // The lookup that allocated the line was applied before the eviction, so
+  // its result must have left before the line's message
+  function automatic bit message_after_result(int allocation, message_t message, string what);
+    request_t request;
+    request = scoreboard.requests[allocation];
+    if (message.seen_edge > request.result_edge) return 1'b1;
+    fail($sformatf("%s: back-invalidation of %010h at %0d, but the lookup that allocated it (port %0d, accepted at %0d) left its result port at %0d",
+                   what, address_of(message.line), message.seen_edge, request.port, request.accept_edge,
+                   request.result_edge));
+    return 1'b0;
+  endfunction
+
+  // Sets not used before
+  bit fresh_set_used[LANES][SETS];
+
+  function automatic int fresh_set(int lane);
+    for (int set = SETS - 1; set >= 0; set--) begin
+      if (!fresh_set_used[lane][set]) begin
+        fresh_set_used[lane][set] = 1'b1;
+        return set;
+      end
+    end
+    fail($sformatf("lane %0d: no fresh set left", lane));
+    return 0;
+  endfunction
+
+  // Full sets of one agent a line, on both lanes of a channel
+  int blocker_sets[LANES][$];
+
+  task automatic fill_blockers(int channel, int sets_per_lane);
+    for (int bank = 0; bank < 2; bank++) begin
+      int lane;
+      lane = channel + 4 * bank;
+      repeat (sets_per_lane) begin
+        int set;
+        set = fresh_set(lane);
+        blocker_sets[lane].push_back(set);
+        for (int index = 0; index < WAYS; index++)
+          void'(send(1 + index % 7, line_address(lane, set, fresh_tag()), OP_READ_SHARED, 3'(index % AGENTS)));
+      end
+    end
+  endtask
+
+  // One eviction in each of count blocker sets
+  function automatic int evict_blockers(int channel, int count, int round);
+    int logged;
+    logged = scoreboard.eviction_log.size();
+    for (int index = 0; index < count; index++) begin
+      int lane;
+      int set;
+      lane = channel + 4 * (index % 2);
+      set  = blocker_sets[lane][(index / 2 + round) % blocker_sets[lane].size()];
+      void'(send(1 + index % 7, line_address(lane, set, fresh_tag()), OP_READ_SHARED, 3'd7));
+    end
+    return logged;
+  endfunction
+
+  function automatic int channel_messages(int logged, int channel);
+    int count;
+    count = 0;
+    for (int index = logged; index < scoreboard.eviction_log.size(); index++) begin
+      if (scoreboard.eviction_log[index].channel == channel) count++;
+    end
+    return count;
+  endfunction
+
+  // Port 0 lookups held behind the messages
+  task automatic hold_queries(int channel, int logged, int count, ref int held[$]);
+    int waited;
+    waited = 0;
+    while (channel_messages(logged, channel) < count && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (channel_messages(logged, channel) < count)
+      fail($sformatf("channel %0d: %0d of %0d back-invalidations sent", channel, channel_messages(logged, channel),
+                     count));
+    held.delete();
+    for (int index = logged; index < scoreboard.eviction_log.size(); index++) begin
+      if (scoreboard.eviction_log[index].channel == channel)
+        held.push_back(send(0, address_of(scoreboard.eviction_log[index].line), OP_QUERY, 3'd0));
+    end
+  endtask
+
+  // Fifteen lines of two agents each
+  task automatic fill_pairs(int lane, int set, bit random_pairs);
+    int ids[$];
+    for (int index = 0; index < 15; index++) begin
+      logic [39:0] address;
+      logic [7:0]  agents;
+      address = line_address(lane, set, fresh_tag());
+      agents  = random_pairs ? random_agents(2) : 8'(8'h11 << (index % 4));
+      for (int agent = 0; agent < AGENTS; agent++) begin
+        if (agents[agent]) ids.push_back(send(1 + index % 7, address, OP_READ_SHARED, 3'(agent)));
+      end
+    end
+    foreach (ids[index]) wait_done(ids[index]);
+  endtask
+
+  // The victim is the line of whichever of X and Y was applied first
+  function automatic bit placement_order(int logged, int x_id, int y_id, string what);
+    message_t message;
+    line_t    line;
+    line = scoreboard.requests[x_id].line;
+    if (lane_messages(logged, lane_of(line), set_of(line), message) != 1) begin
+      fail($sformatf("%s: lane %0d set %0d: not one back-invalidation after one allocation into a full set", what,
+                     lane_of(line), set_of(line)));
+      return 1'b1;
+    end
+    if (message.line == line) return message_after_result(x_id, message, what);
+    if (message.line == scoreboard.requests[y_id].line) return message_after_result(y_id, message, what);
+    fail($sformatf("%s: victim %010h of lane %0d set %0d had two agents", what, address_of(message.line), lane_of(line),
+                   set_of(line)));
+    return 1'b1;
+  endfunction
+
+  // Port 0 has fourteen QUERYs held behind messages of channel 1. As their
+  // completions are released, port 0's READ_SHARED X of agent 3 allocates L
+  // as the sixteenth line of set S in lane 0, and port 1's READ_SHARED Y of
+  // agent 1 evicts L five cycles later, while X's result still waits behind
+  // the fourteen.
+  task automatic test_message_order();
+    int    held[$];
+    int    logged;
+    int    blocked;
+    int    x_id;
+    int    y_id;
+    int    set;
+    line_t l_line;
+    watchdog_cycles = 20000;
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0A00);
+    reg_expect(REG_SLEEP_STATE, 32'hFFFF_FFFF);
+    start_home_nodes(GRANT_CYCLES, GRANT_CYCLES);
+    set = fresh_set(0);
+    fill_pairs(0, set, 1'b0);
+    fill_blockers(1, 7);
+    settle_home_nodes();
+
+    // Fourteen messages sent, none completed
+    receiver.done_hold[1] = 1'b1;
+    logged = evict_blockers(1, 14, 0);
+    hold_queries(1, logged, 14, held);
+    cycles(40);
+    blocked = 0;
+    foreach (held[index]) if (!scoreboard.requests[held[index]].done) blocked++;
+    if (blocked != 14) fail($sformatf("%0d of 14 lookups held before the completions", blocked));
+
+    // X at the release, Y five cycles later
+    l_line = make_line(fresh_tag(), set, 0);
+    logged = scoreboard.eviction_log.size();
+    receiver.done_hold[1] = 1'b0;
+    x_id = send(0, address_of(l_line), OP_READ_SHARED, 3'd3);
+    while (!scoreboard.requests[x_id].accepted) @(negedge core_clk);
+    cycles(4);
+    y_id = send(1, line_address(0, set, fresh_tag()), OP_READ_SHARED, 3'd1);
+    settle_home_nodes();
+
+    $display("message order: X accepted at %0d, result at %0d; Y accepted at %0d, result at %0d; L granted at %0d, snooped at %0d",
+             scoreboard.requests[x_id].accept_edge, scoreboard.requests[x_id].result_edge,
+             scoreboard.requests[y_id].accept_edge, scoreboard.requests[y_id].result_edge, home.grant_edge(l_line),
+             home.snoop_edge(l_line));
+    void'(placement_order(logged, x_id, y_id, "message order"));
+    check_inclusion("message order");
+  endtask
+
+  // Random rounds of the same: port 0 offers random traffic in every cycle,
+  // a random channel holds 4 to 14 of its QUERYs, and X and Y meet in a fresh
+  // set of lane 0 or 4 at random offsets from the release
+  int held_channel;
+  bit traffic_pause;
+
+  // Port 0 at full rate, off the held channel
+  task automatic keep_port_zero_busy();
+    while (!traffic_stop) begin
+      @(negedge core_clk);
+      for (int attempt = 0; attempt < 8 && !traffic_pause && port_queue[0].size() < 2; attempt++) begin
+        line_t line;
+        line = traffic_pool[$urandom_range(traffic_pool.size() - 1, 0)];
+        if (home_busy(line) || slice_of(line) == held_channel) continue;
+        void'(send(0, address_of(line), random_opcode(), 3'($urandom_range(7, 0))));
+      end
+    end
+  endtask
+
+  task automatic test_inclusion();
+    int rounds;
+    int late;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 40;
+    watchdog_cycles = 40000;
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0A00);
+    start_home_nodes(2, 12);
+    // Port 0's pool, and blockers on channels 1 to 3
+    make_pool(traffic_pool, 8, 20);
+    foreach (traffic_pool[index]) fresh_set_used[lane_of(traffic_pool[index])][set_of(traffic_pool[index])] = 1'b1;
+    for (int channel = 1; channel < CHANNELS; channel++) fill_blockers(channel, 7);
+    settle_home_nodes();
+
+    held_channel  = -1;
+    traffic_pause = 1'b0;
+    traffic_stop  = 1'b0;
+    fork
+      keep_port_zero_busy();
+    join_none
+
+    late = 0;
+    for (int round = 0; round < rounds; round++) begin
+      int       held[$];
+      int       logged;
+      int       count;
+      int       lane;
+      int       set;
+      int       x_id;
+      int       y_id;
+      int       waited;
+      message_t message;
+
+      // Set S in lane 0 or 4
+      lane = 4 * $urandom_range(1, 0);
+      set  = fresh_set(lane);
+      fill_pairs(lane, set, 1'b1);
+
+      // Port 0 lookups held on another channel
+      held_channel = $urandom_range(CHANNELS - 1, 1);
+      count        = $urandom_range(14, 4);
+      receiver.done_hold[held_channel] = 1'b1;
+      logged = evict_blockers(held_channel, count, round);
+      hold_queries(held_channel, logged, count, held);
+      cycles(30);
+
+      // X and Y around the release
+      logged = scoreboard.eviction_log.size();
+      receiver.done_hold[held_channel] = 1'b0;
+      cycles($urandom_range(4, 0));
+      x_id = send(0, line_address(lane, set, fresh_tag()), OP_READ_SHARED, 3'($urandom_range(7, 0)));
+      while (!scoreboard.requests[x_id].accepted) @(negedge core_clk);
+      cycles($urandom_range(6, 2));
+      y_id = send($urandom_range(PORTS - 1, 1), line_address(lane, set, fresh_tag()), OP_READ_SHARED,
+                  3'($urandom_range(7, 0)));
+
+      // Port 0 pauses after Y's message, or a starved result would wait on
+      cycles(30);
+      traffic_pause = 1'b1;
+      wait_done(x_id);
+      wait_done(y_id);
+      foreach (held[index]) wait_done(held[index]);
+      held_channel  = -1;
+      traffic_pause = 1'b0;
+
+      // Y's eviction against the allocation's result
+      waited = 0;
+      while (lane_messages(logged, lane, set, message) == 0 && waited < 400) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (!placement_order(logged, x_id, y_id, $sformatf("round %0d", round))) late++;
+    end
+    traffic_stop = 1'b1;
+    $display("inclusion: %0d rounds, %0d messages ahead of their allocation's result, worst latency %0d cycles", rounds,
+             late, scoreboard.worst_latency);
+    check_inclusion("inclusion");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2360,6 +2730,8 @@ module horntail_tb;
     real period;
     scoreboard          = new();
     registers           = new();
+    home                = new();
+    home_enabled        = 1'b0;
     gap_percent         = 0;
     design_ready        = 1'b0;
     next_fresh_tag      = 23'h1000;
@@ -2391,21 +2763,28 @@ module horntail_tb;
       for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 0;
     end
 
+    // Fourteen messages are held on one channel at a time
+    if (test_name == "message_order" || test_name == "inclusion") begin
+      for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 15;
+    end
+
     start_up();
     case (test_name)
-      "directed":  test_directed();
-      "random":    test_random();
-      "races":     test_races();
-      "sleep":     test_sleep();
-      "parity":    test_parity();
-      "credits":   test_credits();
-      "registers": test_registers();
-      "mbist":     test_mbist();
-      "resets":    test_resets();
-      "latency":   test_latency();
-      "virus":     test_virus();
-      "slots":     test_slots();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "directed":      test_directed();
+      "random":        test_random();
+      "races":         test_races();
+      "sleep":         test_sleep();
+      "parity":        test_parity();
+      "credits":       test_credits();
+      "registers":     test_registers();
+      "mbist":         test_mbist();
+      "resets":        test_resets();
+      "latency":       test_latency();
+      "virus":         test_virus();
+      "slots":         test_slots();
+      "message_order": test_message_order();
+      "inclusion":     test_inclusion();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
   end

@@ -170,6 +170,11 @@ package hts_scoreboard_pkg;
       return tag_owner.exists(port * 256 + int'(tag));
     endfunction
 
+    function int owner_of(int port, logic [7:0] tag);
+      if (!tag_in_use(port, tag)) return -1;
+      return tag_owner[port * 256 + int'(tag)];
+    endfunction
+
     function bit line_busy(line_t line);
       if (!lines.exists(line)) return 1'b0;
       return lines[line].queued != 0 || lines[line].outstanding != 0;
@@ -545,6 +550,112 @@ package hts_scoreboard_pkg;
     function void tracked_lines(ref line_t found[$]);
       found.delete();
       foreach (lines[line]) found.push_back(line);
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Home nodes and agents
+  // ==========================================================================
+
+  typedef struct {
+    line_t      line;
+    logic [2:0] agent;
+    longint     due_edge;
+  } grant_t;
+
+  // Which agents hold each line, as the home nodes hand lines out. A READ's
+  // requester holds the line once its grant goes out, some cycles after the
+  // result. READ_UNIQUE and INVALIDATE snoop the agents of the result, EVICT
+  // comes from an agent that has given the line up, and a completed
+  // back-invalidation removes its targets.
+  class hts_home_model;
+
+    logic [7:0] holders[line_t];
+    int         granting[line_t];
+    grant_t     grants[$];
+    int         grant_delay_min;
+    int         grant_delay_max;
+    int         granted;
+    longint     granted_at[line_t];
+    longint     snooped_at[line_t];
+
+    function new();
+      grant_delay_min = 4;
+      grant_delay_max = 4;
+      granted         = 0;
+    endfunction
+
+    function logic [7:0] held(line_t line);
+      return holders.exists(line) ? holders[line] : 8'h00;
+    endfunction
+
+    // A transaction on the line is past its lookup and not yet granted
+    function bit busy(line_t line);
+      return granting.exists(line) && granting[line] > 0;
+    endfunction
+
+    protected function void drop(line_t line, logic [7:0] agents);
+      if (!holders.exists(line)) return;
+      holders[line] &= ~agents;
+      if (holders[line] == 8'h00) holders.delete(line);
+    endfunction
+
+    function void accepted(request_t request);
+      if (request.opcode == OP_EVICT) drop(request.line, 8'(1) << request.agent);
+    endfunction
+
+    // Returns 1 when a grant is now due for the line
+    function bit result(request_t request, longint at_edge);
+      grant_t grant;
+      case (request.opcode)
+        OP_INVALIDATE:  drop(request.line, request.presence);
+        OP_READ_UNIQUE: drop(request.line, request.presence & ~(8'(1) << request.agent));
+        default: ;
+      endcase
+      if (!opcode_can_allocate(request.opcode)) return 1'b0;
+      grant.line     = request.line;
+      grant.agent    = request.agent;
+      grant.due_edge = at_edge + $urandom_range(grant_delay_max, grant_delay_min);
+      grants.push_back(grant);
+      granting[request.line] = busy(request.line) ? granting[request.line] + 1 : 1;
+      return 1'b1;
+    endfunction
+
+    // Grants up to the edge, and the lines they end a transaction on
+    function void grant_due(longint at_edge, ref line_t lines[$]);
+      lines.delete();
+      for (int index = 0; index < grants.size(); index++) begin
+        grant_t grant;
+        grant = grants[index];
+        if (grant.due_edge > at_edge) continue;
+        holders[grant.line]    = held(grant.line) | (8'(1) << grant.agent);
+        granted_at[grant.line] = grant.due_edge;
+        granting[grant.line]--;
+        if (granting[grant.line] == 0) granting.delete(grant.line);
+        lines.push_back(grant.line);
+        granted++;
+        grants.delete(index);
+        index--;
+      end
+    endfunction
+
+    function void snooped(line_t line, logic [7:0] targets, longint at_edge);
+      drop(line, targets);
+      snooped_at[line] = at_edge;
+    endfunction
+
+    function longint grant_edge(line_t line);
+      return granted_at.exists(line) ? granted_at[line] : -1;
+    endfunction
+
+    function longint snoop_edge(line_t line);
+      return snooped_at.exists(line) ? snooped_at[line] : -1;
+    endfunction
+
+    function void held_lines(ref line_t lines[$]);
+      lines.delete();
+      foreach (holders[line]) lines.push_back(line);
     endfunction
 
   endclass

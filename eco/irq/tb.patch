@@ -33,15 +33,15 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      .test_mode          (test_mode),
      .scan_en            (scan_en),
      .scan_in            (scan_in),
-@@ -207,6 +214,7 @@
+@@ -219,6 +226,7 @@
            if (sample_edge >= no_handshake_from && sample_edge <= no_handshake_to)
              scoreboard.fail($sformatf("port %0d: lookup accepted %s", port, no_handshake_reason));
            scoreboard.accept(offered_id[port], offered_tag[port], sample_edge);
 +          irq_lookup_accepted(offered_id[port], sample_edge);
+           if (home_enabled) home.accepted(scoreboard.requests[offered_id[port]]);
            offering[port] = 1'b0;
          end
-       end
-@@ -232,6 +240,237 @@
+@@ -283,6 +291,237 @@
    endfunction
  
    // ==========================================================================
@@ -279,7 +279,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    // Helpers
    // ==========================================================================
  
-@@ -341,12 +580,14 @@
+@@ -392,12 +631,14 @@
    task automatic reg_read(logic [11:0] offset, output logic [31:0] data);
      bit error;
      ahb.read(offset, data, error);
@@ -294,7 +294,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      if (error) fail($sformatf("register %03h: write answered ERROR", offset));
      registers.write(offset, data);
    endtask
-@@ -362,6 +603,7 @@
+@@ -413,6 +654,7 @@
      logic [31:0] data;
      bit          error;
      ahb.transfer(write, offset, size, 32'hFFFF_FFFF, data, error);
@@ -302,7 +302,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      if (!error) fail($sformatf("register %03h size %0d %s: expected ERROR, got OKAY", offset, size,
                                 write ? "write" : "read"));
    endtask
-@@ -419,6 +661,8 @@
+@@ -470,6 +712,8 @@
    task automatic finish();
      int errors;
      cycles(20);
@@ -311,7 +311,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      errors = scoreboard.errors + ahb.errors + receiver.errors;
      $display("lookups %0d, results %0d, back-invalidations %0d, parity messages %0d, ambiguous lines %0d",
               scoreboard.accepted, scoreboard.results, scoreboard.evictions, scoreboard.parity_log.size(),
-@@ -1741,11 +1985,16 @@
+@@ -1792,11 +2036,16 @@
    // Registers
    // ==========================================================================
  
@@ -328,7 +328,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    endtask
  
    task automatic test_registers();
-@@ -1764,6 +2013,7 @@
+@@ -1815,6 +2064,7 @@
      reg_expect(REG_LOOKUPS,       32'h0);
      reg_expect(REG_ERRORS,        32'h0);
      reg_expect(REG_WAKES,         32'h0);
@@ -336,7 +336,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect(REG_SLEEP_STATE,   32'hFFFF_FFFF);
      if (ahb.last_data_waits > 16)
        fail($sformatf("core-domain read took %0d wait states, limit 16", ahb.last_data_waits));
-@@ -1778,6 +2028,10 @@
+@@ -1829,6 +2079,10 @@
      config_write_check(REG_PREDICT_CTRL, 32'h0009_0720);
      config_write_check(REG_PREDICT_CTRL, 32'h0003_0D11);
      config_write_check(REG_PREDICT_CTRL, 32'h0008_0811);
@@ -347,7 +347,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect(REG_SLEEP_CTRL,   32'h0000_0A01);
      reg_expect(REG_PREDICT_CTRL, 32'h0008_0811);
  
-@@ -1788,8 +2042,13 @@
+@@ -1839,8 +2093,13 @@
      reg_expect_error(1'b1, REG_SLEEP_CTRL, 3'b001);
      reg_expect_error(1'b0, REG_STATUS,     3'b011);
      reg_expect(REG_SLEEP_CTRL, 32'h0000_0A01);
@@ -363,7 +363,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect_error(1'b0, 12'h100, 3'b010);
      reg_expect_error(1'b1, 12'hFFC, 3'b010);
      reg_expect_error(1'b0, 12'h006, 3'b010);
-@@ -2353,13 +2612,304 @@
+@@ -2723,13 +2982,304 @@
    endtask
  
    // ==========================================================================
@@ -666,47 +666,51 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      scoreboard          = new();
      registers           = new();
 +    interrupt           = new();
+     home                = new();
+     home_enabled        = 1'b0;
      gap_percent         = 0;
-     design_ready        = 1'b0;
-     next_fresh_tag      = 23'h1000;
-@@ -2391,25 +2941,42 @@
-       for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 0;
+@@ -2768,27 +3318,44 @@
+       for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 15;
      end
  
 +    // A comma-separated list runs its tests one after another
 +    split_tests(test_name, tests);
      start_up();
 -    case (test_name)
--      "directed":  test_directed();
--      "random":    test_random();
--      "races":     test_races();
--      "sleep":     test_sleep();
--      "parity":    test_parity();
--      "credits":   test_credits();
--      "registers": test_registers();
--      "mbist":     test_mbist();
--      "resets":    test_resets();
--      "latency":   test_latency();
--      "virus":     test_virus();
--      "slots":     test_slots();
--      default:     fail($sformatf("unknown test %s", test_name));
+-      "directed":      test_directed();
+-      "random":        test_random();
+-      "races":         test_races();
+-      "sleep":         test_sleep();
+-      "parity":        test_parity();
+-      "credits":       test_credits();
+-      "registers":     test_registers();
+-      "mbist":         test_mbist();
+-      "resets":        test_resets();
+-      "latency":       test_latency();
+-      "virus":         test_virus();
+-      "slots":         test_slots();
+-      "message_order": test_message_order();
+-      "inclusion":     test_inclusion();
+-      default:         fail($sformatf("unknown test %s", test_name));
 -    endcase
 +    foreach (tests[index]) begin
 +      case (tests[index])
-+        "directed":  test_directed();
-+        "random":    test_random();
-+        "races":     test_races();
-+        "sleep":     test_sleep();
-+        "parity":    test_parity();
-+        "credits":   test_credits();
-+        "registers": test_registers();
-+        "mbist":     test_mbist();
-+        "resets":    test_resets();
-+        "latency":   test_latency();
-+        "virus":     test_virus();
-+        "slots":     test_slots();
-+        "irq":       test_irq();
-+        default:     fail($sformatf("unknown test %s", tests[index]));
++        "directed":      test_directed();
++        "random":        test_random();
++        "races":         test_races();
++        "sleep":         test_sleep();
++        "parity":        test_parity();
++        "credits":       test_credits();
++        "registers":     test_registers();
++        "mbist":         test_mbist();
++        "resets":        test_resets();
++        "latency":       test_latency();
++        "virus":         test_virus();
++        "slots":         test_slots();
++        "message_order": test_message_order();
++        "inclusion":     test_inclusion();
++        "irq":           test_irq();
++        default:         fail($sformatf("unknown test %s", tests[index]));
 +      endcase
 +    end
      finish();
@@ -768,9 +772,9 @@ diff -ruN a/tb/hts_ahb_master.sv b/tb/hts_ahb_master.sv
 diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
 --- a/tb/hts_invalidate_receiver.sv	2026-12-22 01:01:52.516435397 +0000
 +++ b/tb/hts_invalidate_receiver.sv	2026-12-22 01:02:09.942415255 +0000
-@@ -36,6 +36,12 @@
-   int     errors;
-   longint edge_count;
+@@ -57,6 +57,12 @@
+   int          errors;
+   longint      edge_count;
  
 +  // The filter's credit counter as the port shows it, and the edges at which
 +  // a credit found it at 15 with no message
@@ -781,32 +785,32 @@ diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
    initial begin
      for (int channel = 0; channel < CHANNELS; channel++) begin
        depth[channel]          = 8;
-@@ -48,6 +54,8 @@
-       active_seen[channel]    = 1'b0;
+@@ -70,6 +76,8 @@
        received[channel]       = 0;
        resets[channel]         = 0;
+       head_held[channel]      = 1'b0;
 +      counter[channel]        = 0;
 +      overflows[channel]      = 0;
      end
-     pulse_while_inactive = 1'b0;
-     judging              = 1'b0;
-@@ -83,6 +91,7 @@
+     hold_for_transactions = 1'b0;
+     log_completions       = 1'b0;
+@@ -109,6 +117,7 @@
          active_seen[channel] = 1'b0;
          owed[channel]        = 0;
          available[channel]   = 0;
 +        counter[channel]     = 0;
          due[channel].delete();
-         if (invalidate_valid[channel] === 1'b1) begin
-           errors++;
-@@ -106,6 +115,7 @@
+         due_address[channel].delete();
+         due_targets[channel].delete();
+@@ -135,6 +144,7 @@
            $display("ERROR: channel %0d sends without a credit", channel);
          end
          available[channel]--;
 +        counter[channel]--;
          received[channel]++;
          due[channel].push_back(next_edge + $urandom_range(done_delay_max, done_delay_min));
-       end
-@@ -125,6 +135,13 @@
+         due_address[channel].push_back(invalidate_addr[40*channel +: 40]);
+@@ -168,6 +178,13 @@
          else extra_credits[channel]--;
          invalidate_credit[channel] = 1'b1;
          available[channel]++;

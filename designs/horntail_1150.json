@@ -88,7 +88,8 @@
       "+test=slots +seed=2",
       "+test=slots +seed=3",
       "+test=message_order",
-      "+test=inclusion"
+      "+test=inclusion",
+      "+test=bus_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -53,6 +53,7 @@ module horntail_tb;
   logic                    ahb_hwrite;
   logic [2:0]              ahb_hsize;
   logic [31:0]             ahb_hwdata;
+  logic                    ahb_hready;
   logic                    ahb_hreadyout;
   logic                    ahb_hresp;
   logic [31:0]             ahb_hrdata;
@@ -91,7 +92,7 @@ module horntail_tb;
     .ahb_hwrite         (ahb_hwrite),
     .ahb_hsize          (ahb_hsize),
     .ahb_hwdata         (ahb_hwdata),
-    .ahb_hready         (ahb_hreadyout),
+    .ahb_hready         (ahb_hready),
     .ahb_hreadyout      (ahb_hreadyout),
     .ahb_hresp          (ahb_hresp),
     .ahb_hrdata         (ahb_hrdata),
@@ -112,6 +113,7 @@ module horntail_tb;
     .hwrite    (ahb_hwrite),
     .hsize     (ahb_hsize),
     .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
     .hreadyout (ahb_hreadyout),
     .hresp     (ahb_hresp),
     .hrdata    (ahb_hrdata)
@@ -2723,6 +2725,182 @@ module horntail_tb;
   endtask
 
   // ==========================================================================
+  // Register bus around an AHB reset
+  // ==========================================================================
+
+  // Slaves of the bench's bus
+  localparam int BUS_BLOCK     = 0;
+  localparam int BUS_RESPONDER = 1;
+
+  // Fabric edges of the last AHB reset: F, the first edge that samples
+  // ahb_rst_n low, and R, the first that samples it high
+  longint ahb_fall_edge   = 0;
+  longint ahb_rise_edge   = 0;
+  bit     judge_bus_reset = 1'b0;
+  int     low_in_reset    = 0;
+  int     bus_cases       = 0;
+  int     writes_lost     = 0;
+
+  always @(negedge ahb_rst_n) begin
+    ahb_fall_edge = ahb.edge_count + 1;
+    ahb_rise_edge = 64'sh7FFF_FFFF_FFFF_FFFF;
+    low_in_reset  = 0;
+  end
+
+  always @(posedge ahb_rst_n) ahb_rise_edge = ahb.edge_count + 1;
+
+  // The synchronizer holds the slave in reset from edge F+1 to edge R+1. The
+  // cycles after edges F+2 to R are judged, which allows the synchronizer one
+  // edge more on entry.
+  always @(negedge ahb_clk) begin
+    if (judge_bus_reset && ahb.edge_count >= ahb_fall_edge + 2 && ahb.edge_count <= ahb_rise_edge) begin
+      if (ahb_hreadyout !== 1'b1) low_in_reset++;
+      if (ahb.edge_count == ahb_rise_edge && low_in_reset != 0)
+        fail($sformatf("ahb_hreadyout low in %0d of the %0d fabric cycles after edges %0d to %0d, while the synchronized AHB reset holds the slave",
+                       low_in_reset, ahb_rise_edge - ahb_fall_edge - 1, ahb_fall_edge + 2, ahb_rise_edge));
+    end
+  end
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(negedge ahb_clk);
+  endtask
+
+  // Write effect after the reset
+  task automatic expect_write_kept(logic [11:0] offset, logic [31:0] data, bit error, string where);
+    logic [31:0] expected;
+    logic [31:0] value;
+    bus_cases++;
+    registers.reset();
+    if (error) fail($sformatf("write of %08h to %03h %s answered ERROR", data, offset, where));
+    else registers.write(offset, data);
+    void'(registers.local_value(offset, expected));
+    reg_read(offset, value);
+    if (value !== expected) begin
+      writes_lost++;
+      fail($sformatf("write of %08h to %03h %s, %s, but the register reads %08h", data, offset, where,
+                     error ? "ERROR" : "OKAY", value));
+    end
+  endtask
+
+  // Input A: the block alone is reset while the responder owns the bus, and
+  // a read of the responder ends its data phase at the edge that takes the
+  // write's address phase
+  task automatic write_into_block_reset(int waits, logic [11:0] offset, logic [31:0] data, int hold);
+    bit     error;
+    longint address_edge;
+    ahb.idle_target = BUS_RESPONDER;
+    fabric_cycles(2);
+    ahb_rst_n = 1'b0;
+    fabric_cycles(6);
+    ahb.responder_waits = waits;
+    fork
+      ahb.responder_read_then_write(offset, data, error);
+      begin
+        fabric_cycles(hold - 6);
+        ahb_rst_n = 1'b1;
+      end
+    join
+    address_edge    = ahb.address_edge;
+    ahb.idle_target = BUS_BLOCK;
+    fabric_cycles(4);
+    if (address_edge >= ahb_fall_edge + 2 && address_edge <= ahb_rise_edge && ahb.end_edge != address_edge + 1)
+      fail($sformatf("write to %03h taken at edge %0d in the AHB reset (F %0d, R %0d) ended at %0d, not at once", offset,
+                     address_edge, ahb_fall_edge, ahb_rise_edge, ahb.end_edge));
+    expect_write_kept(offset, data, error, $sformatf("taken at edge F+%0d and ended at F+%0d (R is F+%0d)",
+                                                     address_edge - ahb_fall_edge, ahb.end_edge - ahb_fall_edge,
+                                                     ahb_rise_edge - ahb_fall_edge));
+  endtask
+
+  // Input B: the master shares the block's reset and starts a transfer at
+  // once after R, with the responder or the block owning the data phase
+  task automatic shared_reset(int owner, int rise_step, int delay, output longint rise);
+    bit          error;
+    logic [31:0] ignored;
+    ahb.idle_target = owner;
+    if (owner == BUS_RESPONDER) ahb.transfer(1'b0, 12'h000, 3'b010, 32'h0, ignored, error, BUS_RESPONDER);
+    @(negedge ahb_clk);
+    ahb_rst_n = 1'b0;
+    ahb.reset_bus();
+    fabric_cycles(8);
+
+    // Release between edges
+    @(posedge ahb_clk);
+    #(ahb_period_ns * (0.1 + 0.25 * rise_step));
+    ahb_rst_n = 1'b1;
+    @(posedge ahb_clk);
+    rise = ahb_rise_edge;
+    repeat (delay) @(posedge ahb_clk);
+  endtask
+
+  function automatic string shared_reset_case(int owner, int rise_step, int delay, longint rise);
+    if (owner == BUS_RESPONDER && ahb.address_edge != rise + 1 + delay)
+      fail($sformatf("transfer taken at edge R+%0d, arranged for R+%0d", ahb.address_edge - rise, 1 + delay));
+    ahb.idle_target = BUS_BLOCK;
+    return $sformatf("taken at edge R+%0d and ended at R+%0d with the %s owning the data phase, released %0.2f ns after an edge",
+                     ahb.address_edge - rise, ahb.end_edge - rise, owner == BUS_RESPONDER ? "responder" : "block",
+                     ahb_period_ns * (0.1 + 0.25 * rise_step));
+  endfunction
+
+  task automatic write_after_shared_reset(int owner, int rise_step, int delay, logic [31:0] data);
+    bit     error;
+    longint rise;
+    string  where;
+    shared_reset(owner, rise_step, delay, rise);
+    ahb.write(REG_SLEEP_CTRL, data, error);
+    where = shared_reset_case(owner, rise_step, delay, rise);
+    fabric_cycles(4);
+    expect_write_kept(REG_SLEEP_CTRL, data, error, where);
+  endtask
+
+  // Read at R+1
+  task automatic read_after_shared_reset(int rise_step, logic [11:0] offset);
+    bit          error;
+    longint      rise;
+    string       where;
+    logic [31:0] value;
+    logic [31:0] expected;
+    shared_reset(BUS_RESPONDER, rise_step, 0, rise);
+    ahb.read(offset, value, error);
+    where = shared_reset_case(BUS_RESPONDER, rise_step, 0, rise);
+    bus_cases++;
+    registers.reset();
+    void'(registers.local_value(offset, expected));
+    if (error || value !== expected)
+      fail($sformatf("read of %03h %s, %s with %08h, expected %08h", offset, where, error ? "ERROR" : "OKAY", value,
+                     expected));
+    fabric_cycles(4);
+  endtask
+
+  task automatic test_bus_reset();
+    watchdog_cycles = 30000;
+    judge_bus_reset = 1'b1;
+
+    // Input B: the eight cases at R+1, then R+2 and a bus of one slave
+    for (int rise_step = 0; rise_step < 4; rise_step++) begin
+      write_after_shared_reset(BUS_RESPONDER, rise_step, 0, 32'h0000_0500);
+      write_after_shared_reset(BUS_RESPONDER, rise_step, 0, 32'h0000_0501);
+    end
+    read_after_shared_reset(0, REG_SLEEP_CTRL);
+    read_after_shared_reset(2, REG_ID);
+    for (int rise_step = 0; rise_step < 2; rise_step++) begin
+      write_after_shared_reset(BUS_RESPONDER, rise_step, 1, 32'h0000_0500);
+      write_after_shared_reset(BUS_RESPONDER, rise_step, 1, 32'h0000_0501);
+      write_after_shared_reset(BUS_BLOCK, rise_step, 0, 32'h0000_0500);
+      write_after_shared_reset(BUS_BLOCK, rise_step, 0, 32'h0000_0501);
+    end
+
+    // Input A, the write's address phase from edge F+8 of a 16-cycle reset
+    // to edge R+4
+    for (int waits = 0; waits <= 12; waits++) begin
+      if (waits % 3 == 2) write_into_block_reset(waits, REG_PREDICT_CTRL, 32'h0004_0510, 16);
+      else write_into_block_reset(waits, REG_SLEEP_CTRL, waits % 2 == 0 ? 32'h0000_0501 : 32'h0000_0500, 16);
+    end
+    judge_bus_reset = 1'b0;
+    $display("bus reset: %0d transfers around an AHB reset, %0d writes lost, %0d transfers of the responder", bus_cases,
+             writes_lost, ahb.responder_transfers);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2784,6 +2962,7 @@ module horntail_tb;
       "slots":         test_slots();
       "message_order": test_message_order();
       "inclusion":     test_inclusion();
+      "bus_reset":     test_bus_reset();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

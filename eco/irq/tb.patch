@@ -17,7 +17,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
  
    // ==========================================================================
    // Design
-@@ -56,6 +61,7 @@
+@@ -57,6 +62,7 @@
    logic                    ahb_hreadyout;
    logic                    ahb_hresp;
    logic [31:0]             ahb_hrdata;
@@ -25,7 +25,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    logic                    test_mode  = 1'b0;
    logic                    scan_en    = 1'b0;
    logic [19:0]             scan_in    = '0;
-@@ -95,6 +101,7 @@
+@@ -96,6 +102,7 @@
      .ahb_hreadyout      (ahb_hreadyout),
      .ahb_hresp          (ahb_hresp),
      .ahb_hrdata         (ahb_hrdata),
@@ -33,7 +33,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      .test_mode          (test_mode),
      .scan_en            (scan_en),
      .scan_in            (scan_in),
-@@ -219,6 +226,7 @@
+@@ -221,6 +228,7 @@
            if (sample_edge >= no_handshake_from && sample_edge <= no_handshake_to)
              scoreboard.fail($sformatf("port %0d: lookup accepted %s", port, no_handshake_reason));
            scoreboard.accept(offered_id[port], offered_tag[port], sample_edge);
@@ -41,7 +41,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
            if (home_enabled) home.accepted(scoreboard.requests[offered_id[port]]);
            offering[port] = 1'b0;
          end
-@@ -283,6 +291,237 @@
+@@ -285,6 +293,237 @@
    endfunction
  
    // ==========================================================================
@@ -279,7 +279,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    // Helpers
    // ==========================================================================
  
-@@ -392,12 +631,14 @@
+@@ -394,12 +633,14 @@
    task automatic reg_read(logic [11:0] offset, output logic [31:0] data);
      bit error;
      ahb.read(offset, data, error);
@@ -294,7 +294,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      if (error) fail($sformatf("register %03h: write answered ERROR", offset));
      registers.write(offset, data);
    endtask
-@@ -413,6 +654,7 @@
+@@ -415,6 +656,7 @@
      logic [31:0] data;
      bit          error;
      ahb.transfer(write, offset, size, 32'hFFFF_FFFF, data, error);
@@ -302,7 +302,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      if (!error) fail($sformatf("register %03h size %0d %s: expected ERROR, got OKAY", offset, size,
                                 write ? "write" : "read"));
    endtask
-@@ -470,6 +712,8 @@
+@@ -472,6 +714,8 @@
    task automatic finish();
      int errors;
      cycles(20);
@@ -311,7 +311,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      errors = scoreboard.errors + ahb.errors + receiver.errors;
      $display("lookups %0d, results %0d, back-invalidations %0d, parity messages %0d, ambiguous lines %0d",
               scoreboard.accepted, scoreboard.results, scoreboard.evictions, scoreboard.parity_log.size(),
-@@ -1792,11 +2036,16 @@
+@@ -1794,11 +2038,16 @@
    // Registers
    // ==========================================================================
  
@@ -328,7 +328,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    endtask
  
    task automatic test_registers();
-@@ -1815,6 +2064,7 @@
+@@ -1817,6 +2066,7 @@
      reg_expect(REG_LOOKUPS,       32'h0);
      reg_expect(REG_ERRORS,        32'h0);
      reg_expect(REG_WAKES,         32'h0);
@@ -336,7 +336,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect(REG_SLEEP_STATE,   32'hFFFF_FFFF);
      if (ahb.last_data_waits > 16)
        fail($sformatf("core-domain read took %0d wait states, limit 16", ahb.last_data_waits));
-@@ -1829,6 +2079,10 @@
+@@ -1831,6 +2081,10 @@
      config_write_check(REG_PREDICT_CTRL, 32'h0009_0720);
      config_write_check(REG_PREDICT_CTRL, 32'h0003_0D11);
      config_write_check(REG_PREDICT_CTRL, 32'h0008_0811);
@@ -347,7 +347,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect(REG_SLEEP_CTRL,   32'h0000_0A01);
      reg_expect(REG_PREDICT_CTRL, 32'h0008_0811);
  
-@@ -1839,8 +2093,13 @@
+@@ -1841,8 +2095,13 @@
      reg_expect_error(1'b1, REG_SLEEP_CTRL, 3'b001);
      reg_expect_error(1'b0, REG_STATUS,     3'b011);
      reg_expect(REG_SLEEP_CTRL, 32'h0000_0A01);
@@ -363,7 +363,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect_error(1'b0, 12'h100, 3'b010);
      reg_expect_error(1'b1, 12'hFFC, 3'b010);
      reg_expect_error(1'b0, 12'h006, 3'b010);
-@@ -2723,13 +2982,304 @@
+@@ -2901,13 +3160,300 @@
    endtask
  
    // ==========================================================================
@@ -373,10 +373,6 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +  localparam logic [5:0] ALL_ERRORS = 6'h3F;
 +
 +  int irq_round;
-+
-+  task automatic fabric_cycles(int count);
-+    repeat (count) @(negedge ahb_clk);
-+  endtask
 +
 +  // irq after the next fabric edge
 +  task automatic expect_irq_level(logic level, string what);
@@ -669,7 +665,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      home                = new();
      home_enabled        = 1'b0;
      gap_percent         = 0;
-@@ -2768,27 +3318,44 @@
+@@ -2946,28 +3492,45 @@
        for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 15;
      end
  
@@ -691,6 +687,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 -      "slots":         test_slots();
 -      "message_order": test_message_order();
 -      "inclusion":     test_inclusion();
+-      "bus_reset":     test_bus_reset();
 -      default:         fail($sformatf("unknown test %s", test_name));
 -    endcase
 +    foreach (tests[index]) begin
@@ -709,6 +706,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +        "slots":         test_slots();
 +        "message_order": test_message_order();
 +        "inclusion":     test_inclusion();
++        "bus_reset":     test_bus_reset();
 +        "irq":           test_irq();
 +        default:         fail($sformatf("unknown test %s", tests[index]));
 +      endcase
@@ -734,41 +732,32 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 diff -ruN a/tb/hts_ahb_master.sv b/tb/hts_ahb_master.sv
 --- a/tb/hts_ahb_master.sv	2026-12-22 01:01:52.516403303 +0000
 +++ b/tb/hts_ahb_master.sv	2026-12-22 01:02:13.285553006 +0000
-@@ -26,6 +26,18 @@
+@@ -33,11 +33,12 @@
    int last_data_waits   = 0;
    bit error_first_cycle = 1'b0;
  
-+  // Rising edges of clk, and the edges of the last transfer that sampled its
-+  // address phase and ended its data phase
+-  // Rising edges of clk, and the edges of the last transfer that sampled its
+-  // address phase and ended its data phase
+-  longint edge_count   = 0;
+-  longint address_edge = -1;
+-  longint end_edge     = -1;
++  // Rising edges of clk and the time of the last, and the edges of the last
++  // transfer that sampled its address phase and ended its data phase
 +  longint  edge_count   = 0;
 +  realtime edge_time    = 0.0;
 +  longint  address_edge = -1;
 +  longint  end_edge     = -1;
-+
-+  always @(posedge clk) begin
-+    edge_count++;
-+    edge_time = $realtime;
-+  end
-+
-   initial begin
-     hsel   = 1'b0;
-     haddr  = '0;
-@@ -65,6 +77,7 @@
-         break;
-       end
-     end
-+    address_edge = edge_count + 1;
  
-     // Data phase
-     last_data_waits = 0;
-@@ -74,6 +87,7 @@
-     hwdata = write ? write_data : 32'h0;
-     forever begin
-       if (hreadyout === 1'b1) begin
-+        end_edge  = edge_count + 1;
-         read_data = hrdata;
-         if (hresp === 1'b1) begin
-           error = 1'b1;
+   // Decoder and data phase owner. An idle cycle's data phase belongs to
+   // idle_target, the block unless a test moves it.
+@@ -65,6 +66,7 @@
+ 
+   always @(posedge clk) begin
+     edge_count++;
++    edge_time = $realtime;
+     if (hready === 1'b1) owner <= htrans[1] ? address_target : idle_target;
+     if (hready === 1'b1 && htrans[1] && address_target == RESPONDER) begin
+       responder_left      <= responder_waits;
 diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
 --- a/tb/hts_invalidate_receiver.sv	2026-12-22 01:01:52.516435397 +0000
 +++ b/tb/hts_invalidate_receiver.sv	2026-12-22 01:02:09.942415255 +0000

@@ -83,7 +83,13 @@
       "+test=mbist",
       "+test=resets",
       "+test=latency",
-      "+test=virus"
+      "+test=virus",
+      "+test=slots",
+      "+test=slots +seed=2",
+      "+test=slots +seed=3",
+      "+test=message_order",
+      "+test=inclusion",
+      "+test=bus_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,7 +17,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
  
    // ==========================================================================
    // Design
-@@ -56,6 +61,7 @@
+@@ -57,6 +62,7 @@
    logic                    ahb_hreadyout;
    logic                    ahb_hresp;
    logic [31:0]             ahb_hrdata;
@@ -25,7 +25,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    logic                    test_mode  = 1'b0;
    logic                    scan_en    = 1'b0;
    logic [19:0]             scan_in    = '0;
-@@ -95,6 +101,7 @@
+@@ -96,6 +102,7 @@
      .ahb_hreadyout      (ahb_hreadyout),
      .ahb_hresp          (ahb_hresp),
      .ahb_hrdata         (ahb_hrdata),
@@ -33,15 +33,15 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      .test_mode          (test_mode),
      .scan_en            (scan_en),
      .scan_in            (scan_in),
-@@ -207,6 +214,7 @@
+@@ -221,6 +228,7 @@
            if (sample_edge >= no_handshake_from && sample_edge <= no_handshake_to)
              scoreboard.fail($sformatf("port %0d: lookup accepted %s", port, no_handshake_reason));
            scoreboard.accept(offered_id[port], offered_tag[port], sample_edge);
 +          irq_lookup_accepted(offered_id[port], sample_edge);
+           if (home_enabled) home.accepted(scoreboard.requests[offered_id[port]]);
            offering[port] = 1'b0;
          end
-       end
-@@ -232,6 +240,237 @@
+@@ -285,6 +293,237 @@
    endfunction
  
    // ==========================================================================
@@ -279,7 +279,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    // Helpers
    // ==========================================================================
  
-@@ -341,12 +580,14 @@
+@@ -394,12 +633,14 @@
    task automatic reg_read(logic [11:0] offset, output logic [31:0] data);
      bit error;
      ahb.read(offset, data, error);
@@ -294,7 +294,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      if (error) fail($sformatf("register %03h: write answered ERROR", offset));
      registers.write(offset, data);
    endtask
-@@ -362,6 +603,7 @@
+@@ -415,6 +656,7 @@
      logic [31:0] data;
      bit          error;
      ahb.transfer(write, offset, size, 32'hFFFF_FFFF, data, error);
@@ -302,7 +302,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      if (!error) fail($sformatf("register %03h size %0d %s: expected ERROR, got OKAY", offset, size,
                                 write ? "write" : "read"));
    endtask
-@@ -419,6 +661,8 @@
+@@ -472,6 +714,8 @@
    task automatic finish();
      int errors;
      cycles(20);
@@ -311,7 +311,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      errors = scoreboard.errors + ahb.errors + receiver.errors;
      $display("lookups %0d, results %0d, back-invalidations %0d, parity messages %0d, ambiguous lines %0d",
               scoreboard.accepted, scoreboard.results, scoreboard.evictions, scoreboard.parity_log.size(),
-@@ -1741,11 +1985,16 @@
+@@ -1794,11 +2038,16 @@
    // Registers
    // ==========================================================================
  
@@ -328,7 +328,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    endtask
  
    task automatic test_registers();
-@@ -1764,6 +2013,7 @@
+@@ -1817,6 +2066,7 @@
      reg_expect(REG_LOOKUPS,       32'h0);
      reg_expect(REG_ERRORS,        32'h0);
      reg_expect(REG_WAKES,         32'h0);
@@ -336,7 +336,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect(REG_SLEEP_STATE,   32'hFFFF_FFFF);
      if (ahb.last_data_waits > 16)
        fail($sformatf("core-domain read took %0d wait states, limit 16", ahb.last_data_waits));
-@@ -1778,6 +2028,10 @@
+@@ -1831,6 +2081,10 @@
      config_write_check(REG_PREDICT_CTRL, 32'h0009_0720);
      config_write_check(REG_PREDICT_CTRL, 32'h0003_0D11);
      config_write_check(REG_PREDICT_CTRL, 32'h0008_0811);
@@ -347,7 +347,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect(REG_SLEEP_CTRL,   32'h0000_0A01);
      reg_expect(REG_PREDICT_CTRL, 32'h0008_0811);
  
-@@ -1788,8 +2042,13 @@
+@@ -1841,8 +2095,13 @@
      reg_expect_error(1'b1, REG_SLEEP_CTRL, 3'b001);
      reg_expect_error(1'b0, REG_STATUS,     3'b011);
      reg_expect(REG_SLEEP_CTRL, 32'h0000_0A01);
@@ -363,7 +363,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect_error(1'b0, 12'h100, 3'b010);
      reg_expect_error(1'b1, 12'hFFC, 3'b010);
      reg_expect_error(1'b0, 12'h006, 3'b010);
-@@ -2317,13 +2576,304 @@
+@@ -2901,13 +3160,300 @@
    endtask
  
    // ==========================================================================
@@ -373,10 +373,6 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +  localparam logic [5:0] ALL_ERRORS = 6'h3F;
 +
 +  int irq_round;
-+
-+  task automatic fabric_cycles(int count);
-+    repeat (count) @(negedge ahb_clk);
-+  endtask
 +
 +  // irq after the next fabric edge
 +  task automatic expect_irq_level(logic level, string what);
@@ -666,45 +662,53 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      scoreboard          = new();
      registers           = new();
 +    interrupt           = new();
+     home                = new();
+     home_enabled        = 1'b0;
      gap_percent         = 0;
-     design_ready        = 1'b0;
-     next_fresh_tag      = 23'h1000;
-@@ -2355,24 +2905,41 @@
-       for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 0;
+@@ -2946,28 +3492,45 @@
+       for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 15;
      end
  
 +    // A comma-separated list runs its tests one after another
 +    split_tests(test_name, tests);
      start_up();
 -    case (test_name)
--      "directed":  test_directed();
--      "random":    test_random();
--      "races":     test_races();
--      "sleep":     test_sleep();
--      "parity":    test_parity();
--      "credits":   test_credits();
--      "registers": test_registers();
--      "mbist":     test_mbist();
--      "resets":    test_resets();
--      "latency":   test_latency();
--      "virus":     test_virus();
--      default:     fail($sformatf("unknown test %s", test_name));
+-      "directed":      test_directed();
+-      "random":        test_random();
+-      "races":         test_races();
+-      "sleep":         test_sleep();
+-      "parity":        test_parity();
+-      "credits":       test_credits();
+-      "registers":     test_registers();
+-      "mbist":         test_mbist();
+-      "resets":        test_resets();
+-      "latency":       test_latency();
+-      "virus":         test_virus();
+-      "slots":         test_slots();
+-      "message_order": test_message_order();
+-      "inclusion":     test_inclusion();
+-      "bus_reset":     test_bus_reset();
+-      default:         fail($sformatf("unknown test %s", test_name));
 -    endcase
 +    foreach (tests[index]) begin
 +      case (tests[index])
-+        "directed":  test_directed();
-+        "random":    test_random();
-+        "races":     test_races();
-+        "sleep":     test_sleep();
-+        "parity":    test_parity();
-+        "credits":   test_credits();
-+        "registers": test_registers();
-+        "mbist":     test_mbist();
-+        "resets":    test_resets();
-+        "latency":   test_latency();
-+        "virus":     test_virus();
-+        "irq":       test_irq();
-+        default:     fail($sformatf("unknown test %s", tests[index]));
++        "directed":      test_directed();
++        "random":        test_random();
++        "races":         test_races();
++        "sleep":         test_sleep();
++        "parity":        test_parity();
++        "credits":       test_credits();
++        "registers":     test_registers();
++        "mbist":         test_mbist();
++        "resets":        test_resets();
++        "latency":       test_latency();
++        "virus":         test_virus();
++        "slots":         test_slots();
++        "message_order": test_message_order();
++        "inclusion":     test_inclusion();
++        "bus_reset":     test_bus_reset();
++        "irq":           test_irq();
++        default:         fail($sformatf("unknown test %s", tests[index]));
 +      endcase
 +    end
      finish();
@@ -728,47 +732,38 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 diff -ruN a/tb/hts_ahb_master.sv b/tb/hts_ahb_master.sv
 --- a/tb/hts_ahb_master.sv	2026-12-22 01:01:52.516403303 +0000
 +++ b/tb/hts_ahb_master.sv	2026-12-22 01:02:13.285553006 +0000
-@@ -26,6 +26,18 @@
+@@ -33,11 +33,12 @@
    int last_data_waits   = 0;
    bit error_first_cycle = 1'b0;
  
-+  // Rising edges of clk, and the edges of the last transfer that sampled its
-+  // address phase and ended its data phase
+-  // Rising edges of clk, and the edges of the last transfer that sampled its
+-  // address phase and ended its data phase
+-  longint edge_count   = 0;
+-  longint address_edge = -1;
+-  longint end_edge     = -1;
++  // Rising edges of clk and the time of the last, and the edges of the last
++  // transfer that sampled its address phase and ended its data phase
 +  longint  edge_count   = 0;
 +  realtime edge_time    = 0.0;
 +  longint  address_edge = -1;
 +  longint  end_edge     = -1;
-+
-+  always @(posedge clk) begin
-+    edge_count++;
-+    edge_time = $realtime;
-+  end
-+
-   initial begin
-     hsel   = 1'b0;
-     haddr  = '0;
-@@ -65,6 +77,7 @@
-         break;
-       end
-     end
-+    address_edge = edge_count + 1;
  
-     // Data phase
-     last_data_waits = 0;
-@@ -74,6 +87,7 @@
-     hwdata = write ? write_data : 32'h0;
-     forever begin
-       if (hreadyout === 1'b1) begin
-+        end_edge  = edge_count + 1;
-         read_data = hrdata;
-         if (hresp === 1'b1) begin
-           error = 1'b1;
+   // Decoder and data phase owner. An idle cycle's data phase belongs to
+   // idle_target, the block unless a test moves it.
+@@ -65,6 +66,7 @@
+ 
+   always @(posedge clk) begin
+     edge_count++;
++    edge_time = $realtime;
+     if (hready === 1'b1) owner <= htrans[1] ? address_target : idle_target;
+     if (hready === 1'b1 && htrans[1] && address_target == RESPONDER) begin
+       responder_left      <= responder_waits;
 diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
 --- a/tb/hts_invalidate_receiver.sv	2026-12-22 01:01:52.516435397 +0000
 +++ b/tb/hts_invalidate_receiver.sv	2026-12-22 01:02:09.942415255 +0000
-@@ -36,6 +36,12 @@
-   int     errors;
-   longint edge_count;
+@@ -57,6 +57,12 @@
+   int          errors;
+   longint      edge_count;
  
 +  // The filter's credit counter as the port shows it, and the edges at which
 +  // a credit found it at 15 with no message
@@ -779,32 +774,32 @@ diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
    initial begin
      for (int channel = 0; channel < CHANNELS; channel++) begin
        depth[channel]          = 8;
-@@ -48,6 +54,8 @@
-       active_seen[channel]    = 1'b0;
+@@ -70,6 +76,8 @@
        received[channel]       = 0;
        resets[channel]         = 0;
+       head_held[channel]      = 1'b0;
 +      counter[channel]        = 0;
 +      overflows[channel]      = 0;
      end
-     pulse_while_inactive = 1'b0;
-     judging              = 1'b0;
-@@ -83,6 +91,7 @@
+     hold_for_transactions = 1'b0;
+     log_completions       = 1'b0;
+@@ -109,6 +117,7 @@
          active_seen[channel] = 1'b0;
          owed[channel]        = 0;
          available[channel]   = 0;
 +        counter[channel]     = 0;
          due[channel].delete();
-         if (invalidate_valid[channel] === 1'b1) begin
-           errors++;
-@@ -106,6 +115,7 @@
+         due_address[channel].delete();
+         due_targets[channel].delete();
+@@ -135,6 +144,7 @@
            $display("ERROR: channel %0d sends without a credit", channel);
          end
          available[channel]--;
 +        counter[channel]--;
          received[channel]++;
          due[channel].push_back(next_edge + $urandom_range(done_delay_max, done_delay_min));
-       end
-@@ -125,6 +135,13 @@
+         due_address[channel].push_back(invalidate_addr[40*channel +: 40]);
+@@ -168,6 +178,13 @@
          else extra_credits[channel]--;
          invalidate_credit[channel] = 1'b1;
          available[channel]++;

@@ -40,10 +40,24 @@ module hts_result_merge
   logic [PRESENCE_W-1:0][TARGETS-1:0]        stored_presence;
 
   logic [PORTS-1:0][SLOTS-1:0]               port_filled;
+  logic [PORTS-1:0][SLOTS-1:0]               lowest;
+  logic [PORTS-1:0][SLOTS-1:0]               following;
+  logic [PORTS-1:0][SLOTS-1:0]               next_pick;
+  logic [PORTS-1:0]                          next_valid;
   logic [PORTS-1:0][SLOTS-1:0]               pick;
   logic [PORTS-1:0][REQ_TAG_W-1:0]           pick_tag;
   logic [PORTS-1:0]                          pick_hit;
   logic [PORTS-1:0][PRESENCE_W-1:0]          pick_presence;
+
+  // Ones from the lowest set bit upwards
+  function automatic logic [SLOTS-1:0] reach_up(input logic [SLOTS-1:0] bits);
+    logic [SLOTS-1:0] reach;
+    reach = bits;
+    for (int step = 1; step < SLOTS; step = step * 2) begin
+      reach = reach | (reach << step);
+    end
+    return reach;
+  endfunction
 
   // Decode of {port, slot} per lane, the only logic behind the slice pins
   always_comb begin
@@ -82,13 +96,18 @@ module hts_result_merge
     end
   end
 
-  // Lowest filled slot of each port
+  // Round-robin launch. The first slot left filled above a launch is chosen a
+  // cycle ahead and launched next, so the launch path is one select longer than
+  // a lowest-first search. When none is left above, the lowest filled slot
+  // starts the next round. A filled slot thus waits behind 15 launches at most.
   assign port_filled = filled;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      pick[p]     = port_filled[p] & (~port_filled[p] + SLOTS'(1));
-      pick_tag[p] = '0;
+      lowest[p]    = port_filled[p] & (~port_filled[p] + SLOTS'(1));
+      pick[p]      = next_valid[p] ? next_pick[p] : lowest[p];
+      following[p] = port_filled[p] & (next_valid[p] ? reach_up(next_pick[p]) << 1 : ~lowest[p]);
+      pick_tag[p]  = '0;
       for (int i = 0; i < SLOTS; i++) begin
         pick_tag[p] = pick_tag[p] | ({REQ_TAG_W{pick[p][i]}} & slot_tag[p][i]);
       end
@@ -100,6 +119,19 @@ module hts_result_merge
   end
 
   assign slot_release = pick;
+
+  // Next launch, the first slot left filled above this one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_pick  <= '0;
+      next_valid <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        next_pick[p]  <= following[p] & (~following[p] + SLOTS'(1));
+        next_valid[p] <= |following[p];
+      end
+    end
+  end
 
   // Port output registers (edge 9)
   always_ff @(posedge clk) begin

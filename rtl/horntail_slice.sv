@@ -111,6 +111,7 @@ module horntail_slice
   logic [BANKS-1:0][TAG_W-1:0]             stage_tag;
   logic [BANKS-1:0][SET_W-1:0]             stage_set;
   logic [BANKS-1:0][3:0]                   stage_index;
+  logic [BANKS-1:0][3:0]                   stage_wait;
   logic [BANKS-1:0][TAG_W-1:0]             lane_tag;
   logic [BANKS-1:0][SET_W-1:0]             lane_set;
   logic [BANKS-1:0][INVALIDATE_DEPTH-1:0]  lane_pending;
@@ -168,6 +169,7 @@ module horntail_slice
       .stage_tag          (stage_tag[b]),
       .stage_set          (stage_set[b]),
       .stage_index        (stage_index[b]),
+      .stage_wait         (stage_wait[b]),
       .lane_pending       (lane_pending[b]),
       .done_valid         (done_valid),
       .done_index         (done_index),
@@ -199,6 +201,7 @@ module horntail_slice
     .stage_tag      (stage_tag),
     .stage_set      (stage_set),
     .stage_index    (stage_index),
+    .stage_wait     (stage_wait),
     .lane_tag       (lane_tag),
     .lane_set       (lane_set),
     .lane_pending   (lane_pending),

@@ -62,6 +62,7 @@ module hts_bank
   input  logic [TAG_W-1:0]             stage_tag,
   input  logic [SET_W-1:0]             stage_set,
   input  logic [3:0]                   stage_index,
+  output logic [3:0]                   stage_wait,
   input  logic [INVALIDATE_DEPTH-1:0]  lane_pending,
   input  logic                         done_valid,
   input  logic [3:0]                   done_index,
@@ -182,6 +183,10 @@ module hts_bank
   logic                         recovery_push;
   logic [TAG_W-1:0]             recovery_push_tag;
   logic [SET_W-1:0]             recovery_push_set;
+
+  // Recent merges
+  logic [MERGE_HISTORY-1:0]                  history_valid;
+  logic [MERGE_HISTORY-1:0][LANE_LINE_W-1:0] history_line;
 
   // --------------------------------------------------------------------------
   // Entry stage
@@ -517,5 +522,35 @@ module hts_bank
 
   assign idle = queue_empty & ~s4_valid & ~s5_valid & ~s6_valid & ~|access_pending
               & deferred_empty & recovery_idle;
+
+  // --------------------------------------------------------------------------
+  // Merged lines
+  // --------------------------------------------------------------------------
+
+  // A staged message waits until the results of recent lookups of its line
+  // must have left their ports. The lookup that starts a parity recovery is
+  // left out, because its result answers every agent and its update keeps its
+  // own agent, and its 24 messages need not wait for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_valid <= '0;
+    end else begin
+      history_valid <= {history_valid[MERGE_HISTORY-2:0], s6_valid & ~recovery_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_line <= {history_line[MERGE_HISTORY-2:0], s6_tag, s6_set};
+  end
+
+  // The youngest lookup of the staged line sets its wait
+  always_comb begin
+    stage_wait = '0;
+    for (int age = MERGE_HISTORY - 1; age >= 0; age--) begin
+      if (history_valid[age] && history_line[age] == {stage_tag, stage_set}) begin
+        stage_wait = 4'(MERGE_HISTORY - age);
+      end
+    end
+  end
 
 endmodule

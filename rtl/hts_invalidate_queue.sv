@@ -23,6 +23,7 @@ module hts_invalidate_queue
   output logic [BANKS_PER_SLICE-1:0][TAG_W-1:0]            stage_tag,
   output logic [BANKS_PER_SLICE-1:0][SET_W-1:0]            stage_set,
   output logic [BANKS_PER_SLICE-1:0][3:0]                  stage_index,
+  input  logic [BANKS_PER_SLICE-1:0][3:0]                  stage_wait,
 
   // Lines held, for requests entering each bank
   input  logic [BANKS_PER_SLICE-1:0][TAG_W-1:0]            lane_tag,
@@ -50,6 +51,9 @@ module hts_invalidate_queue
   logic [DEPTH-1:0]                  held;
   logic [DEPTH-1:0][LINE_W-1:0]      entry_line;
   logic [DEPTH-1:0][PRESENCE_W-1:0]  entry_targets;
+  logic [DEPTH-1:0][3:0]             wait_count;
+  logic [DEPTH-1:0]                  waiting;
+  logic                              unsent;
   logic [BANKS-1:0][PRESENCE_W-1:0]  stage_targets;
   logic [PTR_W-1:0]                  tail;
   logic [PTR_W-1:0]                  tail_step;
@@ -162,11 +166,28 @@ module hts_invalidate_queue
     end
   end
 
-  // Head of the unsent messages
-  assign head_valid   = send_pointer != tail;
+  // Wait behind earlier results of the line, counted from the entry write
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < DEPTH; p++) begin
+      if (wait_count[p] != '0) begin
+        wait_count[p] <= wait_count[p] - 4'd1;
+      end
+      waiting[p] <= wait_count[p] > 4'd1;
+      for (int b = 0; b < BANKS; b++) begin
+        if (stage_valid[b] && stage_index[b] == 4'(p)) begin
+          wait_count[p] <= stage_wait[b];
+          waiting[p]    <= stage_wait[b] != '0;
+        end
+      end
+    end
+  end
+
+  // Head of the unsent messages, held back while it waits
+  assign unsent       = send_pointer != tail;
+  assign head_valid   = unsent & ~waiting[send_pointer[3:0]];
   assign head_line    = entry_line[send_pointer[3:0]];
   assign head_targets = entry_targets[send_pointer[3:0]];
-  assign unsent_empty = ~head_valid & ~|stage_valid;
+  assign unsent_empty = ~unsent & ~|stage_valid;
 
   // Lines held, including the push stage and excluding a completion this cycle
   always_comb begin

@@ -42,6 +42,12 @@ package hts_pkg;
   localparam int INVALIDATE_DEPTH = 16;
   localparam int WAKE_CYCLES      = 4;
 
+  // A result can leave its port up to 17 cycles after its merge, and a message
+  // reaches the channel pins 3 cycles after its push at the earliest. A message
+  // is therefore held behind lookups of its line merged in the 15 cycles up to
+  // its push, one cycle of margin included.
+  localparam int MERGE_HISTORY    = 15;
+
   // Address fields
   localparam int SLICE_LSB = 6;
   localparam int BANK_BIT  = 8;

@@ -2190,7 +2190,7 @@ module horntail_tb;
     ahb_rst_n = 1'b0;
     repeat (3) @(negedge ahb_clk);
     for (int index = 0; index < 3; index++) begin
-      if (ahb_hreadyout !== 1'b0) fail("ahb_hreadyout high while the AHB reset is asserted");
+      if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout low while the AHB reset is asserted");
       @(negedge ahb_clk);
     end
     ahb_rst_n = 1'b1;

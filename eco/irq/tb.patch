@@ -1,6 +1,217 @@
+diff -ruN a/model/hts_model_pkg.sv b/model/hts_model_pkg.sv
+--- a/model/hts_model_pkg.sv	2026-12-24 00:00:07.222081295 +0000
++++ b/model/hts_model_pkg.sv	2026-12-24 00:00:07.229742010 +0000
+@@ -36,6 +36,7 @@
+   localparam logic [11:0] REG_WAKES         = 12'h01C;
+   localparam logic [11:0] REG_ERRORS        = 12'h020;
+   localparam logic [11:0] REG_SLEEP_STATE   = 12'h024;
++  localparam logic [11:0] REG_IRQ_ENABLE    = 12'h028;
+ 
+   localparam logic [31:0] ID_VALUE = 32'h4854_5346;
+ 
+@@ -243,6 +244,7 @@
+     logic [1:0] threshold;
+     logic [3:0] window_exp;
+     logic [3:0] idle_exp;
++    logic [5:0] irq_enable;
+ 
+     function new();
+       reset();
+@@ -255,6 +257,7 @@
+       threshold      = 2'd1;
+       window_exp     = 4'd8;
+       idle_exp       = 4'd8;
++      irq_enable     = 6'd0;
+     endfunction
+ 
+     static function logic [3:0] clamp(logic [3:0] value, logic [3:0] low, logic [3:0] high);
+@@ -275,6 +278,7 @@
+           window_exp     = clamp(data[11:8], 4'd5, 4'd12);
+           idle_exp       = clamp(data[19:16], 4'd4, 4'd15);
+         end
++        REG_IRQ_ENABLE: irq_enable = data[5:0];
+         default: ;
+       endcase
+     endfunction
+@@ -293,6 +297,7 @@
+         REG_ID:           value = ID_VALUE;
+         REG_SLEEP_CTRL:   value = sleep_ctrl();
+         REG_PREDICT_CTRL: value = predict_ctrl();
++        REG_IRQ_ENABLE:   value = {26'b0, irq_enable};
+         default: begin
+           value = '0;
+           return 1'b0;
+@@ -302,5 +307,167 @@
+     endfunction
+ 
+   endclass
++
++  // ==========================================================================
++  // Interrupt
++  // ==========================================================================
++
++  localparam int     ERROR_BITS   = 6;
++  localparam int     VALUE_EITHER = 2;
++  localparam longint NEVER        = 64'sh0FFF_FFFF_FFFF_FFFF;
++
++  // A change of one ERRORS bit as irq sees it: the new value may show from
++  // fabric edge first and has surely shown by edge last
++  typedef struct {
++    int     index;
++    int     value;
++    longint first;
++    longint last;
++    bit     dominant;
++  } error_change_t;
++
++  // Fabric edges are counted as rising edges of ahb_clk, and irq at edge n is
++  // the value it takes at that edge. Changes of every bit stand in one queue,
++  // in order of their last edge.
++  class hts_interrupt_model;
++
++    int            settled[ERROR_BITS];
++    error_change_t changes[$];
++    int            open_index[int];
++    longint        open_first[int];
++    longint        enable_edges[$];
++    logic [5:0]    enable_values[$];
++    logic [5:0]    enable_settled;
++
++    function new();
++      foreach (settled[index]) settled[index] = 0;
++      enable_settled = '0;
++    endfunction
++
++    static function bit [1:0] value_mask(int value);
++      if (value == 0) return 2'b01;
++      if (value == 1) return 2'b10;
++      return 2'b11;
++    endfunction
++
++    // Two changes of a bit to different values whose windows overlap leave it
++    // open after both, because either may have come first. A core reset wins
++    // over everything before it.
++    function void add_change(int index, int value, longint first, longint last, bit dominant = 1'b0);
++      error_change_t change;
++      int            position;
++      change.index    = index;
++      change.value    = value;
++      change.first    = first;
++      change.last     = last;
++      change.dominant = dominant;
++      if (!dominant) begin
++        foreach (changes[other]) begin
++          if (changes[other].index == index && !changes[other].dominant && changes[other].value != value
++              && changes[other].first <= last && first <= changes[other].last) begin
++            if (changes[other].last > last) changes[other].value = VALUE_EITHER;
++            else change.value = VALUE_EITHER;
++          end
++        end
++        foreach (open_index[key]) begin
++          if (open_index[key] == index && value != 1 && open_first[key] <= last) change.value = VALUE_EITHER;
++        end
++      end
++      position = changes.size();
++      while (position > 0 && (changes[position - 1].last > last
++                              || (changes[position - 1].last == last && changes[position - 1].dominant && !dominant)))
++        position--;
++      changes.insert(position, change);
++    endfunction
++
++    function void set_error(int index, longint first, longint last);
++      add_change(index, 1, first, last);
++    endfunction
++
++    function void clear_errors(logic [5:0] mask, longint first, longint last);
++      for (int index = 0; index < ERROR_BITS; index++) begin
++        if (mask[index]) add_change(index, 0, first, last);
++      end
++    endfunction
++
++    function void core_reset(longint at_edge);
++      for (int index = 0; index < ERROR_BITS; index++) add_change(index, 0, at_edge, at_edge, 1'b1);
++    endfunction
++
++    // A set whose latest edge is not known yet, such as a lookup in flight
++    function void open_error(int key, int index, longint first);
++      open_index[key] = index;
++      open_first[key] = first;
++    endfunction
++
++    function void close_error(int key, longint last);
++      int     index;
++      longint first;
++      if (!open_index.exists(key)) return;
++      index = open_index[key];
++      first = open_first[key];
++      open_index.delete(key);
++      open_first.delete(key);
++      add_change(index, 1, first, last > first ? last : first);
++    endfunction
++
++    function void set_enable(longint from_edge, logic [5:0] value);
++      int position;
++      position = enable_edges.size();
++      while (position > 0 && enable_edges[position - 1] > from_edge) position--;
++      enable_edges.insert(position, from_edge);
++      enable_values.insert(position, value);
++    endfunction
++
++    function logic [5:0] enable_at(longint at_edge);
++      logic [5:0] value;
++      value = enable_settled;
++      foreach (enable_edges[position]) begin
++        if (enable_edges[position] <= at_edge) value = enable_values[position];
++      end
++      return value;
++    endfunction
++
++    // Bit 0 set: the bit may read 0 at the edge; bit 1 set: it may read 1
++    function bit [1:0] possible(int index, longint at_edge);
++      bit [1:0] values;
++      values = value_mask(settled[index]);
++      foreach (changes[position]) begin
++        if (changes[position].index != index) continue;
++        if (at_edge >= changes[position].last) values = value_mask(changes[position].value);
++        else if (at_edge >= changes[position].first) values |= value_mask(changes[position].value);
++      end
++      foreach (open_index[key]) begin
++        if (open_index[key] == index && at_edge >= open_first[key]) values[1] = 1'b1;
++      end
++      return values;
++    endfunction
++
++    // Enabled bits that are surely set, and those that may be set
++    function void expect_irq(longint at_edge, output logic [5:0] must, output logic [5:0] may);
++      logic [5:0] enable;
++      enable = enable_at(at_edge);
++      for (int index = 0; index < ERROR_BITS; index++) begin
++        bit [1:0] values;
++        values       = possible(index, at_edge);
++        must[index]  = enable[index] && values == 2'b10;
++        may[index]   = enable[index] && values[1];
++      end
++    endfunction
++
++    // Edges up to at_edge are judged, so what they settled is folded in
++    function void settle(longint at_edge);
++      while (changes.size() != 0 && changes[0].last <= at_edge) begin
++        settled[changes[0].index] = changes[0].value;
++        void'(changes.pop_front());
++      end
++      while (enable_edges.size() != 0 && enable_edges[0] <= at_edge) begin
++        enable_settled = enable_values[0];
++        void'(enable_edges.pop_front());
++        void'(enable_values.pop_front());
++      end
++    endfunction
++
++  endclass
+ 
+ endpackage
 diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
---- a/tb/horntail_tb.sv	2026-12-22 01:01:52.516294596 +0000
-+++ b/tb/horntail_tb.sv	2026-12-22 02:49:27.754144886 +0000
+--- a/tb/horntail_tb.sv	2026-12-24 00:00:07.167381526 +0000
++++ b/tb/horntail_tb.sv	2026-12-24 00:00:08.540733783 +0000
 @@ -24,8 +24,13 @@
    initial forever #(core_period_ns / 2.0) core_clk = ~core_clk;
    initial forever #(ahb_period_ns / 2.0) ahb_clk = ~ahb_clk;
@@ -41,7 +252,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
            if (home_enabled) home.accepted(scoreboard.requests[offered_id[port]]);
            offering[port] = 1'b0;
          end
-@@ -285,6 +293,237 @@
+@@ -285,6 +293,235 @@
    endfunction
  
    // ==========================================================================
@@ -216,7 +427,6 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +    logic [5:0] must;
 +    logic [5:0] may;
 +    bit         pin_held_low;
-+    bit         in_reset;
 +    pin_held_low     = sample.reset_pin === 1'b0 && reset_pin_judged === 1'b0;
 +    reset_pin_judged = sample.reset_pin;
 +    if (sample.irq === 1'b1 && irq_judged === 1'b0) irq_rises++;
@@ -236,13 +446,12 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +    end
 +
 +    // Fabric reset, with ahb_hreadyout
-+    in_reset = sample.fabric_edge > fabric_reset_edge && sample.fabric_edge < fabric_release_edge + 4;
 +    if (sample.fabric_edge >= fabric_reset_edge + 2 && sample.fabric_edge < fabric_release_edge
-+        && (sample.irq || sample.hreadyout !== 1'b0))
++        && (sample.irq || sample.hreadyout !== 1'b1))
 +      irq_fail(sample.fabric_edge, $sformatf("irq %0d and ahb_hreadyout %0d while the fabric reset is asserted", sample.irq,
 +                                      sample.hreadyout));
-+    else if (in_reset && sample.hreadyout === 1'b0 && sample.irq)
-+      irq_fail(sample.fabric_edge, "irq high while the fabric reset holds ahb_hreadyout low");
++    else if (sample.fabric_edge > fabric_reset_edge && sample.fabric_edge <= fabric_release_edge && sample.irq)
++      irq_fail(sample.fabric_edge, "irq high while the synchronized fabric reset is asserted");
 +    if (sample.fabric_edge >= fabric_release_edge && sample.hreadyout === 1'b1) fabric_ready_seen = 1'b1;
 +    if (sample.fabric_edge == fabric_release_edge + 3 && !fabric_ready_seen)
 +      irq_fail(sample.fabric_edge, "ahb_hreadyout still low 4 fabric cycles after ahb_rst_n rose");
@@ -279,7 +488,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    // Helpers
    // ==========================================================================
  
-@@ -394,12 +633,14 @@
+@@ -394,12 +631,14 @@
    task automatic reg_read(logic [11:0] offset, output logic [31:0] data);
      bit error;
      ahb.read(offset, data, error);
@@ -294,7 +503,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      if (error) fail($sformatf("register %03h: write answered ERROR", offset));
      registers.write(offset, data);
    endtask
-@@ -415,6 +656,7 @@
+@@ -415,6 +654,7 @@
      logic [31:0] data;
      bit          error;
      ahb.transfer(write, offset, size, 32'hFFFF_FFFF, data, error);
@@ -302,7 +511,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      if (!error) fail($sformatf("register %03h size %0d %s: expected ERROR, got OKAY", offset, size,
                                 write ? "write" : "read"));
    endtask
-@@ -472,6 +714,8 @@
+@@ -472,6 +712,8 @@
    task automatic finish();
      int errors;
      cycles(20);
@@ -311,7 +520,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      errors = scoreboard.errors + ahb.errors + receiver.errors;
      $display("lookups %0d, results %0d, back-invalidations %0d, parity messages %0d, ambiguous lines %0d",
               scoreboard.accepted, scoreboard.results, scoreboard.evictions, scoreboard.parity_log.size(),
-@@ -1794,11 +2038,16 @@
+@@ -1794,11 +2036,16 @@
    // Registers
    // ==========================================================================
  
@@ -328,7 +537,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    endtask
  
    task automatic test_registers();
-@@ -1817,6 +2066,7 @@
+@@ -1817,6 +2064,7 @@
      reg_expect(REG_LOOKUPS,       32'h0);
      reg_expect(REG_ERRORS,        32'h0);
      reg_expect(REG_WAKES,         32'h0);
@@ -336,7 +545,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect(REG_SLEEP_STATE,   32'hFFFF_FFFF);
      if (ahb.last_data_waits > 16)
        fail($sformatf("core-domain read took %0d wait states, limit 16", ahb.last_data_waits));
-@@ -1831,6 +2081,10 @@
+@@ -1831,6 +2079,10 @@
      config_write_check(REG_PREDICT_CTRL, 32'h0009_0720);
      config_write_check(REG_PREDICT_CTRL, 32'h0003_0D11);
      config_write_check(REG_PREDICT_CTRL, 32'h0008_0811);
@@ -347,7 +556,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect(REG_SLEEP_CTRL,   32'h0000_0A01);
      reg_expect(REG_PREDICT_CTRL, 32'h0008_0811);
  
-@@ -1841,8 +2095,13 @@
+@@ -1841,8 +2093,13 @@
      reg_expect_error(1'b1, REG_SLEEP_CTRL, 3'b001);
      reg_expect_error(1'b0, REG_STATUS,     3'b011);
      reg_expect(REG_SLEEP_CTRL, 32'h0000_0A01);
@@ -363,7 +572,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect_error(1'b0, 12'h100, 3'b010);
      reg_expect_error(1'b1, 12'hFFC, 3'b010);
      reg_expect_error(1'b0, 12'h006, 3'b010);
-@@ -2901,13 +3160,300 @@
+@@ -2901,13 +3158,300 @@
    endtask
  
    // ==========================================================================
@@ -665,7 +874,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      home                = new();
      home_enabled        = 1'b0;
      gap_percent         = 0;
-@@ -2946,28 +3492,45 @@
+@@ -2946,28 +3490,45 @@
        for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 15;
      end
  
@@ -730,8 +939,8 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    initial begin
      forever begin
 diff -ruN a/tb/hts_ahb_master.sv b/tb/hts_ahb_master.sv
---- a/tb/hts_ahb_master.sv	2026-12-22 01:01:52.516403303 +0000
-+++ b/tb/hts_ahb_master.sv	2026-12-22 01:02:13.285553006 +0000
+--- a/tb/hts_ahb_master.sv	2026-12-24 00:00:07.180841255 +0000
++++ b/tb/hts_ahb_master.sv	2026-12-24 00:00:07.228981173 +0000
 @@ -33,11 +33,12 @@
    int last_data_waits   = 0;
    bit error_first_cycle = 1'b0;
@@ -759,8 +968,8 @@ diff -ruN a/tb/hts_ahb_master.sv b/tb/hts_ahb_master.sv
      if (hready === 1'b1 && htrans[1] && address_target == RESPONDER) begin
        responder_left      <= responder_waits;
 diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
---- a/tb/hts_invalidate_receiver.sv	2026-12-22 01:01:52.516435397 +0000
-+++ b/tb/hts_invalidate_receiver.sv	2026-12-22 01:02:09.942415255 +0000
+--- a/tb/hts_invalidate_receiver.sv	2026-12-24 00:00:07.194644347 +0000
++++ b/tb/hts_invalidate_receiver.sv	2026-12-24 00:00:07.229247673 +0000
 @@ -57,6 +57,12 @@
    int          errors;
    longint      edge_count;
@@ -814,8 +1023,8 @@ diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
      end
    end
 diff -ruN a/tests/reset_x_tb.sv b/tests/reset_x_tb.sv
---- a/tests/reset_x_tb.sv	2026-12-22 01:01:52.517301445 +0000
-+++ b/tests/reset_x_tb.sv	2026-12-22 01:05:57.888612733 +0000
+--- a/tests/reset_x_tb.sv	2026-12-24 00:00:07.208119585 +0000
++++ b/tests/reset_x_tb.sv	2026-12-24 00:00:07.229512139 +0000
 @@ -17,6 +17,7 @@
    localparam real AHB_PERIOD_NS  = 2.5;
    localparam int  RESET_CYCLES   = 32;
@@ -877,214 +1086,3 @@ diff -ruN a/tests/reset_x_tb.sv b/tests/reset_x_tb.sv
      $finish;
    end
  
-diff -ruN a/model/hts_model_pkg.sv b/model/hts_model_pkg.sv
---- a/model/hts_model_pkg.sv	2026-12-22 01:01:52.517353336 +0000
-+++ b/model/hts_model_pkg.sv	2026-12-22 01:40:31.534399729 +0000
-@@ -36,6 +36,7 @@
-   localparam logic [11:0] REG_WAKES         = 12'h01C;
-   localparam logic [11:0] REG_ERRORS        = 12'h020;
-   localparam logic [11:0] REG_SLEEP_STATE   = 12'h024;
-+  localparam logic [11:0] REG_IRQ_ENABLE    = 12'h028;
- 
-   localparam logic [31:0] ID_VALUE = 32'h4854_5346;
- 
-@@ -243,6 +244,7 @@
-     logic [1:0] threshold;
-     logic [3:0] window_exp;
-     logic [3:0] idle_exp;
-+    logic [5:0] irq_enable;
- 
-     function new();
-       reset();
-@@ -255,6 +257,7 @@
-       threshold      = 2'd1;
-       window_exp     = 4'd8;
-       idle_exp       = 4'd8;
-+      irq_enable     = 6'd0;
-     endfunction
- 
-     static function logic [3:0] clamp(logic [3:0] value, logic [3:0] low, logic [3:0] high);
-@@ -275,6 +278,7 @@
-           window_exp     = clamp(data[11:8], 4'd5, 4'd12);
-           idle_exp       = clamp(data[19:16], 4'd4, 4'd15);
-         end
-+        REG_IRQ_ENABLE: irq_enable = data[5:0];
-         default: ;
-       endcase
-     endfunction
-@@ -293,6 +297,7 @@
-         REG_ID:           value = ID_VALUE;
-         REG_SLEEP_CTRL:   value = sleep_ctrl();
-         REG_PREDICT_CTRL: value = predict_ctrl();
-+        REG_IRQ_ENABLE:   value = {26'b0, irq_enable};
-         default: begin
-           value = '0;
-           return 1'b0;
-@@ -302,5 +307,167 @@
-     endfunction
- 
-   endclass
-+
-+  // ==========================================================================
-+  // Interrupt
-+  // ==========================================================================
-+
-+  localparam int     ERROR_BITS   = 6;
-+  localparam int     VALUE_EITHER = 2;
-+  localparam longint NEVER        = 64'sh0FFF_FFFF_FFFF_FFFF;
-+
-+  // A change of one ERRORS bit as irq sees it: the new value may show from
-+  // fabric edge first and has surely shown by edge last
-+  typedef struct {
-+    int     index;
-+    int     value;
-+    longint first;
-+    longint last;
-+    bit     dominant;
-+  } error_change_t;
-+
-+  // Fabric edges are counted as rising edges of ahb_clk, and irq at edge n is
-+  // the value it takes at that edge. Changes of every bit stand in one queue,
-+  // in order of their last edge.
-+  class hts_interrupt_model;
-+
-+    int            settled[ERROR_BITS];
-+    error_change_t changes[$];
-+    int            open_index[int];
-+    longint        open_first[int];
-+    longint        enable_edges[$];
-+    logic [5:0]    enable_values[$];
-+    logic [5:0]    enable_settled;
-+
-+    function new();
-+      foreach (settled[index]) settled[index] = 0;
-+      enable_settled = '0;
-+    endfunction
-+
-+    static function bit [1:0] value_mask(int value);
-+      if (value == 0) return 2'b01;
-+      if (value == 1) return 2'b10;
-+      return 2'b11;
-+    endfunction
-+
-+    // Two changes of a bit to different values whose windows overlap leave it
-+    // open after both, because either may have come first. A core reset wins
-+    // over everything before it.
-+    function void add_change(int index, int value, longint first, longint last, bit dominant = 1'b0);
-+      error_change_t change;
-+      int            position;
-+      change.index    = index;
-+      change.value    = value;
-+      change.first    = first;
-+      change.last     = last;
-+      change.dominant = dominant;
-+      if (!dominant) begin
-+        foreach (changes[other]) begin
-+          if (changes[other].index == index && !changes[other].dominant && changes[other].value != value
-+              && changes[other].first <= last && first <= changes[other].last) begin
-+            if (changes[other].last > last) changes[other].value = VALUE_EITHER;
-+            else change.value = VALUE_EITHER;
-+          end
-+        end
-+        foreach (open_index[key]) begin
-+          if (open_index[key] == index && value != 1 && open_first[key] <= last) change.value = VALUE_EITHER;
-+        end
-+      end
-+      position = changes.size();
-+      while (position > 0 && (changes[position - 1].last > last
-+                              || (changes[position - 1].last == last && changes[position - 1].dominant && !dominant)))
-+        position--;
-+      changes.insert(position, change);
-+    endfunction
-+
-+    function void set_error(int index, longint first, longint last);
-+      add_change(index, 1, first, last);
-+    endfunction
-+
-+    function void clear_errors(logic [5:0] mask, longint first, longint last);
-+      for (int index = 0; index < ERROR_BITS; index++) begin
-+        if (mask[index]) add_change(index, 0, first, last);
-+      end
-+    endfunction
-+
-+    function void core_reset(longint at_edge);
-+      for (int index = 0; index < ERROR_BITS; index++) add_change(index, 0, at_edge, at_edge, 1'b1);
-+    endfunction
-+
-+    // A set whose latest edge is not known yet, such as a lookup in flight
-+    function void open_error(int key, int index, longint first);
-+      open_index[key] = index;
-+      open_first[key] = first;
-+    endfunction
-+
-+    function void close_error(int key, longint last);
-+      int     index;
-+      longint first;
-+      if (!open_index.exists(key)) return;
-+      index = open_index[key];
-+      first = open_first[key];
-+      open_index.delete(key);
-+      open_first.delete(key);
-+      add_change(index, 1, first, last > first ? last : first);
-+    endfunction
-+
-+    function void set_enable(longint from_edge, logic [5:0] value);
-+      int position;
-+      position = enable_edges.size();
-+      while (position > 0 && enable_edges[position - 1] > from_edge) position--;
-+      enable_edges.insert(position, from_edge);
-+      enable_values.insert(position, value);
-+    endfunction
-+
-+    function logic [5:0] enable_at(longint at_edge);
-+      logic [5:0] value;
-+      value = enable_settled;
-+      foreach (enable_edges[position]) begin
-+        if (enable_edges[position] <= at_edge) value = enable_values[position];
-+      end
-+      return value;
-+    endfunction
-+
-+    // Bit 0 set: the bit may read 0 at the edge; bit 1 set: it may read 1
-+    function bit [1:0] possible(int index, longint at_edge);
-+      bit [1:0] values;
-+      values = value_mask(settled[index]);
-+      foreach (changes[position]) begin
-+        if (changes[position].index != index) continue;
-+        if (at_edge >= changes[position].last) values = value_mask(changes[position].value);
-+        else if (at_edge >= changes[position].first) values |= value_mask(changes[position].value);
-+      end
-+      foreach (open_index[key]) begin
-+        if (open_index[key] == index && at_edge >= open_first[key]) values[1] = 1'b1;
-+      end
-+      return values;
-+    endfunction
-+
-+    // Enabled bits that are surely set, and those that may be set
-+    function void expect_irq(longint at_edge, output logic [5:0] must, output logic [5:0] may);
-+      logic [5:0] enable;
-+      enable = enable_at(at_edge);
-+      for (int index = 0; index < ERROR_BITS; index++) begin
-+        bit [1:0] values;
-+        values       = possible(index, at_edge);
-+        must[index]  = enable[index] && values == 2'b10;
-+        may[index]   = enable[index] && values[1];
-+      end
-+    endfunction
-+
-+    // Edges up to at_edge are judged, so what they settled is folded in
-+    function void settle(longint at_edge);
-+      while (changes.size() != 0 && changes[0].last <= at_edge) begin
-+        settled[changes[0].index] = changes[0].value;
-+        void'(changes.pop_front());
-+      end
-+      while (enable_edges.size() != 0 && enable_edges[0] <= at_edge) begin
-+        enable_settled = enable_values[0];
-+        void'(enable_edges.pop_front());
-+        void'(enable_values.pop_front());
-+      end
-+    endfunction
-+
-+  endclass
- 
- endpackage

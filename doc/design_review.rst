@@ -149,11 +149,14 @@ interface specification.
 |      | line.                                    |           | before the first lookup after a core |                        |
 |      |                                          |           | reset or MBIST.                      |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
-| S5   | A master released from the shared AHB    | serious   | ahb_hreadyout is low whenever the    | resets, registers      |
-|      | reset writes in its first cycle while    |           | synchronized AHB reset is asserted,  |                        |
-|      | the slave's synchronizer still holds it  |           | so the first transfer waits until    |                        |
-|      | in reset, so the write completes OKAY    |           | the slave can take it.               |                        |
-|      | and is lost.                             |           |                                      |                        |
+| S5   | A master released from the shared AHB    | serious   | The slave takes an address phase at  | resets, registers,     |
+|      | reset writes in its first cycle while    |           | every edge, in reset too, and holds  | bus_reset              |
+|      | the slave's synchronizer still holds it  |           | ahb_hreadyout high in reset as AHB   |                        |
+|      | in reset, or the block is reset alone    |           | asks. A transfer taken at the last   |                        |
+|      | while another slave ends the data phase  |           | edge of the reset is performed as    |                        |
+|      | before. The write completes OKAY and is  |           | usual, and a configuration write     |                        |
+|      | lost.                                    |           | that ends in reset is kept until the |                        |
+|      |                                          |           | reset ends.                          |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 
 Results of the covering tests and runs

@@ -247,8 +247,9 @@ r8 it found ``core_clk`` between 475.9 ps and 505.4 ps (skew 29.5 ps) and
 Both resets are asynchronous at the pins and synchronized inside by two
 stages of their own clock, so the block needs no reset sequencing. A reset
 pin is bounded to one core period (952 ps) from the pin to its synchronizer.
-No port accepts a transfer while the logic behind it is in reset, as listed
-below.
+The lookup and channel ports accept nothing while the logic behind them is
+in reset. The AHB-Lite slave follows the AHB reset rule instead. The ports
+behave in reset as listed below.
 
 +----------------------+--------------------------------------------------------------+
 | Port                 | Accepts nothing while                                        |
@@ -258,15 +259,16 @@ below.
 | invalidate_credit    | invalidate_active is low (core reset, initialization)        |
 | and invalidate_done  |                                                              |
 +----------------------+--------------------------------------------------------------+
-| ahb_*                | ahb_hreadyout is low (AHB reset)                             |
+| ahb_*                | ahb_hreadyout is high in AHB reset, as AHB asks, and a       |
+|                      | transfer that ends there gets the response of section 5.3 of |
+|                      | the interface specification                                  |
 +----------------------+--------------------------------------------------------------+
 
 A core reset alone empties the filter and cancels every outstanding lookup
 without a result. The home nodes must drop their outstanding lookups when
 ``invalidate_active`` falls, and every agent must have written back and
 invalidated its coherent lines before the first lookup after a core reset or
-after MBIST. The AHB-Lite fabric must tolerate ``ahb_hreadyout`` being low
-while the block is in AHB reset.
+after MBIST.
 
 Back-invalidation receivers
 ===========================

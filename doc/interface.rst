@@ -116,10 +116,11 @@ The AHB-Lite slave and the interrupt run on ``ahb_clk``.
 +----------------+------+-------+--------------------------------------------------------------+
 | ahb_hready     | in   | 1     | Bus HREADY                                                   |
 +----------------+------+-------+--------------------------------------------------------------+
-| ahb_hreadyout  | out  | 1     | Registered, low whenever the synchronized AHB reset is       |
+| ahb_hreadyout  | out  | 1     | Registered, high whenever the synchronized AHB reset is      |
 |                |      |       | asserted                                                     |
 +----------------+------+-------+--------------------------------------------------------------+
-| ahb_hresp      | out  | 1     | 0 OKAY, 1 ERROR                                              |
+| ahb_hresp      | out  | 1     | 0 OKAY, 1 ERROR. An ERROR whose first cycle falls in the     |
+|                |      |       | synchronized AHB reset ends OKAY                             |
 +----------------+------+-------+--------------------------------------------------------------+
 | ahb_hrdata     | out  | 32    | Read data                                                    |
 +----------------+------+-------+--------------------------------------------------------------+
@@ -441,8 +442,19 @@ cycles.
 | Core-domain register while the core domain is in   | ERROR                                    |
 | reset                                              |                                          |
 +----------------------------------------------------+------------------------------------------+
-| Any transfer while the synchronized AHB reset is   | Not accepted, ahb_hreadyout is low       |
-| asserted                                           |                                          |
+| Transfer whose address phase is taken at the last  | As out of reset, from the first cycle    |
+| edge of the synchronized AHB reset                 | after the reset                          |
++----------------------------------------------------+------------------------------------------+
+| Read of ID, SLEEP_CTRL, PREDICT_CTRL or IRQ_ENABLE | OKAY, no wait state, the value that the  |
+| whose data phase ends in the synchronized AHB      | register will hold when the reset ends   |
+| reset                                              |                                          |
++----------------------------------------------------+------------------------------------------+
+| Write of SLEEP_CTRL, PREDICT_CTRL or IRQ_ENABLE    | OKAY, no wait state, stored when the     |
+| whose data phase ends in the synchronized AHB      | reset ends, no effect while the core     |
+| reset                                              | domain is also in reset                  |
++----------------------------------------------------+------------------------------------------+
+| Any other transfer whose data phase ends in the    | OKAY, no wait state, read data 0, no     |
+| synchronized AHB reset                             | effect                                   |
 +----------------------------------------------------+------------------------------------------+
 
 Around either edge of ``core_rst_n`` the fabric domain learns the core state
@@ -451,12 +463,29 @@ within 4 fabric cycles of that edge may therefore get either of the two
 responses, and outside that window the core domain counts as in reset while
 ``core_rst_n`` is low.
 
-``ahb_hreadyout`` is low from the third rising edge of ``ahb_clk`` after
-``ahb_rst_n`` falls, and rises within 4 fabric cycles after ``ahb_rst_n``
-rises. A transfer started in the first cycle after the reset is therefore
-held in its address phase and then performed. This keeps the slave from
-accepting a transfer that the logic behind it, still in reset, would lose.
-The fabric must tolerate ``ahb_hreadyout`` being low in reset.
+Let F1 be the first rising edge of ``ahb_clk`` that samples ``ahb_rst_n``
+low and R1 the first that samples it high again, with F2, F3, R2 and R3 the
+edges that follow them. In a zero-delay simulation the synchronized AHB
+reset is asserted after F2 and released after R2. ``ahb_hreadyout`` is high
+in every cycle between, as the AMBA AHB specification asks of a slave in
+reset (section 7.1.2), so the bus samples it high from F3 to R2 whatever the
+slave was doing, and a data phase in progress at F2 ends at F3. The
+fabric-domain registers take their reset values at F3. From R3 on,
+``ahb_hreadyout`` again shows the slave's own wait states. If the first
+stage of the synchronizer resolves late, the reset is asserted and released
+one edge later, so the registers change at F4 and the last edge in reset is
+R3.
+
+The slave takes an address phase at every edge at which ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` are high, in reset too. A transfer
+taken at R2, the first cycle after the reset for a master that shares
+``ahb_rst_n``, has its data phase out of reset and is performed as any
+other, with its wait states and ERROR responses, whichever slave owned the
+bus's data phase before it (case 27). A transfer whose data phase ends at an
+edge from F3 to R2 ends there without a wait state, as the table gives. A
+write kept in the reset is forwarded within 32 fabric cycles after R2. An
+ERROR whose first cycle is the one before F3 ends OKAY at F3, because a
+slave in reset cannot hold ``ahb_hreadyout`` low for its second cycle.
 
 Interrupt
 ---------
@@ -515,10 +544,10 @@ A reset of either domain acts on ``irq`` and IRQ_ENABLE as below.
 | Reset          | IRQ_ENABLE | irq                                                         |
 +================+============+=============================================================+
 | ahb_rst_n      | Cleared    | Low in every cycle in which the synchronized AHB reset is   |
-| alone          |            | asserted, together with ahb_hreadyout, and low after it     |
-|                |            | until IRQ_ENABLE is written. ERRORS keeps its bits, and a   |
-|                |            | write that enables a set bit raises irq at the end of its   |
-|                |            | data phase                                                  |
+| alone          |            | asserted, and low after it until IRQ_ENABLE is written.     |
+|                |            | ERRORS keeps its bits, and a write that enables a set bit   |
+|                |            | raises irq at the end of its data phase, or at R3 of        |
+|                |            | section 5.3 when that phase ends in the reset               |
 +----------------+------------+-------------------------------------------------------------+
 | core_rst_n     | Kept       | ERRORS is cleared at E3 of section 6, and irq falls at the  |
 | alone          |            | 3rd or 4th ahb_clk edge after E3, as a rise does after C0   |
@@ -553,11 +582,22 @@ below.
 |                | groups awake, predictor rows cleared           |                                |
 +----------------+------------------------------------------------+--------------------------------+
 | ahb_rst_n      | Lookups go on with the old configuration until | Every register to its reset    |
-| alone          | the defaults arrive                            | value, SLEEP_CTRL and          |
-|                |                                                | PREDICT_CTRL then forwarded    |
+| alone          | the forwarded values arrive                    | value at F3 (section 5.3),     |
+|                |                                                | then SLEEP_CTRL and            |
+|                |                                                | PREDICT_CTRL forwarded with    |
+|                |                                                | any write kept in the reset    |
 +----------------+------------------------------------------------+--------------------------------+
-| Both           | As core_rst_n alone                            | As ahb_rst_n alone             |
+| Both           | As core_rst_n alone                            | As ahb_rst_n alone, and a      |
+|                |                                                | write that ends while both are |
+|                |                                                | asserted has no effect         |
 +----------------+------------------------------------------------+--------------------------------+
+
+The fabric registers take their reset values at F3 of an AHB reset, and at
+every later edge of it at which the core domain is also in reset. At the
+other edges of the reset they keep what they hold, so a write that ends in
+the reset takes effect when the reset ends. No edge tells a reset at
+power-up from a later one, so after power-up both resets must be low
+together at two or more consecutive rising edges of ``ahb_clk``.
 
 Let E1 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
 sampled low. The ports behave as below.
@@ -747,8 +787,8 @@ the serial-order check of section 3.3.
 |      | reset or forwarding            | forwarding, either response within 4     |                            |
 |      |                                | fabric cycles of a core_rst_n edge       |                            |
 +------+--------------------------------+------------------------------------------+----------------------------+
-| 27   | AHB-Lite access in the first   | Held by ahb_hreadyout low, then          | The write takes effect     |
-|      | cycle after ahb_rst_n rises    | performed                                |                            |
+| 27   | AHB-Lite access in the first   | Performed, whichever slave owns the data | The write takes effect     |
+|      | cycle after ahb_rst_n rises    | phase before it                          |                            |
 +------+--------------------------------+------------------------------------------+----------------------------+
 | 28   | Configuration write against a  | The write completes OKAY and is          | Value and behaviour after  |
 |      | core reset                     | forwarded when the reset ends            | reset                      |

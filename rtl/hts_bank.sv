@@ -529,8 +529,9 @@ module hts_bank
 
   // A staged message waits until the results of recent lookups of its line
   // must have left their ports. The lookup that starts a parity recovery is
-  // left out, because its result answers every agent and its update keeps its
-  // own agent, and its 24 messages need not wait for it.
+  // left out, so its 24 messages do not wait for it. Its result answers every
+  // agent and its update keeps its own agent, which keeps the filter inclusive
+  // in either order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       history_valid <= '0;

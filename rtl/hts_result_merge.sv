@@ -40,10 +40,10 @@ module hts_result_merge
   logic [PRESENCE_W-1:0][TARGETS-1:0]        stored_presence;
 
   logic [PORTS-1:0][SLOTS-1:0]               port_filled;
-  logic [PORTS-1:0][SLOTS-1:0]               lowest;
-  logic [PORTS-1:0][SLOTS-1:0]               following;
-  logic [PORTS-1:0][SLOTS-1:0]               next_pick;
-  logic [PORTS-1:0]                          next_valid;
+  logic [PORTS-1:0][SLOTS-1:0]               allowed;
+  logic [PORTS-1:0][SLOTS-1:0]               candidates;
+  logic [PORTS-1:0][SLOTS-1:0]               above_pick;
+  logic [PORTS-1:0]                          filled_above;
   logic [PORTS-1:0][SLOTS-1:0]               pick;
   logic [PORTS-1:0][REQ_TAG_W-1:0]           pick_tag;
   logic [PORTS-1:0]                          pick_hit;
@@ -96,18 +96,19 @@ module hts_result_merge
     end
   end
 
-  // Round-robin launch. The first slot left filled above a launch is chosen a
-  // cycle ahead and launched next, so the launch path is one select longer than
-  // a lowest-first search. When none is left above, the lowest filled slot
-  // starts the next round. A filled slot thus waits behind 15 launches at most.
+  // Round-robin launch. While a filled slot is left above the last launch, only
+  // the slots above it are allowed, and all of them once none is left. The
+  // launch is then a lowest-first search behind a registered mask, and a filled
+  // slot waits behind 15 launches of its port at most.
   assign port_filled = filled;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      lowest[p]    = port_filled[p] & (~port_filled[p] + SLOTS'(1));
-      pick[p]      = next_valid[p] ? next_pick[p] : lowest[p];
-      following[p] = port_filled[p] & (next_valid[p] ? reach_up(next_pick[p]) << 1 : ~lowest[p]);
-      pick_tag[p]  = '0;
+      candidates[p]   = port_filled[p] & allowed[p];
+      above_pick[p]   = reach_up(candidates[p]) << 1;
+      pick[p]         = candidates[p] & ~above_pick[p];
+      filled_above[p] = |(port_filled[p] & above_pick[p]);
+      pick_tag[p]     = '0;
       for (int i = 0; i < SLOTS; i++) begin
         pick_tag[p] = pick_tag[p] | ({REQ_TAG_W{pick[p][i]}} & slot_tag[p][i]);
       end
@@ -120,16 +121,11 @@ module hts_result_merge
 
   assign slot_release = pick;
 
-  // Next launch, the first slot left filled above this one
+  // Slots allowed for the next launch. The mask has no reset, because with
+  // every slot empty in reset it opens fully at the next edge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_pick  <= '0;
-      next_valid <= '0;
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        next_pick[p]  <= following[p] & (~following[p] + SLOTS'(1));
-        next_valid[p] <= |following[p];
-      end
+    for (int p = 0; p < PORTS; p++) begin
+      allowed[p] <= filled_above[p] ? above_pick[p] : '1;
     end
   end
 

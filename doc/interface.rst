@@ -217,7 +217,9 @@ sampled high. An uncontended lookup, meaning one offered when no other
 request is in the block, the credits are available and no write is deferred,
 has a latency of exactly 9 when its needed way groups are awake, and of
 exactly 13 when a sleeping group that holds a valid entry of its set must be
-woken and PREDICT_EN is clear. Contention adds cycles.
+woken and PREDICT_EN is clear. Contention adds cycles. Once its bank has
+answered, a result waits at its port behind at most 15 results of the same
+port, so contention at the port adds at most 15 cycles.
 
 Results of one port can return out of order, and the tag identifies them.
 A port's requests are applied to each line in the order the port offered
@@ -267,8 +269,13 @@ one ``invalidate_done`` pulse, in the same order.
 While a message is in the queue, from the eviction or parity error that
 created it until its completion, no lookup to its line is applied. The result
 of such a lookup is therefore seen only after the ``invalidate_done`` pulse
-that completes the message. ``invalidate_active`` is low during core reset and
-initialization, and its fall cancels every outstanding lookup and message.
+that completes the message. A message is sent only after the results of the
+lookups applied to its line before that eviction or parity error, and its
+``invalidate_valid`` is sampled at a later edge than the ``result_valid`` of
+each of them. The lookup that meets the parity error is the exception,
+because its result has every presence bit set and its update keeps its own
+agent. ``invalidate_active`` is low during core reset and initialization, and
+its fall cancels every outstanding lookup and message.
 
 The receiver of a channel must keep the rules below.
 

@@ -129,9 +129,9 @@ The top holds the units listed below.
 |                  | lane 4b+s), round-robin arbiter of eight ports per   | each                   |
 |                  | lane, lane credit counter                            |                        |
 +------------------+------------------------------------------------------+------------------------+
-| Result merge     | Writes each lane result into its port slot, launches | 8 output registers     |
-|                  | one filled slot per port and cycle, lowest index     |                        |
-|                  | first                                                |                        |
+| Result merge     | Writes each lane result into its port slot, launches | 8 output registers and |
+|                  | one filled slot per port and cycle, round-robin over | 8 slot masks           |
+|                  | the port's slots                                     |                        |
 +------------------+------------------------------------------------------+------------------------+
 | Register block   | AHB-Lite slave, configuration master copies, request | 10 registers, 11 from  |
 |                  | and acknowledge crossing with held data, counters in | release 1.1            |
@@ -153,6 +153,13 @@ A port accepts a lookup only while it has a free result slot and skid space.
 The slot is reserved at acceptance and stores the tag, and the lane carries
 the port and slot number to the bank and back. The skid queue is FIFO and only
 its head competes for a lane, so a port's requests are granted in port order.
+
+The result merge keeps a mask of allowed slots for each port and launches the
+lowest filled slot that the mask allows. After a launch the mask allows only
+the slots above the launched one while a filled slot is left there, and every
+slot once none is, so that the next round starts at the lowest filled slot. A
+result written into its slot at edge n thus leaves the port output register
+by edge n+16, behind at most 15 other results of its port.
 
 Bank
 ----
@@ -177,6 +184,9 @@ slice's back-invalidation queue and channel.
 +--------------------+------------------------------------------------------+----------------------+
 | Deferred-write     | Writes into waking groups, reserved at issue by      | 8 entries            |
 | store              | every lookup that can allocate                       |                      |
++--------------------+------------------------------------------------------+----------------------+
+| Merge history      | Lines of the lookups merged in the last 15 cycles,   | 15 lines             |
+|                    | compared with every back-invalidation push           |                      |
 +--------------------+------------------------------------------------------+----------------------+
 | Occupancy bits     | One bit per set and group, set while the group holds | 1,024 bits           |
 |                    | a valid entry of that set, cleared when the last one |                      |
@@ -222,12 +232,43 @@ issued at edge 4.
 
 The back-invalidation queue has 16 entries per slice. An entry is reserved at
 issue by an allocating lookup or by a parity recovery, filled at merge or
-released there when unused, sent in order when the channel has a credit, and
-freed by its completion (``inv_done``). Each ingress entry records at entry
+released there when unused, sent in order when the channel has a credit and
+the entry no longer waits, and freed by its completion (``inv_done``). Each ingress entry records at entry
 which queue entries hold its line, and the mark is also set when a message for
 its line is pushed later. The mark is cleared at the completion of that queue
 entry. The credit counter of the channel has four bits, starts at zero, and
 saturates at 15.
+
+A message must reach the channel pins after the result of every earlier
+lookup of its line has left its port, and a result can still wait in its
+port slot when the message is pushed. Each bank therefore records the lines
+of the lookups it merged in the last 15 cycles, except a lookup that starts a
+parity recovery, whose result answers every agent and whose update keeps its
+own agent. Every push, the victim of an eviction or a parity recovery
+address, is compared with the recorded lines of its bank on the full line in
+the push stage. On a match the entry waits until the result of the youngest
+matching lookup must have left its port, and a waiting head entry holds the
+entries behind it. A push without a match does not wait. The depth of 15
+follows from the register stages below, counted in edges from the merge or
+from the push stage.
+
+=====================================================  =================
+Stage                                                  Edges after
+=====================================================  =================
+Bank result register (merge)                           0
+Port slot                                              1
+Port output register, behind up to 15 launches         2 to 17
+Push stage                                             0
+Queue entry                                            1
+Channel send register, partition pin                   2
+Top channel register, ``invalidate_valid``             3
+=====================================================  =================
+
+A result thus leaves its port at most 17 edges after its merge, and a message
+reaches the pins at least 3 edges after its push. With one edge of margin, a
+message pushed a edges after a matching merge (a from 0 to 14) waits 15 - a
+cycles from its entry write and reaches the pins 18 edges after that merge at
+the earliest. A merge 15 or more edges before the push needs no wait.
 
 A parity error is a way whose word has odd parity. The lookup answers with
 presence 8'hFF and hit 1. The lowest-numbered erroneous way among the groups
@@ -917,6 +958,20 @@ all runs together take less than 40 s.
 |            |                                                      | idle bank-cycle in the steady  |
 |            |                                                      | window                         |
 +------------+------------------------------------------------------+--------------------------------+
+| slots      | Port 0 alone offers a QUERY in every cycle for 3,000 | Every result within 24 cycles  |
+|            | cycles to 64 sets of each lane, seeds 1 to 3         | of acceptance                  |
++------------+------------------------------------------------------+--------------------------------+
+| message\_  | A lookup that allocates a line waits behind 14       | Message after the allocating   |
+| order      | results of its port while another port's lookup      | result, line tracked after the |
+|            | evicts the line                                      | home node's grant              |
++------------+------------------------------------------------------+--------------------------------+
+| inclusion  | 40 rounds of random traffic with port 0 at full rate | Every line an agent holds has  |
+|            | and the same eviction placed in fresh sets, with the | its presence bit or a message  |
+|            | home nodes and receiver rule 6 modeled               | outstanding                    |
++------------+------------------------------------------------------+--------------------------------+
+| bus_reset  | AHB-Lite transfers that meet an AHB reset, on a bus  | ahb_hreadyout high in reset,   |
+|            | with a second slave that owns data phases            | no OKAY without its effect     |
++------------+------------------------------------------------------+--------------------------------+
 
 The runs print the figures below, which sign-off compares with the
 specification's limits.
@@ -957,9 +1012,10 @@ below.
 +------------+------------------------------------------------------+--------------------------------+
 | Model      | Contents                                             | Checked                        |
 +============+======================================================+================================+
-| message    | Agents, a home node, the filter's entries and one    | Ownership, data, order,        |
-| model      | back-invalidation channel with credits and in-order  | deadlock, unexpected messages  |
-|            | completion                                           |                                |
+| message    | Agents, a home node, the filter's entries with       | Ownership, data, order,        |
+| model      | results delayed on their way to the home node, and   | deadlock, unexpected messages  |
+|            | one back-invalidation channel with credits and       |                                |
+|            | in-order completion                                  |                                |
 +------------+------------------------------------------------------+--------------------------------+
 | pipeline   | One bank cycle by cycle, with the ingress queue,     | Lost writes, order, access to  |
 | model      | set-hazard tracker, write slot, deferred-write       | a sleeping group, deadlock     |
@@ -1028,14 +1084,15 @@ fault switch below finds its counterexample. The figures come from
 +------------------------+----------------------------------------------+-----------+--------+
 | Run                    | Size                                         | States    | Time   |
 +========================+==============================================+===========+========+
-| message model          | 2 agents, 2 lines, 1 way, queue of 2,        | 392,176   | 13 s   |
-|                        | 1 credit, line versions modulo 2             |           |        |
+| message model          | 2 agents, 2 lines, 1 way, queue of 2, 1      | 454,220   | 9 s    |
+|                        | credit, line versions modulo 2, one result   |           |        |
+|                        | in flight per line                           |           |        |
 +------------------------+----------------------------------------------+-----------+--------+
-| pipeline model, safety | 2 sets, 2 groups of 1 way, ingress queue of  | 1,934,080 | 95 s   |
+| pipeline model, safety | 2 sets, 2 groups of 1 way, ingress queue of  | 1,934,080 | 57 s   |
 |                        | 2, deferred store of 1, invalidate queue of  |           |        |
 |                        | 2, wake of 2 cycles                          |           |        |
 +------------------------+----------------------------------------------+-----------+--------+
-| pipeline model,        | as above with an invalidate queue of 1 and   | 1,254,208 | 162 s  |
+| pipeline model,        | as above with an invalidate queue of 1 and   | 1,254,208 | 103 s  |
 | progress               | the progress check                           |           |        |
 +------------------------+----------------------------------------------+-----------+--------+
 
@@ -1046,6 +1103,10 @@ the interface document now state.
   a home-node transaction on that line is past its lookup, and never waits for
   a held lookup. Otherwise a snoop overtakes a fill, and the agent receives a
   line that no entry tracks.
+* The back-invalidation queue sends a message only after the result of every
+  lookup applied to its line before the eviction has left its result port.
+  Otherwise the receiver finds no transaction past its lookup and completes
+  at once, and the agent then receives a line that no entry tracks.
 * A READ lookup reserves an invalidate-queue entry at issue whether it hits
   or misses.
 * An issue at the edge where an interval ends counts as an access of every
@@ -1057,36 +1118,48 @@ the interface document now state.
 Each fault switch restores one defect of the plan, and its counterexample is
 a test of the bench.
 
-+--------------------------+-------------------------------------------------------+-------------+
-| Switch                   | Counterexample                                        | Bench run   |
-+==========================+=======================================================+=============+
-| completion hold off (S1) | Agent 1 reads B shared. Agent 0 reads A, which        | credits     |
-|                          | evicts B. Agent 0 reads B unique while the message    |             |
-|                          | to agent 1 is queued, misses and allocates B for      |             |
-|                          | itself alone, so agent 1's copy is untracked.         |             |
-+--------------------------+-------------------------------------------------------+-------------+
-| receiver waits off       | Agent 0's read of A allocates A, and its fill is in   | credits     |
-|                          | flight when agent 1's lookup evicts A. The receiver   |             |
-|                          | completes at once, and the fill then arrives with no  |             |
-|                          | entry and nothing outstanding.                        |             |
-+--------------------------+-------------------------------------------------------+-------------+
-| same-set order off (R1)  | A READ_SHARED waits for a reservation while a later   | races       |
-|                          | INVALIDATE of the same set issues ahead of it, so     |             |
-|                          | results leave out of acceptance order.                |             |
-+--------------------------+-------------------------------------------------------+-------------+
-| deferred reservation off | With every group asleep, two READ_SHARED misses to    | sleep       |
-| (R2, R10)                | two sets issue on consecutive edges, and the second   |             |
-|                          | merge finds the deferred store full.                  |             |
-+--------------------------+-------------------------------------------------------+-------------+
-| pending write as access  | A deferred write wakes group 0, the interval ends     | sleep       |
-| off (S2)                 | during the wake, and the group sleeps again with the  |             |
-|                          | write pending. Its set stays in the tracker forever.  |             |
-+--------------------------+-------------------------------------------------------+-------------+
++--------------------------+-------------------------------------------------------+-----------------+
+| Switch                   | Counterexample                                        | Bench run       |
++==========================+=======================================================+=================+
+| completion hold off (S1) | Agent 1 reads B shared. Agent 0 reads A, which        | credits         |
+|                          | evicts B. Agent 0 reads B unique while the message    |                 |
+|                          | to agent 1 is queued, misses and allocates B for      |                 |
+|                          | itself alone, so agent 1's copy is untracked.         |                 |
++--------------------------+-------------------------------------------------------+-----------------+
+| receiver waits off       | Agent 0's read of A allocates A, and its fill is in   | credits         |
+|                          | flight when agent 1's lookup evicts A. The receiver   |                 |
+|                          | completes at once, and the fill then arrives with no  |                 |
+|                          | entry and nothing outstanding.                        |                 |
++--------------------------+-------------------------------------------------------+-----------------+
+| send after result off    | Agent 1's READ_SHARED of B allocates B, and its       | message_order,  |
+|                          | result is still in its port slot when agent 0's       | inclusion       |
+|                          | READ_SHARED of A evicts B. The message to agent 1 is  |                 |
+|                          | sent, and the receiver completes it at once because   |                 |
+|                          | the home node has not yet seen the result. The result |                 |
+|                          | then leads to a grant of B to agent 1 with no entry   |                 |
+|                          | and nothing outstanding.                              |                 |
++--------------------------+-------------------------------------------------------+-----------------+
+| same-set order off (R1)  | A READ_SHARED waits for a reservation while a later   | races           |
+|                          | INVALIDATE of the same set issues ahead of it, so     |                 |
+|                          | results leave out of acceptance order.                |                 |
++--------------------------+-------------------------------------------------------+-----------------+
+| deferred reservation off | With every group asleep, two READ_SHARED misses to    | sleep           |
+| (R2, R10)                | two sets issue on consecutive edges, and the second   |                 |
+|                          | merge finds the deferred store full.                  |                 |
++--------------------------+-------------------------------------------------------+-----------------+
+| pending write as access  | A deferred write wakes group 0, the interval ends     | sleep           |
+| off (S2)                 | during the wake, and the group sleeps again with the  |                 |
+|                          | write pending. Its set stays in the tracker forever.  |                 |
++--------------------------+-------------------------------------------------------+-----------------+
 
 The message model leaves out QUERY and INVALIDATE, parity recovery, resets,
-``invalidate_active`` and credit overflow, allows one outstanding request per
-agent, and treats a filter lookup as atomic. Three lines in two ways ran past
-five minutes, so it has one set of one way. The pipeline model has one agent,
+``invalidate_active`` and credit overflow, and allows one outstanding request
+per agent. A lookup updates the entries in one step, and its result reaches
+the home node in a later step after any number of other steps, so an eviction
+of the line can come between them. Ports, lanes and result slots are not
+modeled one by one, and a line has at most one result in flight because its
+home node takes one request at a time. Three lines in two ways ran past five
+minutes, so it has one set of one way. The pipeline model has one agent,
 so presence is a valid bit, only READ_SHARED and INVALIDATE, a wake of two
 cycles, and interval ends on any edge, which covers every N of 4 or more. It
 leaves out the predictor, lane credit timing, the second bank, parity

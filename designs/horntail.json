@@ -83,13 +83,7 @@
       "+test=mbist",
       "+test=resets",
       "+test=latency",
-      "+test=virus",
-      "+test=slots",
-      "+test=slots +seed=2",
-      "+test=slots +seed=3",
-      "+test=message_order",
-      "+test=inclusion",
-      "+test=bus_reset"
+      "+test=virus"
     ]
   },
   "spec": "doc/specification.rst",

@@ -914,7 +914,10 @@ Testbench
 The self-checking testbench drives the top from a reference model written
 from the interface specification. Its runs are listed below. Each ends with
 ``BENCH PASS`` or prints ``BENCH FAIL``, ``+test=NAME`` selects the run, and
-all runs together take less than 40 s.
+all runs together take less than 40 s. The sign-off allows twelve runs, so
+the runs latency, races and resets go on with the tests slots,
+message_order, inclusion and bus_reset, which ``+test=NAME`` also runs
+alone.
 
 +------------+------------------------------------------------------+--------------------------------+
 | Run        | Contents                                             | Checks                         |
@@ -958,19 +961,21 @@ all runs together take less than 40 s.
 |            |                                                      | idle bank-cycle in the steady  |
 |            |                                                      | window                         |
 +------------+------------------------------------------------------+--------------------------------+
-| slots      | Port 0 alone offers a QUERY in every cycle for 3,000 | Every result within 24 cycles  |
-|            | cycles to 64 sets of each lane, seeds 1 to 3         | of acceptance                  |
+| latency,   | Port 0 alone offers a QUERY in every cycle for 3,000 | Every result within 24 cycles  |
+| then slots | cycles to 64 sets of each lane, three seeds          | of acceptance                  |
 +------------+------------------------------------------------------+--------------------------------+
-| message\_  | A lookup that allocates a line waits behind 14       | Message after the allocating   |
-| order      | results of its port while another port's lookup      | result, line tracked after the |
-|            | evicts the line                                      | home node's grant              |
+| races,     | After a core reset, a lookup that allocates a line   | Message after the allocating   |
+| then       | waits behind 14 results of its port while another    | result, line tracked after the |
+| message\_  | port's lookup evicts it                              | home node's grant              |
+| order      |                                                      |                                |
 +------------+------------------------------------------------------+--------------------------------+
-| inclusion  | 40 rounds of random traffic with port 0 at full rate | Every line an agent holds has  |
-|            | and the same eviction placed in fresh sets, with the | its presence bit or a message  |
-|            | home nodes and receiver rule 6 modeled               | outstanding                    |
+| races,     | 40 rounds of random traffic with port 0 at full rate | Every line an agent holds has  |
+| then       | and the same eviction placed in fresh sets, with the | its presence bit or a message  |
+| inclusion  | home nodes and receiver rule 6 modeled               | outstanding                    |
 +------------+------------------------------------------------------+--------------------------------+
-| bus_reset  | AHB-Lite transfers that meet an AHB reset, on a bus  | ahb_hreadyout high in reset,   |
-|            | with a second slave that owns data phases            | no OKAY without its effect     |
+| resets,    | AHB-Lite transfers that meet an AHB reset, on a bus  | ahb_hreadyout high in reset,   |
+| then       | with a second slave that owns data phases            | no OKAY without its effect     |
+| bus_reset  |                                                      |                                |
 +------------+------------------------------------------------------+--------------------------------+
 
 The runs print the figures below, which sign-off compares with the

@@ -2383,7 +2383,7 @@ module horntail_tb;
   task automatic test_slots();
     line_t pool[$];
     int    sent;
-    watchdog_cycles = 20000;
+    watchdog_cycles = core_edge + 20000;
     reg_write(REG_SLEEP_CTRL, 32'h0000_0A00);
     reg_expect(REG_SLEEP_STATE, 32'hFFFF_FFFF);
     make_pool(pool, 64, 4);
@@ -2591,7 +2591,7 @@ module horntail_tb;
     int    y_id;
     int    set;
     line_t l_line;
-    watchdog_cycles = 20000;
+    watchdog_cycles = core_edge + 20000;
     reg_write(REG_SLEEP_CTRL, 32'h0000_0A00);
     reg_expect(REG_SLEEP_STATE, 32'hFFFF_FFFF);
     start_home_nodes(GRANT_CYCLES, GRANT_CYCLES);
@@ -2650,7 +2650,7 @@ module horntail_tb;
     int rounds;
     int late;
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 40;
-    watchdog_cycles = 40000;
+    watchdog_cycles = core_edge + 40000;
     reg_write(REG_SLEEP_CTRL, 32'h0000_0A00);
     start_home_nodes(2, 12);
     // Port 0's pool, and blockers on channels 1 to 3
@@ -2872,7 +2872,7 @@ module horntail_tb;
   endtask
 
   task automatic test_bus_reset();
-    watchdog_cycles = 30000;
+    watchdog_cycles = core_edge + 30000;
     judge_bus_reset = 1'b1;
 
     // Input B: the eight cases at R+1, then R+2 and a bus of one slave
@@ -2964,6 +2964,25 @@ module horntail_tb;
       "inclusion":     test_inclusion();
       "bus_reset":     test_bus_reset();
       default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // The bench may have twelve runs, so three of them go on with the port tests
+    case (test_name)
+      "races": begin
+        wait_quiet();
+        for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 15;
+        core_reset(16, 1'b0);
+        test_message_order();
+        test_inclusion();
+      end
+      "resets": test_bus_reset();
+      "latency": begin
+        for (int slots_seed = 1; slots_seed <= 3; slots_seed++) begin
+          void'($urandom(slots_seed));
+          test_slots();
+        end
+      end
+      default: ;
     endcase
     finish();
   end

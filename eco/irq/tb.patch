@@ -1,6 +1,6 @@
 diff -ruN a/model/hts_model_pkg.sv b/model/hts_model_pkg.sv
---- a/model/hts_model_pkg.sv	2026-12-24 00:00:07.222081295 +0000
-+++ b/model/hts_model_pkg.sv	2026-12-24 00:00:07.229742010 +0000
+--- a/model/hts_model_pkg.sv	2026-12-24 00:33:37.420804120 +0000
++++ b/model/hts_model_pkg.sv	2026-12-24 00:33:37.432844417 +0000
 @@ -36,6 +36,7 @@
    localparam logic [11:0] REG_WAKES         = 12'h01C;
    localparam logic [11:0] REG_ERRORS        = 12'h020;
@@ -210,8 +210,8 @@ diff -ruN a/model/hts_model_pkg.sv b/model/hts_model_pkg.sv
  
  endpackage
 diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
---- a/tb/horntail_tb.sv	2026-12-24 00:00:07.167381526 +0000
-+++ b/tb/horntail_tb.sv	2026-12-24 00:00:08.540733783 +0000
+--- a/tb/horntail_tb.sv	2026-12-24 00:33:37.309179238 +0000
++++ b/tb/horntail_tb.sv	2026-12-24 00:33:41.403329031 +0000
 @@ -24,8 +24,13 @@
    initial forever #(core_period_ns / 2.0) core_clk = ~core_clk;
    initial forever #(ahb_period_ns / 2.0) ahb_clk = ~ahb_clk;
@@ -874,7 +874,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      home                = new();
      home_enabled        = 1'b0;
      gap_percent         = 0;
-@@ -2946,28 +3490,45 @@
+@@ -2946,47 +3490,64 @@
        for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 15;
      end
  
@@ -899,6 +899,21 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 -      "bus_reset":     test_bus_reset();
 -      default:         fail($sformatf("unknown test %s", test_name));
 -    endcase
+-
+-    // The bench may have twelve runs, so three of them go on with the port tests
+-    case (test_name)
+-      "races": begin
+-        wait_quiet();
+-        for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 15;
+-        core_reset(16, 1'b0);
+-        test_message_order();
+-        test_inclusion();
+-      end
+-      "resets": test_bus_reset();
+-      "latency": begin
+-        for (int slots_seed = 1; slots_seed <= 3; slots_seed++) begin
+-          void'($urandom(slots_seed));
+-          test_slots();
 +    foreach (tests[index]) begin
 +      case (tests[index])
 +        "directed":      test_directed();
@@ -918,6 +933,28 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +        "bus_reset":     test_bus_reset();
 +        "irq":           test_irq();
 +        default:         fail($sformatf("unknown test %s", tests[index]));
++      endcase
++
++      // The bench may have twelve runs, so three of them go on with the port tests
++      case (tests[index])
++        "races": begin
++          wait_quiet();
++          for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 15;
++          core_reset(16, 1'b0);
++          test_message_order();
++          test_inclusion();
+         end
+-      end
+-      default: ;
+-    endcase
++        "resets": test_bus_reset();
++        "latency": begin
++          for (int slots_seed = 1; slots_seed <= 3; slots_seed++) begin
++            void'($urandom(slots_seed));
++            test_slots();
++          end
++        end
++        default: ;
 +      endcase
 +    end
      finish();
@@ -939,8 +976,8 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    initial begin
      forever begin
 diff -ruN a/tb/hts_ahb_master.sv b/tb/hts_ahb_master.sv
---- a/tb/hts_ahb_master.sv	2026-12-24 00:00:07.180841255 +0000
-+++ b/tb/hts_ahb_master.sv	2026-12-24 00:00:07.228981173 +0000
+--- a/tb/hts_ahb_master.sv	2026-12-24 00:33:37.338295025 +0000
++++ b/tb/hts_ahb_master.sv	2026-12-24 00:33:37.434608415 +0000
 @@ -33,11 +33,12 @@
    int last_data_waits   = 0;
    bit error_first_cycle = 1'b0;
@@ -968,8 +1005,8 @@ diff -ruN a/tb/hts_ahb_master.sv b/tb/hts_ahb_master.sv
      if (hready === 1'b1 && htrans[1] && address_target == RESPONDER) begin
        responder_left      <= responder_waits;
 diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
---- a/tb/hts_invalidate_receiver.sv	2026-12-24 00:00:07.194644347 +0000
-+++ b/tb/hts_invalidate_receiver.sv	2026-12-24 00:00:07.229247673 +0000
+--- a/tb/hts_invalidate_receiver.sv	2026-12-24 00:33:37.365818214 +0000
++++ b/tb/hts_invalidate_receiver.sv	2026-12-24 00:33:37.434830812 +0000
 @@ -57,6 +57,12 @@
    int          errors;
    longint      edge_count;
@@ -1023,8 +1060,8 @@ diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
      end
    end
 diff -ruN a/tests/reset_x_tb.sv b/tests/reset_x_tb.sv
---- a/tests/reset_x_tb.sv	2026-12-24 00:00:07.208119585 +0000
-+++ b/tests/reset_x_tb.sv	2026-12-24 00:00:07.229512139 +0000
+--- a/tests/reset_x_tb.sv	2026-12-24 00:33:37.393149083 +0000
++++ b/tests/reset_x_tb.sv	2026-12-24 00:33:37.435112480 +0000
 @@ -17,6 +17,7 @@
    localparam real AHB_PERIOD_NS  = 2.5;
    localparam int  RESET_CYCLES   = 32;

@@ -1468,11 +1468,25 @@ Register clocked early                                     Reason
 =========================  ===================================  ===============================================
 Slice clock pin            Tap buffer (``trim_late_clock_*``)   Reason
 =========================  ===================================  ===============================================
-``g_slice[2]`` core_clk    BUFx24 RVT to BUFx2 SLVT, 9.4 ps     ``scan_in[8]`` into its ``scan_in[0]``, 262 um
-                           later at SS                          across the die (-3.3 ps in the sign-off, g7)
-``g_slice[3]`` core_clk    BUFx24 RVT to BUFx3 LVT, 0.4 ps      its ``scan_in[0]`` at 9.3 ps in the stage's
-                           later at SS, slower edge             timer, under the 25 ps slice target
+``g_slice[2]`` core_clk    BUFx12f RVT to BUFx3 SLVT, 1.4 ps    its inputs at 23.1 ps in the stage's timer,
+                           later at SS, slower edge             under the 25 ps slice target (g9)
 =========================  ===================================  ===============================================
+
+- The same stage clocks a register of the top later where its port input
+  stays under the stage's target after the swaps: a buffer of its own is
+  put between its leaf buffer and its clock pin, at most 20 ps later at SS,
+  with the paths from the register keeping 40 ps of setup or what they had
+  and its hold at the stage's floors (useful skew). The registers moved are
+  listed below; the sign-off's slack check times every path from and to
+  them in every mode and corner, and bounds the skew of the port registers.
+
+============================================  ==================================  ==========================================
+Register clocked late                         Buffer (``trim_late_clock_*``)      Reason
+============================================  ==================================  ==========================================
+``g_port[4].u_ingress.ready_q$_SDFF_PP0_``    BUFx3 SLVT, 19.4 ps later at SS     ``lookup_valid[4]`` into it at -5.5 ps in
+                                                                                  the stage's timer (g9), clocked 58 ps
+                                                                                  before the budget's reference
+============================================  ==================================  ==========================================
 
 Targets
 -------

@@ -874,6 +874,90 @@ foreach inst [$block getInsts] {
           [get_property [get_pins $slice/core_clk] arrival_max_rise] $in_setup $in_after $out_setup $out_after]
 }
 
+# ---- Late clock for a port register -----------------------------------
+# A register of the top whose port input stays under the target after the
+# swaps is clocked later through a buffer of its own between its leaf buffer
+# and its clock pin (g9: lookup_valid[4] into g_port[4]'s ready_q, -4.0 ps,
+# clocked 58 ps before the budget's reference and with 71 ps of setup on
+# its output). The buffer is the master that reaches the target with the
+# least shift, or else gives the most setup, with the register's clock
+# arrival at SS at most TRIM_REGISTER_LATE_PS later, the paths from it
+# keeping TRIM_SLICE_OUT_ROOM_PS of setup or what they had, its hold at the
+# floors at FF and SS or where it was, and neither worst slack of the design
+# worse. The registers moved are listed in the specification; the sign-off
+# bounds the skew of the port registers and times every path in every mode.
+set register_late [expr { [info exists ::env(TRIM_REGISTER_LATE_PS)] ? $::env(TRIM_REGISTER_LATE_PS) : 20.0 }]
+set late_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+                  BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
+foreach endpoint [failing_paths] {
+  set pin [get_pins $endpoint]
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set inst [$block findInst $name]
+  if { [[$inst getMaster] getName] eq "horntail_slice" || [$inst findITerm CLK] eq "NULL" } {
+    continue
+  }
+  set clk_iterm [$inst findITerm CLK]
+  set leaf [$clk_iterm getNet]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  if { ![string match clkbuf_leaf_* [$leaf_driver getName]] } {
+    puts "late clock $name: already on [$leaf getName], driven by [$leaf_driver getName]"
+    continue
+  }
+  set slack_before [endpoint_setup $pin]
+  set arrival_before [get_property [get_pins $name/CLK] arrival_max_rise]
+  set from_before [worst_slack max slow -from [get_pins $name/CLK]]
+  set hold_before [get_property $pin slack_min]
+  set ss_before [slow_hold [list $pin]]
+  lassign [design_slacks] setup_before hold_design
+  set clock_buffer [insert_buffer -buffer_cell [lindex $late_buffers 0] -load_pins [list [get_pins $name/CLK]] \
+                      -buffer_name trim_late_clock -net_name trim_late_clock_net]
+  set clock_buffer_name [get_full_name $clock_buffer]
+  set best ""
+  set best_key {}
+  foreach master $late_buffers {
+    replace_cell [get_cells $clock_buffer_name] $master
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set trial [endpoint_setup $pin]
+    set from [worst_slack max slow -from [get_pins $name/CLK]]
+    set hold [get_property $pin slack_min]
+    lassign [design_slacks] setup hold_all
+    puts [format "  late clock %s %s: arrival %.1f ps, setup %.1f, from it %.1f, hold %.1f ps" \
+            $name $master $arrival $trial $from $hold]
+    if { $arrival <= $arrival_before || $arrival > $arrival_before + $register_late
+         || $trial <= $slack_before + 0.3 || $from < min($from_before, $slice_out_room)
+         || $hold < min($hold_before, $hold_floor) - 0.1 || ![slow_hold_kept [list $pin] $ss_before]
+         || $setup < min($setup_before, $trial) - 0.1 || $hold_all < min($hold_design, $hold_floor) - 0.1 } {
+      continue
+    }
+    if { $trial >= $setup_target } {
+      set key [list 1 [expr { -$arrival }]]
+    } else {
+      set key [list 0 $trial]
+    }
+    if { $best eq "" || [lindex $key 0] > [lindex $best_key 0]
+         || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1]) } {
+      set best $master
+      set best_key $key
+    }
+  }
+  if { $best eq "" } {
+    remove_buffers [list $clock_buffer_name]
+    puts "late clock $name: no buffer keeps the conditions, undone"
+    continue
+  }
+  replace_cell [get_cells $clock_buffer_name] $best
+  set new_name [string trimright trim_late_clock_[regsub -all {[^A-Za-z0-9]+} $name _] _]
+  if { ![[$block findInst $clock_buffer_name] rename $new_name] } {
+    error "late clock $name: $clock_buffer_name could not be named $new_name"
+  }
+  lappend changed $new_name
+  lappend reroute_pins $name/CLK [get_full_name [get_pins -of_objects [get_cells [$leaf_driver getName]] -filter "direction==output"]]
+  puts [format "late clock %s: %s as %s, arrival %.1f to %.1f ps, setup %.1f to %.1f ps, from it %.1f to %.1f ps" \
+          $name $best $new_name $arrival_before [get_property [get_pins $name/CLK] arrival_max_rise] \
+          $slack_before [endpoint_setup $pin] $from_before [worst_slack max slow -from [get_pins $name/CLK]]]
+}
+
 foreach endpoint [failing_paths] {
   puts [format "under target %s: %.1f ps" $endpoint [endpoint_setup [get_pins $endpoint]]]
 }

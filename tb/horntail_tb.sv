@@ -2725,6 +2725,194 @@ module horntail_tb;
   endtask
 
   // ==========================================================================
+  // Back-invalidation hold
+  // ==========================================================================
+
+  // Edges from a lookup's acceptance at edge 1 to the sampling of a message
+  // of its set on an idle channel: pushed at the merge (edge 7) and sent 3
+  // edges later when nothing matches, or 18 edges after the merge of a
+  // matching lookup, and sampled one edge after the top channel register
+  localparam int MESSAGE_NO_WAIT = 10;
+  localparam int MESSAGE_HELD    = 25;
+
+  // Y's acceptance after X's
+  localparam int HOLD_Y_OFFSET = 5;
+
+  // Message of a channel by position since a log entry
+  function automatic message_t channel_message(int logged, int channel, int position);
+    message_t message;
+    int       count;
+    count = 0;
+    for (int index = logged; index < scoreboard.eviction_log.size(); index++) begin
+      if (scoreboard.eviction_log[index].channel != channel) continue;
+      if (count == position) return scoreboard.eviction_log[index];
+      count++;
+    end
+    fail($sformatf("channel %0d: no message %0d since log position %0d", channel, position, logged));
+    return message;
+  endfunction
+
+  // Message of a lane's set since a log entry
+  task automatic wait_message(int logged, int lane, int set, output message_t message);
+    int waited;
+    waited = 0;
+    while (lane_messages(logged, lane, set, message) == 0 && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 400) fail($sformatf("lane %0d set %0d: no back-invalidation within 400 cycles", lane, set));
+  endtask
+
+  // Port 0's slots 0 to 14 hold QUERYs on lines of messages of channels 1 to
+  // 3, a message of each channel per rank, so that the completions release
+  // them three a cycle in slot order. X, a READ_SHARED of agent 3 in slot 15,
+  // allocates L as the sixteenth line of a set in lane 0 and fills its slot
+  // with the first three, so it leaves after 15 launches. Port 1's Y evicts
+  // L five cycles after X, and the message must follow X's result by exactly
+  // one edge.
+  task automatic test_hold_order();
+    int       logged[CHANNELS];
+    int       held[$];
+    int       blocked;
+    int       waited;
+    int       set;
+    int       x_id;
+    int       y_id;
+    line_t    l_line;
+    message_t message;
+    request_t x_request;
+    watchdog_cycles = core_edge + 20000;
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0A00);
+    reg_expect(REG_SLEEP_STATE, 32'hFFFF_FFFF);
+    set = fresh_set(0);
+    fill_pairs(0, set, 1'b0);
+    for (int channel = 1; channel < CHANNELS; channel++) fill_blockers(channel, 3);
+    settle_home_nodes();
+
+    // Five messages sent on each channel, none completed
+    for (int channel = 1; channel < CHANNELS; channel++) begin
+      receiver.done_hold[channel] = 1'b1;
+      logged[channel] = evict_blockers(channel, 5, blocker_sets[channel].size() - 3);
+    end
+    waited = 0;
+    while ((channel_messages(logged[1], 1) < 5 || channel_messages(logged[2], 2) < 5
+            || channel_messages(logged[3], 3) < 5) && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+
+    // QUERYs in slot order
+    for (int rank = 0; rank < 5; rank++) begin
+      for (int channel = 1; channel < CHANNELS; channel++)
+        held.push_back(send(0, address_of(channel_message(logged[channel], channel, rank).line), OP_QUERY, 3'd0));
+    end
+    cycles(40);
+    blocked = 0;
+    foreach (held[index]) if (!scoreboard.requests[held[index]].done) blocked++;
+    if (blocked != 15) fail($sformatf("hold order: %0d of 15 lookups held before the completions", blocked));
+
+    // X, then the first completions one edge after X's acceptance, so that
+    // the first three QUERYs merge in the same cycle as X. Each step is
+    // placed just after a rising edge, where the falling-edge driver and
+    // receiver cannot race it.
+    l_line = make_line(fresh_tag(), set, 0);
+    logged[0] = scoreboard.eviction_log.size();
+    @(posedge core_clk);
+    x_id = send(0, address_of(l_line), OP_READ_SHARED, 3'd3);
+    @(posedge core_clk);
+    for (int channel = 1; channel < CHANNELS; channel++) receiver.done_hold[channel] = 1'b0;
+    repeat (HOLD_Y_OFFSET - 1) @(posedge core_clk);
+    y_id = send(1, line_address(0, set, fresh_tag()), OP_READ_SHARED, 3'd1);
+    wait_done(x_id);
+    wait_done(y_id);
+    foreach (held[index]) wait_done(held[index]);
+    wait_message(logged[0], 0, set, message);
+
+    x_request = scoreboard.requests[x_id];
+    $display("hold order: X accepted at %0d, result at %0d; Y accepted at %0d, result at %0d; message of %010h at %0d",
+             x_request.accept_edge, x_request.result_edge, scoreboard.requests[y_id].accept_edge,
+             scoreboard.requests[y_id].result_edge, address_of(message.line), message.seen_edge);
+    if (latency(x_id) != RESULT_WAIT_LIMIT)
+      fail($sformatf("hold order: X's result left %0d cycles after its acceptance at %0d, arranged for %0d behind 15 launches",
+                     latency(x_id), x_request.accept_edge, RESULT_WAIT_LIMIT));
+    if (message.line != l_line)
+      fail($sformatf("hold order: Y evicted %010h, not X's line %010h", address_of(message.line), address_of(l_line)));
+    else if (message.seen_edge <= x_request.result_edge)
+      fail($sformatf("hold order: back-invalidation of %010h sampled at %0d, not after the result of X at %0d (X accepted at %0d, Y %0d cycles later)",
+                     address_of(l_line), message.seen_edge, x_request.result_edge, x_request.accept_edge,
+                     HOLD_Y_OFFSET));
+    else if (message.seen_edge != x_request.accept_edge + MESSAGE_HELD)
+      fail($sformatf("hold order: back-invalidation of %010h sampled at %0d, %0d edges after X's acceptance, expected %0d",
+                     address_of(l_line), message.seen_edge, message.seen_edge - x_request.accept_edge, MESSAGE_HELD));
+    settle_home_nodes();
+  endtask
+
+  // Each lane has a fresh set of fifteen lines of two agents and V, a line of
+  // one agent. A READ_SHARED Y of a new line evicts V and becomes the next V.
+  // The first Y comes with V's last lookup long past, and each later one d
+  // cycles after a QUERY X of V, d from 1 to 14 over sixteen cases (every
+  // queue entry) and then 15 and 16, where the merge history no longer holds
+  // X.
+  task automatic test_hold_timing();
+    int       set[LANES];
+    line_t    victim[LANES];
+    int       checked;
+    watchdog_cycles = core_edge + 30000;
+    reg_write(REG_SLEEP_CTRL, 32'h0000_0A00);
+    reg_expect(REG_SLEEP_STATE, 32'hFFFF_FFFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set[lane] = fresh_set(lane);
+      fill_pairs(lane, set[lane], 1'b0);
+      victim[lane] = make_line(fresh_tag(), set[lane], lane);
+      void'(send(lane, address_of(victim[lane]), OP_READ_SHARED, 3'(lane)));
+    end
+    settle_home_nodes();
+
+    checked = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 19; index++) begin
+        int       gap;
+        int       x_id;
+        int       y_id;
+        int       logged;
+        longint   expected;
+        line_t    y_line;
+        message_t message;
+        gap    = index == 0 ? 0 : index <= 16 ? 1 + (index - 1) % 14 : index - 2;
+        y_line = make_line(fresh_tag(), set[lane], lane);
+        logged = scoreboard.eviction_log.size();
+        if (gap == 0) cycles(20);
+        @(posedge core_clk);
+        if (gap != 0) begin
+          x_id = send(0, address_of(victim[lane]), OP_QUERY, 3'd0);
+          repeat (gap) @(posedge core_clk);
+        end
+        y_id = send(1, address_of(y_line), OP_READ_SHARED, 3'(index % AGENTS));
+        wait_message(logged, lane, set[lane], message);
+
+        expected = scoreboard.requests[y_id].accept_edge + MESSAGE_NO_WAIT;
+        if (gap != 0 && scoreboard.requests[x_id].accept_edge + MESSAGE_HELD > expected)
+          expected = scoreboard.requests[x_id].accept_edge + MESSAGE_HELD;
+        if (message.line != victim[lane])
+          fail($sformatf("hold timing: lane %0d set %0d: Y evicted %010h, not the line of one agent %010h", lane,
+                         set[lane], address_of(message.line), address_of(victim[lane])));
+        else if (gap == 0 && message.seen_edge != expected)
+          fail($sformatf("hold timing: lane %0d: back-invalidation of %010h, whose last lookup was long past, sampled %0d edges after the acceptance of Y, expected %0d",
+                         lane, address_of(victim[lane]), message.seen_edge - scoreboard.requests[y_id].accept_edge,
+                         MESSAGE_NO_WAIT));
+        else if (gap != 0 && message.seen_edge != expected)
+          fail($sformatf("hold timing: lane %0d: back-invalidation of %010h sampled %0d edges after the acceptance of a QUERY of it, with Y %0d cycles after it, expected %0d",
+                         lane, address_of(victim[lane]), message.seen_edge - scoreboard.requests[x_id].accept_edge, gap,
+                         expected - scoreboard.requests[x_id].accept_edge));
+        else checked++;
+        victim[lane] = y_line;
+        wait_quiet();
+      end
+    end
+    $display("hold timing: %0d of %0d back-invalidations at their expected edge", checked, LANES * 19);
+  endtask
+
+  // ==========================================================================
   // Register bus around an AHB reset
   // ==========================================================================
 
@@ -2963,6 +3151,8 @@ module horntail_tb;
       "message_order": test_message_order();
       "inclusion":     test_inclusion();
       "bus_reset":     test_bus_reset();
+      "hold_order":    test_hold_order();
+      "hold_timing":   test_hold_timing();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2974,6 +3164,8 @@ module horntail_tb;
         core_reset(16, 1'b0);
         test_message_order();
         test_inclusion();
+        test_hold_order();
+        test_hold_timing();
       end
       "resets": test_bus_reset();
       "latency": begin

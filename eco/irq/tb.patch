@@ -572,7 +572,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect_error(1'b0, 12'h100, 3'b010);
      reg_expect_error(1'b1, 12'hFFC, 3'b010);
      reg_expect_error(1'b0, 12'h006, 3'b010);
-@@ -2901,13 +3158,300 @@
+@@ -3087,13 +3344,300 @@
    endtask
  
    // ==========================================================================
@@ -874,7 +874,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      home                = new();
      home_enabled        = 1'b0;
      gap_percent         = 0;
-@@ -2946,47 +3490,64 @@
+@@ -3132,51 +3676,68 @@
        for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 15;
      end
  
@@ -897,6 +897,8 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 -      "message_order": test_message_order();
 -      "inclusion":     test_inclusion();
 -      "bus_reset":     test_bus_reset();
+-      "hold_order":    test_hold_order();
+-      "hold_timing":   test_hold_timing();
 -      default:         fail($sformatf("unknown test %s", test_name));
 -    endcase
 -
@@ -908,6 +910,8 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 -        core_reset(16, 1'b0);
 -        test_message_order();
 -        test_inclusion();
+-        test_hold_order();
+-        test_hold_timing();
 -      end
 -      "resets": test_bus_reset();
 -      "latency": begin
@@ -931,6 +935,8 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +        "message_order": test_message_order();
 +        "inclusion":     test_inclusion();
 +        "bus_reset":     test_bus_reset();
++        "hold_order":    test_hold_order();
++        "hold_timing":   test_hold_timing();
 +        "irq":           test_irq();
 +        default:         fail($sformatf("unknown test %s", tests[index]));
 +      endcase
@@ -943,6 +949,8 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +          core_reset(16, 1'b0);
 +          test_message_order();
 +          test_inclusion();
++          test_hold_order();
++          test_hold_timing();
          end
 -      end
 -      default: ;

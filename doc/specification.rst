@@ -916,8 +916,8 @@ from the interface specification. Its runs are listed below. Each ends with
 ``BENCH PASS`` or prints ``BENCH FAIL``, ``+test=NAME`` selects the run, and
 all runs together take less than 40 s. The sign-off allows twelve runs, so
 the runs latency, races and resets go on with the tests slots,
-message_order, inclusion and bus_reset, which ``+test=NAME`` also runs
-alone.
+message_order, inclusion, hold_order, hold_timing and bus_reset, which
+``+test=NAME`` also runs alone.
 
 +------------+------------------------------------------------------+--------------------------------+
 | Run        | Contents                                             | Checks                         |
@@ -972,6 +972,16 @@ alone.
 | races,     | 40 rounds of random traffic with port 0 at full rate | Every line an agent holds has  |
 | then       | and the same eviction placed in fresh sets, with the | its presence bit or a message  |
 | inclusion  | home nodes and receiver rule 6 modeled               | outstanding                    |
++------------+------------------------------------------------------+--------------------------------+
+| races,     | Port 0's slots 0 to 14 hold QUERYs released three a  | X's result 24 cycles after its |
+| then       | cycle by completions on channels 1 to 3, and a       | acceptance, the message        |
+| hold\_     | lookup X of lane 0 in slot 15 merges with the first  | sampled exactly one edge later |
+| order      | three while port 1's lookup evicts X's line          |                                |
++------------+------------------------------------------------------+--------------------------------+
+| races,     | On every lane, an eviction of a line whose last      | Message sampled 10 edges after |
+| then       | lookup is long past, then 18 evictions of a line     | the evicting lookup's          |
+| hold\_     | queried 1 to 16 cycles before, which place a held    | acceptance without a match,    |
+| timing     | message in every queue entry of both banks           | else 25 after the QUERY's      |
 +------------+------------------------------------------------------+--------------------------------+
 | resets,    | AHB-Lite transfers that meet an AHB reset, on a bus  | ahb_hreadyout high in reset,   |
 | then       | with a second slave that owns data phases            | no OKAY without its effect     |

@@ -119,3 +119,5 @@ foreach inst $moved {
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+source [file join [file dirname [info script]] .. scripts slice_enable.tcl]

@@ -81,7 +81,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The repair after the tree runs in the post hook, once the SDC has read
 # the tree's mean arrival. CTS_SKEW_ARGS holds the router's skew bound.
 export PRE_CTS_TCL            = $(SHARED)/cts_pre.tcl
-export POST_CTS_TCL           = $(SHARED)/cts_post.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS)
 

@@ -48,7 +48,7 @@ old_hooks = $(foreach hook,$(notdir $(wildcard flow/$(1)/*.tcl)),-o $(CURDIR)/fl
 # floorplan. Report and view scripts change no layout and are left out. A
 # variant may add settings (FLOW_ARGS_level), which are stamped too, and the
 # files they name (FLOW_STAMP_level).
-LAYOUT_HOOKS = dont_use.tcl pin_groups.tcl scan_swap.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl
+LAYOUT_HOOKS = dont_use.tcl pin_groups.tcl scan_swap.tcl scan_stitch.tcl cts_pre.tcl cts_post.tcl slice_enable.tcl
 
 define flow_inputs
 	@mkdir -p $(call flow_results,$(1))
@@ -285,12 +285,17 @@ ECO_SCRIPT     ?= flow/scripts/eco_top.tcl
 ECO_RESULTS     = $(call flow_work,horntail)/results/asap7/horntail/$(ECO_BASE)
 ECO_LOGS        = $(call flow_work,horntail)/logs/asap7/horntail/$(RUN)
 
+# The release's ECO stage clocks the core reset synchronizer early (useful
+# skew, specification section 14); the grade's trim stage does so for the grade
+ECO_EARLY_REGISTERS_base = u_core_reset.u_reset_sync.u_sync.second_stage$$_DFF_P_
+
 .PHONY: eco-top
 eco-top: SLICE_RESULTS = $(call flow_work,horntail_slice)/results/asap7/horntail_slice/$(ECO_SLICE_BASE)
 eco-top: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(TOP_RESULTS) $(call flow_reports,horntail) $(ECO_LOGS)
 	ODB=$(ECO_RESULTS)/6_final.odb SDC=$(ECO_RESULTS)/6_final.sdc SPEF=$(ECO_RESULTS)/6_final.spef \
 	    RESULTS=$(TOP_RESULTS) DRC_REPORT=$(call flow_reports,horntail)/6_eco_drc.rpt FLOW_HOME=$(FLOW_HOME) \
+	    ECO_EARLY_REGISTERS='$(ECO_EARLY_REGISTERS_$(ECO_BASE))' \
 	    SLOW_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_slow.lib" \
 	    FAST_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/horntail_slice_fast.lib" \
 	    $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(ECO_SCRIPT) \
@@ -301,7 +306,20 @@ eco-top: $(ECO_RESULTS)/6_final.odb
 	@grep -E '^(scan_en tree|violator|  [A-Z]|hold|worst|tns)' $(ECO_LOGS)/6_eco.log
 	@grep 'Number of violations' $(ECO_LOGS)/6_eco.log | tail -n 1
 
-ECO_STAMP_INPUTS = $(TOP_RESULTS)/6_final.odb flow/scripts/eco_top.tcl
+ECO_STAMP_INPUTS = $(TOP_RESULTS)/6_final.odb flow/scripts/eco_top.tcl flow/scripts/port_trim.tcl
+
+# The release's ECO stage is followed by three passes of the port input trim
+# (flow/scripts/port_trim.tcl), as the grade's is, and the last pass writes
+# the release's final top. After the slice's scan enable and port buffer
+# changes, the ECO stage left lookup_addr[143] into g_port[3] at -8.2 ps
+# behind three hold buffers (g10), which the trim's swaps are for.
+release_trim = export TRIM_AREA_GROWTH=1.6 && $(MAKE) --no-print-directory eco-top RUN=$(RUN)_eco0 ECO_BASE=$(RUN) && \
+    $(MAKE) --no-print-directory eco-top RUN=$(RUN)_eco1 ECO_BASE=$(RUN)_eco0 ECO_SLICE_BASE=$(RUN) \
+        ECO_SCRIPT=flow/scripts/port_trim.tcl && \
+    $(MAKE) --no-print-directory eco-top RUN=$(RUN)_eco2 ECO_BASE=$(RUN)_eco1 ECO_SLICE_BASE=$(RUN) \
+        ECO_SCRIPT=flow/scripts/port_trim.tcl && \
+    $(MAKE) --no-print-directory eco-top RUN=$(RUN)_eco ECO_BASE=$(RUN)_eco2 ECO_SLICE_BASE=$(RUN) \
+        ECO_SCRIPT=flow/scripts/port_trim.tcl
 
 .PHONY: eco
 eco: gds-top
@@ -311,7 +329,7 @@ eco: gds-top
 	    && [ -f $(TOP_RESULTS)_eco/6_final.gds ]; then \
 	    echo "eco: $(RUN)_eco is up to date"; rm $(TOP_RESULTS)_eco/eco_inputs.new; \
 	else \
-	    $(MAKE) --no-print-directory eco-top RUN=$(RUN)_eco ECO_BASE=$(RUN) && \
+	    $(if $(filter base,$(RUN)),$(release_trim),$(MAKE) --no-print-directory eco-top RUN=$(RUN)_eco ECO_BASE=$(RUN)) && \
 	    mv $(TOP_RESULTS)_eco/eco_inputs.new $(TOP_RESULTS)_eco/eco_inputs.sha; \
 	fi
 

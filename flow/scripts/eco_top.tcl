@@ -279,6 +279,73 @@ for { set round 1 } { $round <= 4 } { incr round } {
 }
 puts "output port cells resized: $port_resized"
 
+# ---- Early clock for listed launch registers ---------------------------
+# lookup_ready leaves the core reset synchronizer's second stage, and flat
+# timing counts its output budget from a slice register clocked about 80 ps
+# earlier with less of the tree in common. With the sizes above exhausted,
+# the release top of g9 read lookup_ready[4] at -7.3 ps in flat timing. Each
+# register named in ECO_EARLY_REGISTERS is clocked through a buffer of its
+# own from the net ahead of its leaf buffer (useful skew): the fastest of
+# those tried whose arrival at SS is at most 30 ps earlier, since the
+# sign-off bounds the skew of the port registers at 5% of the period. The
+# move is kept where it gains output slack and takes no setup from the
+# design; the hold repair below sees the paths from the register.
+set early_registers [expr { [info exists ::env(ECO_EARLY_REGISTERS)] ? $::env(ECO_EARLY_REGISTERS) : "" }]
+set early_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+                   BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set reroute_nets {}
+
+proc output_setup { } {
+  set path [lindex [find_timing_paths -path_delay max -corner slow -to [all_outputs] -group_path_count 1 \
+                      -sort_by_slack] 0]
+  return [get_property $path slack]
+}
+
+foreach name $early_registers {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "early clock: no register $name"
+  }
+  set clk_iterm [$inst findITerm CLK]
+  set leaf [$clk_iterm getNet]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set arrival_before [get_property [get_pins $name/CLK] arrival_max_rise]
+  set output_before [output_setup]
+  lassign [design_slacks] setup_before hold_before
+  $clk_iterm disconnect
+  $clk_iterm connect $parent
+  set clock_buffer [insert_buffer -buffer_cell [lindex $early_buffers 0] -load_pins [list [get_pins $name/CLK]] \
+                      -buffer_name eco_early_clock -net_name eco_early_clock_net]
+  set clock_buffer_name [get_full_name $clock_buffer]
+  set best_master ""
+  set best_arrival 1e9
+  foreach master $early_buffers {
+    replace_cell [get_cells $clock_buffer_name] $master
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if { $arrival >= $arrival_before - 30.0 && $arrival < $best_arrival } {
+      set best_master $master
+      set best_arrival $arrival
+    }
+  }
+  if { $best_master ne "" } {
+    replace_cell [get_cells $clock_buffer_name] $best_master
+  }
+  set output_after [output_setup]
+  lassign [design_slacks] setup hold
+  puts [format "early clock %s: %s, arrival %.1f to %.1f ps, output setup %.1f to %.1f ps" $name $best_master \
+          $arrival_before [get_property [get_pins $name/CLK] arrival_max_rise] $output_before $output_after]
+  if { $best_master ne "" && $output_after > $output_before + 1.0 && $setup >= min($setup_before, $output_after) - 0.1 } {
+    lappend changed [$block findInst $clock_buffer_name]
+    lappend reroute_nets $leaf
+    continue
+  }
+  remove_buffers [list $clock_buffer_name]
+  $clk_iterm disconnect
+  $clk_iterm connect $leaf
+  puts "early clock $name: undone"
+}
+
 # ---- Hold at the fast corner -------------------------------------------
 # Repair after the tree leaves the last few hold misses where a buffer on
 # the shared net would take setup slack from other endpoints. Here each
@@ -500,6 +567,11 @@ foreach inst $changed {
     if { $net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0 } {
       lappend touched $net
     }
+  }
+}
+foreach net $reroute_nets {
+  if { [lsearch -exact $touched $net] < 0 } {
+    lappend touched $net
   }
 }
 foreach net $touched {

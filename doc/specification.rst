@@ -787,6 +787,19 @@ feeds only the AHB-Lite side of the register block and its synchronizers,
 one scan chain's worth of flip-flops. In ``scan_shift`` both clocks come from
 their own pins at 10 ns.
 
+The release's top follows its ECO stage with the three passes of the port
+input trim that section 14 describes for the grade, and the last pass
+writes the final top. In release 1.3 the trim swaps cells on port input
+paths and clocks the core reset synchronizer's second stage, which launches
+``lookup_ready``, through a BUFx2 LVT of its own from the net ahead of its
+leaf buffer, from 491.5 ps to 461.8 ps at SS (useful skew).
+
+In each slice the flow sizes the buffers of the ``scan_en`` tree whose loads
+lie more than 30 um away, gives each array clock gate more than 40 um from
+its enable's driver a buffer of its own, and buffers any input port that
+meets logic, because the repair takes ``scan_en`` as constant and left
+slews of up to 0.37 ns at SS there (``flow/scripts/slice_enable.tcl``).
+
 Budgets
 =======
 
@@ -1478,8 +1491,10 @@ Register clocked early                                     Reason
 =========================  ===================================  ===============================================
 Slice clock pin            Tap buffer (``trim_late_clock_*``)   Reason
 =========================  ===================================  ===============================================
-``g_slice[2]`` core_clk    BUFx12f RVT to BUFx3 SLVT, 1.4 ps    its inputs at 23.1 ps in the stage's timer,
-                           later at SS, slower edge             under the 25 ps slice target (g9)
+``g_slice[2]`` core_clk    BUFx12 RVT to BUFx2 SLVT, 6.0 ps     its inputs at 11.9 ps in the stage's timer,
+                           later at SS                          under the 25 ps slice target (g10)
+``g_slice[3]`` core_clk    BUFx24 RVT to BUFx5 LVT, 0.4 ps      its inputs at 19.3 ps in the stage's timer
+                           later at SS, slower edge             (g10)
 =========================  ===================================  ===============================================
 
 - The same stage clocks a register of the top later where its port input
@@ -1490,13 +1505,11 @@ Slice clock pin            Tap buffer (``trim_late_clock_*``)   Reason
   listed below; the sign-off's slack check times every path from and to
   them in every mode and corner, and bounds the skew of the port registers.
 
-============================================  ==================================  ==========================================
-Register clocked late                         Buffer (``trim_late_clock_*``)      Reason
-============================================  ==================================  ==========================================
-``g_port[4].u_ingress.ready_q$_SDFF_PP0_``    BUFx3 SLVT, 19.4 ps later at SS     ``lookup_valid[4]`` into it at -5.5 ps in
-                                                                                  the stage's timer (g9), clocked 58 ps
-                                                                                  before the budget's reference
-============================================  ==================================  ==========================================
+The layout of release 1.3 (g10) moves no register this way. Trial g9, with
+the same RTL and the slices before their scan enable change, clocked
+``g_port[4].u_ingress.ready_q`` 19.4 ps later through a BUFx3 SLVT, which
+took ``lookup_valid[4]`` into it from -5.5 ps to +3.0 ps in the stage's
+timer.
 
 Targets
 -------

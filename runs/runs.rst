@@ -25,7 +25,9 @@ SS. g8 keeps g6's slice, and its top is that of ``0f80c15``, whose trim
 stage also clocks a slice later through its own tap buffer; run r12 is
 ``make signoff SIGNOFF_RECORD=1`` at that commit, whose grade part signed
 g8 off and whose release part failed for a stale file of the build folder
-(``grade_1150.rst``, section 3.13).
+(``grade_1150.rst``, section 3.13). g9 is release 1.3's first layout of
+both grades in the working tree with the mended RTL, and r13 the first
+``make signoff`` of it (``repair_r13.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -654,3 +656,36 @@ g8 off and whose release part failed for a stale file of the build folder
      - 0
      - 49,047 cells
      - ``grade_1150.rst``
+   * - g9
+     - top (1.05 GHz)
+     - ``e03ee52``
+     - GDS with ECO stage, mended RTL; ``--only slack`` in the sign-off
+     - +10.3
+     - 0
+     - +10.6
+     - \-
+     - 0
+     - \-
+     - ``repair_r13.rst``
+   * - g9
+     - top (1150)
+     - ``44e4d2d``
+     - GDS with ECO stage and three trim passes with a port register clocked late; ``--only slack`` in the sign-off
+     - +1.9
+     - 0
+     - +7.0
+     - \-
+     - 0
+     - \-
+     - ``repair_r13.rst``
+   * - r13
+     - both (1.05 GHz)
+     - ``44e4d2d``
+     - ``make signoff`` from a clean clone, stopped after the release part: slice FAIL (electrical), top FAIL (levels), flat timing -7.3 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 44,631 cells (slice, synthesis)
+     - ``repair_r13.rst``

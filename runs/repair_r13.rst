@@ -1,0 +1,131 @@
+=====================================================================
+r13 and r14: the three port repairs laid out again and signed off
+=====================================================================
+
+Release 1.3 mends three defects found at the top's ports, each with a bench
+test that fails before the mend and passes after it in the release, the
+interrupt release and the 1150 MHz grade. The RTL changed in the slice and
+in the top, so every layout was built again by the flow rather than patched
+on the routed databases. This record gives the defects, the layout trial
+g9, the first sign-off run r13 and the flow changes it called for.
+
+Defects and tests
+-----------------
+
+The tests run inside three existing runs of the bench, because the
+sign-off allows twelve runs.
+
+==========================  ==============================  =====================================  ==================================
+Defect                      Test (run)                      Release 1.0.1's RTL                    Mended RTL
+==========================  ==============================  =====================================  ==================================
+Result waits without bound  slots (latency), three seeds    a result 280 cycles after acceptance   worst 17, 19 and 17 cycles
+                                                            against the limit of 24
+Message before an earlier   message_order, inclusion,       message at 11686 before X's result     pass; every held message exactly
+result of its line          hold_order, hold_timing         at 11693, line 003733fe00 untracked    25 edges after the matching QUERY
+                            (races)
+AHB write dropped at reset  bus_reset (resets)              ahb_hreadyout low in reset, 18 writes  pass, no write lost
+                                                            lost
+==========================  ==============================  =====================================  ==================================
+
+The result merge launched the lowest filled slot of each port, and the
+ingress reserves the lowest free one, so at full rate a high slot was passed
+over for as long as the port stayed busy. A registered mask per port now
+allows only the slots above the last launch while one of them is filled. A
+result then leaves within 16 edges of its slot write.
+
+A bank's back-invalidation was sent whenever the channel had a credit,
+while the result of an earlier lookup of its line could still wait in the
+top's port slot; the receiver, seeing no transaction past its lookup,
+completed the snoop at once, and the home node then granted a line that no
+entry tracked. Each bank now records the lines of its last 15 merges, and a
+pushed message that matches waits until the matching result must have left
+its port (specification, section 4.2). The message model gives a lookup's
+result a delay before the home node, and with the old rule
+(``SEND_AFTER_RESULT`` off) it finds the loss in 11 steps, which the bench's
+``message_order`` case follows. The first bench tests passed on the real RTL
+but did not catch two drawn mutants of the hold (one queue entry never
+waiting, one history age inverted); ``hold_order`` and ``hold_timing`` time
+every queue entry and every age exactly, and the sign-off's mutants check
+then caught both.
+
+The AHB-Lite slave decoded an address phase only out of reset and relied on
+a low ``ahb_hreadyout`` in reset, which holds the bus only where this slave
+drives HREADY. It now keeps ``ahb_hreadyout`` high in reset, as the AMBA AHB
+specification asks (section 7.1.2), decodes address phases in reset too,
+performs a transfer taken at the reset's last edge, and keeps a
+configuration write that ends in reset until the reset ends. A core-domain
+access, or one that would get ERROR, whose data phase ends in reset is
+answered OKAY with read data 0 and no effect, because a slave in reset can
+neither add a wait state nor give ERROR's first cycle; the interface states
+this, and it stays an open limitation.
+
+Bench lists after the mends: 12 of 12 runs pass in the release, interrupt
+and 1150 MHz lists, with lookup latency 9 and 13 cycles and 8.00 bank
+accesses per cycle in the virus. ``make check-irq-faults``: 7 of 7 faults
+fail the interrupt test, three of them rebased on the mended fabric.
+``make proofs``, ``make model`` and ``make -f mk/model.mk model-faults``
+passed at ``44e4d2d``.
+
+Trial g9
+--------
+
+g9 is ``make handoff`` and ``make layout-1150`` in the working tree with
+the mended RTL. The release top came out of its ECO stage at +5.0 ps and
++9.2 ps in the stage's timer (+8.8 and +14.7 before the mends), and the
+sign-off's slack check read +10.3 ps and +10.6 ps. The grade's top came out
+of its ECO stage at -23.7 ps, all on ``g_port[4]``'s inputs, and the trim's
+swaps left ``lookup_valid[4]`` into ``g_port[4]``'s ``ready_q`` at -4.0 ps.
+That register is clocked 58 ps before the budget's reference and its output
+had 71 ps of setup, so the trim now clocks such a register later through a
+buffer of its own (``44e4d2d``): BUFx3 SLVT, 19.4 ps later, -5.5 ps to +3.0
+ps in the stage and +4.6 ps after routing. The sign-off's slack check then
+read +1.9 ps and +7.0 ps on the grade's top.
+
+r13
+---
+
+r13 is ``make signoff SIGNOFF_RECORD=1`` in a clean clone of ``44e4d2d``
+with an empty HOME. The layouts took 463 s. The release part ended as
+below, and the run was stopped before the interrupt and grade parts.
+
+.. code-block:: text
+
+   horntail_slice   SIGNOFF FAIL   27 passed; failed: electrical
+   horntail         SIGNOFF FAIL   28 passed; failed: levels
+   flat timing      FAIL           2 of 9 mode and corner runs, worst setup -7.3 ps (func SS), hold 5.9 ps (func FF)
+   hierarchical IR  pass           worst slice 1.50% against 2.4%, worst clock cell 1.50% against 1.6%
+   bump currents    pass           VDD 32 bumps 435.8 mA, VSS 31 bumps 435.8 mA
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst g_bank[1].u_bank.g_group[0].u_group.u_sram.u_clock_gate.u_icg/SE 0.3367 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: lane_line[33]
+   lookup_ready[4] (output)              744.04  751.31   -7.27 (VIOLATED)
+
+The release top's ``levels`` check failed only because it reads the
+slice's verdict. Its structure check passed with the waivers named by bit
+(32 constant outputs, 61 unread inputs).
+
+* The array clock gate's scan enable came from registers up to 98 um away
+  through an INVx2. The flow holds ``scan_en`` constant, so its repair never
+  judged that tree. The grade's slice showed the same in its tree: a BUFx2
+  driving 16 loads over 70 um, 0.3656 ns (``--only electrical`` on g9).
+* The repair after the tree had folded ``lane_line[33]``'s input buffer into
+  an inverter and an AND gate.
+* ``lookup_ready[4]`` leaves the core reset synchronizer, and flat timing
+  counts its budget from a slice register about 80 ps earlier. The release
+  top's ECO stage had sized that path as far as it could (35.6 ps in its
+  timer against its target of 60).
+
+Flow changes after r13
+----------------------
+
+``flow/scripts/slice_enable.tcl`` runs after the tree's repair at both
+grades of the slice. It sizes each buffer or inverter of the scan enable
+tree whose loads lie more than 30 um away to the x8 cell of its function,
+buffers any input port that meets logic, and gives an array clock gate far
+from its enable's driver a buffer of its own placed at that driver, and it
+keeps these cells and the port nets from later repair. The release top's
+ECO stage clocks the core reset synchronizer through a buffer of its own
+from the net ahead of its leaf buffer, at most 30 ps earlier
+(``ECO_EARLY_REGISTERS``), as the grade's trim stage does.

@@ -13,32 +13,39 @@ MBIST controller and a wake predictor. The design is implemented in ASAP7 at
 
 ## Status
 
-The current signed-off release is 1.1.1. Release 1.2, the 1150 MHz grade,
-is signed off by the grade part of run r12 (below), while `make signoff`
-over both grades has not yet passed as one command. Release 1.1 added an error interrupt (`irq`,
-with IRQ_ENABLE at 0x028; `doc/interface.rst`, section 5.4) to the routed
-top of release 1.0.1 as a functional ECO. Its RTL, bench and constraint
-changes are patches in `eco/irq/`, applied to a copy of the released
-sources, and the layout change is a script on the released routed top
-(`flow/scripts/eco_irq.tcl`); `rtl/`, `tb/` and the release's layout
-scripts are unchanged, so make still rebuilds release 1.0.1. The slice is
-the release's. Release 1.1.1 changes no layout. It mends the make rule that
-stopped the release top's clock tree check in `make signoff`, runs the
-layout checks of both tops in CI and keeps seven faults of the interrupt
-logic (`make check-irq-faults`).
+Release 1.3 repairs three defects found at the ports, in every
+configuration the project ships: the release's `rtl/`, the interrupt
+release built from it by `eco/irq/rtl.patch`, and the 1150 MHz grade.
 
-Release 1.1 was not signed off by its own command. Its two halves ran as two
-commands on one build, the release half (r9) at `fac3170`, before the ECO
-changed `mk/checks.mk`, and the ECO half (r10) at `56392a7`. At `56392a7`
-the release half's clock tree check on the top could not run, and r10's
-recorded figures were lost, so the record check of the top after the ECO
-had no rows to compare with. Release 1.1.1 was signed off by one `make
-signoff SIGNOFF_RECORD=1` in a clean clone with an empty HOME at the default
-cores (run r11, `runs/signoff_r11.rst`). It ended with **SIGNOFF PASS** for
-the slice, the top and the top after the ECO, in the modes `func`,
-`scan_shift` and `mbist` at SS, TT and FF, with the power virus as the drop
-workload and the bumps as sources, and every project check passed on both
-tops. `signoff/pending` is empty.
+- A port launched the lowest filled result slot first, so at full rate a
+  result in a high slot could wait without bound. The result merge now
+  launches round-robin, and a result leaves within 16 edges of reaching its
+  slot (`slots` test, worst 17 to 19 cycles against 505 to 814 before).
+- A back-invalidation could reach its channel before the result of an
+  earlier lookup of its line had left its port, so the receiver completed it
+  at once and the filter lost inclusion. Each bank now keeps the lines of its
+  last 15 merges, and a message whose line matches waits until those results
+  must have left (`message_order`, `inclusion`, `hold_order` and
+  `hold_timing`; the message model's fault switch `SEND_AFTER_RESULT`).
+- The AHB-Lite slave dropped a write whose address phase the bus took while
+  the slave was in reset. It now holds `ahb_hreadyout` high in reset, as AHB
+  asks, decodes address phases in reset too, performs a transfer taken at
+  the last edge of the reset, and keeps a configuration write that ends in
+  reset until the reset ends (`bus_reset`; interface, section 5.3).
+
+Release 1.1 added an error interrupt (`irq`, with IRQ_ENABLE at 0x028;
+`doc/interface.rst`, section 5.4) to the routed top as a functional ECO: its
+RTL, bench and constraint changes are patches in `eco/irq/`, and the layout
+change is a script on the routed top (`flow/scripts/eco_irq.tcl`). Release
+1.2 added the 1150 MHz grade of both levels.
+
+The RTL changed, so both levels of both grades were laid out again rather
+than patched. The layouts of release 1.3 are those of `make` at the commit
+given in the release table; no earlier ECO or metal script became unneeded,
+since the error interrupt ECO and the grade's stages stay steps of the flow.
+Release 1.3 is signed off only when `make signoff` ends in SIGNOFF PASS at
+every level from a clean checkout; the state of that run is given under
+"Release 1.3 sign-off" below.
 
 The releases are listed below. The layout inputs are the RTL, patches,
 constraints, layout scripts and sign-off configuration that the runs
@@ -51,9 +58,11 @@ rebuilt from; the documents commit carries the runs' figures.
 | 1.1     | `56392a7`     | `e8f69ea` | r9 and r10, 79 and 64 min, two commands (the release half at `fac3170`) | Error interrupt `irq` and IRQ_ENABLE as a functional ECO on the routed top: 330 cells added, no release cell moved, removed or resized; the hand-off's top is the top after the ECO |
 | 1.1.1   | `7ec1a44`     | `14c06f7` | r11, 111 min, one command | The release top's clock tree check runs in `make signoff` again; CI runs the layout checks of both tops; seven interrupt faults kept; `runs/signoff.csv` holds the ECO's rows. No layout change |
 | 1.2     | `e2e70da`, g8: `1899298` (slice) and `0f80c15` (top) | the commit that adds r12's figures | r12, 149 min, one command: the grade's part (66 min) SIGNOFF PASS on both levels, every check passing; its release part failed on a stale build file (see below) | The 1150 MHz grade of both levels beside the 1.05 GHz grade, which is unchanged; CI and `make signoff` run it |
+| 1.3     | see "Release 1.3 sign-off" | \- | not yet passed | Round-robin result launch, back-invalidation held behind earlier results of its line, AHB-Lite slave performs transfers that meet its reset; slice scan enable drive and port buffers, release top's early reset synchronizer clock, grade top's late clock for one port register; four new bench tests chained into existing runs |
 
-The figures below come from run r11, the top's from its run after the
-ECO. Targets are the specification's; the drop limits of the levels are
+The figures below are release 1.1.1's, from run r11, the top's from its
+run after the ECO. Release 1.3's layouts differ, and their figures are
+given under "Release 1.3 sign-off" once its run passes. Targets are the specification's; the drop limits of the levels are
 their shares of the 3% and 2% targets at the virus power. The sign-off
 figures of all three runs are also in `runs/signoff.csv`.
 
@@ -148,7 +157,43 @@ Noted from the sign-off's reports, which pass:
 - Neither the kit nor the specification states a current limit for a bump
   or for M9, so the bump currents are reported and not judged.
 
+### Release 1.3 sign-off
+
+Run r13, `make signoff SIGNOFF_RECORD=1` in a clean clone of `44e4d2d`,
+built both levels in 463 s and ran the release part. The slice failed its
+electrical check: the scan enable of an array clock gate read 0.3367 ns of
+slew against 0.32 ns at SS, and `lane_line[33]` met an inverter and an AND
+gate with no buffer between, after the repair had folded its input buffer
+into logic. The release top passed every check but `levels`, which read the
+slice's FAIL, and flat timing read `lookup_ready[4]` at -7.3 ps (func and
+mbist at SS), from the core reset synchronizer, whose output paths the ECO
+stage had sized as far as it could. Scan, reset X, SLVT share (4.0%), clock
+trees, floorplan, drop of both levels added (1.50% against 1.6%) and bump
+currents (435.8 mA a rail) passed. The run was stopped before the
+interrupt and grade parts. On the grade, a separate electrical check found
+the same kind of miss in the slice's scan enable tree (a BUFx2 driving 16
+loads over 70 um, 0.3656 ns), and the top's slack check read +1.9 ps and
++7.0 ps.
+
+Two flow changes answer these. After the tree's repair, each slice sizes
+the buffers of its scan enable tree whose loads lie more than 30 um away,
+gives each array clock gate far from its enable's driver a buffer of its
+own, and buffers any input port that meets logic
+(`flow/scripts/slice_enable.tcl`). With those slices the release top's ECO
+stage left `lookup_addr[143]` into `g_port[3]` at -8.2 ps behind three hold
+buffers, so the release top now follows its ECO stage with the grade's three
+passes of the port input trim, which swap those cells and clock the core
+reset synchronizer early (trial g10; specification, clocking plan). On g10
+the electrical check passed on both slices, and the sign-off's slack check
+read +8.6 ps and +11.6 ps on the release top and +7.7 ps and +6.0 ps on the
+grade's top. Run r14, `make signoff SIGNOFF_RECORD=1` on a clean clone with
+these changes, is the sign-off of release 1.3; its result is recorded in
+`runs/repair_r13.rst` and here when it ends.
+
 ### Release 1.2, the 1150 MHz grade
+
+The figures in this section are those of release 1.2 (trial g8), before
+release 1.3 laid the grade out again.
 
 The 1150 MHz grade implements release 1.1's function afresh at both levels
 for a core period of 869 ps at SS, in the same outline and with the same
@@ -212,13 +257,13 @@ the pins from `make check-grade-pins` on g5, whose pins g8 keeps.
 | Bump current per rail                   | 422.1 mA                  | 463.4 mA                            |
 | Pins against release 1.1                | \-                        | 238 and 938 equal                   |
 
-### RTL freeze
+### RTL changes
 
-The RTL is frozen at commit `8a3f68b`. No file under `rtl/` has changed
-since `156cacd`, and none of the runs, reviews or tests since then has called
-for a change. A later RTL change needs a reason from a report, a review or a
-failing test. Release 1.1 changes the RTL only through `eco/irq/rtl.patch`,
-which make applies to a copy, so `rtl/` stays as released.
+The RTL of release 1.0.1 was frozen at `8a3f68b` until release 1.3, which
+changes `hts_result_merge.sv`, `hts_bank.sv`, `hts_invalidate_queue.sv`,
+`hts_pkg.sv`, `horntail_slice.sv` and `hts_register_fabric.sv` for the three
+defects above, each with a failing test before the change. Release 1.1's
+interrupt is still applied by `eco/irq/rtl.patch` to a copy of `rtl/`.
 
 ## Use
 

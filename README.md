@@ -91,15 +91,19 @@ figures of all three runs are also in `runs/signoff.csv`.
 
 Open items:
 
-- The top's setup slack is 1.1 ps below that of the same outline before the
-  grid and clock trunk changes (+14.0 ps against +15.1 ps), while its hold
-  slack is 4.9 ps above it. Both sit on the port inputs, whose window moves
-  by a few picoseconds from layout to layout (`runs/closure_r7.rst`).
+- An AHB-Lite transfer to a core-domain register, or one that would get
+  ERROR, whose data phase ends while the slave is in AHB reset is answered
+  OKAY with read data 0 and no effect, and a configuration write that ends
+  while both resets are asserted has no effect. A slave in reset must hold
+  `ahb_hreadyout` high, so it can neither add a wait state nor give ERROR's
+  first cycle there (`doc/interface.rst`, section 5.3). After power-up both
+  resets must be low together for two `ahb_clk` edges.
 - Two of the top's drawn mutants survive the bench: 5 (victim choice among
-  ways with equal sharers) and 107 (the group of deferred entry 6). Each has
+  ways with equal sharers) and the group of deferred entry 6 (107 in the
+  draws before release 1.3, 108 in release 1.3's, the same change). Each has
   a kept proof that no port-level test can catch it (`make proof-victim`,
   `make proof-deferred`), and the reasons are in `doc/design_review.rst`.
-  Neither CI nor `make signoff` runs the proofs; both passed at `fac3170`.
+  Neither CI nor `make signoff` runs the proofs; both passed at `44e4d2d`.
 - The sign-off's mutant draw follows each expression's text and drew none
   in the new interrupt logic. Seven faults of that logic are kept in
   `tests/faults/irq/` instead, and `make check-irq-faults` sees each of them
@@ -109,7 +113,8 @@ Open items:
   runs in CI, not in `make signoff`.
 - The ECO leaves the 83 release cells of the 40 replaced cones in place,
   driving nothing, since it removes no release cell.
-- CI took 43 minutes (2,581 s, PASS) in a clean clone at commit `68f7d12`,
+- CI has not been timed at release 1.3, whose release top adds the trim's
+  three passes to its layout. CI took 43 minutes (2,581 s, PASS) in a clean clone at commit `68f7d12`,
   g8's final scripts, with the machine otherwise idle. Its grade layout took
   974 s, its grade routed checks 1,065 s and its grade equivalence 46 s, and
   it rebuilt g8's final slice and top DEFs byte for byte; the routed top's

@@ -129,3 +129,59 @@ keeps these cells and the port nets from later repair. The release top's
 ECO stage clocks the core reset synchronizer through a buffer of its own
 from the net ahead of its leaf buffer, at most 30 ps earlier
 (``ECO_EARLY_REGISTERS``), as the grade's trim stage does.
+
+Trial g10
+---------
+
+g10 is g9 with the flow changes above, built in the working tree at the
+commits ``1513d6a`` and ``a362780``. Both slices passed the sign-off's
+electrical check alone (19 of 19). The release top's trim swapped the cells
+of the port input misses, kept the early clock of the core reset
+synchronizer (BUFx2 LVT, 491.5 to 461.8 ps at SS) and ended at +9.9 ps in
+its timer. The grade's trim clocked the synchronizer early (BUFx3 LVT,
+482.8 to 455.5 ps) and the clock pins of ``g_slice[2]`` and ``g_slice[3]``
+later (6.0 and 0.4 ps) and moved no register late. The sign-off's slack
+check read +8.6 ps and +11.6 ps on the release top and +7.7 ps and +6.0 ps
+on the grade's top.
+
+r14
+---
+
+r14 is ``make signoff SIGNOFF_RECORD=1`` in a clean clone of ``77357ad``
+with an empty HOME, at the default cores. It rebuilt g10's slice and release
+top DEFs byte for byte. The release part ended as below.
+
+.. image:: pictures/horntail_r14_6_final.png
+
+.. code-block:: text
+
+   layout           pass           both levels to GDS with the ECO stage, exit status 0
+   horntail_slice   SIGNOFF PASS   28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   horntail         SIGNOFF PASS   29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SLVT share       pass           6.1% of 256264 placed cells (4 partitions and the top) against 28%
+   clock tree       pass           slice every register clocked, skew core_clk 24.6 ps (414 tree cells, SPEF); top every register clocked, skew core_clk 42.2 ps, ahb_clk 17.8 ps (380 tree cells, SPEF)
+   flat timing      pass           9 mode and corner runs, worst setup 16.6 ps (func SS), hold 1.6 ps (func FF)
+   hierarchical IR  pass           0 misses over 4 slices and 2066 clock cells on both rails, at 0.7 V; worst slice 1.50% against 2.4%, worst clock cell 1.50% against 1.6%
+   bump currents    pass           VDD 32 bumps 436.3 mA, VSS 31 bumps 436.3 mA
+   signoff: PASS, 11 items passed
+
+=================================  ==========================  ==========================
+Figure                             r11 (release 1.1.1)         r14 (release 1.3)
+=================================  ==========================  ==========================
+Slice setup, hold                  +29.5 ps, +10.8 ps          +38.9 ps, +7.6 ps
+Slice virus power (TT), drop       67.1 mW                     69.5 mW, 0.12% (VDD/VSS max)
+Slice cells at synthesis           41,019                      44,631
+Release top setup, hold            +14.1 ps, +11.7 ps          +8.6 ps, +11.6 ps
+Release top virus power, drop      \-                          305.4 mW, 1.39%
+Top coverage, lines and branches   99.0%, 98.7%                99.0%, 98.7%
+Top mutants caught                 29/30, 19/20                29/30, 19/20 (5 and 108)
+Slice mutants caught               100%, 100%                  30/30, 20/20
+Flat timing, release               +15.2 ps, +10.8 ps          +16.6 ps, +1.6 ps
+Bump current per rail              422.1 mA                    436.3 mA
+Slice's whole run                  1,264 s                     1,594 s
+Release top's whole run            2,279 s                     2,880 s
+=================================  ==========================  ==========================
+
+The release slice's timing view of release 1.3 carries its own hold of
++7.6 ps, and flat hold across both levels is +1.6 ps at FF, the smallest
+margin of the run.

@@ -191,9 +191,13 @@ passes of the port input trim, which swap those cells and clock the core
 reset synchronizer early (trial g10; specification, clocking plan). On g10
 the electrical check passed on both slices, and the sign-off's slack check
 read +8.6 ps and +11.6 ps on the release top and +7.7 ps and +6.0 ps on the
-grade's top. Run r14, `make signoff SIGNOFF_RECORD=1` on a clean clone with
-these changes, is the sign-off of release 1.3; its result is recorded in
-`runs/repair_r13.rst` and here when it ends.
+grade's top. Run r14, `make signoff SIGNOFF_RECORD=1` on a clean clone of
+`77357ad` with these changes, is the sign-off of release 1.3. Its release
+part ended with SIGNOFF PASS on the slice (28 checks, +38.9 ps and +7.6 ps)
+and on the release top (29 checks, +8.6 ps and +11.6 ps), and every project
+check passed, flat timing at +16.6 ps and +1.6 ps (`runs/repair_r13.rst`).
+Its parts for the top after the interrupt ECO and for the grade are
+recorded there and here when they end.
 
 ### Release 1.2, the 1150 MHz grade
 

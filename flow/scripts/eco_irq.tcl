@@ -310,9 +310,11 @@ puts "eco cells created: $cell_count, register inputs rewired: $rewired"
 
 # ---- Scan chain 19 -----------------------------------------------------
 # The new registers are stitched at the end of chain 19, the chain of their
-# clock, right after its last flop, which sits beside them: the buffers from
-# there to the output pin then carry the chain as before. A synchronizer's
-# first stage is never last.
+# clock, right after its last flop: the buffers from there to the output pin
+# then carry the chain as before. A synchronizer's first stage is never
+# last. The last flop reaches the new registers through a tap of its own,
+# because in release 1.3's layout it sits 300 um from them, and its output
+# net, a release net, read 0.71 ns of slew at the first new register (r14).
 set feed  [[[$block findBTerm {scan_out[19]}] getNet] getITerms]
 set feed  [lindex $feed 0]
 while { 1 } {
@@ -336,7 +338,7 @@ set ordered [lsort -command { apply { { a b } {
   return [string compare [$a getName] [$b getName]]
 } } } $registers]
 $feed disconnect
-set previous $tail_net
+set previous [tap $tail_net]
 foreach inst $ordered {
   [$inst findITerm SI] connect $previous
   touch $previous

@@ -185,3 +185,20 @@ Release top's whole run            2,279 s                     2,880 s
 The release slice's timing view of release 1.3 carries its own hold of
 +7.6 ps, and flat hold across both levels is +1.6 ps at FF, the smallest
 margin of the run.
+
+The run of the top after the interrupt ECO failed its electrical check.
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst u_register_block.u_fabric.g_error_sync[0].u_sync.first_stage$_DFF_P_/SI 0.7149 ns (at most 0.32), _42057_/A 0.6689 ns (at most 0.32)
+
+The ECO stitches its 19 new registers after the last flop of scan chain 19,
+the AHB reset synchronizer's second stage, which sat beside them in release
+1.1 and sits 300 um away in release 1.3's layout, and the net it drove is a
+release net that the ECO's repair may not touch. Since ``72d7bff`` the chain
+leaves that flop through a tap of its own, as the ECO's other reads of
+release nets do. ``make eco-irq`` on g10's release top then added 359 cells
+(at most 368), and the sign-off's electrical check passed 19 of 19 and its
+frozen check 10 of 10 (``--only``). r14 as a whole therefore cannot pass;
+release 1.3 needs ``make signoff`` again from a clean checkout at
+``72d7bff`` or later.

@@ -196,8 +196,15 @@ grade's top. Run r14, `make signoff SIGNOFF_RECORD=1` on a clean clone of
 part ended with SIGNOFF PASS on the slice (28 checks, +38.9 ps and +7.6 ps)
 and on the release top (29 checks, +8.6 ps and +11.6 ps), and every project
 check passed, flat timing at +16.6 ps and +1.6 ps (`runs/repair_r13.rst`).
-Its parts for the top after the interrupt ECO and for the grade are
-recorded there and here when they end.
+Its run of the top after the interrupt ECO failed the electrical check:
+the ECO stitched its new registers to the last flop of scan chain 19, 300
+um away in the new layout, over a release net it may not repair (0.7149 ns
+of slew against 0.32). The ECO now reaches that flop through a tap of its
+own (`72d7bff`), and on the same release top the sign-off's electrical and
+frozen checks then passed (359 cells added, at most 368). Release 1.3 is
+therefore not yet signed off: `make signoff` must run again from a clean
+checkout at `72d7bff` or later, and the grade's part of r14 was still
+running when this was written (`runs/repair_r13.rst`).
 
 ### Release 1.2, the 1150 MHz grade
 

@@ -205,3 +205,8 @@ both levels 1.50% against 1.6%, bumps 436.3 mA a rail, SLVT 6.1% of 256,620
 cells, top clock skew 42.2 ps. r14 as a whole therefore cannot pass;
 release 1.3 needs ``make signoff`` again from a clean checkout at
 ``72d7bff`` or later.
+
+r14's grade part rebuilt g10's grade layouts byte for byte (its layout took
+1,141 s) and was stopped during the grade slice's whole run, at the end of
+the working session, so the grade of release 1.3 has no whole sign-off run;
+trial g10's ``--only`` checks above are all that was run on it.

@@ -203,8 +203,9 @@ of slew against 0.32). The ECO now reaches that flop through a tap of its
 own (`72d7bff`), and on the same release top the sign-off's electrical and
 frozen checks then passed (359 cells added, at most 368). Release 1.3 is
 therefore not yet signed off: `make signoff` must run again from a clean
-checkout at `72d7bff` or later, and the grade's part of r14 was still
-running when this was written (`runs/repair_r13.rst`).
+checkout at `72d7bff` or later. r14's grade part rebuilt g10's grade layouts
+byte for byte and was stopped before its whole runs, so the grade of release
+1.3 has only g10's slack and electrical checks (`runs/repair_r13.rst`).
 
 ### Release 1.2, the 1150 MHz grade
 

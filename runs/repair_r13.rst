@@ -144,6 +144,22 @@ later (6.0 and 0.4 ps) and moved no register late. The sign-off's slack
 check read +8.6 ps and +11.6 ps on the release top and +7.7 ps and +6.0 ps
 on the grade's top.
 
+The grade's drop was then measured on g10 with ``--only ir``, since the
+grade's whole runs had not yet been made on it: the slice's own run of
+``signoff/horntail_slice_1150.toml`` (75.5 mW at TT, 0.094% drop), and the
+top's from a trial configuration in the build folder, which is
+``signoff/horntail_1150.toml`` without the slice's report and with
+``macro_mw = { horntail_slice = 75.5 }`` (333 mW, 1.505% drop on VSS).
+``scripts/ir_hier.py`` on the two:
+
+.. code-block:: text
+
+   pass  VSS  clock cell        1.505    0.094   1.599      1.6  g_slice[3].u_slice/clkbuf_3_3_0_core_clk
+   hierarchical IR: PASS, 0 misses over 4 slices and 2025 clock cells on both rails, at 0.7 V; worst slice 1.60% against 2.4%, worst clock cell 1.60% against 1.6%
+
+The grade's clock-cell drop thus passes by 0.001 points at the top's power,
+which the mended RTL raised from g8's 324 mW to 333 mW. g8 had 1.57%.
+
 r14
 ---
 

@@ -689,3 +689,36 @@ both grades in the working tree with the mended RTL, and r13 the first
      - \-
      - 44,631 cells (slice, synthesis)
      - ``repair_r13.rst``
+   * - g10
+     - top (1.05 GHz)
+     - ``a362780``
+     - GDS with ECO stage and three trim passes, slices with the scan enable drive; ``--only slack`` and both slices' ``--only electrical`` in the sign-off
+     - +8.6
+     - 0
+     - +11.6
+     - \-
+     - \-
+     - \-
+     - ``repair_r13.rst``
+   * - g10
+     - top (1150)
+     - ``a362780``
+     - GDS with ECO stage and three trim passes; ``--only slack``; ``--only ir`` of both levels (clock cells 1.599% against 1.6%)
+     - +7.7
+     - 0
+     - +6.0
+     - \-
+     - \-
+     - \-
+     - ``repair_r13.rst``
+   * - r14
+     - both (1.05 GHz)
+     - ``77357ad``
+     - ``make signoff`` from a clean clone: release part PASS (slice 28, top 29 checks, flat +16.6 and +1.6 ps); top after the interrupt ECO FAIL (electrical); grade part stopped after its layouts
+     - +8.6
+     - 0
+     - +11.6
+     - \-
+     - \-
+     - 256,264 placed cells (4 slices and the top)
+     - ``repair_r13.rst``

@@ -113,8 +113,10 @@ Open items:
   runs in CI, not in `make signoff`.
 - The ECO leaves the 83 release cells of the 40 replaced cones in place,
   driving nothing, since it removes no release cell.
-- CI has not been timed at release 1.3, whose release top adds the trim's
-  three passes to its layout. CI took 43 minutes (2,581 s, PASS) in a clean clone at commit `68f7d12`,
+- CI on the CI machine took 60 minutes (3,595 s, PASS) at commit
+  `47df797`, which holds release 1.3's layout inputs; its release top adds the trim's
+  three passes to its layout. It was not timed in a clean clone here.
+  Before, CI took 43 minutes (2,581 s, PASS) in a clean clone at commit `68f7d12`,
   g8's final scripts, with the machine otherwise idle. Its grade layout took
   974 s, its grade routed checks 1,065 s and its grade equivalence 46 s, and
   it rebuilt g8's final slice and top DEFs byte for byte; the routed top's

@@ -1,5 +1,5 @@
 =====================================================================
-r13 and r14: the three port repairs laid out again and signed off
+r13 to r15: the three port repairs laid out again and signed off
 =====================================================================
 
 Release 1.3 mends three defects found at the top's ports, each with a bench
@@ -7,7 +7,8 @@ test that fails before the mend and passes after it in the release, the
 interrupt release and the 1150 MHz grade. The RTL changed in the slice and
 in the top, so every layout was built again by the flow rather than patched
 on the routed databases. This record gives the defects, the layout trial
-g9, the first sign-off run r13 and the flow changes it called for.
+g9, the first sign-off run r13 and the flow changes it called for, trial
+g10, run r14 and run r15, the sign-off of release 1.3.
 
 Defects and tests
 -----------------
@@ -226,3 +227,77 @@ r14's grade part rebuilt g10's grade layouts byte for byte (its layout took
 1,141 s) and was stopped during the grade slice's whole run, at the end of
 the working session, so the grade of release 1.3 has no whole sign-off run;
 trial g10's ``--only`` checks above are all that was run on it.
+
+r15
+---
+
+r15 is ``make signoff SIGNOFF_RECORD=1`` in a clean clone of ``47df797``,
+whose layout inputs are those of ``72d7bff``, with an empty HOME, at the
+default cores, on an otherwise idle machine but for the two ``--only ir``
+runs of the grade above in its first 35 minutes. It ended with SIGNOFF PASS
+on all five levels and every project check passing, and took 219 minutes
+(13,147 s). Its release slice and top, its top after the interrupt ECO,
+and its grade slice and top are byte for byte the DEFs of g10 and of the
+``make eco-irq`` run above.
+
+.. image:: pictures/horntail_irq_r15_6_final.png
+
+The top after the interrupt ECO, r15.
+
+.. code-block:: text
+
+   == irq, exit status 0
+   horntail_slice   SIGNOFF PASS   6 n/a, 28 pass; earlier run in build/signoff/horntail_slice
+   horntail         SIGNOFF PASS   30 passed; not applicable: antenna, rebuilt, faults, record
+   flat timing      pass           9 mode and corner runs, worst setup 16.6 ps (func SS), hold 1.5 ps (func FF)
+   hierarchical IR  pass           0 misses over 4 slices and 2066 clock cells on both rails, at 0.7 V; worst slice 1.50% against 2.4%, worst clock cell 1.50% against 1.6%
+   signoff: PASS, 10 items passed
+
+   == 1150, exit status 0
+   horntail_slice   SIGNOFF PASS   28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   horntail         SIGNOFF PASS   29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SLVT share       pass           7.3% of 257048 placed cells (4 partitions and the top) against 28%
+   clock tree       pass           slice every register clocked, skew core_clk 27.4 ps (405 tree cells, SPEF); top every register clocked, skew core_clk 51.0 ps, ahb_clk 15.8 ps (372 tree cells, SPEF)
+   flat timing      pass           9 mode and corner runs, worst setup 7.1 ps (func SS), hold 7.5 ps (func FF)
+   hierarchical IR  pass           0 misses over 4 slices and 2025 clock cells on both rails, at 0.7 V; worst slice 1.60% against 2.4%, worst clock cell 1.60% against 1.6%
+   bump currents    pass           VDD 32 bumps 475.1 mA (0.00% from the rail's 475.1 mA), 1.50 to 39.60 mA, most at (85, 276); VSS 31 bumps 475.1 mA (0.00% from the rail's 475.1 mA), 2.63 to 45.44 mA, most at (85, 126)
+   signoff: PASS, 11 items passed
+
+   make signoff: PASS, release 1.1, its ECO and the 1150 MHz grade signed off
+
+The release part printed the same lines as r14's (above). The last line
+names the releases as they stood when the target was written; it is
+release 1.3 at both grades and its interrupt ECO. The grade's worst clock
+cell, as the trial above found it:
+
+.. code-block:: text
+
+   pass  VSS  clock cell        1.506    0.094   1.599      1.6  g_slice[3].u_slice/clkbuf_3_3_0_core_clk
+
+================================  ======================  ======================  ======================
+Figure (r15)                      Release                 After interrupt ECO     1150 MHz grade
+================================  ======================  ======================  ======================
+Slice setup, hold                 +38.9 ps, +7.6 ps       (release slice)         +20.7 ps, +9.8 ps
+Slice power (TT), own drop        69.5 mW, 0.12%          (release slice)         75.5 mW, 0.09%
+Top setup, hold                   +8.6 ps, +11.6 ps       +8.5 ps, +11.6 ps       +7.7 ps, +6.0 ps
+Top power (TT), own drop          305.4 mW, 1.39%         305.4 mW, 1.39%         332.6 mW, 1.51%
+Flat timing, setup and hold       +16.6 ps, +1.6 ps       +16.6 ps, +1.5 ps       +7.1 ps, +7.5 ps
+Clock cells, both levels          1.50% against 1.6%      1.50% against 1.6%      1.60% against 1.6%
+SLVT share of all cells           6.1%                    6.1%                    7.3%
+Bump current per rail             436.3 mA                436.3 mA                475.1 mA
+Top mutants caught                29/30, 19/20            29/30, 19/20            29/30, 18/20
+Cells added by the ECO            \-                      359                     \-
+Slice's whole run                 1,384 s                 \-                      1,645 s
+Top's whole run                   2,491 s                 2,661 s                 2,917 s
+Layouts                           645 s                   88 s                    1,033 s
+================================  ======================  ======================  ======================
+
+The grade's top caught 18 of 20 control mutants (90%, against 70%), as
+g8's did.
+
+Two margins of release 1.3 are thin, and both pass: flat hold of the
+release at FF (+1.5 ps and +1.6 ps, on ``lookup_agent[23]`` into
+``g_port[7].u_ingress.input_entry[6]``, a port input, where the
+sign-off's run of the top alone reads hold at +11.6 ps at worst, since the
+two timers count a port budget's reference register differently) and the grade's clock-cell drop
+(1.599% against 1.6%), which rose with the mended RTL's power.

@@ -27,7 +27,10 @@ stage also clocks a slice later through its own tap buffer; run r12 is
 g8 off and whose release part failed for a stale file of the build folder
 (``grade_1150.rst``, section 3.13). g9 is release 1.3's first layout of
 both grades in the working tree with the mended RTL, and r13 the first
-``make signoff`` of it (``repair_r13.rst``).
+``make signoff`` of it (``repair_r13.rst``). g10 adds the slices' scan
+enable drive and the release top's trim passes, r14 is the first ``make
+signoff`` of g10, and r15 the one that signed release 1.3 off; their
+slack columns give the worst of their levels' sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -717,8 +720,19 @@ both grades in the working tree with the mended RTL, and r13 the first
      - ``make signoff`` from a clean clone: release part PASS (slice 28, top 29 checks, flat +16.6 and +1.6 ps); top after the interrupt ECO FAIL (electrical); grade part stopped after its layouts
      - +8.6
      - 0
-     - +11.6
+     - +7.6
      - \-
      - \-
      - 256,264 placed cells (4 slices and the top)
+     - ``repair_r13.rst``
+   * - r15
+     - all five levels
+     - ``47df797``
+     - ``make signoff`` from a clean clone, 219 min: SIGNOFF PASS on the release slice and top, the top after the interrupt ECO and the grade's slice and top, every project check passing (flat +16.6 and +1.5 ps; grade +7.1 and +7.5 ps)
+     - +7.7
+     - 0
+     - +6.0
+     - \-
+     - \-
+     - 256,623 and 257,048 placed cells (interrupt, grade)
      - ``repair_r13.rst``

@@ -9,7 +9,7 @@ logic, a crossbar to the eight set banks, an AHB-Lite register block, the
 MBIST controller and a wake predictor. The design is implemented in ASAP7 at
 1.05 GHz with 34 SRAM macros.
 
-![Top level routed after the ECO, run r11](runs/pictures/horntail_r11_6_final.png)
+![Top level routed after the interrupt ECO, release 1.3, run r15](runs/pictures/horntail_irq_r15_6_final.png)
 
 ## Status
 
@@ -43,9 +43,10 @@ The RTL changed, so both levels of both grades were laid out again rather
 than patched. The layouts of release 1.3 are those of `make` at the commit
 given in the release table; no earlier ECO or metal script became unneeded,
 since the error interrupt ECO and the grade's stages stay steps of the flow.
-Release 1.3 is signed off only when `make signoff` ends in SIGNOFF PASS at
-every level from a clean checkout; the state of that run is given under
-"Release 1.3 sign-off" below.
+Release 1.3 is signed off: `make signoff` in a clean checkout (run r15)
+ended in SIGNOFF PASS at every level of both grades and of the top after
+the interrupt ECO, with every project check passing ("Release 1.3
+sign-off" below).
 
 The releases are listed below. The layout inputs are the RTL, patches,
 constraints, layout scripts and sign-off configuration that the runs
@@ -58,36 +59,36 @@ rebuilt from; the documents commit carries the runs' figures.
 | 1.1     | `56392a7`     | `e8f69ea` | r9 and r10, 79 and 64 min, two commands (the release half at `fac3170`) | Error interrupt `irq` and IRQ_ENABLE as a functional ECO on the routed top: 330 cells added, no release cell moved, removed or resized; the hand-off's top is the top after the ECO |
 | 1.1.1   | `7ec1a44`     | `14c06f7` | r11, 111 min, one command | The release top's clock tree check runs in `make signoff` again; CI runs the layout checks of both tops; seven interrupt faults kept; `runs/signoff.csv` holds the ECO's rows. No layout change |
 | 1.2     | `e2e70da`, g8: `1899298` (slice) and `0f80c15` (top) | the commit that adds r12's figures | r12, 149 min, one command: the grade's part (66 min) SIGNOFF PASS on both levels, every check passing; its release part failed on a stale build file (see below) | The 1150 MHz grade of both levels beside the 1.05 GHz grade, which is unchanged; CI and `make signoff` run it |
-| 1.3     | see "Release 1.3 sign-off" | \- | not yet passed | Round-robin result launch, back-invalidation held behind earlier results of its line, AHB-Lite slave performs transfers that meet its reset; slice scan enable drive and port buffers, release top's early reset synchronizer clock, grade top's late clock for one port register; four new bench tests chained into existing runs |
+| 1.3     | `72d7bff`     | the commit that adds r15's figures | r15, 219 min, one command: SIGNOFF PASS on all five levels, every project check passing | Round-robin result launch, back-invalidation held behind earlier results of its line, AHB-Lite slave performs transfers that meet its reset; slice scan enable drive and port buffers, release top's early reset synchronizer clock, grade top's late clock for one port register; four new bench tests chained into existing runs |
 
-The figures below are release 1.1.1's, from run r11, the top's from its
-run after the ECO. Release 1.3's layouts differ, and their figures are
-given under "Release 1.3 sign-off" once its run passes. Targets are the specification's; the drop limits of the levels are
+The figures below are release 1.3's at 1.05 GHz, from run r15, the top's
+from its run after the interrupt ECO; the 1150 MHz grade's are in its own
+section. Targets are the specification's; the drop limits of the levels are
 their shares of the 3% and 2% targets at the virus power. The sign-off
-figures of all three runs are also in `runs/signoff.csv`.
+figures of all five runs are also in `runs/signoff.csv`.
 
 | Target                                     | Limit             | Measured                               | Source         |
 |--------------------------------------------|-------------------|----------------------------------------|----------------|
-| Uncontended lookup latency, groups awake   | at most 9         | 9 cycles                               | r11, bench     |
-| Uncontended lookup latency with a wake     | at most 13        | 13 cycles                              | r11, bench     |
-| Bank accesses per cycle in the virus       | at least 8.0      | 8.00                                   | r11, bench     |
-| Slice die area                             | at most 29,400 um2 | 29,197 um2 (193.104 x 151.2 um, 62.5%) | r11, sign-off   |
-| Top die area                               | at most 161,500 um2 | 160,616 um2 (456.192 x 352.08 um)    | r11, sign-off  |
-| Setup slack, every mode and corner         | at least 0        | slice +29.5 ps, top +14.0 ps           | r11, sign-off |
-| Hold slack, every mode and corner          | at least 0        | slice +10.8 ps, top +11.6 ps           | r11, sign-off |
-| Flat timing across both levels             | at least 0        | setup +16.4 ps, hold +10.8 ps          | r11, own check |
-| Virus drop, partition's own                | at most 0.5%      | 0.13% (VSS), 0.10% (VDD)               | r11, sign-off   |
-| Virus drop, top                            | at most 1.9%      | 1.34% (VSS), 1.33% (VDD)               | r11, sign-off  |
-| Partition drop, both levels, 1.25 x virus  | at most 3%        | 1.83%                                  | r11, own check |
-| Clock-cell drop, both levels, 1.25 x virus | at most 2%        | 1.83%                                  | r11, own check |
-| Current through each bump                  | \-                | 1.34 to 40.35 mA, rails within 0.01%   | r11, own check |
-| SLVT share of all placed cells             | at most 28%       | 3.1%                                   | r11, own check |
-| Lines and branches covered                 | at least 90%      | slice 100%, 100%; top 99.0%, 98.7%     | r11, sign-off |
-| Mutants caught                             | 85% and 70%       | slice 100%, 100%; top 97%, 95%         | r11, sign-off |
-| Release cells moved, removed, resized      | none              | none (330 cells added, 602 nets routed again) | r11, sign-off |
+| Uncontended lookup latency, groups awake   | at most 9         | 9 cycles                               | r15, bench     |
+| Uncontended lookup latency with a wake     | at most 13        | 13 cycles                              | r15, bench     |
+| Bank accesses per cycle in the virus       | at least 8.0      | 8.00                                   | r15, bench     |
+| Slice die area                             | at most 29,400 um2 | 29,197 um2 (193.104 x 151.2 um)       | r15, sign-off  |
+| Top die area                               | at most 161,500 um2 | 160,616 um2 (456.192 x 352.08 um)    | r15, sign-off  |
+| Setup slack, every mode and corner         | at least 0        | slice +38.9 ps, top +8.5 ps            | r15, sign-off  |
+| Hold slack, every mode and corner          | at least 0        | slice +7.6 ps, top +11.6 ps            | r15, sign-off  |
+| Flat timing across both levels             | at least 0        | setup +16.6 ps, hold +1.5 ps           | r15, own check |
+| Virus drop, partition's own                | at most 0.5%      | 0.12%                                  | r15, sign-off  |
+| Virus drop, top                            | at most 1.9%      | 1.39%                                  | r15, sign-off  |
+| Partition drop, both levels, 1.25 x virus  | at most 3%        | 1.88% (1.50% at the virus)             | r15, own check |
+| Clock-cell drop, both levels, 1.25 x virus | at most 2%        | 1.88% (1.50% at the virus)             | r15, own check |
+| Current through each bump                  | \-                | 1.37 to 41.78 mA, 436.3 mA a rail      | r15, own check |
+| SLVT share of all placed cells             | at most 28%       | 6.1%                                   | r15, own check |
+| Lines and branches covered                 | at least 90%      | slice 100%, 100%; top 99.0%, 98.7%     | r15, sign-off  |
+| Mutants caught                             | 85% and 70%       | slice 100%, 100%; top 97%, 95%         | r15, sign-off  |
+| Release cells moved, removed, resized      | none              | none (359 cells added)                 | r15, sign-off  |
 | Bump straps within the deck's width        | at most 2 um      | 2 um, no deck marker                   | r9, own check  |
-| Virus power at TT                          | \-                | slice 67.1 mW, top 295.5 mW            | r11, sign-off |
-| Cells, first synthesis                     | estimate 66,000 and 35,000 | slice 41,019, top 41,125      | r11, synthesis |
+| Virus power at TT                          | \-                | slice 69.5 mW, top 305.4 mW            | r15, sign-off  |
+| Cells, first synthesis                     | estimate 66,000 and 35,000 | slice 44,631, top 41,426      | r15, synthesis |
 
 Open items:
 
@@ -166,7 +167,39 @@ Noted from the sign-off's reports, which pass:
 
 ### Release 1.3 sign-off
 
-Run r13, `make signoff SIGNOFF_RECORD=1` in a clean clone of `44e4d2d`,
+Run r15, `make signoff SIGNOFF_RECORD=1` in a clean clone of `47df797`
+(layout inputs of `72d7bff`) with an empty HOME at the default cores,
+signed release 1.3 off in 219 minutes (13,147 s): SIGNOFF PASS on the
+release slice (28 checks) and top (29), on the top after the interrupt ECO
+(30; 359 cells added, no release cell moved, removed or resized) and on
+the 1150 MHz grade's slice (28) and top (29), in `func`, `scan_shift` and
+`mbist` at SS, TT and FF, and every project check of the three parts
+passing. Its last line was `make signoff: PASS, release 1.1, its ECO and
+the 1150 MHz grade signed off`, a text that still names the release for
+which the target was written. Its figures are in `runs/signoff.csv` and
+`runs/repair_r13.rst`, and both grades' are below.
+
+| Figure (r15)                            | 1.05 GHz                  | After interrupt ECO       | 1150 MHz                  |
+|-----------------------------------------|---------------------------|---------------------------|---------------------------|
+| Core period                             | 952 ps                    | 952 ps                    | 869 ps                    |
+| Slice setup, hold                       | +38.9 ps, +7.6 ps         | (1.05 GHz slice)          | +20.7 ps, +9.8 ps         |
+| Top setup, hold                         | +8.6 ps, +11.6 ps         | +8.5 ps, +11.6 ps         | +7.7 ps, +6.0 ps          |
+| Flat timing, setup and hold             | +16.6 ps, +1.6 ps         | +16.6 ps, +1.5 ps         | +7.1 ps, +7.5 ps          |
+| Virus power (TT), slice and top         | 69.5 mW, 305.4 mW         | 69.5 mW, 305.4 mW         | 75.5 mW, 332.6 mW         |
+| Virus drop, slice's own and top         | 0.12%, 1.39%              | 0.12%, 1.39%              | 0.09%, 1.51%              |
+| Clock-cell drop, both levels, virus     | 1.50% against 1.6%        | 1.50% against 1.6%        | 1.60% (1.599%) against 1.6% |
+| SLVT share of all placed cells          | 6.1%                      | 6.1%                      | 7.3%                      |
+| Top clock skew, core_clk (own check)    | 42.2 ps                   | 42.2 ps                   | 51.0 ps                   |
+| Bump current per rail                   | 436.3 mA                  | 436.3 mA                  | 475.1 mA                  |
+| Top mutants caught                      | 29/30, 19/20              | 29/30, 19/20              | 29/30, 18/20              |
+| Lookup latency, with a wake, throughput | 9, 13 cycles, 8.00        | 9, 13 cycles, 8.00        | 9, 13 cycles, 8.00        |
+
+Two margins are thin, and both pass: flat hold of the 1.05 GHz grade at FF
+(`lookup_agent[23]` into a port's input register, which the top's own
+sign-off run reads at +11.6 ps or more) and the 1150 MHz grade's clock-cell
+drop, which the mended RTL's power raised from 1.57% in g8.
+
+The runs before r15 are given below. Run r13, `make signoff SIGNOFF_RECORD=1` in a clean clone of `44e4d2d`,
 built both levels in 463 s and ran the release part. The slice failed its
 electrical check: the scan enable of an array clock gate read 0.3367 ns of
 slew against 0.32 ns at SS, and `lane_line[33]` met an inverter and an AND
@@ -203,11 +236,10 @@ the ECO stitched its new registers to the last flop of scan chain 19, 300
 um away in the new layout, over a release net it may not repair (0.7149 ns
 of slew against 0.32). The ECO now reaches that flop through a tap of its
 own (`72d7bff`), and on the same release top the sign-off's electrical and
-frozen checks then passed (359 cells added, at most 368). Release 1.3 is
-therefore not yet signed off: `make signoff` must run again from a clean
-checkout at `72d7bff` or later. r14's grade part rebuilt g10's grade layouts
-byte for byte and was stopped before its whole runs, so the grade of release
-1.3 has only g10's slack and electrical checks (`runs/repair_r13.rst`).
+frozen checks then passed (359 cells added, at most 368). r14 could
+therefore not pass, and `make signoff` ran again at `72d7bff`'s layout
+inputs as r15. r14's grade part rebuilt g10's grade layouts byte for byte
+and was stopped before its whole runs (`runs/repair_r13.rst`).
 
 ### Release 1.2, the 1150 MHz grade
 
@@ -251,8 +283,8 @@ memory, all on release GDS files that the stock flow had merged again
 through KLayout technology files left with LEF paths for another depth of
 the build folder (`runs/grade_1150.rst`, section 3.13). The release's
 layouts did not change, a clean checkout is not affected, and release
-1.1.1's sign-off stands on r11; but `make signoff` over both grades has not
-ended with one pass, and its release part was not run again.
+1.1.1's sign-off stands on r11; but `make signoff` over both grades did not
+end with one pass at release 1.2. r15, at release 1.3, is the first that did.
 
 The two grades' figures are given side by side below. The 1.05 GHz figures
 come from run r11, the 1150 MHz figures from the grade part of run r12 (trial
@@ -349,16 +381,15 @@ that moves them, `make signoff SIGNOFF_RECORD=1` runs with `--record`, which
 writes the file instead, and the file is committed. The slice's whole run
 uses 6 cores and the top's 8 (`SIGNOFF_JOBS_horntail_slice`,
 `SIGNOFF_JOBS_horntail`), and the ECO's top run 8 (`SIGNOFF_JOBS_irq`).
-One `make signoff` took 111 minutes so in a clean clone (r11), with
-other jobs on up to 7 threads beside it, before it ran the grade. The
-grade's part of `make signoff` took 66 minutes in r12 with its layouts up
-to date, and r12 as a whole took 149 minutes (8,933 s) at the default cores
-in a working tree with earlier builds; its release part failed on stale
-KLayout technology files of that build folder and its run of the top after
-the ECO ran out of memory on the broken GDS (`runs/grade_1150.rst`, section
-3.13), so the time of a passing `make signoff` over both grades is not yet
-measured. In a clean checkout, where the layouts are built too, add about
-26 minutes (r11's release layouts took 6, CI's grade layout 20). `make signoff-1150-top` runs the grade's top again
+One `make signoff` over both grades took 219 minutes (13,147 s) in a clean
+clone with an empty HOME at the default cores (r15, release 1.3), layouts
+included: the release's layouts 645 s, its slice's whole run 1,384 s and
+its top's 2,491 s; the interrupt ECO 88 s and its top's run 2,661 s; the
+grade's layouts 1,033 s, its slice's run 1,645 s and its top's 2,917 s;
+the project checks about 1 to 2 minutes a part. Two `--only ir` runs of
+the grade shared the machine in its first 35 minutes. Earlier, one `make
+signoff` took 111 minutes in a clean clone (r11), before it ran the grade,
+and the grade's part took 66 minutes in r12. `make signoff-1150-top` runs the grade's top again
 with every project check, beside the slice's last run.
 
 The project checks, for what the sign-off command does not measure, are

@@ -102,7 +102,7 @@ signoff:
 	      echo "== $$name, exit status $$status"; cat $$file 2>/dev/null || echo "no summary in $$file"; echo; \
 	  done; \
 	  if [ $$release -eq 0 ] && [ $$eco -eq 0 ] && [ $$grade -eq 0 ]; then \
-	      echo "make signoff: PASS, release 1.1, its ECO and the 1150 MHz grade signed off"; \
+	      echo "make signoff: PASS, the 1.05 GHz release, its interrupt ECO and the 1150 MHz grade signed off"; \
 	  else echo "make signoff: FAIL, exit status $$release (release), $$eco (ECO), $$grade (1150 MHz grade)"; fi; \
 	} > $(SIGNOFF_ALL); cat $(SIGNOFF_ALL); \
 	[ $$release -eq 0 ] && [ $$eco -eq 0 ] && [ $$grade -eq 0 ]

@@ -267,7 +267,8 @@ The top after the interrupt ECO, r15.
 
 The release part printed the same lines as r14's (above). The last line
 names the releases as they stood when the target was written; it is
-release 1.3 at both grades and its interrupt ECO. The grade's worst clock
+release 1.3 at both grades and its interrupt ECO, and since ``7ab7a6a`` the
+line names no release number. The grade's worst clock
 cell, as the trial above found it:
 
 .. code-block:: text

@@ -175,8 +175,10 @@ release slice (28 checks) and top (29), on the top after the interrupt ECO
 the 1150 MHz grade's slice (28) and top (29), in `func`, `scan_shift` and
 `mbist` at SS, TT and FF, and every project check of the three parts
 passing. Its last line was `make signoff: PASS, release 1.1, its ECO and
-the 1150 MHz grade signed off`, a text that still names the release for
-which the target was written. Its figures are in `runs/signoff.csv` and
+the 1150 MHz grade signed off`, a text that still named the release for
+which the target was written; since `7ab7a6a` it reads `make signoff:
+PASS, the 1.05 GHz release, its interrupt ECO and the 1150 MHz grade signed
+off` (a change of that message alone). Its figures are in `runs/signoff.csv` and
 `runs/repair_r13.rst`, and both grades' are below.
 
 | Figure (r15)                            | 1.05 GHz                  | After interrupt ECO       | 1150 MHz                  |

@@ -112,6 +112,12 @@ Open items:
   less or more, the PARITY enable ignored, the synchronizers on the AHB
   reset, IRQ_ENABLE without reset, the reset mask of `irq` left out). It
   runs in CI, not in `make signoff`.
+- Flat timing's reports (`check-flat-timing`, r15, func at FF) say
+  "Found 2021 unannotated drivers" after both levels' parasitics are read:
+  those drivers' nets are timed without wire parasitics. Which nets they
+  are (slice output pins whose nets the two parasitics files split, tie
+  cells, or others) was not examined, and the check does not fail on the
+  count.
 - The ECO leaves the 83 release cells of the 40 replaced cones in place,
   driving nothing, since it removes no release cell.
 - CI on the CI machine took 60 minutes (3,595 s, PASS) at commit

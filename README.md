@@ -122,7 +122,10 @@ Open items:
   driving nothing, since it removes no release cell.
 - CI on the CI machine took 60 minutes (3,595 s, PASS) at commit
   `47df797`, which holds release 1.3's layout inputs; its release top adds the trim's
-  three passes to its layout. It was not timed in a clean clone here.
+  three passes to its layout. In a clean clone with an empty HOME here,
+  `.ci/run` at `81a220e` (the same layout inputs) took 51 minutes (3,061 s,
+  PASS) with the machine otherwise idle: grade layout 999 s, grade routed
+  checks 1,214 s, slice routed checks 1,113 s, top routed checks 907 s.
   Before, CI took 43 minutes (2,581 s, PASS) in a clean clone at commit `68f7d12`,
   g8's final scripts, with the machine otherwise idle. Its grade layout took
   974 s, its grade routed checks 1,065 s and its grade equivalence 46 s, and

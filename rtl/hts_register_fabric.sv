@@ -40,7 +40,8 @@ module hts_register_fabric
   typedef enum logic [1:0] {
     BUS_READY,
     BUS_ERROR,
-    BUS_CORE
+    BUS_CORE,
+    BUS_WAIT
   } bus_state_e;
 
   typedef enum logic [1:0] {
@@ -85,6 +86,7 @@ module hts_register_fabric
   logic           is_core;
   logic           read_only;
   logic           bad_access;
+  logic           decode;
   logic           write_pending;
   logic [3:0]     phase_index;
   logic           phase_write;
@@ -141,12 +143,15 @@ module hts_register_fabric
   // ---------------------------------------------------------------------------
 
   // The reset values are loaded at the first edge of the AHB reset, and at
-  // every edge of it while the core domain is in reset too, where a write that
-  // ends is dropped. At the other edges of the reset a write is kept, and it is
-  // forwarded when the reset ends. Nothing marks the first edge after
-  // power-up, so the core reset must overlap the AHB reset there.
+  // every edge of it while the core domain is in reset too. At the other edges
+  // of the reset a write is kept, and it is forwarded when the reset ends.
+  // Nothing marks the first edge after power-up, so the core reset must
+  // overlap the AHB reset there. A write that ends at an edge is stored at
+  // that edge, restore or not. One whose address phase is taken while both
+  // resets are asserted waits a cycle in BUS_WAIT and is stored only if one
+  // of the resets has ended by then; else it gets ERROR.
   assign restore        = ~rst_n & (~reset_held | ~core_alive);
-  assign write_enable   = write_pending & (rst_n | core_alive);
+  assign write_enable   = write_pending | ((bus_state == BUS_WAIT) & ~decode & (rst_n | core_alive));
   assign commit_sleep   = write_enable & (phase_index == INDEX_SLEEP_CTRL);
   assign commit_predict = write_enable & (phase_index == INDEX_PREDICT_CTRL);
 
@@ -214,11 +219,15 @@ module hts_register_fabric
   assign access_done  = (bus_state == BUS_CORE) & access_owned & (channel_state == CHANNEL_REQUEST) & acknowledge_sync;
   assign access_abort = (bus_state == BUS_CORE) & ~core_alive & ~access_done;
 
-  // AHB asks a slave in reset to hold HREADYOUT high, so a data phase that
-  // reaches the reset ends at once. An ERROR whose first cycle falls there is
-  // masked to OKAY, since its second cycle cannot follow.
-  assign ahb_hreadyout = hreadyout_q | ~rst_n;
-  assign ahb_hresp     = hresp_q & (hreadyout_q | rst_n);
+  // HREADYOUT is low only in a data phase of this slave, in reset too. With no
+  // such data phase, as in a reset of the whole bus, it stays high.
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp     = hresp_q;
+
+  // In reset a transfer is decoded in every state. The bus takes one while
+  // this slave holds a data phase only if that phase was abandoned by a reset
+  // of the whole bus.
+  assign decode = (bus_state == BUS_READY) | (~rst_n & transfer);
 
   // Address phase, taken in reset too. Only write_pending and BUS_CORE make
   // use of it, so it needs no reset.
@@ -229,10 +238,12 @@ module hts_register_fabric
     end
   end
 
-  // The reset returns the bus to ready at an edge that takes no transfer
+  // A core-domain access that the AHB reset meets before the core domain has
+  // answered gets ERROR, and so does a configuration write held in BUS_WAIT
+  // while both resets are still asserted.
   always_ff @(posedge clk) begin
     write_pending <= 1'b0;
-    if (!rst_n || bus_state == BUS_READY) begin
+    if (decode) begin
       bus_state   <= BUS_READY;
       hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
@@ -244,6 +255,10 @@ module hts_register_fabric
           ahb_hrdata  <= '0;
         end else if (is_core) begin
           bus_state   <= BUS_CORE;
+          hreadyout_q <= 1'b0;
+          ahb_hrdata  <= '0;
+        end else if (ahb_hwrite && !rst_n && !core_alive) begin
+          bus_state   <= BUS_WAIT;
           hreadyout_q <= 1'b0;
           ahb_hrdata  <= '0;
         end else if (ahb_hwrite) begin
@@ -262,19 +277,30 @@ module hts_register_fabric
           hresp_q     <= 1'b1;
         end
         BUS_CORE: begin
-          if (access_abort) begin
-            bus_state <= BUS_ERROR;
-            hresp_q   <= 1'b1;
-          end else if (access_done) begin
+          if (access_done) begin
             bus_state   <= BUS_READY;
             hreadyout_q <= 1'b1;
             if (!phase_write) begin
               ahb_hrdata <= read_data;
             end
+          end else if (access_abort || !rst_n) begin
+            bus_state <= BUS_ERROR;
+            hresp_q   <= 1'b1;
+          end
+        end
+        BUS_WAIT: begin
+          if (rst_n || core_alive) begin
+            bus_state   <= BUS_READY;
+            hreadyout_q <= 1'b1;
+          end else begin
+            bus_state <= BUS_ERROR;
+            hresp_q   <= 1'b1;
           end
         end
         default: begin
-          bus_state <= BUS_READY;
+          bus_state   <= BUS_READY;
+          hreadyout_q <= 1'b1;
+          hresp_q     <= 1'b0;
         end
       endcase
     end

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/horntail.sv b/rtl/horntail.sv
---- a/rtl/horntail.sv	2026-12-22 00:42:41.697209262 +0000
-+++ b/rtl/horntail.sv	2026-12-22 00:42:54.886559485 +0000
+--- a/rtl/horntail.sv	2026-12-24 15:35:40.105324568 +0000
++++ b/rtl/horntail.sv	2026-12-24 15:35:40.115575760 +0000
 @@ -45,6 +45,9 @@
    output logic                            ahb_hresp,
    output logic [31:0]                     ahb_hrdata,
@@ -22,8 +22,8 @@ diff -ruN a/rtl/horntail.sv b/rtl/horntail.sv
  
    // ---------------------------------------------------------------------------
 diff -ruN a/rtl/hts_register_block.sv b/rtl/hts_register_block.sv
---- a/rtl/hts_register_block.sv	2026-12-22 00:42:41.697600363 +0000
-+++ b/rtl/hts_register_block.sv	2026-12-22 00:42:54.886450344 +0000
+--- a/rtl/hts_register_block.sv	2026-12-24 15:35:40.106420994 +0000
++++ b/rtl/hts_register_block.sv	2026-12-24 15:35:40.116369839 +0000
 @@ -40,7 +40,10 @@
    input  logic [LANES-1:0]           parity_error,
    input  logic [LANES-1:0]           reserved_opcode,
@@ -66,8 +66,8 @@ diff -ruN a/rtl/hts_register_block.sv b/rtl/hts_register_block.sv
  
  endmodule
 diff -ruN a/rtl/hts_register_core.sv b/rtl/hts_register_core.sv
---- a/rtl/hts_register_core.sv	2026-12-22 00:42:41.697616401 +0000
-+++ b/rtl/hts_register_core.sv	2026-12-22 00:42:54.886348338 +0000
+--- a/rtl/hts_register_core.sv	2026-12-24 15:35:40.106472911 +0000
++++ b/rtl/hts_register_core.sv	2026-12-24 15:35:40.116655525 +0000
 @@ -39,7 +39,10 @@
    input  logic [LANES-1:0]           parity_error,
    input  logic [LANES-1:0]           reserved_opcode,
@@ -89,8 +89,8 @@ diff -ruN a/rtl/hts_register_core.sv b/rtl/hts_register_core.sv
    logic [31:0]                register_read;
  
 diff -ruN a/rtl/hts_register_fabric.sv b/rtl/hts_register_fabric.sv
---- a/rtl/hts_register_fabric.sv	2026-12-23 23:45:33.632619189 +0000
-+++ b/rtl/hts_register_fabric.sv	2026-12-23 23:45:33.635049015 +0000
+--- a/rtl/hts_register_fabric.sv	2026-12-24 15:35:40.106533935 +0000
++++ b/rtl/hts_register_fabric.sv	2026-12-24 15:35:40.116983430 +0000
 @@ -34,7 +34,11 @@
    output logic [3:0]  command_index,
    output logic [15:0] command_data,
@@ -104,7 +104,7 @@ diff -ruN a/rtl/hts_register_fabric.sv b/rtl/hts_register_fabric.sv
  );
  
    typedef enum logic [1:0] {
-@@ -54,6 +58,7 @@
+@@ -55,6 +59,7 @@
    localparam logic [3:0] INDEX_PREDICT_CTRL = REG_PREDICT_CTRL[5:2];
    localparam logic [3:0] INDEX_STATUS       = REG_STATUS[5:2];
    localparam logic [3:0] INDEX_SLEEP_STATE  = REG_SLEEP_STATE[5:2];
@@ -112,7 +112,7 @@ diff -ruN a/rtl/hts_register_fabric.sv b/rtl/hts_register_fabric.sv
  
    // Configuration masters
    logic           sleep_enable;
-@@ -105,6 +110,13 @@
+@@ -107,6 +112,13 @@
    logic           access_done;
    logic           access_abort;
  
@@ -126,7 +126,7 @@ diff -ruN a/rtl/hts_register_fabric.sv b/rtl/hts_register_fabric.sv
    hts_sync_bit u_acknowledge_sync (
      .clk      (clk),
      .async_in (acknowledge),
-@@ -125,8 +137,8 @@
+@@ -127,8 +139,8 @@
    // NONSEQ and SEQ are handled alike, so HTRANS[0] is not used
    assign transfer  = ahb_hsel & ahb_htrans[1] & ahb_hready;
    assign index     = ahb_haddr[5:2];
@@ -137,7 +137,7 @@ diff -ruN a/rtl/hts_register_fabric.sv b/rtl/hts_register_fabric.sv
    assign read_only = (index == INDEX_ID) | (index == INDEX_STATUS) | (index == INDEX_SLEEP_STATE);
  
    // Writes to read-only registers, other sizes and unmapped offsets get ERROR,
-@@ -203,11 +215,42 @@
+@@ -208,11 +220,42 @@
        INDEX_ID:           local_read = ID_VALUE;
        INDEX_SLEEP_CTRL:   local_read = sleep_ctrl_image;
        INDEX_PREDICT_CTRL: local_read = predict_ctrl_image;

@@ -2939,12 +2939,13 @@ module horntail_tb;
 
   // The synchronizer holds the slave in reset from edge F+1 to edge R+1. The
   // cycles after edges F+2 to R are judged, which allows the synchronizer one
-  // edge more on entry.
+  // edge more on entry. The slave may hold ahb_hreadyout low in a data phase
+  // of its own, so the cycles of the block's data phases are left out.
   always @(negedge ahb_clk) begin
     if (judge_bus_reset && ahb.edge_count >= ahb_fall_edge + 2 && ahb.edge_count <= ahb_rise_edge) begin
-      if (ahb_hreadyout !== 1'b1) low_in_reset++;
+      if (ahb_hreadyout !== 1'b1 && !ahb.block_data_phase) low_in_reset++;
       if (ahb.edge_count == ahb_rise_edge && low_in_reset != 0)
-        fail($sformatf("ahb_hreadyout low in %0d of the %0d fabric cycles after edges %0d to %0d, while the synchronized AHB reset holds the slave",
+        fail($sformatf("ahb_hreadyout low in %0d of the %0d fabric cycles after edges %0d to %0d with no data phase of the block, while the synchronized AHB reset holds the slave",
                        low_in_reset, ahb_rise_edge - ahb_fall_edge - 1, ahb_fall_edge + 2, ahb_rise_edge));
     end
   end
@@ -3089,6 +3090,504 @@ module horntail_tb;
   endtask
 
   // ==========================================================================
+  // Register bus in the block's own reset
+  // ==========================================================================
+
+  // Only the block's ahb_rst_n falls, and the master keeps running. Each
+  // transfer is made alone or right behind a responder read of 0 or 2 wait
+  // states (variants 0, 1 and 2).
+  localparam int OWN_RESET_CYCLES = 16;
+  localparam int BUS_VARIANTS     = 3;
+  localparam int OWN_INPUTS       = 6;
+
+  int own_transfers[OWN_INPUTS + 1];
+  int own_errors[OWN_INPUTS + 1];
+  int own_failures[OWN_INPUTS + 1];
+
+  function automatic int variant_waits(int variant);
+    return variant == 2 ? 2 : 0;
+  endfunction
+
+  function automatic string variant_name(int variant);
+    if (variant == 0) return "alone";
+    return $sformatf("behind a responder read of %0d wait states", variant_waits(variant));
+  endfunction
+
+  function automatic string access_name(bit write, logic [11:0] offset, logic [2:0] size);
+    string width;
+    case (size)
+      3'b000:  width = "byte";
+      3'b001:  width = "halfword";
+      3'b010:  width = "word";
+      default: width = $sformatf("size %0d", size);
+    endcase
+    return $sformatf("%s %s of %03h", width, write ? "write" : "read", offset);
+  endfunction
+
+  function automatic string from_fall(longint at_edge);
+    longint offset;
+    offset = at_edge - ahb_fall_edge;
+    if (offset == 0) return "F1";
+    return offset > 0 ? $sformatf("F1+%0d", offset) : $sformatf("F1-%0d", -offset);
+  endfunction
+
+  // The last transfer against the last AHB reset
+  function automatic string own_where(bit write, logic [11:0] offset, logic [2:0] size, int variant);
+    return $sformatf("%s taken at %s %s and ended at %s", access_name(write, offset, size),
+                     from_fall(ahb.address_edge), variant_name(variant), from_fall(ahb.end_edge));
+  endfunction
+
+  function automatic void own_fail(int number, string message);
+    own_failures[number]++;
+    fail($sformatf("own reset input %0d: %s", number, message));
+  endfunction
+
+  function automatic void own_outcome(int number, bit error, int protocol_errors, string where);
+    own_transfers[number]++;
+    if (error) own_errors[number]++;
+    if (ahb.errors != protocol_errors) own_fail(number, $sformatf("%s broke the AHB protocol", where));
+  endfunction
+
+  function automatic void own_summary(int number, string what);
+    $display("own reset input %0d, %s: %0d transfers, %0d ERROR, %0d OKAY, %0d failures", number, what,
+             own_transfers[number], own_errors[number], own_transfers[number] - own_errors[number],
+             own_failures[number]);
+  endfunction
+
+  task automatic fabric_until(longint at_edge);
+    while (ahb.edge_count < at_edge) @(negedge ahb_clk);
+  endtask
+
+  // A block transfer whose address phase the bus takes at the given edge
+  task automatic block_transfer_at(longint at_edge, int variant, bit write, logic [11:0] offset, logic [2:0] size,
+                                   logic [31:0] data, output logic [31:0] read_data, output bit error);
+    if (variant == 0) begin
+      fabric_until(at_edge - 2);
+      ahb.transfer(write, offset, size, data, read_data, error);
+    end
+    else begin
+      ahb.responder_waits = variant_waits(variant);
+      fabric_until(at_edge - 3 - ahb.responder_waits);
+      ahb.responder_then_transfer(write, offset, size, data, read_data, error);
+    end
+  endtask
+
+  // The block alone in reset from F1 to R1 = F1+16, with one transfer taken
+  // at F1+at
+  task automatic transfer_in_own_reset(int number, int at, int variant, bit write, logic [11:0] offset,
+                                       logic [2:0] size, logic [31:0] data, output logic [31:0] read_data,
+                                       output bit error, output string where);
+    longint fall;
+    int     protocol_errors;
+    protocol_errors = ahb.errors;
+    @(negedge ahb_clk);
+    ahb_rst_n = 1'b0;
+    fall      = ahb.edge_count + 1;
+    block_transfer_at(fall + at, variant, write, offset, size, data, read_data, error);
+    where = own_where(write, offset, size, variant);
+    if (ahb.address_edge != fall + at) own_fail(number, $sformatf("%s, arranged for F1+%0d", where, at));
+    own_outcome(number, error, protocol_errors, where);
+    fabric_until(fall + OWN_RESET_CYCLES - 1);
+    ahb_rst_n = 1'b1;
+    registers.reset();
+    fabric_cycles(4);
+  endtask
+
+  // LOOKUPS and ERRORS.RESERVED_OPCODE made non-zero, and EVICTIONS too if
+  // asked, with nothing left in flight
+  task automatic own_counts_setup(bit with_evictions);
+    for (int index = 0; index < 4; index++)
+      lookup(index, line_address(index, 40 + index, fresh_tag()), OP_QUERY, 3'd0);
+    lookup(5, line_address(5, 41, fresh_tag()), 3'd6, 3'd0);
+    if (with_evictions) begin
+      for (int index = 0; index <= WAYS; index++)
+        void'(send(index % PORTS, line_address(6, 203, fresh_tag()), OP_READ_SHARED, 3'd3));
+    end
+    wait_quiet();
+  endtask
+
+  // Input 1: core-domain reads taken at F1+9
+  task automatic test_bus_core_read();
+    logic [11:0] offsets[$];
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit          error;
+    string       where;
+    watchdog_cycles = core_edge + 20000;
+    judge_bus_reset = 1'b1;
+    own_counts_setup(1'b1);
+
+    // A read that ends OKAY returns the value read just before the reset
+    offsets.push_back(REG_STATUS);
+    offsets.push_back(REG_LOOKUPS);
+    offsets.push_back(REG_EVICTIONS);
+    foreach (offsets[index]) begin
+      for (int variant = 0; variant < BUS_VARIANTS; variant++) begin
+        reg_read(offsets[index], expected);
+        if (expected == '0)
+          own_fail(1, $sformatf("register %03h reads 0 before the reset, which an OKAY with 0 cannot be told from",
+                                offsets[index]));
+        transfer_in_own_reset(1, 9, variant, 1'b0, offsets[index], 3'b010, 32'h0, value, error, where);
+        if (!error && value !== expected)
+          own_fail(1, $sformatf("%s answered OKAY with %08h, but the register holds %08h", where, value, expected));
+      end
+    end
+
+    // Configuration reads stay OKAY with no wait state and the reset value
+    offsets.delete();
+    offsets.push_back(REG_ID);
+    offsets.push_back(REG_SLEEP_CTRL);
+    offsets.push_back(REG_PREDICT_CTRL);
+    foreach (offsets[index]) begin
+      for (int variant = 0; variant < BUS_VARIANTS; variant++) begin
+        transfer_in_own_reset(1, 9, variant, 1'b0, offsets[index], 3'b010, 32'h0, value, error, where);
+        void'(registers.local_value(offsets[index], expected));
+        if (error || value !== expected || ahb.end_edge != ahb.address_edge + 1)
+          own_fail(1, $sformatf("%s answered %s with %08h, expected OKAY with %08h and no wait state", where,
+                                error ? "ERROR" : "OKAY", value, expected));
+      end
+    end
+    judge_bus_reset = 1'b0;
+    own_summary(1, "reads taken in the reset");
+  endtask
+
+  // Input 2: core-domain reads in progress when the reset begins
+  int own_waiting_at_f2 = 0;
+
+  // The bus takes the read at F1-lead, so that its data phase is still
+  // waiting for the core domain when the reset reaches the slave
+  task automatic read_into_own_reset(int lead, int variant, logic [11:0] offset, output logic [31:0] value,
+                                     output bit error, output string where);
+    longint at_edge;
+    int     protocol_errors;
+    protocol_errors = ahb.errors;
+    @(negedge ahb_clk);
+    at_edge = ahb.edge_count + 6;
+    fork
+      block_transfer_at(at_edge, variant, 1'b0, offset, 3'b010, 32'h0, value, error);
+      begin
+        fabric_until(at_edge + lead - 1);
+        ahb_rst_n = 1'b0;
+      end
+    join
+    where = own_where(1'b0, offset, 3'b010, variant);
+    if (ahb.address_edge != at_edge || ahb_fall_edge != at_edge + lead)
+      own_fail(2, $sformatf("%s, arranged for %s", where, lead == 0 ? "F1" : $sformatf("F1-%0d", lead)));
+    if (ahb.end_edge > ahb_fall_edge + 1) own_waiting_at_f2++;
+    own_outcome(2, error, protocol_errors, where);
+    fabric_until(ahb_fall_edge + 11);
+    ahb_rst_n = 1'b1;
+    registers.reset();
+    fabric_cycles(4);
+  endtask
+
+  task automatic test_bus_read_at_reset();
+    logic [11:0] offsets[$];
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit          error;
+    string       where;
+    watchdog_cycles = core_edge + 20000;
+    judge_bus_reset = 1'b1;
+    own_counts_setup(1'b0);
+    own_waiting_at_f2 = 0;
+
+    offsets.push_back(REG_STATUS);
+    offsets.push_back(REG_ERRORS);
+    foreach (offsets[index]) begin
+      for (int lead = 0; lead <= 2; lead++) begin
+        for (int variant = 0; variant < BUS_VARIANTS; variant++) begin
+          reg_read(offsets[index], expected);
+          if (expected == '0)
+            own_fail(2, $sformatf("register %03h reads 0 before the reset, which an OKAY with 0 cannot be told from",
+                                  offsets[index]));
+          read_into_own_reset(lead, variant, offsets[index], value, error, where);
+          if (!error && value !== expected)
+            own_fail(2, $sformatf("%s answered OKAY with %08h, but the register holds %08h", where, value, expected));
+        end
+      end
+    end
+    if (own_waiting_at_f2 == 0) own_fail(2, "no read was still waiting for the core domain at F2");
+    judge_bus_reset = 1'b0;
+    own_summary(2, $sformatf("reads in progress when the reset begins, %0d still waiting at F2", own_waiting_at_f2));
+  endtask
+
+  // Input 3: core-domain writes taken at F1+6
+  // A write that ends OKAY must show its effect after the reset: LOOKUPS
+  // cleared, or ERRORS.RESERVED_OPCODE cleared by its W1C
+  task automatic test_bus_core_write();
+    logic [31:0] held;
+    logic [31:0] later;
+    logic [31:0] ignored;
+    bit          error;
+    string       where;
+    watchdog_cycles = core_edge + 30000;
+    judge_bus_reset = 1'b1;
+    for (int variant = 0; variant < BUS_VARIANTS; variant++) begin
+      own_counts_setup(1'b0);
+      reg_read(REG_LOOKUPS, held);
+      if (held == '0) own_fail(3, "LOOKUPS reads 0 before the reset, so its clearing cannot be seen");
+      transfer_in_own_reset(3, 6, variant, 1'b1, REG_LOOKUPS, 3'b010, 32'h0, ignored, error, where);
+      fabric_cycles(80);
+      reg_read(REG_LOOKUPS, later);
+      if (!error && later != '0)
+        own_fail(3, $sformatf("%s answered OKAY, but LOOKUPS reads %0d 80 fabric cycles after the reset (%0d before)",
+                              where, later, held));
+
+      reg_read(REG_ERRORS, held);
+      if (!held[4]) own_fail(3, $sformatf("ERRORS reads %08h before the reset, RESERVED_OPCODE clear", held));
+      transfer_in_own_reset(3, 6, variant, 1'b1, REG_ERRORS, 3'b010, 32'h10, ignored, error, where);
+      fabric_cycles(80);
+      reg_read(REG_ERRORS, later);
+      if (!error && later[4])
+        own_fail(3, $sformatf("%s (W1C of 00000010) answered OKAY, but ERRORS reads %08h 80 fabric cycles after the reset",
+                              where, later));
+    end
+    judge_bus_reset = 1'b0;
+    own_summary(3, "core-domain writes taken in the reset");
+  endtask
+
+  // Input 4: accesses due an ERROR, taken at F1+6
+  typedef struct {
+    bit          write;
+    logic [11:0] offset;
+    logic [2:0]  size;
+    logic [31:0] data;
+  } bad_access_t;
+
+  function automatic bad_access_t bad_access(bit write, logic [11:0] offset, logic [2:0] size, logic [31:0] data);
+    bad_access_t access;
+    access.write  = write;
+    access.offset = offset;
+    access.size   = size;
+    access.data   = data;
+    return access;
+  endfunction
+
+  // The five listed accesses and six drawn ones, in a drawn order. Offsets
+  // from 0x040 up are unmapped in every release, 0x028 to 0x03C are not.
+  task automatic bad_accesses(ref bad_access_t accesses[$]);
+    logic [2:0] sizes[3];
+    sizes[0] = 3'b000;
+    sizes[1] = 3'b001;
+    sizes[2] = 3'b011;
+    accesses.delete();
+    accesses.push_back(bad_access(1'b1, REG_ID, 3'b010, 32'h0000_1234));
+    accesses.push_back(bad_access(1'b0, 12'h03C, 3'b010, 32'h0));
+    accesses.push_back(bad_access(1'b0, REG_SLEEP_CTRL, 3'b000, 32'h0));
+    accesses.push_back(bad_access(1'b1, 12'h006, 3'b010, 32'h0000_0501));
+    accesses.push_back(bad_access(1'b1, REG_SLEEP_CTRL, 3'b001, 32'h0000_0501));
+    for (int draw = 0; draw < 2; draw++) begin
+      accesses.push_back(bad_access(1'($urandom_range(1, 0)), 12'(4 * $urandom_range(1023, 16)), 3'b010,
+                                    32'h0000_0501));
+      accesses.push_back(bad_access(1'($urandom_range(1, 0)), 12'(4 * $urandom_range(9, 0)),
+                                    sizes[$urandom_range(2, 0)], 32'h0008_0501));
+    end
+    accesses.push_back(bad_access(1'($urandom_range(1, 0)), 12'(4 * $urandom_range(9, 0) + $urandom_range(3, 1)),
+                                  3'b010, 32'h0008_0501));
+    case ($urandom_range(2, 0))
+      0:       accesses.push_back(bad_access(1'b1, REG_ID, 3'b010, 32'hFFFF_FFFF));
+      1:       accesses.push_back(bad_access(1'b1, REG_STATUS, 3'b010, 32'hFFFF_FFFF));
+      default: accesses.push_back(bad_access(1'b1, REG_SLEEP_STATE, 3'b010, 32'hFFFF_FFFF));
+    endcase
+    for (int position = accesses.size() - 1; position > 0; position--) begin
+      int          other;
+      bad_access_t kept;
+      other               = $urandom_range(position, 0);
+      kept                = accesses[position];
+      accesses[position]  = accesses[other];
+      accesses[other]     = kept;
+    end
+  endtask
+
+  task automatic test_bus_error_access();
+    bad_access_t accesses[$];
+    logic [31:0] ignored;
+    bit          error;
+    string       where;
+    watchdog_cycles = core_edge + 30000;
+    judge_bus_reset = 1'b1;
+    bad_accesses(accesses);
+    foreach (accesses[index]) begin
+      for (int variant = 0; variant < BUS_VARIANTS; variant++) begin
+        transfer_in_own_reset(4, 6, variant, accesses[index].write, accesses[index].offset, accesses[index].size,
+                              accesses[index].data, ignored, error, where);
+        if (!error) own_fail(4, $sformatf("%s answered OKAY, expected ERROR", where));
+        reg_expect(REG_SLEEP_CTRL, registers.sleep_ctrl());
+        reg_expect(REG_PREDICT_CTRL, registers.predict_ctrl());
+      end
+    end
+    judge_bus_reset = 1'b0;
+    own_summary(4, "accesses due an ERROR taken in the reset");
+  endtask
+
+  // Input 5: configuration write with both resets asserted
+  // The core reset is seen in the fabric domain (six fabric cycles) before
+  // ahb_rst_n falls, and the bus takes the write at F1+5. Both resets are
+  // then released in the given order, and the core runs again after.
+  task automatic both_resets_write(bit ahb_first, int variant, output bit error, output string where);
+    logic [31:0] ignored;
+    longint      fall;
+    int          protocol_errors;
+    protocol_errors = ahb.errors;
+    fork
+      core_reset(ahb_first ? 100 : 64, 1'b0);
+      begin
+        wait (core_rst_n === 1'b0);
+        fabric_cycles(6);
+        ahb_rst_n = 1'b0;
+        fall      = ahb.edge_count + 1;
+        block_transfer_at(fall + 5, variant, 1'b1, REG_SLEEP_CTRL, 3'b010, 32'h0000_0501, ignored, error);
+        where = $sformatf("%s (%s released first)", own_where(1'b1, REG_SLEEP_CTRL, 3'b010, variant),
+                          ahb_first ? "ahb_rst_n" : "core_rst_n");
+        if (ahb.address_edge != fall + 5) own_fail(5, $sformatf("%s, arranged for F1+5", where));
+        if (core_rst_n !== 1'b0) own_fail(5, $sformatf("%s, but core_rst_n rose before the data phase ended", where));
+        if (ahb_first) begin
+          fabric_until(fall + 13);
+          if (core_rst_n !== 1'b0) own_fail(5, $sformatf("%s, but core_rst_n rose before ahb_rst_n", where));
+        end
+        else begin
+          wait (core_rst_n === 1'b1);
+          fabric_cycles(6);
+        end
+        ahb_rst_n = 1'b1;
+        registers.reset();
+      end
+    join
+    own_outcome(5, error, protocol_errors, where);
+  endtask
+
+  task automatic test_bus_both_resets();
+    logic [31:0] value;
+    bit          error;
+    string       where;
+    watchdog_cycles = core_edge + 30000;
+    judge_bus_reset = 1'b1;
+    for (int order = 0; order < 2; order++) begin
+      for (int variant = 0; variant < BUS_VARIANTS; variant++) begin
+        both_resets_write(order == 0, variant, error, where);
+        reg_read(REG_SLEEP_CTRL, value);
+        if (!error && value !== 32'h0000_0501)
+          own_fail(5, $sformatf("%s answered OKAY, but SLEEP_CTRL reads %08h after both resets", where, value));
+      end
+    end
+    judge_bus_reset = 1'b0;
+    own_summary(5, "configuration writes with both resets asserted");
+  endtask
+
+  // Input 6: whole-bus reset over a core-domain read
+  // The master shares ahb_rst_n. With cut_read, the reset falls one cycle
+  // into the data phase of a read of STATUS, which the master abandons. The
+  // slave must end that phase by F4, and late_lows counts the cycles from F4
+  // to R1 in which ahb_hreadyout is low. Returns at R1.
+  task automatic whole_bus_reset(bit cut_read, int hold, int rise_step, output int late_lows);
+    logic [31:0] ignored;
+    bit          error;
+    late_lows = 0;
+    if (cut_read) begin
+      fork
+        ahb.read(REG_STATUS, ignored, error);
+        begin
+          wait (ahb.block_data_phase === 1'b1);
+          @(negedge ahb_clk);
+          ahb_rst_n = 1'b0;
+          ahb.reset_bus();
+        end
+      join
+      if (!ahb.abandoned) own_fail(6, "the read of STATUS ended before the whole-bus reset");
+    end
+    else begin
+      @(negedge ahb_clk);
+      ahb_rst_n = 1'b0;
+      ahb.reset_bus();
+    end
+    fabric_until(ahb_fall_edge);
+    repeat (hold) begin
+      @(negedge ahb_clk);
+      if (ahb.edge_count >= ahb_fall_edge + 3 && ahb_hreadyout !== 1'b1) late_lows++;
+    end
+    @(posedge ahb_clk);
+    #(ahb_period_ns * (0.1 + 0.25 * rise_step));
+    ahb_rst_n = 1'b1;
+    @(posedge ahb_clk);
+  endtask
+
+  typedef struct {
+    bit          error;
+    logic [31:0] value;
+    int          waits;
+  } first_answer_t;
+
+  // The master's first transfer after the reset, taken at R2: reads of
+  // SLEEP_CTRL, ID and STATUS, or a write of SLEEP_CTRL read back after it
+  task automatic first_after_whole_reset(int kind, bit cut_read, int hold, int rise_step, output first_answer_t answer,
+                                         output int late_lows);
+    logic [11:0] offset;
+    offset = kind == 1 ? REG_ID : kind == 3 ? REG_STATUS : REG_SLEEP_CTRL;
+    whole_bus_reset(cut_read, hold, rise_step, late_lows);
+    ahb.transfer(kind == 2, offset, 3'b010, 32'h0000_0501, answer.value, answer.error);
+    answer.waits = int'(ahb.end_edge - ahb.address_edge - 1);
+    if (ahb.address_edge != ahb_rise_edge + 1)
+      own_fail(6, $sformatf("first transfer after the reset taken at R1+%0d, arranged for R2",
+                            ahb.address_edge - ahb_rise_edge));
+    registers.reset();
+    fabric_cycles(4);
+    if (kind == 2) reg_read(REG_SLEEP_CTRL, answer.value);
+  endtask
+
+  task automatic test_bus_cut_read();
+    first_answer_t plain;
+    first_answer_t cut;
+    logic [31:0]   expected;
+    int            late_lows;
+    int            ignored;
+    string         first;
+    watchdog_cycles = core_edge + 30000;
+    judge_bus_reset = 1'b1;
+    ahb.idle_target = BUS_BLOCK;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int shape = 0; shape < 4; shape++) begin
+        int hold;
+        int rise_step;
+        hold      = shape < 2 ? 3 : 8;
+        rise_step = 2 * (shape % 2);
+        expected  = kind == 1 ? ID_VALUE : kind == 2 ? 32'h0000_0501 : kind == 3 ? 32'h0000_00F1 : 32'h0000_0A01;
+        first     = $sformatf("%s at R2 after a whole-bus reset of %0d cycles released %0.2f ns after an edge",
+                              kind == 2 ? "write of SLEEP_CTRL" : kind == 1 ? "read of ID" :
+                              kind == 3 ? "read of STATUS" : "read of SLEEP_CTRL", hold,
+                              ahb_period_ns * (0.1 + 0.25 * rise_step));
+        first_after_whole_reset(kind, 1'b0, hold, rise_step, plain, ignored);
+        first_after_whole_reset(kind, 1'b1, hold, rise_step, cut, late_lows);
+        own_transfers[6]++;
+        if (cut.error) own_errors[6]++;
+        if (late_lows != 0)
+          own_fail(6, $sformatf("ahb_hreadyout low in %0d cycles from F4 to R1 of a whole-bus reset that cut off a read of STATUS",
+                                late_lows));
+
+        // A read of STATUS also waits for the handshake that the cut-off read
+        // left behind, so only its response and value are compared
+        if (cut.error || cut.value !== expected || cut.error != plain.error || cut.value !== plain.value
+            || (kind != 3 && cut.waits != plain.waits))
+          own_fail(6, $sformatf("%s, after a cut-off read: %s with %08h after %0d wait states, without one: %s with %08h after %0d",
+                                first, cut.error ? "ERROR" : "OKAY", cut.value, cut.waits,
+                                plain.error ? "ERROR" : "OKAY", plain.value, plain.waits));
+      end
+    end
+    judge_bus_reset = 1'b0;
+    own_summary(6, "first transfers after a whole-bus reset that cut off a read");
+  endtask
+
+  // All inputs
+  task automatic test_bus_own_reset();
+    test_bus_core_read();
+    test_bus_read_at_reset();
+    test_bus_core_write();
+    test_bus_error_access();
+    test_bus_both_resets();
+    test_bus_cut_read();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3136,24 +3635,31 @@ module horntail_tb;
 
     start_up();
     case (test_name)
-      "directed":      test_directed();
-      "random":        test_random();
-      "races":         test_races();
-      "sleep":         test_sleep();
-      "parity":        test_parity();
-      "credits":       test_credits();
-      "registers":     test_registers();
-      "mbist":         test_mbist();
-      "resets":        test_resets();
-      "latency":       test_latency();
-      "virus":         test_virus();
-      "slots":         test_slots();
-      "message_order": test_message_order();
-      "inclusion":     test_inclusion();
-      "bus_reset":     test_bus_reset();
-      "hold_order":    test_hold_order();
-      "hold_timing":   test_hold_timing();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "directed":          test_directed();
+      "random":            test_random();
+      "races":             test_races();
+      "sleep":             test_sleep();
+      "parity":            test_parity();
+      "credits":           test_credits();
+      "registers":         test_registers();
+      "mbist":             test_mbist();
+      "resets":            test_resets();
+      "latency":           test_latency();
+      "virus":             test_virus();
+      "slots":             test_slots();
+      "message_order":     test_message_order();
+      "inclusion":         test_inclusion();
+      "bus_reset":         test_bus_reset();
+      "bus_core_read":     test_bus_core_read();
+      "bus_read_at_reset": test_bus_read_at_reset();
+      "bus_core_write":    test_bus_core_write();
+      "bus_error_access":  test_bus_error_access();
+      "bus_both_resets":   test_bus_both_resets();
+      "bus_cut_read":      test_bus_cut_read();
+      "bus_own_reset":     test_bus_own_reset();
+      "hold_order":        test_hold_order();
+      "hold_timing":       test_hold_timing();
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
 
     // The bench may have twelve runs, so three of them go on with the port tests
@@ -3167,7 +3673,10 @@ module horntail_tb;
         test_hold_order();
         test_hold_timing();
       end
-      "resets": test_bus_reset();
+      "resets": begin
+        test_bus_reset();
+        test_bus_own_reset();
+      end
       "latency": begin
         for (int slots_seed = 1; slots_seed <= 3; slots_seed++) begin
           void'($urandom(slots_seed));

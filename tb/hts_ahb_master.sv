@@ -39,6 +39,15 @@ module hts_ahb_master (
   longint address_edge = -1;
   longint end_edge     = -1;
 
+  // High in the cycles of a block data phase, from the edge that takes the
+  // transfer to the edge at which the bus sees the block ready. A phase that
+  // a bus reset cuts off stays open until the block ends it.
+  bit block_data_phase = 1'b0;
+
+  // Count of bus resets, and whether the last data phase was cut off by one
+  int bus_resets = 0;
+  bit abandoned  = 1'b0;
+
   // Decoder and data phase owner. An idle cycle's data phase belongs to
   // idle_target, the block unless a test moves it.
   int address_target = BLOCK;
@@ -65,7 +74,10 @@ module hts_ahb_master (
 
   always @(posedge clk) begin
     edge_count++;
-    if (hready === 1'b1) owner <= htrans[1] ? address_target : idle_target;
+    if (hready === 1'b1) begin
+      owner            <= htrans[1] ? address_target : idle_target;
+      block_data_phase <= htrans[1] && address_target == BLOCK;
+    end
     if (hready === 1'b1 && htrans[1] && address_target == RESPONDER) begin
       responder_left      <= responder_waits;
       responder_hreadyout <= responder_waits == 0;
@@ -83,11 +95,13 @@ module hts_ahb_master (
   endfunction
 
   // The bus is reset with the master: the responder ends any data phase and
-  // idle_target owns the next one
+  // idle_target owns the next one. A data phase in progress is abandoned at
+  // the next falling edge.
   function automatic void reset_bus();
     owner               = idle_target;
     responder_hreadyout = 1'b1;
     responder_left      = 0;
+    bus_resets++;
   endfunction
 
   // Address phase of one transfer, held until the bus HREADY is high
@@ -114,15 +128,22 @@ module hts_ahb_master (
   task automatic data_phase(input int target, input bit write, input logic [11:0] address,
                             input logic [31:0] write_data, output logic [31:0] read_data, output bit error,
                             inout int waited);
-    read_data = '0;
-    error     = 1'b0;
+    int resets_before;
+    read_data       = '0;
+    error           = 1'b0;
+    abandoned       = 1'b0;
     last_data_waits = 0;
+    resets_before   = bus_resets;
     @(negedge clk);
     hsel           = 1'b0;
     address_target = idle_target;
     htrans         = IDLE;
     hwdata         = write ? write_data : 32'h0;
     forever begin
+      if (bus_resets != resets_before) begin
+        abandoned = 1'b1;
+        break;
+      end
       if (hready === 1'b1) begin
         end_edge  = edge_count + 1;
         read_data = target == BLOCK ? hrdata : RESPONDER_DATA;
@@ -166,22 +187,28 @@ module hts_ahb_master (
     transfer(1'b1, address, 3'b010, data, ignored, error);
   endtask
 
-  // A read of the responder with a write to the block right behind it: the
-  // write's address phase is driven in the read's data phase, so the bus
+  // A read of the responder with a transfer to the block right behind it:
+  // the block's address phase is driven in the read's data phase, so the bus
   // takes it at the edge at which the responder ends that phase
-  task automatic responder_read_then_write(input logic [11:0] address, input logic [31:0] data, output bit error);
-    int          waited;
-    logic [31:0] ignored;
-    longint      read_address_edge;
+  task automatic responder_then_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
+                                         input logic [31:0] write_data, output logic [31:0] read_data,
+                                         output bit error);
+    int     waited;
+    longint read_address_edge;
     waited = 0;
     @(negedge clk);
     address_phase(RESPONDER, 1'b0, 12'h000, 3'b010, waited);
     read_address_edge = address_edge;
     @(negedge clk);
-    address_phase(BLOCK, 1'b1, address, 3'b010, waited);
+    address_phase(BLOCK, write, address, size, waited);
     if (address_edge == read_address_edge)
-      protocol_error($sformatf("write at %03h taken with the read's address phase", address));
-    data_phase(BLOCK, 1'b1, address, data, ignored, error, waited);
+      protocol_error($sformatf("%s at %03h taken with the read's address phase", write ? "write" : "read", address));
+    data_phase(BLOCK, write, address, write_data, read_data, error, waited);
+  endtask
+
+  task automatic responder_read_then_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] ignored;
+    responder_then_transfer(1'b1, address, 3'b010, data, ignored, error);
   endtask
 
 endmodule

@@ -1,6 +1,6 @@
 diff -ruN a/model/hts_model_pkg.sv b/model/hts_model_pkg.sv
---- a/model/hts_model_pkg.sv	2026-12-24 00:33:37.420804120 +0000
-+++ b/model/hts_model_pkg.sv	2026-12-24 00:33:37.432844417 +0000
+--- a/model/hts_model_pkg.sv	2026-12-24 16:15:54.169398739 +0000
++++ b/model/hts_model_pkg.sv	2026-12-24 15:52:38.182127474 +0000
 @@ -36,6 +36,7 @@
    localparam logic [11:0] REG_WAKES         = 12'h01C;
    localparam logic [11:0] REG_ERRORS        = 12'h020;
@@ -210,8 +210,8 @@ diff -ruN a/model/hts_model_pkg.sv b/model/hts_model_pkg.sv
  
  endpackage
 diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
---- a/tb/horntail_tb.sv	2026-12-24 00:33:37.309179238 +0000
-+++ b/tb/horntail_tb.sv	2026-12-24 00:33:41.403329031 +0000
+--- a/tb/horntail_tb.sv	2026-12-24 16:15:54.169622148 +0000
++++ b/tb/horntail_tb.sv	2026-12-24 16:15:46.213613169 +0000
 @@ -24,8 +24,13 @@
    initial forever #(core_period_ns / 2.0) core_clk = ~core_clk;
    initial forever #(ahb_period_ns / 2.0) ahb_clk = ~ahb_clk;
@@ -252,7 +252,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
            if (home_enabled) home.accepted(scoreboard.requests[offered_id[port]]);
            offering[port] = 1'b0;
          end
-@@ -285,6 +293,235 @@
+@@ -285,6 +293,237 @@
    endfunction
  
    // ==========================================================================
@@ -281,6 +281,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +    logic   irq;
 +    logic   hreadyout;
 +    logic   reset_pin;
++    bit     block_data_phase;
 +  } irq_sample_t;
 +
 +  hts_interrupt_model interrupt;
@@ -445,9 +446,9 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +      return;
 +    end
 +
-+    // Fabric reset, with ahb_hreadyout
++    // Fabric reset, with ahb_hreadyout outside the block's own data phases
 +    if (sample.fabric_edge >= fabric_reset_edge + 2 && sample.fabric_edge < fabric_release_edge
-+        && (sample.irq || sample.hreadyout !== 1'b1))
++        && (sample.irq || (sample.hreadyout !== 1'b1 && !sample.block_data_phase)))
 +      irq_fail(sample.fabric_edge, $sformatf("irq %0d and ahb_hreadyout %0d while the fabric reset is asserted", sample.irq,
 +                                      sample.hreadyout));
 +    else if (sample.fabric_edge > fabric_reset_edge && sample.fabric_edge <= fabric_release_edge && sample.irq)
@@ -469,10 +470,11 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +    irq_collect_events();
 +    if (reset_acted) begin
 +      irq_sample_t sample;
-+      sample.fabric_edge = ahb.edge_count;
-+      sample.irq         = irq;
-+      sample.hreadyout   = ahb_hreadyout;
-+      sample.reset_pin   = ahb_rst_n;
++      sample.fabric_edge      = ahb.edge_count;
++      sample.irq              = irq;
++      sample.hreadyout        = ahb_hreadyout;
++      sample.reset_pin        = ahb_rst_n;
++      sample.block_data_phase = ahb.block_data_phase;
 +      irq_samples.push_back(sample);
 +    end
 +    while (irq_samples.size() != 0 && irq_samples[0].fabric_edge <= ahb.edge_count - IRQ_LAG)
@@ -488,7 +490,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    // Helpers
    // ==========================================================================
  
-@@ -394,12 +631,14 @@
+@@ -394,12 +633,14 @@
    task automatic reg_read(logic [11:0] offset, output logic [31:0] data);
      bit error;
      ahb.read(offset, data, error);
@@ -503,7 +505,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      if (error) fail($sformatf("register %03h: write answered ERROR", offset));
      registers.write(offset, data);
    endtask
-@@ -415,6 +654,7 @@
+@@ -415,6 +656,7 @@
      logic [31:0] data;
      bit          error;
      ahb.transfer(write, offset, size, 32'hFFFF_FFFF, data, error);
@@ -511,7 +513,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      if (!error) fail($sformatf("register %03h size %0d %s: expected ERROR, got OKAY", offset, size,
                                 write ? "write" : "read"));
    endtask
-@@ -472,6 +712,8 @@
+@@ -472,6 +714,8 @@
    task automatic finish();
      int errors;
      cycles(20);
@@ -520,7 +522,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      errors = scoreboard.errors + ahb.errors + receiver.errors;
      $display("lookups %0d, results %0d, back-invalidations %0d, parity messages %0d, ambiguous lines %0d",
               scoreboard.accepted, scoreboard.results, scoreboard.evictions, scoreboard.parity_log.size(),
-@@ -1794,11 +2036,16 @@
+@@ -1794,11 +2038,16 @@
    // Registers
    // ==========================================================================
  
@@ -537,7 +539,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    endtask
  
    task automatic test_registers();
-@@ -1817,6 +2064,7 @@
+@@ -1817,6 +2066,7 @@
      reg_expect(REG_LOOKUPS,       32'h0);
      reg_expect(REG_ERRORS,        32'h0);
      reg_expect(REG_WAKES,         32'h0);
@@ -545,7 +547,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect(REG_SLEEP_STATE,   32'hFFFF_FFFF);
      if (ahb.last_data_waits > 16)
        fail($sformatf("core-domain read took %0d wait states, limit 16", ahb.last_data_waits));
-@@ -1831,6 +2079,10 @@
+@@ -1831,6 +2081,10 @@
      config_write_check(REG_PREDICT_CTRL, 32'h0009_0720);
      config_write_check(REG_PREDICT_CTRL, 32'h0003_0D11);
      config_write_check(REG_PREDICT_CTRL, 32'h0008_0811);
@@ -556,7 +558,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect(REG_SLEEP_CTRL,   32'h0000_0A01);
      reg_expect(REG_PREDICT_CTRL, 32'h0008_0811);
  
-@@ -1841,8 +2093,13 @@
+@@ -1841,8 +2095,13 @@
      reg_expect_error(1'b1, REG_SLEEP_CTRL, 3'b001);
      reg_expect_error(1'b0, REG_STATUS,     3'b011);
      reg_expect(REG_SLEEP_CTRL, 32'h0000_0A01);
@@ -572,7 +574,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect_error(1'b0, 12'h100, 3'b010);
      reg_expect_error(1'b1, 12'hFFC, 3'b010);
      reg_expect_error(1'b0, 12'h006, 3'b010);
-@@ -3087,13 +3344,300 @@
+@@ -3588,13 +3847,300 @@
    endtask
  
    // ==========================================================================
@@ -874,7 +876,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      home                = new();
      home_enabled        = 1'b0;
      gap_percent         = 0;
-@@ -3132,51 +3676,68 @@
+@@ -3633,61 +4179,78 @@
        for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 15;
      end
  
@@ -882,24 +884,31 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +    split_tests(test_name, tests);
      start_up();
 -    case (test_name)
--      "directed":      test_directed();
--      "random":        test_random();
--      "races":         test_races();
--      "sleep":         test_sleep();
--      "parity":        test_parity();
--      "credits":       test_credits();
--      "registers":     test_registers();
--      "mbist":         test_mbist();
--      "resets":        test_resets();
--      "latency":       test_latency();
--      "virus":         test_virus();
--      "slots":         test_slots();
--      "message_order": test_message_order();
--      "inclusion":     test_inclusion();
--      "bus_reset":     test_bus_reset();
--      "hold_order":    test_hold_order();
--      "hold_timing":   test_hold_timing();
--      default:         fail($sformatf("unknown test %s", test_name));
+-      "directed":          test_directed();
+-      "random":            test_random();
+-      "races":             test_races();
+-      "sleep":             test_sleep();
+-      "parity":            test_parity();
+-      "credits":           test_credits();
+-      "registers":         test_registers();
+-      "mbist":             test_mbist();
+-      "resets":            test_resets();
+-      "latency":           test_latency();
+-      "virus":             test_virus();
+-      "slots":             test_slots();
+-      "message_order":     test_message_order();
+-      "inclusion":         test_inclusion();
+-      "bus_reset":         test_bus_reset();
+-      "bus_core_read":     test_bus_core_read();
+-      "bus_read_at_reset": test_bus_read_at_reset();
+-      "bus_core_write":    test_bus_core_write();
+-      "bus_error_access":  test_bus_error_access();
+-      "bus_both_resets":   test_bus_both_resets();
+-      "bus_cut_read":      test_bus_cut_read();
+-      "bus_own_reset":     test_bus_own_reset();
+-      "hold_order":        test_hold_order();
+-      "hold_timing":       test_hold_timing();
+-      default:             fail($sformatf("unknown test %s", test_name));
 -    endcase
 -
 -    // The bench may have twelve runs, so three of them go on with the port tests
@@ -913,32 +922,42 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 -        test_hold_order();
 -        test_hold_timing();
 -      end
--      "resets": test_bus_reset();
+-      "resets": begin
+-        test_bus_reset();
+-        test_bus_own_reset();
+-      end
 -      "latency": begin
 -        for (int slots_seed = 1; slots_seed <= 3; slots_seed++) begin
 -          void'($urandom(slots_seed));
 -          test_slots();
 +    foreach (tests[index]) begin
 +      case (tests[index])
-+        "directed":      test_directed();
-+        "random":        test_random();
-+        "races":         test_races();
-+        "sleep":         test_sleep();
-+        "parity":        test_parity();
-+        "credits":       test_credits();
-+        "registers":     test_registers();
-+        "mbist":         test_mbist();
-+        "resets":        test_resets();
-+        "latency":       test_latency();
-+        "virus":         test_virus();
-+        "slots":         test_slots();
-+        "message_order": test_message_order();
-+        "inclusion":     test_inclusion();
-+        "bus_reset":     test_bus_reset();
-+        "hold_order":    test_hold_order();
-+        "hold_timing":   test_hold_timing();
-+        "irq":           test_irq();
-+        default:         fail($sformatf("unknown test %s", tests[index]));
++        "directed":          test_directed();
++        "random":            test_random();
++        "races":             test_races();
++        "sleep":             test_sleep();
++        "parity":            test_parity();
++        "credits":           test_credits();
++        "registers":         test_registers();
++        "mbist":             test_mbist();
++        "resets":            test_resets();
++        "latency":           test_latency();
++        "virus":             test_virus();
++        "slots":             test_slots();
++        "message_order":     test_message_order();
++        "inclusion":         test_inclusion();
++        "bus_reset":         test_bus_reset();
++        "bus_core_read":     test_bus_core_read();
++        "bus_read_at_reset": test_bus_read_at_reset();
++        "bus_core_write":    test_bus_core_write();
++        "bus_error_access":  test_bus_error_access();
++        "bus_both_resets":   test_bus_both_resets();
++        "bus_cut_read":      test_bus_cut_read();
++        "bus_own_reset":     test_bus_own_reset();
++        "hold_order":        test_hold_order();
++        "hold_timing":       test_hold_timing();
++        "irq":               test_irq();
++        default:             fail($sformatf("unknown test %s", tests[index]));
 +      endcase
 +
 +      // The bench may have twelve runs, so three of them go on with the port tests
@@ -955,7 +974,10 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 -      end
 -      default: ;
 -    endcase
-+        "resets": test_bus_reset();
++        "resets": begin
++          test_bus_reset();
++          test_bus_own_reset();
++        end
 +        "latency": begin
 +          for (int slots_seed = 1; slots_seed <= 3; slots_seed++) begin
 +            void'($urandom(slots_seed));
@@ -984,8 +1006,8 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    initial begin
      forever begin
 diff -ruN a/tb/hts_ahb_master.sv b/tb/hts_ahb_master.sv
---- a/tb/hts_ahb_master.sv	2026-12-24 00:33:37.338295025 +0000
-+++ b/tb/hts_ahb_master.sv	2026-12-24 00:33:37.434608415 +0000
+--- a/tb/hts_ahb_master.sv	2026-12-24 16:15:54.169737144 +0000
++++ b/tb/hts_ahb_master.sv	2026-12-24 15:57:07.785859401 +0000
 @@ -33,11 +33,12 @@
    int last_data_waits   = 0;
    bit error_first_cycle = 1'b0;
@@ -1002,19 +1024,19 @@ diff -ruN a/tb/hts_ahb_master.sv b/tb/hts_ahb_master.sv
 +  longint  address_edge = -1;
 +  longint  end_edge     = -1;
  
-   // Decoder and data phase owner. An idle cycle's data phase belongs to
-   // idle_target, the block unless a test moves it.
-@@ -65,6 +66,7 @@
+   // High in the cycles of a block data phase, from the edge that takes the
+   // transfer to the edge at which the bus sees the block ready. A phase that
+@@ -74,6 +75,7 @@
  
    always @(posedge clk) begin
      edge_count++;
 +    edge_time = $realtime;
-     if (hready === 1'b1) owner <= htrans[1] ? address_target : idle_target;
-     if (hready === 1'b1 && htrans[1] && address_target == RESPONDER) begin
-       responder_left      <= responder_waits;
+     if (hready === 1'b1) begin
+       owner            <= htrans[1] ? address_target : idle_target;
+       block_data_phase <= htrans[1] && address_target == BLOCK;
 diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
---- a/tb/hts_invalidate_receiver.sv	2026-12-24 00:33:37.365818214 +0000
-+++ b/tb/hts_invalidate_receiver.sv	2026-12-24 00:33:37.434830812 +0000
+--- a/tb/hts_invalidate_receiver.sv	2026-12-24 16:15:54.169853512 +0000
++++ b/tb/hts_invalidate_receiver.sv	2026-12-24 15:52:38.184049007 +0000
 @@ -57,6 +57,12 @@
    int          errors;
    longint      edge_count;
@@ -1068,8 +1090,8 @@ diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
      end
    end
 diff -ruN a/tests/reset_x_tb.sv b/tests/reset_x_tb.sv
---- a/tests/reset_x_tb.sv	2026-12-24 00:33:37.393149083 +0000
-+++ b/tests/reset_x_tb.sv	2026-12-24 00:33:37.435112480 +0000
+--- a/tests/reset_x_tb.sv	2026-12-24 16:15:54.171020180 +0000
++++ b/tests/reset_x_tb.sv	2026-12-24 15:52:38.184313924 +0000
 @@ -17,6 +17,7 @@
    localparam real AHB_PERIOD_NS  = 2.5;
    localparam int  RESET_CYCLES   = 32;

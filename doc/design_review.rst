@@ -150,13 +150,19 @@ interface specification.
 |      |                                          |           | reset or MBIST.                      |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 | S5   | A master released from the shared AHB    | serious   | The slave takes an address phase at  | resets, registers,     |
-|      | reset writes in its first cycle while    |           | every edge, in reset too, and holds  | bus_reset              |
-|      | the slave's synchronizer still holds it  |           | ahb_hreadyout high in reset as AHB   |                        |
-|      | in reset, or the block is reset alone    |           | asks. A transfer taken at the last   |                        |
-|      | while another slave ends the data phase  |           | edge of the reset is performed as    |                        |
-|      | before. The write completes OKAY and is  |           | usual, and a configuration write     |                        |
-|      | lost.                                    |           | that ends in reset is kept until the |                        |
-|      |                                          |           | reset ends.                          |                        |
+|      | reset writes in its first cycle while    |           | every edge, in reset too, and ends a | bus_reset,             |
+|      | the slave's synchronizer still holds it  |           | transfer OKAY only if it is          | bus_own_reset          |
+|      | in reset, or the block is reset alone    |           | performed. In reset a configuration  |                        |
+|      | while another slave ends the data phase  |           | read or write is performed, a write  |                        |
+|      | before. The write completes OKAY and is  |           | kept until the reset ends, and every |                        |
+|      | lost. Where the master runs while the    |           | other transfer gets a two-cycle      |                        |
+|      | block is reset, a core-domain access or  |           | ERROR, as does a configuration write |                        |
+|      | one due an ERROR ends OKAY with read     |           | while both resets are asserted.      |                        |
+|      | data 0 and no effect.                    |           | ahb_hreadyout is low only in a data  |                        |
+|      |                                          |           | phase of this slave, so it is high   |                        |
+|      |                                          |           | through a reset of the whole bus. A  |                        |
+|      |                                          |           | transfer taken at the last edge of   |                        |
+|      |                                          |           | the reset is performed as usual.     |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 
 Results of the covering tests and runs

@@ -208,11 +208,15 @@ The clock, reset and test inputs are connected as below.
 +----------------+--------------------------------+----------------------------------------------+
 | core_rst_n     | Interconnect reset             | Asynchronous, active low, may be asserted    |
 |                |                                | alone, and must stay low for at least three  |
-|                |                                | ahb_clk periods (7.5 ns)                     |
+|                |                                | ahb_clk periods (7.5 ns). After power-up     |
+|                |                                | both resets must be low together at two or   |
+|                |                                | more consecutive rising edges of ahb_clk     |
 +----------------+--------------------------------+----------------------------------------------+
 | ahb_rst_n      | Fabric reset                   | Asynchronous, active low, may be asserted    |
 |                |                                | alone, and must stay low for at least three  |
-|                |                                | ahb_clk periods (7.5 ns)                     |
+|                |                                | ahb_clk periods (7.5 ns). After power-up     |
+|                |                                | both resets must be low together at two or   |
+|                |                                | more consecutive rising edges of ahb_clk     |
 +----------------+--------------------------------+----------------------------------------------+
 | test_mode      | Test controller                | Low in functional operation                  |
 +----------------+--------------------------------+----------------------------------------------+
@@ -245,11 +249,10 @@ r8 it found ``core_clk`` between 475.9 ps and 505.4 ps (skew 29.5 ps) and
 ``ahb_clk`` with a skew of 2.2 ps.
 
 Both resets are asynchronous at the pins and synchronized inside by two
-stages of their own clock, so the block needs no reset sequencing. A reset
-pin is bounded to one core period (952 ps) from the pin to its synchronizer.
-The lookup and channel ports accept nothing while the logic behind them is
-in reset. The AHB-Lite slave follows the AHB reset rule instead. The ports
-behave in reset as listed below.
+stages of their own clock, and after power-up both must be low together at
+two or more consecutive rising edges of ahb_clk. A reset pin is bounded to
+one core period (952 ps) from the pin to its synchronizer. No port accepts a
+transfer while the logic behind it is in reset, as listed below.
 
 +----------------------+--------------------------------------------------------------+
 | Port                 | Accepts nothing while                                        |
@@ -259,9 +262,12 @@ behave in reset as listed below.
 | invalidate_credit    | invalidate_active is low (core reset, initialization)        |
 | and invalidate_done  |                                                              |
 +----------------------+--------------------------------------------------------------+
-| ahb_*                | ahb_hreadyout is high in AHB reset, as AHB asks, and a       |
-|                      | transfer that ends there gets the response of section 5.3 of |
-|                      | the interface specification                                  |
+| ahb_*                | The AHB reset is asserted, except for configuration reads    |
+|                      | and writes, which are performed. Every other transfer in the |
+|                      | reset gets ERROR, as does a configuration write while both   |
+|                      | resets are asserted (interface specification, section 5.3).  |
+|                      | ahb_hreadyout is high in every cycle of the reset without a  |
+|                      | data phase of this slave                                     |
 +----------------------+--------------------------------------------------------------+
 
 A core reset alone empties the filter and cancels every outstanding lookup

@@ -116,11 +116,10 @@ The AHB-Lite slave and the interrupt run on ``ahb_clk``.
 +----------------+------+-------+--------------------------------------------------------------+
 | ahb_hready     | in   | 1     | Bus HREADY                                                   |
 +----------------+------+-------+--------------------------------------------------------------+
-| ahb_hreadyout  | out  | 1     | Registered, high whenever the synchronized AHB reset is      |
-|                |      |       | asserted                                                     |
+| ahb_hreadyout  | out  | 1     | Registered, low only in a data phase of this slave, for its  |
+|                |      |       | wait states and the first cycle of an ERROR, in reset too    |
 +----------------+------+-------+--------------------------------------------------------------+
-| ahb_hresp      | out  | 1     | 0 OKAY, 1 ERROR. An ERROR whose first cycle falls in the     |
-|                |      |       | synchronized AHB reset ends OKAY                             |
+| ahb_hresp      | out  | 1     | Registered, 0 OKAY, 1 ERROR                                  |
 +----------------+------+-------+--------------------------------------------------------------+
 | ahb_hrdata     | out  | 32    | Read data                                                    |
 +----------------+------+-------+--------------------------------------------------------------+
@@ -450,49 +449,71 @@ cycles.
 | reset                                              |                                          |
 +----------------------------------------------------+------------------------------------------+
 | Transfer whose address phase is taken at the last  | As out of reset, from the first cycle    |
-| edge of the synchronized AHB reset                 | after the reset                          |
+| edge of the synchronized AHB reset                 | after the reset, except that a write of  |
+|                                                    | SLEEP_CTRL, PREDICT_CTRL or IRQ_ENABLE   |
+|                                                    | while the core domain is in reset has    |
+|                                                    | one wait state                           |
 +----------------------------------------------------+------------------------------------------+
-| Read of ID, SLEEP_CTRL, PREDICT_CTRL or IRQ_ENABLE | OKAY, no wait state, the value that the  |
-| whose data phase ends in the synchronized AHB      | register will hold when the reset ends   |
-| reset                                              |                                          |
+| Read of ID, SLEEP_CTRL, PREDICT_CTRL or IRQ_ENABLE | OKAY, no wait state, the value at its    |
+| whose data phase ends in the synchronized AHB      | address phase, which for a read taken at |
+| reset                                              | F3 or later is the value that the        |
+|                                                    | register will hold when the reset ends,  |
+|                                                    | unless a later write in the reset        |
+|                                                    | changes it                               |
 +----------------------------------------------------+------------------------------------------+
-| Write of SLEEP_CTRL, PREDICT_CTRL or IRQ_ENABLE    | OKAY, no wait state, stored when the     |
-| whose data phase ends in the synchronized AHB      | reset ends, no effect while the core     |
-| reset                                              | domain is also in reset                  |
+| Write of SLEEP_CTRL, PREDICT_CTRL or IRQ_ENABLE    | OKAY, no wait state, stored at the end   |
+| whose address phase is taken in the synchronized   | of its data phase and forwarded when the |
+| AHB reset while the core domain runs               | reset ends                               |
 +----------------------------------------------------+------------------------------------------+
-| Any other transfer whose data phase ends in the    | OKAY, no wait state, read data 0, no     |
-| synchronized AHB reset                             | effect                                   |
+| Write of SLEEP_CTRL, PREDICT_CTRL or IRQ_ENABLE    | One wait state, then OKAY and stored if  |
+| whose address phase is taken while both resets are | either reset has ended, else ERROR and   |
+| asserted                                           | no effect                                |
++----------------------------------------------------+------------------------------------------+
+| Core-domain register whose address phase is taken  | One wait state, then ERROR               |
+| in the synchronized AHB reset, before its last     |                                          |
+| edge                                               |                                          |
++----------------------------------------------------+------------------------------------------+
+| Core-domain register whose data phase is still     | ERROR, with the first cycle after F3 as  |
+| waiting for the core domain at F3                  | its first cycle                          |
 +----------------------------------------------------+------------------------------------------+
 
 Around either edge of ``core_rst_n`` the fabric domain learns the core state
-through a synchronizer. A core-domain access whose address phase falls
-within 4 fabric cycles of that edge may therefore get either of the two
-responses, and outside that window the core domain counts as in reset while
-``core_rst_n`` is low.
+through a synchronizer. A core-domain access, or a configuration write in
+the AHB reset, whose address phase falls within 4 fabric cycles of that
+edge may therefore get either of the two responses, and outside that window
+the core domain counts as in reset while ``core_rst_n`` is low.
 
 Let F1 be the first rising edge of ``ahb_clk`` that samples ``ahb_rst_n``
 low and R1 the first that samples it high again, with F2, F3, R2 and R3 the
 edges that follow them. In a zero-delay simulation the synchronized AHB
-reset is asserted after F2 and released after R2. ``ahb_hreadyout`` is high
-in every cycle between, as the AMBA AHB specification asks of a slave in
-reset (section 7.1.2), so the bus samples it high from F3 to R2 whatever the
-slave was doing, and a data phase in progress at F2 ends at F3. The
-fabric-domain registers take their reset values at F3. From R3 on,
-``ahb_hreadyout`` again shows the slave's own wait states. If the first
-stage of the synchronizer resolves late, the reset is asserted and released
-one edge later, so the registers change at F4 and the last edge in reset is
-R3.
+reset is asserted after F2 and released after R2, so F3 is its first edge
+and R2 its last. The fabric-domain registers take their reset values at F3.
+If the first stage of the synchronizer resolves late, the reset is asserted
+and released one edge later, so the registers change at F4 and the last
+edge in reset is R3.
 
 The slave takes an address phase at every edge at which ``ahb_hsel``,
-``ahb_htrans[1]`` and ``ahb_hready`` are high, in reset too. A transfer
-taken at R2, the first cycle after the reset for a master that shares
-``ahb_rst_n``, has its data phase out of reset and is performed as any
-other, with its wait states and ERROR responses, whichever slave owned the
-bus's data phase before it (case 27). A transfer whose data phase ends at an
-edge from F3 to R2 ends there without a wait state, as the table gives. A
-write kept in the reset is forwarded within 32 fabric cycles after R2. An
-ERROR whose first cycle is the one before F3 ends OKAY at F3, because a
-slave in reset cannot hold ``ahb_hreadyout`` low for its second cycle.
+``ahb_htrans[1]`` and ``ahb_hready`` are high, in reset too, and a transfer
+ends OKAY only if it is performed, as the table gives. ``ahb_hreadyout`` is
+low only in a data phase of this slave. Such a data phase exists in the
+reset only where the master runs while the block is reset. In a reset of
+the whole bus every master drives IDLE, the slave has no data phase, and
+``ahb_hreadyout`` is high in every cycle of the reset, as the AMBA AHB
+specification asks of a slave in reset (section 7.1.2). A transfer taken at
+R2, the first cycle after the reset for a master that shares ``ahb_rst_n``,
+has its data phase out of reset and is performed as any other, with its
+wait states and ERROR responses, whichever slave owned the bus's data phase
+before it (case 27). A configuration write kept in the reset is forwarded
+within 32 fabric cycles after R2.
+
+A core-domain access whose data phase reaches F3 before the core domain has
+answered ends in ERROR, with ``ahb_hreadyout`` low in the cycle after F3 and
+high from F4 on. Its command may already have crossed, so a write answered
+this way may have taken effect in the core domain, and software reads the
+register back to learn its outcome. If a reset of the whole bus meets such a
+data phase, the cycle after F3 is the only one of the reset with
+``ahb_hreadyout`` low, and the slave takes the master's first address phase
+after the reset at R2 as usual.
 
 Interrupt
 ---------
@@ -595,16 +616,20 @@ below.
 |                |                                                | any write kept in the reset    |
 +----------------+------------------------------------------------+--------------------------------+
 | Both           | As core_rst_n alone                            | As ahb_rst_n alone, and a      |
-|                |                                                | write that ends while both are |
-|                |                                                | asserted has no effect         |
+|                |                                                | configuration write taken      |
+|                |                                                | while both are asserted gets   |
+|                |                                                | ERROR (section 5.3)            |
 +----------------+------------------------------------------------+--------------------------------+
 
 The fabric registers take their reset values at F3 of an AHB reset, and at
 every later edge of it at which the core domain is also in reset. At the
-other edges of the reset they keep what they hold, so a write that ends in
-the reset takes effect when the reset ends. No edge tells a reset at
-power-up from a later one, so after power-up both resets must be low
-together at two or more consecutive rising edges of ``ahb_clk``.
+other edges of the reset they keep what they hold, so a configuration write
+that ends OKAY in the reset is stored and forwarded when the reset ends.
+While both resets are asserted the registers hold their reset values, and a
+configuration write gets ERROR unless one of the resets ends during its wait
+state. No edge tells a reset at power-up from a later one, so after power-up
+both resets must be low together at two or more consecutive rising edges of
+``ahb_clk``.
 
 Let E1 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
 sampled low. The ports behave as below.

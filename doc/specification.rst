@@ -929,8 +929,10 @@ from the interface specification. Its runs are listed below. Each ends with
 ``BENCH PASS`` or prints ``BENCH FAIL``, ``+test=NAME`` selects the run, and
 all runs together take less than 40 s. The sign-off allows twelve runs, so
 the runs latency, races and resets go on with the tests slots,
-message_order, inclusion, hold_order, hold_timing and bus_reset, which
-``+test=NAME`` also runs alone.
+message_order, inclusion, hold_order, hold_timing, bus_reset and
+bus_own_reset, which ``+test=NAME`` also runs alone. The six parts of
+bus_own_reset run alone as bus_core_read, bus_read_at_reset,
+bus_core_write, bus_error_access, bus_both_resets and bus_cut_read.
 
 +------------+------------------------------------------------------+--------------------------------+
 | Run        | Contents                                             | Checks                         |
@@ -999,6 +1001,14 @@ message_order, inclusion, hold_order, hold_timing and bus_reset, which
 | resets,    | AHB-Lite transfers that meet an AHB reset, on a bus  | ahb_hreadyout high in reset,   |
 | then       | with a second slave that owns data phases            | no OKAY without its effect     |
 | bus_reset  |                                                      |                                |
++------------+------------------------------------------------------+--------------------------------+
+| resets,    | Transfers in the block's own AHB reset with the      | No OKAY without its effect or  |
+| then       | master running, alone and behind a second slave's    | with read data other than the  |
+| bus_own\_  | read: core-domain reads taken in the reset or        | register's, ERROR in two       |
+| reset      | waiting at its start, core-domain writes, accesses   | cycles, ahb_hreadyout high in  |
+|            | due an ERROR, a configuration write with both resets | reset outside the block's data |
+|            | asserted, and a reset of the whole bus that cuts off | phases, first transfer after a |
+|            | a core-domain read                                   | whole-bus reset taken at R2    |
 +------------+------------------------------------------------------+--------------------------------+
 
 The runs print the figures below, which sign-off compares with the

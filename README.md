@@ -13,25 +13,30 @@ MBIST controller and a wake predictor. The design is implemented in ASAP7 at
 
 ## Status
 
-Release 1.3 repairs three defects found at the ports, in every
-configuration the project ships: the release's `rtl/`, the interrupt
-release built from it by `eco/irq/rtl.patch`, and the 1150 MHz grade.
+Release 1.4 mends the AHB-Lite slave's answer to transfers that meet its
+own reset, in every configuration the project ships: the release's `rtl/`,
+the interrupt release built from it by `eco/irq/rtl.patch`, and the 1150
+MHz grade. A transfer now ends OKAY only if it is performed. In the slave's
+reset a configuration read or write is performed as before, an access due
+an ERROR gets its two-cycle ERROR, a core-domain access gets ERROR, and a
+configuration write taken while both resets are asserted waits one cycle
+and then gets ERROR unless a reset has ended. `ahb_hreadyout` is low only in
+a data phase of this slave, so it stays high through a reset of the whole
+bus (`doc/interface.rst`, section 5.3; `bus_own_reset`, run by `resets`).
 
-- A port launched the lowest filled result slot first, so at full rate a
-  result in a high slot could wait without bound. The result merge now
-  launches round-robin, and a result leaves within 16 edges of reaching its
-  slot (`slots` test, worst 17 to 19 cycles against 505 to 814 before).
-- A back-invalidation could reach its channel before the result of an
-  earlier lookup of its line had left its port, so the receiver completed it
-  at once and the filter lost inclusion. Each bank now keeps the lines of its
-  last 15 merges, and a message whose line matches waits until those results
-  must have left (`message_order`, `inclusion`, `hold_order` and
-  `hold_timing`; the message model's fault switch `SEND_AFTER_RESULT`).
-- The AHB-Lite slave dropped a write whose address phase the bus took while
-  the slave was in reset. It now holds `ahb_hreadyout` high in reset, as AHB
-  asks, decodes address phases in reset too, performs a transfer taken at
-  the last edge of the reset, and keeps a configuration write that ends in
-  reset until the reset ends (`bus_reset`; interface, section 5.3).
+Release 1.3 repaired three defects found at the ports. A port launched the
+lowest filled result slot first, so at full rate a result in a high slot
+could wait without bound. The result merge now launches round-robin, and a
+result leaves within 16 edges of reaching its slot (`slots`). A
+back-invalidation could reach its channel before the result of an earlier
+lookup of its line had left its port. Each bank now keeps the lines of its
+last 15 merges, and a message whose line matches waits until those results
+must have left (`message_order`, `inclusion`, `hold_order` and
+`hold_timing`, and the message model's fault switch `SEND_AFTER_RESULT`).
+The AHB-Lite slave dropped a write whose address phase the bus took while
+the slave was in reset. It now decodes address phases in reset, performs a
+transfer taken at the last edge of the reset, and keeps a configuration
+write that ends in the AHB reset until the reset ends (`bus_reset`).
 
 Release 1.1 added an error interrupt (`irq`, with IRQ_ENABLE at 0x028;
 `doc/interface.rst`, section 5.4) to the routed top as a functional ECO: its
@@ -92,13 +97,14 @@ figures of all five runs are also in `runs/signoff.csv`.
 
 Open items:
 
-- An AHB-Lite transfer to a core-domain register, or one that would get
-  ERROR, whose data phase ends while the slave is in AHB reset is answered
-  OKAY with read data 0 and no effect, and a configuration write that ends
-  while both resets are asserted has no effect. A slave in reset must hold
-  `ahb_hreadyout` high, so it can neither add a wait state nor give ERROR's
-  first cycle there (`doc/interface.rst`, section 5.3). After power-up both
-  resets must be low together for two `ahb_clk` edges.
+- A core-domain write whose data phase the AHB reset meets before the core
+  domain has answered ends in ERROR, but its command may already have
+  crossed and taken effect (`doc/interface.rst`, section 5.3). Software
+  reads such a register back. Where a reset of the whole bus cuts off such
+  a data phase, the slave holds `ahb_hreadyout` low in the cycle after F3,
+  and the bench's check of `ahb_hreadyout` in reset counts that phase as
+  the block's own until the block ends it (`bus_cut_read` checks that it
+  ends by F4).
 - Two of the top's drawn mutants survive the bench: 5 (victim choice among
   ways with equal sharers) and the group of deferred entry 6 (107 in the
   draws before release 1.3, 108 in release 1.3's, the same change). Each has

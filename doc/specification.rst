@@ -930,9 +930,10 @@ from the interface specification. Its runs are listed below. Each ends with
 all runs together take less than 40 s. The sign-off allows twelve runs, so
 the runs latency, races and resets go on with the tests slots,
 message_order, inclusion, hold_order, hold_timing, bus_reset and
-bus_own_reset, which ``+test=NAME`` also runs alone. The six parts of
+bus_own_reset, which ``+test=NAME`` also runs alone. The seven parts of
 bus_own_reset run alone as bus_core_read, bus_read_at_reset,
-bus_core_write, bus_error_access, bus_both_resets and bus_cut_read.
+bus_core_write, bus_error_access, bus_both_resets, bus_cut_read and
+bus_last_edge_write.
 
 +------------+------------------------------------------------------+--------------------------------+
 | Run        | Contents                                             | Checks                         |
@@ -1007,8 +1008,10 @@ bus_core_write, bus_error_access, bus_both_resets and bus_cut_read.
 | bus_own\_  | read: core-domain reads taken in the reset or        | register's, ERROR in two       |
 | reset      | waiting at its start, core-domain writes, accesses   | cycles, ahb_hreadyout high in  |
 |            | due an ERROR, a configuration write with both resets | reset outside the block's data |
-|            | asserted, and a reset of the whole bus that cuts off | phases, first transfer after a |
-|            | a core-domain read                                   | whole-bus reset taken at R2    |
+|            | asserted, a reset of the whole bus that cuts off a   | phases, first transfer after a |
+|            | core-domain read, and a configuration write taken at | whole-bus reset taken at R2,   |
+|            | the last edge of the reset with the core in reset    | that write stored after one    |
+|            |                                                      | wait state                     |
 +------------+------------------------------------------------------+--------------------------------+
 
 The runs print the figures below, which sign-off compares with the

@@ -3098,7 +3098,7 @@ module horntail_tb;
   // states (variants 0, 1 and 2).
   localparam int OWN_RESET_CYCLES = 16;
   localparam int BUS_VARIANTS     = 3;
-  localparam int OWN_INPUTS       = 6;
+  localparam int OWN_INPUTS       = 7;
 
   int own_transfers[OWN_INPUTS + 1];
   int own_errors[OWN_INPUTS + 1];
@@ -3578,6 +3578,62 @@ module horntail_tb;
   endtask
 
   // All inputs
+  // Input 7: configuration write taken at R2 while the core is in reset
+  // The slave holds it one cycle, sees the AHB reset ended and stores it, so
+  // it ends OKAY after one wait state and holds its value when the core
+  // reset ends.
+  task automatic last_edge_write(int variant, logic [31:0] data, output bit error, output int waits,
+                                 output string where);
+    logic [31:0] ignored;
+    longint      fall;
+    int          protocol_errors;
+    protocol_errors = ahb.errors;
+    fork
+      core_reset(120, 1'b0);
+      begin
+        wait (core_rst_n === 1'b0);
+        fabric_cycles(6);
+        ahb_rst_n = 1'b0;
+        fall      = ahb.edge_count + 1;
+        fork
+          begin
+            fabric_until(fall + 15);
+            ahb_rst_n = 1'b1;
+          end
+          block_transfer_at(fall + 17, variant, 1'b1, REG_SLEEP_CTRL, 3'b010, data, ignored, error);
+        join
+        waits = int'(ahb.end_edge - ahb.address_edge - 1);
+        where = $sformatf("%s of %08h, R1 at F1+16", own_where(1'b1, REG_SLEEP_CTRL, 3'b010, variant), data);
+        if (ahb.address_edge != ahb_rise_edge + 1) own_fail(7, $sformatf("%s, arranged for R2", where));
+        if (core_rst_n !== 1'b0) own_fail(7, $sformatf("%s, but core_rst_n rose before the data phase ended", where));
+        registers.reset();
+      end
+    join
+    own_outcome(7, error, protocol_errors, where);
+  endtask
+
+  task automatic test_bus_last_edge_write();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    string       where;
+    watchdog_cycles = core_edge + 30000;
+    judge_bus_reset = 1'b1;
+    for (int variant = 0; variant < BUS_VARIANTS; variant++) begin
+      data = variant % 2 == 0 ? 32'h0000_0501 : 32'h0000_0700;
+      last_edge_write(variant, data, error, waits, where);
+      if (error) own_fail(7, $sformatf("%s answered ERROR, expected OKAY", where));
+      else if (waits != 1) own_fail(7, $sformatf("%s ended after %0d wait states, expected 1", where, waits));
+      registers.write(REG_SLEEP_CTRL, data);
+      reg_read(REG_SLEEP_CTRL, value);
+      if (value !== data)
+        own_fail(7, $sformatf("%s, but SLEEP_CTRL reads %08h after both resets", where, value));
+    end
+    judge_bus_reset = 1'b0;
+    own_summary(7, "configuration writes at R2 with the core in reset");
+  endtask
+
   task automatic test_bus_own_reset();
     test_bus_core_read();
     test_bus_read_at_reset();
@@ -3585,6 +3641,7 @@ module horntail_tb;
     test_bus_error_access();
     test_bus_both_resets();
     test_bus_cut_read();
+    test_bus_last_edge_write();
   endtask
 
   // ==========================================================================
@@ -3656,6 +3713,7 @@ module horntail_tb;
       "bus_error_access":  test_bus_error_access();
       "bus_both_resets":   test_bus_both_resets();
       "bus_cut_read":      test_bus_cut_read();
+      "bus_last_edge_write": test_bus_last_edge_write();
       "bus_own_reset":     test_bus_own_reset();
       "hold_order":        test_hold_order();
       "hold_timing":       test_hold_timing();

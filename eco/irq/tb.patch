@@ -1,6 +1,6 @@
 diff -ruN a/model/hts_model_pkg.sv b/model/hts_model_pkg.sv
---- a/model/hts_model_pkg.sv	2026-12-24 16:15:54.169398739 +0000
-+++ b/model/hts_model_pkg.sv	2026-12-24 15:52:38.182127474 +0000
+--- a/model/hts_model_pkg.sv	2026-12-24 18:16:15.974446105 +0000
++++ b/model/hts_model_pkg.sv	2026-12-24 18:16:15.984196809 +0000
 @@ -36,6 +36,7 @@
    localparam logic [11:0] REG_WAKES         = 12'h01C;
    localparam logic [11:0] REG_ERRORS        = 12'h020;
@@ -210,8 +210,8 @@ diff -ruN a/model/hts_model_pkg.sv b/model/hts_model_pkg.sv
  
  endpackage
 diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
---- a/tb/horntail_tb.sv	2026-12-24 16:15:54.169622148 +0000
-+++ b/tb/horntail_tb.sv	2026-12-24 16:15:46.213613169 +0000
+--- a/tb/horntail_tb.sv	2026-12-24 18:16:15.971424088 +0000
++++ b/tb/horntail_tb.sv	2026-12-24 18:16:15.977485474 +0000
 @@ -24,8 +24,13 @@
    initial forever #(core_period_ns / 2.0) core_clk = ~core_clk;
    initial forever #(ahb_period_ns / 2.0) ahb_clk = ~ahb_clk;
@@ -574,7 +574,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      reg_expect_error(1'b0, 12'h100, 3'b010);
      reg_expect_error(1'b1, 12'hFFC, 3'b010);
      reg_expect_error(1'b0, 12'h006, 3'b010);
-@@ -3588,13 +3847,300 @@
+@@ -3645,13 +3904,300 @@
    endtask
  
    // ==========================================================================
@@ -876,7 +876,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
      home                = new();
      home_enabled        = 1'b0;
      gap_percent         = 0;
-@@ -3633,61 +4179,78 @@
+@@ -3690,62 +4236,79 @@
        for (int channel = 0; channel < CHANNELS; channel++) receiver.depth[channel] = 15;
      end
  
@@ -905,6 +905,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 -      "bus_error_access":  test_bus_error_access();
 -      "bus_both_resets":   test_bus_both_resets();
 -      "bus_cut_read":      test_bus_cut_read();
+-      "bus_last_edge_write": test_bus_last_edge_write();
 -      "bus_own_reset":     test_bus_own_reset();
 -      "hold_order":        test_hold_order();
 -      "hold_timing":       test_hold_timing();
@@ -953,6 +954,7 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
 +        "bus_error_access":  test_bus_error_access();
 +        "bus_both_resets":   test_bus_both_resets();
 +        "bus_cut_read":      test_bus_cut_read();
++        "bus_last_edge_write": test_bus_last_edge_write();
 +        "bus_own_reset":     test_bus_own_reset();
 +        "hold_order":        test_hold_order();
 +        "hold_timing":       test_hold_timing();
@@ -1006,8 +1008,8 @@ diff -ruN a/tb/horntail_tb.sv b/tb/horntail_tb.sv
    initial begin
      forever begin
 diff -ruN a/tb/hts_ahb_master.sv b/tb/hts_ahb_master.sv
---- a/tb/hts_ahb_master.sv	2026-12-24 16:15:54.169737144 +0000
-+++ b/tb/hts_ahb_master.sv	2026-12-24 15:57:07.785859401 +0000
+--- a/tb/hts_ahb_master.sv	2026-12-24 18:16:15.971685549 +0000
++++ b/tb/hts_ahb_master.sv	2026-12-24 18:16:15.977791939 +0000
 @@ -33,11 +33,12 @@
    int last_data_waits   = 0;
    bit error_first_cycle = 1'b0;
@@ -1035,8 +1037,8 @@ diff -ruN a/tb/hts_ahb_master.sv b/tb/hts_ahb_master.sv
        owner            <= htrans[1] ? address_target : idle_target;
        block_data_phase <= htrans[1] && address_target == BLOCK;
 diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
---- a/tb/hts_invalidate_receiver.sv	2026-12-24 16:15:54.169853512 +0000
-+++ b/tb/hts_invalidate_receiver.sv	2026-12-24 15:52:38.184049007 +0000
+--- a/tb/hts_invalidate_receiver.sv	2026-12-24 18:16:15.971806205 +0000
++++ b/tb/hts_invalidate_receiver.sv	2026-12-24 18:16:15.977863934 +0000
 @@ -57,6 +57,12 @@
    int          errors;
    longint      edge_count;
@@ -1090,8 +1092,8 @@ diff -ruN a/tb/hts_invalidate_receiver.sv b/tb/hts_invalidate_receiver.sv
      end
    end
 diff -ruN a/tests/reset_x_tb.sv b/tests/reset_x_tb.sv
---- a/tests/reset_x_tb.sv	2026-12-24 16:15:54.171020180 +0000
-+++ b/tests/reset_x_tb.sv	2026-12-24 15:52:38.184313924 +0000
+--- a/tests/reset_x_tb.sv	2026-12-24 18:16:15.974329506 +0000
++++ b/tests/reset_x_tb.sv	2026-12-24 18:16:15.980779501 +0000
 @@ -17,6 +17,7 @@
    localparam real AHB_PERIOD_NS  = 2.5;
    localparam int  RESET_CYCLES   = 32;

@@ -30,7 +30,9 @@ both grades in the working tree with the mended RTL, and r13 the first
 ``make signoff`` of it (``repair_r13.rst``). g10 adds the slices' scan
 enable drive and the release top's trim passes, r14 is the first ``make
 signoff`` of g10, and r15 the one that signed release 1.3 off; their
-slack columns give the worst of their levels' sign-off runs.
+slack columns give the worst of their levels' sign-off runs. g11 is release
+1.4's layout of both tops in the working tree with the mended fabric, and
+r16 the ``make signoff`` that signed release 1.4 off (``repair_r16.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -736,3 +738,25 @@ slack columns give the worst of their levels' sign-off runs.
      - \-
      - 256,623 and 257,048 placed cells (interrupt, grade)
      - ``repair_r13.rst``
+   * - g11
+     - tops (both grades)
+     - ``34e60ef``
+     - GDS of the release top, the top after the interrupt ECO and the 1150 MHz top; ``--only slack`` of both tops, ``--only electrical`` after the ECO, flat timing of the release
+     - +9.9
+     - 0
+     - +1.4
+     - \-
+     - \-
+     - \-
+     - ``repair_r16.rst``
+   * - r16
+     - all five levels
+     - ``2a6a6c4``
+     - ``make signoff`` from a clean clone, 249 min: SIGNOFF PASS on the release slice and top, the top after the interrupt ECO and the grade's slice and top, every project check passing (flat +18.2 and +1.5 ps; grade +12.4 and +3.0 ps)
+     - +9.9
+     - 0
+     - +1.2
+     - \-
+     - \-
+     - 254,946 and 256,022 placed cells (interrupt, grade)
+     - ``repair_r16.rst``

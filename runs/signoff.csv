@@ -4,55 +4,55 @@ horntail,bench_lookup_latency_cycles,9
 horntail,bench_virus_window_end_ns,4670.5
 horntail,bench_virus_window_start_ns,862.5
 horntail,bench_wake_latency_cycles,13
-horntail,cell_area_um2,7216.71
+horntail,cell_area_um2,7170.12
 horntail,core_area_um2,158875
 horntail,die_area_um2,160616
 horntail,excepted_endpoints,1236
 horntail,exceptions,27
-horntail,hold_slack_ns,0.011627
+horntail,hold_slack_ns,0.001397
 horntail,max_delays_ns,0.952
 horntail,period_ns,0.952
-horntail,power_mw,305.41
-horntail,setup_slack_ns,0.008575
-horntail,synth_cells,41485
+horntail,power_mw,305.689
+horntail,setup_slack_ns,0.009929
+horntail,synth_cells,39967
 horntail,timed_endpoints,49771
-horntail,wire_length_um,448619
+horntail,wire_length_um,447626
 horntail_1150,bench_bank_accesses_per_cycle,8
 horntail_1150,bench_lookup_latency_cycles,9
 horntail_1150,bench_virus_window_end_ns,4264.2
 horntail_1150,bench_virus_window_start_ns,788.2
 horntail_1150,bench_wake_latency_cycles,13
-horntail_1150,cell_area_um2,7260.32
+horntail_1150,cell_area_um2,7167.47
 horntail_1150,core_area_um2,158875
 horntail_1150,die_area_um2,160616
 horntail_1150,excepted_endpoints,1272
 horntail_1150,exceptions,27
-horntail_1150,hold_slack_ns,0.00599
+horntail_1150,hold_slack_ns,0.006079
 horntail_1150,max_delays_ns,0.869
 horntail_1150,period_ns,0.869
-horntail_1150,power_mw,332.578
-horntail_1150,setup_slack_ns,0.007654
-horntail_1150,synth_cells,42486
+horntail_1150,power_mw,332.056
+horntail_1150,setup_slack_ns,0.011683
+horntail_1150,synth_cells,41999
 horntail_1150,timed_endpoints,49888
-horntail_1150,wire_length_um,446931
+horntail_1150,wire_length_um,443537
 horntail_irq,bench_bank_accesses_per_cycle,8
 horntail_irq,bench_lookup_latency_cycles,9
 horntail_irq,bench_virus_window_end_ns,4670.5
 horntail_irq,bench_virus_window_start_ns,862.5
 horntail_irq,bench_wake_latency_cycles,13
-horntail_irq,cell_area_um2,7254.5
+horntail_irq,cell_area_um2,7205.99
 horntail_irq,core_area_um2,158875
 horntail_irq,die_area_um2,160616
 horntail_irq,excepted_endpoints,1272
 horntail_irq,exceptions,27
-horntail_irq,hold_slack_ns,0.011643
+horntail_irq,hold_slack_ns,0.001228
 horntail_irq,max_delays_ns,0.952
 horntail_irq,period_ns,0.952
-horntail_irq,power_mw,305.43
-horntail_irq,setup_slack_ns,0.008512
-horntail_irq,synth_cells,41426
+horntail_irq,power_mw,305.709
+horntail_irq,setup_slack_ns,0.010365
+horntail_irq,synth_cells,41518
 horntail_irq,timed_endpoints,49888
-horntail_irq,wire_length_um,457097
+horntail_irq,wire_length_um,453827
 horntail_slice,bench_bank_accesses_per_cycle,8
 horntail_slice,bench_lookup_latency_cycles,9
 horntail_slice,bench_virus_window_end_ns,4670.5

@@ -9,7 +9,7 @@ logic, a crossbar to the eight set banks, an AHB-Lite register block, the
 MBIST controller and a wake predictor. The design is implemented in ASAP7 at
 1.05 GHz with 34 SRAM macros.
 
-![Top level routed after the interrupt ECO, release 1.3, run r15](runs/pictures/horntail_irq_r15_6_final.png)
+![Top level routed after the interrupt ECO, release 1.4, run r16](runs/pictures/horntail_irq_r16_6_final.png)
 
 ## Status
 
@@ -44,13 +44,14 @@ RTL, bench and constraint changes are patches in `eco/irq/`, and the layout
 change is a script on the routed top (`flow/scripts/eco_irq.tcl`). Release
 1.2 added the 1150 MHz grade of both levels.
 
-The RTL changed, so both levels of both grades were laid out again rather
-than patched. The layouts of release 1.3 are those of `make` at the commit
-given in the release table; no earlier ECO or metal script became unneeded,
-since the error interrupt ECO and the grade's stages stay steps of the flow.
-Release 1.3 is signed off: `make signoff` in a clean checkout (run r15)
+Release 1.4 changes the top's RTL alone, so the top of both grades was laid
+out again by the flow rather than patched, and the slices were rebuilt by
+it from unchanged inputs, byte for byte. The layouts of release 1.4 are
+those of `make` at the commit given in the release table. No earlier ECO or
+metal script became unneeded, since the error interrupt ECO and the grade's
+stages stay steps of the flow. Release 1.4 is signed off: `make signoff` in a clean checkout (run r16)
 ended in SIGNOFF PASS at every level of both grades and of the top after
-the interrupt ECO, with every project check passing ("Release 1.3
+the interrupt ECO, with every project check passing ("Release 1.4
 sign-off" below).
 
 The releases are listed below. The layout inputs are the RTL, patches,
@@ -65,8 +66,9 @@ rebuilt from; the documents commit carries the runs' figures.
 | 1.1.1   | `7ec1a44`     | `14c06f7` | r11, 111 min, one command | The release top's clock tree check runs in `make signoff` again; CI runs the layout checks of both tops; seven interrupt faults kept; `runs/signoff.csv` holds the ECO's rows. No layout change |
 | 1.2     | `e2e70da`, g8: `1899298` (slice) and `0f80c15` (top) | the commit that adds r12's figures | r12, 149 min, one command: the grade's part (66 min) SIGNOFF PASS on both levels, every check passing; its release part failed on a stale build file (see below) | The 1150 MHz grade of both levels beside the 1.05 GHz grade, which is unchanged; CI and `make signoff` run it |
 | 1.3     | `72d7bff`     | the commit that adds r15's figures | r15, 219 min, one command: SIGNOFF PASS on all five levels, every project check passing | Round-robin result launch, back-invalidation held behind earlier results of its line, AHB-Lite slave performs transfers that meet its reset; slice scan enable drive and port buffers, release top's early reset synchronizer clock, grade top's late clock for one port register; four new bench tests chained into existing runs |
+| 1.4     | `bb9a0bf`     | the commit that adds r16's figures | r16, 249 min, one command: SIGNOFF PASS on all five levels, every project check passing | AHB-Lite slave in its own reset: a transfer ends OKAY only if performed, ERROR in reset for what it cannot perform, `ahb_hreadyout` low only in its own data phases; both tops laid out again; bench test `bus_own_reset` chained into `resets` (`bus_last_edge_write` added after r16 at `9c4e72f`) |
 
-The figures below are release 1.3's at 1.05 GHz, from run r15, the top's
+The figures below are release 1.4's at 1.05 GHz, from run r16, the top's
 from its run after the interrupt ECO; the 1150 MHz grade's are in its own
 section. Targets are the specification's; the drop limits of the levels are
 their shares of the 3% and 2% targets at the virus power. The sign-off
@@ -74,26 +76,26 @@ figures of all five runs are also in `runs/signoff.csv`.
 
 | Target                                     | Limit             | Measured                               | Source         |
 |--------------------------------------------|-------------------|----------------------------------------|----------------|
-| Uncontended lookup latency, groups awake   | at most 9         | 9 cycles                               | r15, bench     |
-| Uncontended lookup latency with a wake     | at most 13        | 13 cycles                              | r15, bench     |
-| Bank accesses per cycle in the virus       | at least 8.0      | 8.00                                   | r15, bench     |
-| Slice die area                             | at most 29,400 um2 | 29,197 um2 (193.104 x 151.2 um)       | r15, sign-off  |
-| Top die area                               | at most 161,500 um2 | 160,616 um2 (456.192 x 352.08 um)    | r15, sign-off  |
-| Setup slack, every mode and corner         | at least 0        | slice +38.9 ps, top +8.5 ps            | r15, sign-off  |
-| Hold slack, every mode and corner          | at least 0        | slice +7.6 ps, top +11.6 ps            | r15, sign-off  |
-| Flat timing across both levels             | at least 0        | setup +16.6 ps, hold +1.5 ps           | r15, own check |
-| Virus drop, partition's own                | at most 0.5%      | 0.12%                                  | r15, sign-off  |
-| Virus drop, top                            | at most 1.9%      | 1.39%                                  | r15, sign-off  |
-| Partition drop, both levels, 1.25 x virus  | at most 3%        | 1.88% (1.50% at the virus)             | r15, own check |
-| Clock-cell drop, both levels, 1.25 x virus | at most 2%        | 1.88% (1.50% at the virus)             | r15, own check |
-| Current through each bump                  | \-                | 1.37 to 41.78 mA, 436.3 mA a rail      | r15, own check |
-| SLVT share of all placed cells             | at most 28%       | 6.1%                                   | r15, own check |
-| Lines and branches covered                 | at least 90%      | slice 100%, 100%; top 99.0%, 98.7%     | r15, sign-off  |
-| Mutants caught                             | 85% and 70%       | slice 100%, 100%; top 97%, 95%         | r15, sign-off  |
-| Release cells moved, removed, resized      | none              | none (359 cells added)                 | r15, sign-off  |
+| Uncontended lookup latency, groups awake   | at most 9         | 9 cycles                               | r16, bench     |
+| Uncontended lookup latency with a wake     | at most 13        | 13 cycles                              | r16, bench     |
+| Bank accesses per cycle in the virus       | at least 8.0      | 8.00                                   | r16, bench     |
+| Slice die area                             | at most 29,400 um2 | 29,197 um2 (193.104 x 151.2 um)       | r16, sign-off  |
+| Top die area                               | at most 161,500 um2 | 160,616 um2 (456.192 x 352.08 um)    | r16, sign-off  |
+| Setup slack, every mode and corner         | at least 0        | slice +38.9 ps, top +10.4 ps           | r16, sign-off  |
+| Hold slack, every mode and corner          | at least 0        | slice +7.6 ps, top +1.2 ps             | r16, sign-off  |
+| Flat timing across both levels             | at least 0        | setup +18.2 ps, hold +1.5 ps           | r16, own check |
+| Virus drop, partition's own                | at most 0.5%      | 0.12%                                  | r16, sign-off  |
+| Virus drop, top                            | at most 1.9%      | 1.39%                                  | r16, sign-off  |
+| Partition drop, both levels, 1.25 x virus  | at most 3%        | 1.88% (1.50% at the virus)             | r16, own check |
+| Clock-cell drop, both levels, 1.25 x virus | at most 2%        | 1.88% (1.50% at the virus)             | r16, own check |
+| Current through each bump                  | \-                | 1.39 to 41.78 mA, 436.7 mA a rail      | r16, own check |
+| SLVT share of all placed cells             | at most 28%       | 6.3%                                   | r16, own check |
+| Lines and branches covered                 | at least 90%      | slice 100%, 100%; top 98.8%, 98.7%     | r16, sign-off  |
+| Mutants caught                             | 85% and 70%       | slice 100%, 100%; top 97%, 95%         | r16, sign-off  |
+| Release cells moved, removed, resized      | none              | none (351 cells added)                 | r16, sign-off  |
 | Bump straps within the deck's width        | at most 2 um      | 2 um, no deck marker                   | r9, own check  |
-| Virus power at TT                          | \-                | slice 69.5 mW, top 305.4 mW            | r15, sign-off  |
-| Cells, first synthesis                     | estimate 66,000 and 35,000 | slice 44,631, top 41,426      | r15, synthesis |
+| Virus power at TT                          | \-                | slice 69.5 mW, top 305.7 mW            | r16, sign-off  |
+| Cells, first synthesis                     | estimate 66,000 and 35,000 | slice 44,631, top 41,518      | r16, synthesis |
 
 Open items:
 
@@ -118,7 +120,7 @@ Open items:
   less or more, the PARITY enable ignored, the synchronizers on the AHB
   reset, IRQ_ENABLE without reset, the reset mask of `irq` left out). It
   runs in CI, not in `make signoff`.
-- Flat timing's reports (`check-flat-timing`, r15, func at FF) say
+- Flat timing's reports (`check-flat-timing`, r15 and r16, func at FF) say
   "Found 2021 unannotated drivers" after both levels' parasitics are read:
   those drivers' nets are timed without wire parasitics. Which nets they
   are (slice output pins whose nets the two parasitics files split, tie
@@ -180,83 +182,43 @@ Noted from the sign-off's reports, which pass:
 - Neither the kit nor the specification states a current limit for a bump
   or for M9, so the bump currents are reported and not judged.
 
-### Release 1.3 sign-off
+### Release 1.4 sign-off
 
-Run r15, `make signoff SIGNOFF_RECORD=1` in a clean clone of `47df797`
-(layout inputs of `72d7bff`) with an empty HOME at the default cores,
-signed release 1.3 off in 219 minutes (13,147 s): SIGNOFF PASS on the
+Run r16, `make signoff SIGNOFF_RECORD=1` in a clean clone of `2a6a6c4`
+(layout inputs of `bb9a0bf`) with an empty HOME at the default cores,
+signed release 1.4 off in 249 minutes (14,910 s): SIGNOFF PASS on the
 release slice (28 checks) and top (29), on the top after the interrupt ECO
-(30; 359 cells added, no release cell moved, removed or resized) and on
-the 1150 MHz grade's slice (28) and top (29), in `func`, `scan_shift` and
-`mbist` at SS, TT and FF, and every project check of the three parts
-passing. Its last line was `make signoff: PASS, release 1.1, its ECO and
-the 1150 MHz grade signed off`, a text that still named the release for
-which the target was written; since `7ab7a6a` it reads `make signoff:
-PASS, the 1.05 GHz release, its interrupt ECO and the 1150 MHz grade signed
-off` (a change of that message alone). Its figures are in `runs/signoff.csv` and
-`runs/repair_r13.rst`, and both grades' are below.
+(30; 351 cells added, no release cell moved, removed or resized) and on the
+1150 MHz grade's slice (28) and top (29), in `func`,
+`scan_shift` and `mbist` at SS, TT and FF, and every project check of the
+three parts passing. Its last line was `make signoff: PASS, the 1.05 GHz
+release, its interrupt ECO and the 1150 MHz grade signed off`. It ran the
+bench tests of inputs 1 to 6 of `bus_own_reset`. `bus_last_edge_write` (input 7) was
+added after it at `9c4e72f` and has run only in the simulator, where the
+release, interrupt and 1150 MHz lists pass. Its figures are in
+`runs/signoff.csv` and `runs/repair_r16.rst`, and both grades' are below.
 
-| Figure (r15)                            | 1.05 GHz                  | After interrupt ECO       | 1150 MHz                  |
+| Figure (r16)                            | 1.05 GHz                  | After interrupt ECO       | 1150 MHz                  |
 |-----------------------------------------|---------------------------|---------------------------|---------------------------|
 | Core period                             | 952 ps                    | 952 ps                    | 869 ps                    |
-| Slice setup, hold                       | +38.9 ps, +7.6 ps         | (1.05 GHz slice)          | +20.7 ps, +9.8 ps         |
-| Top setup, hold                         | +8.6 ps, +11.6 ps         | +8.5 ps, +11.6 ps         | +7.7 ps, +6.0 ps          |
-| Flat timing, setup and hold             | +16.6 ps, +1.6 ps         | +16.6 ps, +1.5 ps         | +7.1 ps, +7.5 ps          |
-| Virus power (TT), slice and top         | 69.5 mW, 305.4 mW         | 69.5 mW, 305.4 mW         | 75.5 mW, 332.6 mW         |
-| Virus drop, slice's own and top         | 0.12%, 1.39%              | 0.12%, 1.39%              | 0.09%, 1.51%              |
-| Clock-cell drop, both levels, virus     | 1.50% against 1.6%        | 1.50% against 1.6%        | 1.60% (1.599%) against 1.6% |
-| SLVT share of all placed cells          | 6.1%                      | 6.1%                      | 7.3%                      |
-| Top clock skew, core_clk (own check)    | 42.2 ps                   | 42.2 ps                   | 51.0 ps                   |
-| Bump current per rail                   | 436.3 mA                  | 436.3 mA                  | 475.1 mA                  |
-| Top mutants caught                      | 29/30, 19/20              | 29/30, 19/20              | 29/30, 18/20              |
+| Slice setup, hold                       | +38.9 ps, +7.6 ps         | (1.05 GHz slice)          | +20.7 ps, +9.8 ps             |
+| Top setup, hold                         | +9.9 ps, +1.4 ps          | +10.4 ps, +1.2 ps         | +11.7 ps, +6.1 ps               |
+| Flat timing, setup and hold             | +18.2 ps, +1.5 ps         | +18.2 ps, +1.5 ps         | +12.4 ps, +3.0 ps                    |
+| Virus power (TT), slice and top         | 69.5 mW, 305.7 mW         | 69.5 mW, 305.7 mW         | 75.5 mW, 332.1 mW                   |
+| Virus drop, slice's own and top         | 0.12%, 1.39%              | 0.12%, 1.39%              | 0.09%, 1.51%                    |
+| Clock-cell drop, both levels, virus     | 1.50% against 1.6%        | 1.50% against 1.6%        | 1.60% (1.599%) against 1.6%               |
+| SLVT share of all placed cells          | 6.3%                      | 6.3%                      | 7.1%                    |
+| Top clock skew, core_clk (own check)    | 50.1 ps                   | 50.1 ps                   | 60.8 ps                    |
+| Bump current per rail                   | 436.7 mA                  | 436.7 mA                  | 474.4 mA                    |
+| Top lines and branches covered          | 98.8%, 98.7%              | 98.8%, 98.7%              | 98.8%, 98.7%                     |
+| Top mutants caught                      | 29/30, 19/20              | 29/30, 19/20              | 29/30, 18/20                     |
 | Lookup latency, with a wake, throughput | 9, 13 cycles, 8.00        | 9, 13 cycles, 8.00        | 9, 13 cycles, 8.00        |
 
-Two margins are thin, and both pass: flat hold of the 1.05 GHz grade at FF
-(`lookup_agent[23]` into a port's input register, which the top's own
-sign-off run reads at +11.6 ps or more) and the 1150 MHz grade's clock-cell
-drop, which the mended RTL's power raised from 1.57% in g8.
-
-The runs before r15 are given below. Run r13, `make signoff SIGNOFF_RECORD=1` in a clean clone of `44e4d2d`,
-built both levels in 463 s and ran the release part. The slice failed its
-electrical check: the scan enable of an array clock gate read 0.3367 ns of
-slew against 0.32 ns at SS, and `lane_line[33]` met an inverter and an AND
-gate with no buffer between, after the repair had folded its input buffer
-into logic. The release top passed every check but `levels`, which read the
-slice's FAIL, and flat timing read `lookup_ready[4]` at -7.3 ps (func and
-mbist at SS), from the core reset synchronizer, whose output paths the ECO
-stage had sized as far as it could. Scan, reset X, SLVT share (4.0%), clock
-trees, floorplan, drop of both levels added (1.50% against 1.6%) and bump
-currents (435.8 mA a rail) passed. The run was stopped before the
-interrupt and grade parts. On the grade, a separate electrical check found
-the same kind of miss in the slice's scan enable tree (a BUFx2 driving 16
-loads over 70 um, 0.3656 ns), and the top's slack check read +1.9 ps and
-+7.0 ps.
-
-Two flow changes answer these. After the tree's repair, each slice sizes
-the buffers of its scan enable tree whose loads lie more than 30 um away,
-gives each array clock gate far from its enable's driver a buffer of its
-own, and buffers any input port that meets logic
-(`flow/scripts/slice_enable.tcl`). With those slices the release top's ECO
-stage left `lookup_addr[143]` into `g_port[3]` at -8.2 ps behind three hold
-buffers, so the release top now follows its ECO stage with the grade's three
-passes of the port input trim, which swap those cells and clock the core
-reset synchronizer early (trial g10; specification, clocking plan). On g10
-the electrical check passed on both slices, and the sign-off's slack check
-read +8.6 ps and +11.6 ps on the release top and +7.7 ps and +6.0 ps on the
-grade's top. Run r14, `make signoff SIGNOFF_RECORD=1` on a clean clone of
-`77357ad` with these changes, is the sign-off of release 1.3. Its release
-part ended with SIGNOFF PASS on the slice (28 checks, +38.9 ps and +7.6 ps)
-and on the release top (29 checks, +8.6 ps and +11.6 ps), and every project
-check passed, flat timing at +16.6 ps and +1.6 ps (`runs/repair_r13.rst`).
-Its run of the top after the interrupt ECO failed the electrical check:
-the ECO stitched its new registers to the last flop of scan chain 19, 300
-um away in the new layout, over a release net it may not repair (0.7149 ns
-of slew against 0.32). The ECO now reaches that flop through a tap of its
-own (`72d7bff`), and on the same release top the sign-off's electrical and
-frozen checks then passed (359 cells added, at most 368). r14 could
-therefore not pass, and `make signoff` ran again at `72d7bff`'s layout
-inputs as r15. r14's grade part rebuilt g10's grade layouts byte for byte
-and was stopped before its whole runs (`runs/repair_r13.rst`).
+Two margins are thin, and both pass: hold at FF of the 1.05 GHz top (+1.2
+ps after the ECO, and +1.4 ps before it on `lookup_valid[7]` into
+`g_port[7]`'s `ready_q`, with flat timing at +1.5 ps), and the 1150 MHz
+grade's clock-cell drop (1.599% against 1.6%, as in r15). The earlier runs
+of release 1.3, r13 to r15, are in `runs/repair_r13.rst`.
 
 ### Release 1.2, the 1150 MHz grade
 
@@ -329,9 +291,11 @@ the pins from `make check-grade-pins` on g5, whose pins g8 keeps.
 
 The RTL of release 1.0.1 was frozen at `8a3f68b` until release 1.3, which
 changes `hts_result_merge.sv`, `hts_bank.sv`, `hts_invalidate_queue.sv`,
-`hts_pkg.sv`, `horntail_slice.sv` and `hts_register_fabric.sv` for the three
-defects above, each with a failing test before the change. Release 1.1's
-interrupt is still applied by `eco/irq/rtl.patch` to a copy of `rtl/`.
+`hts_pkg.sv`, `horntail_slice.sv` and `hts_register_fabric.sv` for its three
+defects. Release 1.4 changes `hts_register_fabric.sv` again for the slave
+in its own reset. Each change came with a test that fails before it.
+Release 1.1's interrupt is still applied by `eco/irq/rtl.patch` to a copy of
+`rtl/`.
 
 ## Use
 
@@ -398,13 +362,13 @@ that moves them, `make signoff SIGNOFF_RECORD=1` runs with `--record`, which
 writes the file instead, and the file is committed. The slice's whole run
 uses 6 cores and the top's 8 (`SIGNOFF_JOBS_horntail_slice`,
 `SIGNOFF_JOBS_horntail`), and the ECO's top run 8 (`SIGNOFF_JOBS_irq`).
-One `make signoff` over both grades took 219 minutes (13,147 s) in a clean
-clone with an empty HOME at the default cores (r15, release 1.3), layouts
-included: the release's layouts 645 s, its slice's whole run 1,384 s and
-its top's 2,491 s; the interrupt ECO 88 s and its top's run 2,661 s; the
-grade's layouts 1,033 s, its slice's run 1,645 s and its top's 2,917 s;
-the project checks about 1 to 2 minutes a part. Two `--only ir` runs of
-the grade shared the machine in its first 35 minutes. Earlier, one `make
+One `make signoff` over both grades took 249 minutes (14,910 s) in a clean
+clone with an empty HOME at the default cores (r16, release 1.4), layouts
+included: the release's layouts 637 s, its slice's whole run 1,509 s and
+its top's 3,204 s; the interrupt ECO 108 s and its top's run 3,335 s; the
+grade's layouts 1,015 s, its slice's run 1,662 s and its top's 3,095 s;
+the project checks about 1 to 2 minutes a part. r15 took 219 minutes
+before the `resets` run grew from 4,951 to 15,708 cycles. Earlier, one `make
 signoff` took 111 minutes in a clean clone (r11), before it ran the grade,
 and the grade's part took 66 minutes in r12. `make signoff-1150-top` runs the grade's top again
 with every project check, beside the slice's last run.

@@ -160,9 +160,11 @@ interface specification.
 |      | one due an ERROR ends OKAY with read     |           | while both resets are asserted.      |                        |
 |      | data 0 and no effect.                    |           | ahb_hreadyout is low only in a data  |                        |
 |      |                                          |           | phase of this slave, so it is high   |                        |
-|      |                                          |           | through a reset of the whole bus. A  |                        |
-|      |                                          |           | transfer taken at the last edge of   |                        |
-|      |                                          |           | the reset is performed as usual.     |                        |
+|      |                                          |           | through a reset of the whole bus     |                        |
+|      |                                          |           | that cuts off no core-domain data    |                        |
+|      |                                          |           | phase. A transfer taken at the last  |                        |
+|      |                                          |           | edge of the reset is performed as    |                        |
+|      |                                          |           | usual.                               |                        |
 +------+------------------------------------------+-----------+--------------------------------------+------------------------+
 
 Results of the covering tests and runs

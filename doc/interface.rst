@@ -416,7 +416,8 @@ write is forwarded to the core domain, and both registers are forwarded again
 whenever either reset ends. Forwarding finishes within 32 fabric cycles after
 a write, or after the later of the two resets is released. A core-domain
 access waits until every earlier forwarding is done, so it observes the
-configuration written before it. Configuration writes always complete OKAY.
+configuration written before it. Configuration writes complete OKAY,
+except one taken while both resets are asserted (section 5.3).
 IRQ_ENABLE is also held and read in the fabric domain, and it is not
 forwarded.
 
@@ -471,7 +472,7 @@ cycles.
 +----------------------------------------------------+------------------------------------------+
 | Core-domain register whose address phase is taken  | One wait state, then ERROR               |
 | in the synchronized AHB reset, before its last     |                                          |
-| edge                                               |                                          |
+| edge, while the core domain runs                   |                                          |
 +----------------------------------------------------+------------------------------------------+
 | Core-domain register whose data phase is still     | ERROR, with the first cycle after F3 as  |
 | waiting for the core domain at F3                  | its first cycle                          |
@@ -497,9 +498,10 @@ The slave takes an address phase at every edge at which ``ahb_hsel``,
 ends OKAY only if it is performed, as the table gives. ``ahb_hreadyout`` is
 low only in a data phase of this slave. Such a data phase exists in the
 reset only where the master runs while the block is reset. In a reset of
-the whole bus every master drives IDLE, the slave has no data phase, and
-``ahb_hreadyout`` is high in every cycle of the reset, as the AMBA AHB
-specification asks of a slave in reset (section 7.1.2). A transfer taken at
+the whole bus every master drives IDLE, and the bus samples
+``ahb_hreadyout`` high at every edge from F3 to R2, as the AMBA AHB
+specification asks of a slave in reset (section 7.1.2), unless the reset
+cuts off a core-domain data phase (below). A transfer taken at
 R2, the first cycle after the reset for a master that shares ``ahb_rst_n``,
 has its data phase out of reset and is performed as any other, with its
 wait states and ERROR responses, whichever slave owned the bus's data phase
@@ -511,9 +513,9 @@ answered ends in ERROR, with ``ahb_hreadyout`` low in the cycle after F3 and
 high from F4 on. Its command may already have crossed, so a write answered
 this way may have taken effect in the core domain, and software reads the
 register back to learn its outcome. If a reset of the whole bus meets such a
-data phase, the cycle after F3 is the only one of the reset with
-``ahb_hreadyout`` low, and the slave takes the master's first address phase
-after the reset at R2 as usual.
+data phase, ``ahb_hreadyout`` is sampled low at F3 and F4 and high from F5
+on, and the slave takes the master's first address phase after the reset at
+R2 as usual.
 
 Interrupt
 ---------

@@ -22,7 +22,8 @@ an ERROR gets its two-cycle ERROR, a core-domain access gets ERROR, and a
 configuration write taken while both resets are asserted waits one cycle
 and then gets ERROR unless a reset has ended. `ahb_hreadyout` is low only in
 a data phase of this slave, so it stays high through a reset of the whole
-bus (`doc/interface.rst`, section 5.3; `bus_own_reset`, run by `resets`).
+bus that cuts off no core-domain data phase (`doc/interface.rst`, section
+5.3; `bus_own_reset`, run by `resets`).
 
 Release 1.3 repaired three defects found at the ports. A port launched the
 lowest filled result slot first, so at full rate a result in a high slot
